@@ -7,7 +7,7 @@ import sys
 
 from floorplan_plan import row_origins
 from outline import (DIE_WIDTH, DIE_HEIGHT, EAST_GAP, MACRO_CHANNEL, MACRO_HALO as HALO, ROW_HEIGHT,
-                     UTILIZATION_PLACED as UTILIZATION, core_box)
+                     UTILIZATION_PLACED, UTILIZATION_ROUTED, core_box)
 
 DIE = (DIE_WIDTH, DIE_HEIGHT)
 ENSEMBLE_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -19,6 +19,9 @@ CLOCK_DOMAINS = {"cclk": "core", "sclk": "sample", "lclk": "link", "pclk": "regi
 NOT_PLACED_CELLS = ("sg13g2_fill", "sg13g2_decap")
 BUFFER_CELLS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTER_CELLS = ("sg13g2_inv_",)
+ROOT_GATES = {"cclk": "u_core_clock.u_gate.u_cell", "sclk": "u_sample_clock.u_gate.u_cell",
+              "lclk": "u_link_clock.u_gate.u_cell", "pclk": "u_register_clock.u_gate.u_cell"}
+ROOT_GATE_REACH = 60.0
 STDCELL_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
 SRAM_LEF = "ihp-sg13g2/libs.ref/sg13g2_sram/lef/%s.lef"
 
@@ -191,7 +194,7 @@ def check_halos(design, masters, boxes, check):
         check.fail("halo", "%d cells in all lie in macro halos" % inside)
 
 
-def check_utilization(design, masters, core, core_top, boxes, check):
+def check_utilization(design, masters, core, core_top, boxes, bounds, check):
     cell_area = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
@@ -208,8 +211,8 @@ def check_utilization(design, masters, core, core_top, boxes, check):
     utilization = cell_area / free
     check.figures["cell_area_um2"] = round(cell_area, 1)
     check.figures["utilization_pct"] = round(100 * utilization, 2)
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        check.fail("utilization", "%.1f%% outside %.0f%% to %.0f%%" % (100 * utilization, 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
+    if not bounds[0] <= utilization <= bounds[1]:
+        check.fail("utilization", "%.1f%% outside %.1f%% to %.1f%%" % (100 * utilization, 100 * bounds[0], 100 * bounds[1]))
 
 
 def natural_key(name):
@@ -268,6 +271,20 @@ def check_settings(flow_dir, design, check):
         check.fail("routing_layers", "the grid uses TopMetal2")
     if "TopMetal2" in design["special_layers"]:
         check.fail("routing_layers", "supply wires on TopMetal2")
+
+
+def check_root_gates(design, check):
+    # each root clock gate stands at the core edge facing its clock pin
+    for clock, gate in sorted(ROOT_GATES.items()):
+        pin = design["pins"].get(clock)
+        component = design["components"].get(gate)
+        if pin is None or pin["location"] is None or component is None or component["location"] is None:
+            check.fail("root_gate", "%s or its gate %s is not placed" % (clock, gate))
+            continue
+        distance = abs(pin["location"][0] - component["location"][0]) + abs(pin["location"][1] - component["location"][1])
+        check.figures["root_gate_%s_um" % clock] = round(distance, 1)
+        if distance > ROOT_GATE_REACH:
+            check.fail("root_gate", "%s gate is %.1f um from its pin, at most %.0f" % (clock, distance, ROOT_GATE_REACH))
 
 
 def check_chains(design, masters, check):
@@ -376,6 +393,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow-dir", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--expect-fail", help="file of check names that must fail")
+    parser.add_argument("--routed", action="store_true", help="a routed DEF: outline, macros, utilization and root gates")
     options = parser.parse_args()
 
     masters = {}
@@ -389,10 +407,13 @@ def main():
     core, core_top = check_outline(design, check)
     boxes = check_macros(design, masters, core, core_top, check)
     check_halos(design, masters, boxes, check)
-    check_utilization(design, masters, core, core_top, boxes, check)
-    check_pins(design, boxes, core, check)
-    check_settings(options.flow_dir, design, check)
-    check_chains(design, masters, check)
+    bounds = UTILIZATION_ROUTED if options.routed else UTILIZATION_PLACED
+    check_utilization(design, masters, core, core_top, boxes, bounds, check)
+    check_root_gates(design, check)
+    if not options.routed:
+        check_pins(design, boxes, core, check)
+        check_settings(options.flow_dir, design, check)
+        check_chains(design, masters, check)
 
     for name, value in sorted(check.figures.items()):
         print("%s %s" % (name, value))
@@ -409,7 +430,7 @@ def main():
         print("floorplan check rejected the bad input as expected")
         return 0
 
-    print("floorplan check %s" % ("failed" if check.failures else "passed"))
+    print("%s check %s" % ("routed layout" if options.routed else "floorplan", "failed" if check.failures else "passed"))
     return 1 if check.failures else 0
 
 

@@ -5,6 +5,31 @@ read_constraints
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 
+# root clock gates at their clock pins
+# Placement and the tree builder pull each gate to the middle of the registers it clocks, up to 3.7 mm from
+# its pin. The gate goes to the core edge facing its pin, and is held there once legalized.
+set root_gates {}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach {gate pin} {
+  u_core_clock.u_gate.u_cell cclk
+  u_sample_clock.u_gate.u_cell sclk
+  u_link_clock.u_gate.u_cell lclk
+  u_register_clock.u_gate.u_cell pclk
+} {
+  set inst [$block findInst $gate]
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend root_gates $inst
+}
+detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
+
 # electrical repair again, for the chain nets
 estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO

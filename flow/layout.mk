@@ -24,7 +24,7 @@ endef
 
 .PHONY: floorplan scan_swap pdn global_place detail_place place placement_picture early-placed \
   check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish gds route \
-  check_clocks check_clocks_test layout_picture
+  check_clocks check_clocks_test check_routed layout_picture
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_SOURCES) flow/floorplan.tcl flow/floorplan_plan.py flow/outline.py flow/libraries.tcl flow/settings.tcl
 	$(call layout_stage,floorplan)
@@ -71,7 +71,7 @@ detail_route: $(LAYOUT_DIR)/8_detail_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
-route: finish gds check_clocks
+route: finish gds check_clocks check_routed
 
 placement_picture: $(LAYOUT_DIR)/5_detail_place.odb flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
@@ -81,6 +81,10 @@ check_floorplan: $(LAYOUT_DIR)/5_detail_place.odb
 
 check-floorplan: check_floorplan
 
+# utilization and root gates on the routed layout
+check_routed: $(LAYOUT_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py --routed --def $(LAYOUT_DIR)/final.def
+
 # constraints and taps on the placed layout, with the chains stitched
 early-placed: $(LAYOUT_DIR)/5_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(LAYOUT_DIR)/early
@@ -88,6 +92,7 @@ early-placed: $(LAYOUT_DIR)/5_detail_place.odb
 # the checker must reject a floorplan that breaks its targets
 check_floorplan_test:
 	$(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad.def --expect-fail tests/cases/floorplan_bad.expected
+	$(PYTHON) flow/check_floorplan.py --routed --def tests/cases/floorplan_bad.def --expect-fail tests/cases/routed_bad.expected
 
 layout_picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \

@@ -6,8 +6,8 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
 # core, in whole sites and rows, 20 um inside the die rounded up to that grid
-CORE_SITES = 11161
-CORE_ROWS = 273
+CORE_SITES = 11256
+CORE_ROWS = 276
 CORE_MARGIN_X = 20.16
 CORE_MARGIN_Y = 22.68
 
@@ -21,9 +21,11 @@ MACRO_HALO = 20.0
 MACRO_CHANNEL = 40.0
 EAST_GAP = MACRO_HALO
 
-# placed standard cells over core area less macro area, target and what the check accepts after placement
+# placed standard cells over core area less macro area, target and what the checks accept after placement
+# and after routing
 UTILIZATION_TARGET = 0.62
-UTILIZATION_PLACED = (0.59, 0.63)
+UTILIZATION_PLACED = (0.57, 0.60)
+UTILIZATION_ROUTED = (0.61, 0.625)
 
 
 def core_box():

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 5397600 1097300 ) ;
 ROW ROW_0 CoreSite 20160 22680 N DO 11161 BY 1 STEP 480 0 ;
 ROW ROW_272 CoreSite 20160 1050840 FS DO 11161 BY 1 STEP 480 0 ;
-COMPONENTS 14 ;
+COMPONENTS 15 ;
     - u_core_domain.g_beam\[0\].u_memory.g_macro\[0\].u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + PLACED ( 2099520 863280 ) N ;
     - u_core_domain.g_beam\[0\].u_memory.g_macro\[1\].u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + PLACED ( 2099520 22680 ) FS ;
     - u_core_domain.g_beam\[1\].u_memory.g_macro\[0\].u_sram.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + PLACED ( 2924000 863280 ) N ;
@@ -21,6 +21,7 @@ COMPONENTS 14 ;
     - u_sample_domain.u_beam_input.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 320000 500000 ) N ;
     - u_input_fifo.g_read_sync\[0\].u_sync.first_stage_reg sg13g2_sdfrbpq_1 + PLACED ( 340000 500000 ) N ;
     - u_core_domain.u_dispatcher.g1 sg13g2_inv_1 + PLACED ( 2199520 853280 ) N ;
+    - u_core_clock.u_gate.u_cell sg13g2_slgcp_1 + PLACED ( 2500000 500000 ) N ;
 END COMPONENTS
 PINS 6 ;
     - cclk + NET cclk + DIRECTION INPUT + USE SIGNAL
