@@ -171,3 +171,13 @@ Later changes
      - minor
      - None yet (open). Keeping the numbering through a register reset needs a register that no domain's reset clears.
      - none
+   * - R3-6
+     - The specification said both that a core reset keeps every output FIFO entry written before it and that a frame closed early has its missing records filled with zero words. A reset that falls between the three entries of one record leaves that record partly written, which the second rule did not allow.
+     - minor
+     - The frame format now says that a record cut by the reset keeps the entries written before it, ahead of the zero fill. The design was already so.
+     - ``stall`` (padded frame, reset at any cycle)
+   * - R3-7
+     - The testbench's register model started unknown in the four-state simulator, so no coefficient was ever compared as changed and written, and two cut points were drawn inside wait expressions, which are evaluated again on every change of their operands.
+     - serious (testbench)
+     - The model starts at the reset values, the cut points are drawn before the waits, and records and flags are compared in four states.
+     - every run in the four-state simulator (``make bench-assertions``)

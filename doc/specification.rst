@@ -194,7 +194,7 @@ Status word:
    * - 15 to 8
      - frames lost on the link since the previous header, saturating at 255
 
-A frame is an even number of words and the header is four words, so a record never splits a 32-bit output FIFO entry. A frame that the core closes early (on a core reset, see below) is still 3,078 words long on the cable: the link fills the missing records with zero words and ends with final status 0x0010 and an invalid trailer whose count equals the header's.
+A frame is an even number of words and the header is four words, so a record never splits a 32-bit output FIFO entry. A frame that the core closes early (on a core reset, see below) is still 3,078 words long on the cable. The link fills the rest of the frame with zero words and ends it with final status 0x0010 and an invalid trailer whose count equals the header's. A record that the reset cuts keeps the output FIFO entries written before the reset, so it can begin with one or two exact entries ahead of the zero fill.
 
 Output FIFO
 ^^^^^^^^^^^

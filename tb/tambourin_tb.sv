@@ -552,7 +552,9 @@ module tambourin_tb;
   endfunction
 
   // configuration model
-  config_t shadow;
+  // the register reset is held from time zero without drive_reset, so the model starts at the reset
+  // values here. an unknown start makes every coefficient compare in configure X, and none is written.
+  config_t shadow = default_config();
   config_t history [$];
   int commit_number = 0;
 
@@ -909,7 +911,7 @@ module tambourin_tb;
     for (int r = 0; r < RECORDS; r++) begin
       if (!checkable[r]) continue;
       rec = frame_record(r);
-      if (rec != expected[r]) begin
+      if (rec !== expected[r]) begin
         if (first < 0) first = r;
         mismatches++;
       end
@@ -926,7 +928,7 @@ module tambourin_tb;
     bit valid;
     bit checkable [RECORDS];
     int checkable_count;
-    bit any_saturated;
+    logic any_saturated;
     bit any_overrun;
     bit matched;
     int first;
@@ -978,6 +980,8 @@ module tambourin_tb;
     previous_frame_start = frame_start_time;
 
     // flags carried in the records and the final status
+    // records of an incomplete beam are filtered from memory words never written, which are
+    // unknown in four states, so the saturation flags are combined and compared in four states
     any_saturated = 0;
     any_overrun = 0;
     for (int r = 0; r < RECORDS; r++) begin
@@ -987,7 +991,7 @@ module tambourin_tb;
     last_overrun_records = any_overrun;
     if (valid) begin
       check("status_overrun", final_status[STATUS_OVERRUN] == any_overrun, $sformatf("final status 0x%04h, records overrun %0d", final_status, any_overrun));
-      check("status_saturation", final_status[STATUS_SATURATION] == any_saturated, $sformatf("final status 0x%04h, records saturated %0d", final_status, any_saturated));
+      check("status_saturation", final_status[STATUS_SATURATION] === any_saturated, $sformatf("final status 0x%04h, records saturated %0d", final_status, any_saturated));
     end
     if (vector_mode) return;
 
@@ -1384,6 +1388,7 @@ module tambourin_tb;
   task automatic run_reset_each();
     int firings;
     int seen;
+    int cut_sample;
     int edges;
     logic [15:0] data;
     bit error;
@@ -1393,11 +1398,13 @@ module tambourin_tb;
     strict = 0;
 
     // sample reset in firing 1, a sample in the first cycle after release
+    // the cut falls inside a gate, off the input FIFO's wrap. it is drawn once, before the wait,
+    // because a wait expression is evaluated again on every change of its operands.
+    cut_sample = 16 * (16 * random_range(3, 6) + random_range(2, 12)) + random_range(1, 14);
     fork
       send_ensemble(firings, commit_number);
       begin
-        // the cut falls inside a gate, off the input FIFO's wrap
-        wait (sending && firing_in_ensemble == 1 && sample_index_in_firing == 16 * (16 * random_range(3, 6) + random_range(2, 12)) + random_range(1, 14));
+        wait (sending && firing_in_ensemble == 1 && sample_index_in_firing == cut_sample);
         pulse_reset(SAMPLE);
         beam_rf = 56'($urandom);
         beam_valid = 1;
@@ -1553,6 +1560,7 @@ module tambourin_tb;
   task automatic run_reset_transfer();
     int firings;
     int domain;
+    int cut_sample;
     bit refused;
     watchdog_us = 1500.0;
     traffic_setup();
@@ -1580,10 +1588,11 @@ module tambourin_tb;
     for (int side = 0; side < 2; side++) begin
       domain = (side == 0) ? SAMPLE : CORE;
       for (int offset = 0; offset < 16; offset++) begin
+        cut_sample = 16 * random_range(2, 6) + 15;
         fork
           send_ensemble(firings, -1);
           begin
-            wait (sending && sample_index_in_firing == 16 * random_range(2, 6) + 15);
+            wait (sending && sample_index_in_firing == cut_sample);
             @(posedge sclk);
             wait_edges(domain, (side == 0) ? offset : 2 * offset);
             pulse_reset(domain);
@@ -1884,6 +1893,7 @@ module tambourin_tb;
       int seen;
       int cut;
       int stray;
+      int kept_entries;
       int cut_sample;
       serial = ensemble_serial;
       seen = frames_seen;
@@ -1901,14 +1911,21 @@ module tambourin_tb;
             $sformatf("frame cut by a core reset: final status 0x%04h, trailer 0x%04h", last_frame[FRAME_WORDS - 2], last_frame[FRAME_WORDS - 1]));
 
       // records before the cut are exact, the rest are zero words
+      // The reset can fall between the three entries of one record. Entries written before it are kept, so the
+      // record at the cut may begin with one or two exact entries ahead of the zero fill.
       compute_expected(serial % SLOTS, history[history.size() - 1]);
       cut = 0;
       while (cut < RECORDS && {last_frame[4 + 6 * cut], last_frame[5 + 6 * cut], last_frame[6 + 6 * cut],
                                  last_frame[7 + 6 * cut], last_frame[8 + 6 * cut], last_frame[9 + 6 * cut]} == expected[cut]) cut++;
+      kept_entries = 0;
+      if (cut < RECORDS)
+        while (kept_entries < 2 && {last_frame[4 + 6 * cut + 2 * kept_entries], last_frame[5 + 6 * cut + 2 * kept_entries]}
+                                    == expected[cut][95 - 32 * kept_entries -: 32]) kept_entries++;
       stray = 0;
-      for (int w = 4 + 6 * cut; w < FRAME_WORDS - 2; w++) if (last_frame[w] != 16'h0000) stray++;
-      $display("frame cut by a core reset after %0d records", cut);
-      check("padded_frame_records", cut < RECORDS && stray == 0, $sformatf("%0d records before the cut, %0d nonzero words after it", cut, stray));
+      for (int w = 4 + 6 * cut + 2 * kept_entries; w < FRAME_WORDS - 2; w++) if (last_frame[w] !== 16'h0000) stray++;
+      $display("frame cut by a core reset after %0d records and %0d entries", cut, kept_entries);
+      check("padded_frame_records", cut < RECORDS && stray == 0,
+            $sformatf("%0d records and %0d entries before the cut, %0d nonzero words after it", cut, kept_entries, stray));
       if (slot_pending[serial % SLOTS] && slot_serial[serial % SLOTS] == serial) begin
         slot_pending[serial % SLOTS] = 0;
         ensembles_lost++;
