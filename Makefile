@@ -27,7 +27,7 @@ early: $(SYNTH_NETLIST) validate
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
+	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
 
 # unit testbenches in the four-state simulator
 units:

@@ -22,3 +22,8 @@ route_gate,synthesized 126883 cells,global_route,0.971,0,0.100,0 (3 gcell edges 
 route_gate,synthesized 126883 cells,detail_route,0.963,0,0.072,0 (3 gcell edges over adjusted capacity),0,2552799,63.4
 route_gate,synthesized 126883 cells,final,,,-0.054,0 (3 gcell edges over adjusted capacity),0,2553000,63.4
 next,synthesized 126920 cells (bdbc856),final (sign-off slack),1.055,0,0.069,0,0,,
+route_gate_pin,synthesized 126920 cells (bdbc856),detail_place,1.091,0,-0.698,not routed,not run,2430930,58.8
+route_gate_pin,synthesized 126920 cells (bdbc856),cts,1.181,0,0.100,not routed,not run,,
+route_gate_pin,synthesized 126920 cells (bdbc856),global_route,1.071,0,0.100,0 (3 gcell edges over adjusted capacity),not run,,
+route_gate_pin,synthesized 126920 cells (bdbc856),final,1.012,0,0.064,0 (3 gcell edges over adjusted capacity),0,2545845,61.6
+gate_quick,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,0,0,,

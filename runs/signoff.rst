@@ -1,7 +1,38 @@
 Sign-off runs
 =============
 
-Two runs of the sign-off command judged the routed block. ``first`` was the whole run, on the layout of run ``route_ports`` with the RTL of commit c4cdf92 and the testbench as it stood while its mutant checks were being added. ``next`` repeated the checks that the fixes below touched, on a layout rebuilt from commit bdbc856 (``-D layout=build/layout_next``). The mutant bar was measured again in run ``mutants_now`` on commit eec71ea.
+Four runs of the sign-off command judged the routed block. ``whole_gate`` is the latest whole run, on the layout of run ``route_gate_pin`` (``-D layout=build/layout_gate``) with the RTL, testbench and configuration of commit d0f49d3. ``first`` was the first whole run, on the layout of run ``route_ports`` with the RTL of commit c4cdf92. ``next`` repeated the checks that the fixes after ``first`` touched, on a layout rebuilt from commit bdbc856, and ``mutants_now`` measured the mutant bar on commit eec71ea.
+
+Whole run ``whole_gate``
+------------------------
+
+The run took 31 minutes with ``-j 8``. DRC ran the kit's main rules (``[decks] extra_rules = false``, as at a release of over 10,000 cells), because the extra rules, which run on one core, had not ended after more than an hour in ``first``.
+
+::
+
+    PASS  lock, design, size, structure, equiv, crossings, antenna, placement, grid, parasitics
+    PASS  bench        18 of 18 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros, constrained, clocks (28 of 28), exceptions, sdc, power, rtl, goals
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for tambourin: run once with --record, and commit it
+    figures: bench_ensemble_cycles=11124 synth_cells=1.2691e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06
+      cell_area_um2=2.5458e+06 power_mw=129.4 period_ns=7.843 setup_slack_ns=1.2387 hold_slack_ns=0.056927
+    SIGNOFF FAIL tambourin (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The mutant count fell from 25 to 24 because the testbench fixes of commit e2e4cf4 draw the sample reset of ``reset_each`` at another point, where mutant 25 (the write requester of the input FIFO never adopting the core's pointer) was no longer caught. The record check fails until a run with ``--record`` has written runs/signoff.csv. IR drop was 0.054% (0.64 mV), static, fed over the 108 VDD and 107 VSS pin shapes on TopMetal1. The command's ``utilisation_pct`` of 71.8% counts the macros as cells, unlike the floorplan check.
 
 Whole run ``first``
 -------------------
