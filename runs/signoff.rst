@@ -63,7 +63,12 @@ Causes and fixes
 
 **coverage.** The restart run failed with the testbench of that moment. It showed a fault of the design: a commit transferred to both domains, then a register reset and a sample reset before any ensemble start, left no copy to offer again, and the core waited for an entry of the loaded number that never came, so every later commit was held. The core now ends that wait on a sample reset (design review R3-4), the restart run reconfigures only the registers that a result uses, which keeps it under 50,000 core cycles, and config_change covers the case.
 
-**mutants.** New port-level checks (coefficients that must not count, idle cycles inside gates, a stall with K = 0, an exact frame after a sample reset) raised the count from 21 to 25 of 30 in ``mutants_now``. The survivors 0, 4, 8, 23 and 26 change only timing that the specification leaves free, a value that is read once in 16 cycles, or the order of a race that the specification leaves free. The item stays open.
+**mutants.** New port-level checks (coefficients that must not count, idle cycles inside gates, a stall with K = 0, an exact frame after a sample reset) raised the count from 21 to 25 of 30 in ``mutants_now``. The testbench fixes of commit e2e4cf4 moved the sample reset of ``reset_each`` and lost mutant 25 (24 of 30 in ``whole_gate``). Two checks followed, and run ``func_now`` catches 26 of 30 (bar 26), with 17 of 20 in control logic:
+
+* Mutant 23 makes the sample domain take a configuration again in every cycle that its request stays high, so an ensemble start that meets the transfer leaves the configuration pending a second time and holds the next commit. ``config_change`` now starts an ensemble five ``sclk`` cycles after a commit's acknowledge. When the frame header names the new configuration, the next commit must go ahead within 1 us, and otherwise it must wait.
+* Mutant 25 keeps the input FIFO's write side from adopting the core's pointer after a sample reset. ``reset_each`` now also resets the sample domain in the first gates of firing 0, while the FIFO memory still holds the ensemble's first entry, and requires one flagged frame for that ensemble and one exact frame for the next. With the mutant the core reads that entry again and opens a second frame (seeds 1 to 3 fail, and the design passes them).
+
+The other survivors show nothing at the ports. Survivor 8 inverts a bit of a bank's ensemble length that then toggles in step with the bank's ring phase, and the engines read it only at phase 15, where it always holds the right value. Survivor 4 releases the link's stop controller two edges early (two edges late in test_mode), but after every link reset the acknowledge also waits for the output FIFO realignment, which took 10 to 14 ``lclk`` edges in both modes. Survivors 0 and 26 change only when gates are loaded: a frame's first gate waits for the engines to drain, or a read of a beam's second SRAM also reads its first at the address that it has just read. Results and their order stay the same, and the specification leaves that timing free.
 
 Run ``next``
 ------------

@@ -1430,6 +1430,31 @@ module tambourin_tb;
           $sformatf("%0d frames for one ensemble after a sample reset", frames_seen - seen));
     strict = 0;
 
+    // sample reset in the first gates of firing 0, while the input FIFO still holds the ensemble's first entry
+    cut_sample = 16 * random_range(3, 6) + random_range(1, 14);
+    seen = frames_seen;
+    fork
+      send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == 0 && sample_index_in_firing == cut_sample);
+        pulse_reset(SAMPLE);
+      end
+    join
+    wait_us(2.0);
+    wait_frames(seen + 1, 100.0);
+    check("early_sample_reset_incomplete", frames_seen == seen + 1 && last_final_status[3:0] == 4'hF,
+          $sformatf("%0d frames, final status 0x%04h after a sample reset in gate %0d", frames_seen - seen, last_final_status, cut_sample / 16));
+
+    // that entry is not taken again, so the next ensemble gives exactly one exact frame
+    strict = 1;
+    strict_serial = ensemble_serial;
+    seen = frames_seen;
+    send_ensemble(firings, commit_number);
+    wait_matched(frames_matched + 1, 150.0);
+    check("frame_after_early_sample_reset", frames_seen == seen + 1 && last_matched_serial == ensemble_serial - 1,
+          $sformatf("%0d frames for one ensemble after a sample reset in its first gates", frames_seen - seen));
+    strict = 0;
+
     // core reset in firing 1, which closes the open frame early
     seen = frames_seen;
     fork
@@ -1699,16 +1724,16 @@ module tambourin_tb;
   endtask
 
   task automatic run_config_change();
-    config_t c [10];
+    config_t c [12];
     bit refused;
     logic [15:0] data;
     bit error;
-    int numbers [10];
+    int numbers [11];
     int serial;
     int matched;
     int firings;
     real start;
-    watchdog_us = 2000.0;
+    watchdog_us = 2400.0;
     start_up();
     strict = 0;
     for (int i = 1; i < 6; i++) c[i] = make_config(random_range(2, 3), random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
@@ -1829,6 +1854,37 @@ module tambourin_tb;
     check("config_after_partner_resets", frames_matched == matched + 2 && last_matched_serial == serial + 1 && last_config_number == numbers[9],
           $sformatf("%0d of 2 frames matched, last ensemble %0d, configuration %0d, expected %0d",
                     frames_matched - matched, last_matched_serial, last_config_number, numbers[9]));
+
+    // an ensemble start while a commit is being transferred, five sclk cycles after its acknowledge
+    c[10] = make_config(firings, random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    c[11] = make_config(firings, random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    matched = frames_matched;
+    fork
+      begin
+        configure(c[10], 0);
+        numbers[10] = commit_number;
+      end
+      begin
+        wait (reg_req && reg_addr == ADDR_COMMIT && reg_ack_seen);
+        repeat (5) @(posedge sclk);
+        send_ensemble(firings, -1);
+      end
+    join
+    wait_matched(matched + 1, 150.0);
+
+    // the order is free, but once the header names the new configuration the next commit
+    // has nothing left to wait for
+    configure(c[11], 0);
+    start = $realtime;
+    do register_read(ADDR_STATUS, data, error);
+    while (data[0] && $realtime - start < 1000.0);
+    if (last_config_number == numbers[10])
+      check("commit_after_activation", !data[0], $sformatf("STATUS 0x%04h %0.0f ns after a commit that follows an ensemble of configuration %0d",
+                                                           data, $realtime - start, numbers[10]));
+    else
+      check("commit_after_activation", data[0] && last_config_number == numbers[9],
+            $sformatf("STATUS 0x%04h after a commit with configuration %0d not yet activated, frame configuration %0d",
+                      data, numbers[10], last_config_number));
   endtask
 
   task automatic run_stall();
