@@ -27,3 +27,4 @@ route_gate_pin,synthesized 126920 cells (bdbc856),cts,1.181,0,0.100,not routed,n
 route_gate_pin,synthesized 126920 cells (bdbc856),global_route,1.071,0,0.100,0 (3 gcell edges over adjusted capacity),not run,,
 route_gate_pin,synthesized 126920 cells (bdbc856),final,1.012,0,0.064,0 (3 gcell edges over adjusted capacity),0,2545845,61.6
 gate_quick,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,0,0,,
+final,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,0,0,2545845,61.6

@@ -1,7 +1,34 @@
 Sign-off runs
 =============
 
-Four runs of the sign-off command judged the routed block. ``whole_gate`` is the latest whole run, on the layout of run ``route_gate_pin`` (``-D layout=build/layout_gate``) with the RTL, testbench and configuration of commit d0f49d3. ``first`` was the first whole run, on the layout of run ``route_ports`` with the RTL of commit c4cdf92. ``next`` repeated the checks that the fixes after ``first`` touched, on a layout rebuilt from commit bdbc856, and ``mutants_now`` measured the mutant bar on commit eec71ea.
+Five runs of the sign-off command judged the routed block. ``final`` is the whole run of record, on the layout of run ``route_gate_pin`` (flow of commit 25ea08e, netlist of commit bdbc856, rebuilt by ``make place route``) with the testbench and configuration of commit e8dd812. ``whole_gate`` was the whole run on the same layout before the last testbench change. ``first`` was the first whole run, on the layout of run ``route_ports`` with the RTL of commit c4cdf92. ``next`` repeated the checks that the fixes after ``first`` touched, on a layout rebuilt from commit bdbc856, and ``mutants_now`` and ``func_now`` measured the mutant bars on commits eec71ea and e8dd812.
+
+Whole run ``final``
+-------------------
+
+The run took 36 minutes with ``-j 8`` and ``--record``, which wrote runs/signoff.csv. A first start of it was killed after about 15 minutes, when memory ran out beside a DRC run with the extra rules, and was started again alone.
+
+::
+
+    PASS  lock, design, size, structure, equiv, antenna, crossings, grid, placement, parasitics, corners
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  constrained, clocks (28 of 28), exceptions, sdc, macros, power, gatesim (24 of 24), routing, rtl, goals
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_ensemble_cycles=11124 synth_cells=1.2691e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06
+      cell_area_um2=2.5458e+06 power_mw=129.4 period_ns=7.843 setup_slack_ns=1.2387 hold_slack_ns=0.056927
+    SIGNOFF PASS tambourin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Coverage was 99.0% of lines and 98.3% of branches, the mutant bars were met with 26 of 30 over all modules and 17 of 20 in control logic, and IR drop was 0.054% (0.64 mV). Slack and electrical figures equal those of ``whole_gate`` and ``gate_quick``, since the layout is the same.
+
+The kit's extra DRC rules were started on the same GDS beside the first start of ``final`` (``--only drc`` with ``extra_rules = true`` in a copy of the configuration). Of their six groups, three finished with no marker and three were stopped unfinished to free memory, the longest after 47 minutes, so they are not counted.
 
 Whole run ``whole_gate``
 ------------------------

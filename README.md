@@ -4,47 +4,47 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-The block is not signed off. It is routed at full size and has passed every check of one whole sign-off run except those listed under Open items.
+The block passed the whole sign-off run `final` (SIGNOFF PASS, every check passed or not applicable). The open items below are targets that the command does not judge, margins worth knowing and points where the requirements and the locked limits disagree.
 
 ## Targets and measured results
 
-Sign-off figures come from the run `next` (checks structure, slack, clocks, electrical and coverage on the layout of commit bdbc856) and the whole run `first` (commit 8ddca84 with an earlier layout); both are summarized in runs/signoff.rst. Clock tree figures come from the project's own check (`make check_clocks`), which reads every register and macro clock pin.
+Sign-off figures come from the whole run `final` on the layout built by the flow of commit 25ea08e from the netlist of commit bdbc856, with the testbench and configuration of commit e8dd812; it is summarized in runs/signoff.rst. Clock tree figures come from the project's own check (`make check_clocks`), which reads every register and macro clock pin, and utilization and root-gate figures from the routed layout check (`make check_routed`). The layout run is `route_gate_pin` (runs/root_gates.rst).
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +1.055 ns (slow, func) | sign-off `next` | bdbc856 |
-| all clocks, both corners, both modes | setup and hold met | setup +1.055 ns, hold +0.069 ns (fast, func) | sign-off `next` | bdbc856 |
-| resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) | sign-off `next` | bdbc856 |
-| skew | 0.6 ns `cclk`, 0.8 ns others | 0.307, 0.071, 0.169, 0.061 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow) | `make check_clocks` | bdbc856 |
-| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.508, 2.357, 1.186, 1.586 ns (slow) | `make check_clocks` | bdbc856 |
-| throughput | `ensemble_cycles` at most 12,750 | 11,124 | testbench `+test=workload` | eec71ea |
-| restart test | passes under 50,000 core cycles | passes, 47,967 core cycles | testbench `+test=restart` | eec71ea |
-| static IR drop | 3% per rail | 0.05% on VDD and on VSS, fed over the TopMetal1 pins | sign-off `first` | 8ddca84 |
+| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +1.239 ns (slow, func) | sign-off `final` | e8dd812 |
+| all clocks, both corners, both modes | setup and hold met | setup +1.239 ns, hold +0.057 ns (fast, func) | sign-off `final` | e8dd812 |
+| resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) | sign-off `final` | e8dd812 |
+| skew | 0.6 ns `cclk`, 0.8 ns others | 0.325, 0.280, 0.157, 0.136 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow) | `make check_clocks`, `route_gate_pin` | 25ea08e |
+| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.404, 2.634, 1.187, 1.646 ns (slow) | `make check_clocks`, `route_gate_pin` | 25ea08e |
+| root clock gates at their clock entry | at the clock pin | 19.6, 33.0, 21.7, 19.6 um from the pin | `make check_routed`, `route_gate_pin` | 25ea08e |
+| throughput | `ensemble_cycles` at most 12,750 | 11,124 | sign-off `final` (testbench `+test=workload`) | e8dd812 |
+| restart test | passes under 50,000 core cycles | passes, 47,967 core cycles | sign-off `final` (testbench `+test=restart`) | e8dd812 |
+| static IR drop | 3% per rail | 0.054% on VDD and on VSS, fed over the TopMetal1 pins | sign-off `final` | e8dd812 |
 | size | about 105,000 cells | 126,920 synthesized cells with three engines | `make synth` | bdbc856 |
-| utilization | 62% | 63.2% routed | `route_ports` (runs/clock_tree_routing.rst) | 8ddca84 |
-| outline | about 5:1 | 5,397.6 x 1,077.3 um (5.01:1, 5.81 mm2) | doc/floorplan.rst | df8e0e5 |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | sign-off `next` | eec71ea |
-| LVS, routing, antennas, IR, power, gate simulation, equivalence | pass | pass | sign-off `first` | 8ddca84 |
+| utilization | 62% | 61.6% routed (58.8% placed) | `make check_routed`, `route_gate_pin` | 25ea08e |
+| outline | about 5:1 | 5,443.2 x 1,088.64 um (5.00:1, 5.93 mm2) | doc/floorplan.rst | 25ea08e |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | sign-off `final` | e8dd812 |
+| mutants | the command's bars | 26 of 30 over all modules (bar 26), 17 of 20 in control logic | sign-off `final` | e8dd812 |
+| DRC, LVS, routing, antennas, IR, power, gate simulation, equivalence | pass | pass (DRC with the kit's main rules) | sign-off `final` | e8dd812 |
 
 ## RTL freeze
 
-The RTL is frozen at commit bdbc856. The synthesized netlist then has 126,920 cells and 2,040,537 um2 of standard cells. At 62% utilization and about 5:1, with the growth measured through scan, placement, the clock tree and repair, that gives the die of 5,397.6 by 1,077.3 um derived in doc/floorplan.rst. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL is frozen at commit bdbc856. The synthesized netlist then has 126,920 cells and 2,040,537 um2 of standard cells. At 62% utilization after routing and 5:1, with the growth measured through scan, placement, the clock tree and repair, that gives the die of 5,443.2 by 1,088.64 um derived in doc/floorplan.rst. The first outline (5,397.6 by 1,077.3 um) was sized from a trial of the tree stage and gave 63.2% after routing. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass, unit testbenches, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock trees, routing, fill and GDS, and the project's own checks (floorplan targets, clock tree targets, SRAM inputs without reset, scan shift through every chain, control outputs known after reset, equivalence of the routed netlist).
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build and in the four-state simulator with the RTL's assertions live, unit testbenches, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock trees with each root gate at its clock pin, routing, fill and GDS, a whole sign-off run with every check passed, and the project's own checks (floorplan targets, routed utilization and root gates, clock tree targets, SRAM inputs without reset, scan shift through every chain, control outputs known after reset, equivalence of the routed netlist).
 
-Open items, also listed in `signoff/pending` where sign-off judges them:
+Open items:
 
-- Mutants: 25 of 30 caught over all modules (bar 26), survivors 0, 4, 8, 23 and 26; control logic meets its bar (17 of 20). Measured by run `mutants_now` on commit eec71ea.
-- DRC had not finished in the whole run when this was written, so it is not counted as passed.
-- In the four-state simulator 8 of the 12 testbench runs give wrong records, although the sign-off build and the netlist simulations pass them. The cause is not found. That simulator is the one that checks the SRAM wrapper's assertion at the top level (listed in tests/known_misses.txt).
-- The root clock gates of the core and sample domains stand about 1.3 mm inside the west region, not at their clock pins. Moving them there broke shift-mode removal at the reset synchronizers (runs/clock_tree_routing.rst).
-- Routed utilization is 63.2% against 62%.
-- The block is about 127,000 cells and 2.04 mm2 of cells against the requirement's estimate of 105,000 cells and 1.9 mm2, so the outline is 21% larger than the requirement's 4.8 mm2.
+- DRC in the sign-off run uses the kit's main rules (`[decks] extra_rules = false`, as at a release of this size). The extra rules run on one core and had not ended after more than an hour on this die. In the whole run `first` five of their six groups finished with no marker, and on the final GDS three groups finished with no marker before the run was stopped (runs/signoff.rst).
+- The sample clock's insertion delay is 2.634 ns at the slow corner against 2.7 ns. Its tree starts at the pin in the north-west corner and reaches the input FIFO's sample-domain registers about 3.9 mm east.
+- The block is about 127,000 cells and 2.04 mm2 of cells against the requirement's estimate of 105,000 cells and 1.9 mm2, so the outline is 23% larger than the requirement's 4.8 mm2.
 - The locked limits give a planned size of 210,000 cells, twice the requirement's 105,000, so the sign-off size check judges against a figure that does not match the requirement.
 - The core has no Metal5 straps; Metal5 is used over the SRAMs only, because straps joined to the rails blocked vertical routing. The IR-drop figure is fed over every TopMetal1 pin, so it shows little of the chip's real feed.
 - After a register reset, commit numbers count from 1 again and can alias a core bank of the same number (design review R3-5).
+- Four mutants of the all-module draw survive (0, 4, 8 and 26). Each changes only timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
 - The design is flat, so flat timing across a hierarchy has nothing to add.
 
 ## Building
@@ -55,7 +55,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 |---|---|
 | `make synth` | netlist `build/synth/tambourin.v` |
 | `make place` | floorplan, scan, power grid and placement in `build/layout/`, then the floorplan check |
-| `make route` | clock trees, routing, fill, extraction, GDS and the clock tree check |
+| `make route` | clock trees, routing, fill, extraction, GDS, the clock tree check and the routed layout check |
 | `make early-placed` | sign-off of constraints on the placed layout |
 | `make units` | unit testbenches |
 | `make function` | sign-off of the testbench, design description and locked limits |
