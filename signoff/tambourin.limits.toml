@@ -64,3 +64,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_ensemble_cycles"
 max = 12750
+
+# outline at the specification's 62% utilization: routed cell area of the frozen netlist (2.546 mm2)
+# over 62%, plus the ten macros (1.502 mm2), at 5:1 with 20 um margins on the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 5930000
