@@ -98,7 +98,8 @@
       "+test=stall",
       "+test=sample_stop",
       "+test=link_stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=register_alias"
     ],
     "timescale": "1ns/1ps"
   },

@@ -169,8 +169,8 @@ Later changes
    * - R3-5
      - After a register reset, commit numbers count from 1 again, so a core bank that still holds an older configuration of the same number cannot be told apart from a new one.
      - minor
-     - None yet (open). Keeping the numbering through a register reset needs a register that no domain's reset clears.
-     - none
+     - Fixed. The sample and core domains each keep the number of the last configuration they received, and the register domain reads both through bit-wise synchronizers (static outside a transfer, taken once stable for two cycles). The first commit after a register reset is numbered after the newest of them, so a held number is never given to a new configuration. Failing case: configuration 1 held by both partners, register reset alone in the middle of an ensemble, then a commit with other bases. The frozen RTL numbered it 1 again and filtered the ensemble in flight with the new bank under a header naming configuration 1 (512 wrong records); the same happened with a partner reset after the register reset (34 wrong records).
+     - ``register_alias`` (register reset alone, then with a sample reset, a core reset and both), model test ``commit_number``
    * - R3-6
      - The specification said both that a core reset keeps every output FIFO entry written before it and that a frame closed early has its missing records filled with zero words. A reset that falls between the three entries of one record leaves that record partly written, which the second rule did not allow.
      - minor

@@ -270,6 +270,8 @@ Ordering of accesses and events
      - the second is refused with ``reg_error``; the waiting one is unchanged
    * - ``COMMIT`` and ``beam_ensemble_start`` in the same period
      - the order is free: the new configuration is active from this ensemble or from the next, and the frame header names the one used
+   * - ``COMMIT`` after a register reset while the sample or core domain holds a configuration
+     - numbered after the newest number held, never with a held one (rule in the specification, Configuration)
    * - write to a configuration register and ``COMMIT`` of earlier values in flight
      - the transfer holds a snapshot taken at the ``COMMIT``; later writes go into the next commit
    * - ensemble memory write and read on one macro

@@ -209,11 +209,13 @@ The input FIFO is a flop FIFO of 8 entries. An entry holds the four beams' I/Q s
 Configuration
 -------------
 
-Configuration lives in the register domain. A write to ``COMMIT`` numbers the configuration (8 bits, counting from 1 after reset) and transfers it with a request/acknowledge handshake on held data into a pending copy in the sample and core domains. The sample domain moves its pending copy to active on the sample that carries ``beam_ensemble_start``, and tags each FIFO entry of that ensemble with the configuration number. The core keeps two basis banks, each with its number, and selects the bank for a gate by matching the gate's tag. A new configuration is loaded into the bank that is not in use by the newest tag the core has received.
+Configuration lives in the register domain. A write to ``COMMIT`` numbers the configuration (8 bits, 1 to 255 and then 1 again, since 0 is the number of the defaults) and transfers it with a request/acknowledge handshake on held data into a pending copy in the sample and core domains. The sample domain moves its pending copy to active on the sample that carries ``beam_ensemble_start``, and tags each FIFO entry of that ensemble with the configuration number. The core keeps two basis banks, each with its number, and selects the bank for a gate by matching the gate's tag. A new configuration is loaded into the bank that is not in use by the newest tag the core has received.
 
 A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use.
 
-After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain clears its committed set and its numbering, so a later reset of the sample or core domain is followed by no offer until the host commits again. Until a configuration is loaded the sample domain uses the defaults (number 0). The core stops waiting for the entry of a loaded number once it sees a sample reset, because a reset sample domain may never activate that number. A tag that matches no core bank selects the newest loaded bank and sets the configuration-missing status bit. After a core reset both banks hold the defaults under number 0.
+After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain clears its committed set, so a later reset of the sample or core domain is followed by no offer until the host commits again.
+
+The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. Until a configuration is loaded the sample domain uses the defaults (number 0). The core stops waiting for the entry of a loaded number once it sees a sample reset, because a reset sample domain may never activate that number. A tag that matches no core bank selects the newest loaded bank and sets the configuration-missing status bit. After a core reset both banks hold the defaults under number 0.
 
 Stop
 ----

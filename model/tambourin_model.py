@@ -301,6 +301,20 @@ def process_ensemble(ensemble, config, overrun_gates=()):
     return results
 
 
+def number_after(number):
+    return 1 if number == 255 else number + 1
+
+
+def commit_number(previous, sample_held=0, core_held=0):
+    """Number of a commit. previous is the last commit's number, or 0 after a register reset; the
+    partners' numbers are those of the last configuration each received (0 after its own reset)."""
+    if previous:
+        return number_after(previous)
+    newest = sample_held if sample_held else core_held
+    first = number_after(newest)
+    return number_after(core_held) if first == core_held else first
+
+
 def frame(results, config, ensemble_count=0, config_number=1, start_status=0, incomplete=0,
           valid=True):
     """Cable words of one frame.

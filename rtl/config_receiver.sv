@@ -7,7 +7,8 @@ module config_receiver #(
   input  logic [WIDTH-1:0] data,
   output logic             ack,
   output logic             config_valid,
-  output logic [WIDTH-1:0] config_data
+  output logic [WIDTH-1:0] config_data,
+  output logic [7:0]       number
 );
 
   logic req_seen;
@@ -36,6 +37,15 @@ module config_receiver #(
   always_ff @(posedge clk) begin
     if (req_seen && !req_seen_last) begin
       config_data <= data;
+    end
+  end
+
+  // number of the last configuration received, read by the register domain after its own reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number <= 8'd0;
+    end else if (req_seen && !req_seen_last) begin
+      number <= data[7:0];
     end
   end
 

@@ -21,11 +21,13 @@ module register_file (
   input  logic          sample_config_ack,
   output logic [27:0]   sample_config_data,
   input  logic          sample_pending_empty,
+  input  logic [7:0]    sample_config_number,
 
   output logic          core_config_req,
   input  logic          core_config_ack,
   output logic [1042:0] core_config_data,
-  input  logic          core_bank_free
+  input  logic          core_bank_free,
+  input  logic [7:0]    core_config_number
 );
 
   localparam logic [7:0]  ADDRESS_ID = 8'h00;
@@ -333,10 +335,66 @@ module register_file (
     end
   end
 
+  // numbers held by the partners
+  // After a register reset the sample and core domains may still hold configurations under the old
+  // numbers, so numbering goes on after the newest of them. Each receiver's number is static except at
+  // a transfer, which this domain starts, and at a partner reset, so a bit-wise synchronizer serves; a
+  // value is taken only once it reads the same on two cycles.
+  logic [7:0] sample_number_seen;
+  logic [7:0] core_number_seen;
+  logic [7:0] sample_number_last;
+  logic [7:0] core_number_last;
+  logic [7:0] sample_number_held;
+  logic [7:0] core_number_held;
+
+  for (genvar i = 0; i < 8; i++) begin : g_number_sync
+    sync_cell u_sample_number_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (sample_config_number[i]),
+      .q     (sample_number_seen[i])
+    );
+
+    sync_cell u_core_number_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (core_config_number[i]),
+      .q     (core_number_seen[i])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_number_last <= 8'd0;
+      core_number_last <= 8'd0;
+      sample_number_held <= 8'd0;
+      core_number_held <= 8'd0;
+    end else begin
+      sample_number_last <= sample_number_seen;
+      core_number_last <= core_number_seen;
+      if (sample_number_seen == sample_number_last) begin
+        sample_number_held <= sample_number_seen;
+      end
+      if (core_number_seen == core_number_last) begin
+        core_number_held <= core_number_seen;
+      end
+    end
+  end
+
   // commit
+  // numbers run 1 to 255 and skip 0, the defaults' number
+  function automatic logic [7:0] number_after(logic [7:0] number);
+    return (number == 8'd255) ? 8'd1 : number + 8'd1;
+  endfunction
+
+  logic [7:0] newest_held;
+  logic [7:0] first_number;
   logic [7:0] commit_number_next;
 
-  assign commit_number_next = (commit_number == 8'd255) ? 8'd1 : commit_number + 8'd1;
+  assign newest_held = (sample_number_held != 8'd0) ? sample_number_held : core_number_held;
+  assign first_number = (number_after(newest_held) == core_number_held) ? number_after(core_number_held)
+                                                                         : number_after(newest_held);
+  assign commit_number_next = (commit_number == 8'd0) ? first_number : number_after(commit_number);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -133,6 +133,7 @@ module tambourin #(
   logic                           sample_config_valid;
   logic [SAMPLE_CONFIG_WIDTH-1:0] sample_config;
   logic                           sample_pending_empty;
+  logic [7:0]                     sample_config_number;
 
   logic                           core_config_req;
   logic                           core_config_ack;
@@ -140,6 +141,7 @@ module tambourin #(
   logic                           core_config_valid;
   logic [CORE_CONFIG_WIDTH-1:0]   core_config;
   logic                           core_bank_free;
+  logic [7:0]                     core_config_number;
 
   register_file u_register_file (
     .test_mode            (test_mode),
@@ -162,10 +164,12 @@ module tambourin #(
     .sample_config_ack    (sample_config_ack),
     .sample_config_data   (sample_config_data),
     .sample_pending_empty (sample_pending_empty),
+    .sample_config_number (sample_config_number),
     .core_config_req      (core_config_req),
     .core_config_ack      (core_config_ack),
     .core_config_data     (core_config_data),
-    .core_bank_free       (core_bank_free)
+    .core_bank_free       (core_bank_free),
+    .core_config_number   (core_config_number)
   );
 
   config_receiver #(.WIDTH(SAMPLE_CONFIG_WIDTH)) u_sample_config (
@@ -175,7 +179,8 @@ module tambourin #(
     .data         (sample_config_data),
     .ack          (sample_config_ack),
     .config_valid (sample_config_valid),
-    .config_data  (sample_config)
+    .config_data  (sample_config),
+    .number       (sample_config_number)
   );
 
   config_receiver #(.WIDTH(CORE_CONFIG_WIDTH)) u_core_config (
@@ -185,7 +190,8 @@ module tambourin #(
     .data         (core_config_data),
     .ack          (core_config_ack),
     .config_valid (core_config_valid),
-    .config_data  (core_config)
+    .config_data  (core_config),
+    .number       (core_config_number)
   );
 
   // sample domain and input FIFO

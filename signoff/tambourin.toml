@@ -94,8 +94,9 @@ from = [
   "u_register_file.sample_config_req", "u_register_file.core_config_req",
   "u_sample_config.ack", "u_core_config.ack",
   "u_sample_domain.u_sequencer.pending_valid", "u_core_domain.u_tracker.load_pending",
+  "u_sample_config.number", "u_core_config.number",
 ]
-reason = "configuration request and acknowledge levels and the pending and bank status bits, each taken by a two-stage synchronizer"
+reason = "configuration request and acknowledge levels, the pending and bank status bits and the received configuration numbers (static outside a transfer), each bit taken by a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

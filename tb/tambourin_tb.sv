@@ -558,9 +558,12 @@ module tambourin_tb;
   config_t history [$];
   int commit_number = 0;
 
+  bit numbering_after_reset = 0;
+
   function automatic void register_reset_model();
     shadow = default_config();
     commit_number = 0;
+    numbering_after_reset = 1;
   endfunction
 
   // coefficients past N and past K must not count, so they carry random values that a run keeps
@@ -718,7 +721,17 @@ module tambourin_tb;
     register_write(ADDR_COMMIT, 16'h0001, error);
     refused = error;
     if (!error) begin
-      commit_number = (commit_number + 1) % 256;
+      // after a register reset the number follows the newest one that the partners hold, read back here
+      if (numbering_after_reset) begin
+        logic [15:0] status;
+        bit status_error;
+        register_read(ADDR_STATUS, status, status_error);
+        commit_number = int'(status[15:8]);
+        check("commit_number_nonzero", commit_number != 0, $sformatf("STATUS 0x%04h after a COMMIT", status));
+        numbering_after_reset = 0;
+      end else begin
+        commit_number = (commit_number == 255) ? 1 : commit_number + 1;
+      end
       c = shadow;
       c.number = 8'(commit_number);
       history.push_back(c);
@@ -1033,8 +1046,13 @@ module tambourin_tb;
       if (!slot_pending[slot] || slot_serial[slot] != serial) continue;
       for (int h = history.size() - 1; h >= -1 && !matched; h--) begin
         config_t c;
+        bit newer;
         c = (h >= 0) ? history[h] : default_config();
         if (int'(c.number) != int'(config_word[15:8])) continue;
+        // a number names one configuration only, its newest commit
+        newer = 0;
+        for (int later = h + 1; later < history.size(); later++) if (history[later].number == c.number) newer = 1;
+        if (newer) continue;
         if (firings_of(c) != slot_firings[slot]) continue;
         compute_expected(slot, c);
         mismatches = compare_records(checkable, first);
@@ -2103,6 +2121,90 @@ module tambourin_tb;
     join
   endtask
 
+  // commit numbers after a reset of the register domain alone, with the partners holding older numbers
+  function automatic int number_after(int number);
+    return (number == 255) ? 1 : number + 1;
+  endfunction
+
+  task automatic alias_commit(string name, config_t c, int expected);
+    configure_used(c);
+    wait_commit_done();
+    check(name, commit_number == expected, $sformatf("COMMIT numbered %0d, expected %0d", commit_number, expected));
+  endtask
+
+  task automatic run_register_alias();
+    config_t c [6];
+    int firings;
+    int held;
+    int target;
+    watchdog_us = 1500.0;
+    start_up();
+    firings = random_range(2, 3);
+    for (int i = 0; i < 6; i++)
+      c[i] = make_config(firings, 1 + i % 3, random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    strict = 1;
+    strict_serial = ensemble_serial;
+
+    // numbering from 1 while no domain holds a configuration
+    configure(c[0]);
+    check("alias_first_number", commit_number == 1, $sformatf("first COMMIT numbered %0d", commit_number));
+    target = frames_matched + 1;
+    send_ensemble(firings, commit_number);
+    wait_matched(target, 300.0);
+
+    // register reset alone in the middle of an ensemble: both partners hold 1, the commit takes 2, and the
+    // ensemble in flight keeps configuration 1
+    held = commit_number;
+    target = frames_matched + 2;
+    fork
+      send_ensemble(firings, held);
+      begin
+        wait (sending && sample_index_in_firing > 600);
+        pulse_reset(REGISTER);
+        wait_us(1.0);
+        alias_commit("alias_after_register_reset", c[1], number_after(held));
+      end
+    join
+    send_ensemble(firings, commit_number);
+    wait_matched(target, 400.0);
+
+    // sample domain reset after the register reset: only the core holds the newest number
+    held = commit_number;
+    pulse_reset(REGISTER);
+    wait_us(1.0);
+    pulse_reset(SAMPLE);
+    wait_us(1.0);
+    alias_commit("alias_core_holds", c[2], number_after(held));
+    target = frames_matched + 1;
+    send_ensemble(firings, commit_number);
+    wait_matched(target, 300.0);
+
+    // core reset after the register reset: only the sample domain holds the newest number
+    held = commit_number;
+    pulse_reset(REGISTER);
+    wait_us(1.0);
+    pulse_reset(CORE);
+    wait_us(1.0);
+    alias_commit("alias_sample_holds", c[3], number_after(held));
+    strict_serial = ensemble_serial;
+    target = frames_matched + 1;
+    send_ensemble(firings, commit_number);
+    wait_matched(target, 300.0);
+
+    // with both partners reset too, no domain holds a number, and numbering starts again at 1
+    pulse_reset(REGISTER);
+    wait_us(1.0);
+    pulse_reset(SAMPLE);
+    pulse_reset(CORE);
+    wait_us(1.0);
+    alias_commit("alias_none_held", c[4], 1);
+    strict_serial = ensemble_serial;
+    target = frames_matched + 1;
+    send_ensemble(firings, commit_number);
+    wait_matched(target, 300.0);
+    expect_no_pending();
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2118,6 +2220,7 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
+      "register_alias": run_register_alias();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     wait_us(1.0);

@@ -422,3 +422,26 @@ def test_command_line(tmp_path):
     subprocess.run([sys.executable, str(script), "--config", str(CASES / "model_small_config.hex"),
                     "--rf", str(CASES / "model_small_rf.hex"), "--output", str(output)], check=True)
     assert output.read_text() == (CASES / "model_small_frame.hex").read_text()
+
+
+@pytest.mark.parametrize("previous, sample_held, core_held, expected", [
+    (0, 0, 0, 1),
+    (1, 1, 1, 2),
+    (255, 255, 255, 1),
+    (0, 1, 1, 2),
+    (0, 0, 7, 8),
+    (0, 7, 0, 8),
+    (0, 255, 255, 1),
+    (0, 6, 7, 8),
+    (0, 0, 255, 1),
+])
+def test_commit_number(previous, sample_held, core_held, expected):
+    assert model.commit_number(previous, sample_held, core_held) == expected
+
+
+def test_commit_number_never_held():
+    # the core holds the sample's number, or the one after it when a sample reset lost a transfer
+    for sample_held in range(1, 256):
+        for core_held in (0, sample_held, model.number_after(sample_held)):
+            number = model.commit_number(0, sample_held, core_held)
+            assert number not in (0, sample_held, core_held)
