@@ -13,6 +13,7 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/views.mk
 include tests/checks.mk
 
 synth: $(SYNTH_NETLIST)

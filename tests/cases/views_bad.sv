@@ -1,0 +1,8 @@
+module views_bad (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] data_in,
+  output logic [3:0] data_out,
+  output logic       valid
+);
+endmodule

@@ -1,0 +1,1 @@
+set_load 0.02 [all_outputs]
