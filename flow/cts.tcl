@@ -1,4 +1,5 @@
 set corners {slow fast}
+set modes func
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/5_detail_place.odb
 source $::env(FLOW_DIR)/settings.tcl
@@ -28,8 +29,14 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
-# Hold is repaired with 0.1 ns in hand at both corners. The SRAM data and mask inputs have hold times of up
-# to 1 ns that grow as their input slew falls, so small changes of wire after routing move them.
+# The shift mode joins after setup repair, as its 50 ns clocks leave it far from setup limits. With both modes
+# loaded, the setup repair here began from another slack and was taken back in full.
+lappend modes shift
+read_constraints
+
+# Hold and removal are repaired with 0.1 ns in hand in both modes and at both corners. The SRAM data and mask
+# inputs have hold times of up to 1 ns that grow as their input slew falls, so small changes of wire after
+# routing move them.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 detailed_placement

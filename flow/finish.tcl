@@ -1,4 +1,5 @@
 set corners {slow fast}
+set modes {func shift}
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/9_eco.odb
 source $::env(FLOW_DIR)/settings.tcl

@@ -11,28 +11,55 @@ if {$parasitics ne "extracted"} {
 set report $layout_dir/reports/${stage}_timing.rpt
 file mkdir [file dirname $report]
 
-# worst and total slack of each clock and corner, recovery in its own group
+# worst and total slack of each check, by mode and corner
+set report_modes [expr {[info exists modes] && [info exists ::clock_tree_built] ? $modes : "func"}]
 set summary [open $layout_dir/reports/${stage}_slack.tsv w]
-puts $summary "corner\tgroup\twns_ns\ttns_ns\tfailing"
-foreach corner $corners {
-  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  foreach group {cclk sclk lclk pclk asynchronous} {
-    set ends [find_timing_paths {*}$scope -path_delay max -path_group $group -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach end $ends {
-      set total [expr {$total + [get_property $end slack]}]
+puts $summary "mode\tcorner\tcheck\twns_ns\ttns_ns\tfailing\tendpoint"
+foreach mode $report_modes {
+  foreach corner $corners {
+    if {[llength $corners] == 1 && [llength $report_modes] == 1} {
+      set scope {}
+    } elseif {$mode eq "func"} {
+      set scope [list -scenes $corner]
+    } else {
+      set scope [list -scenes ${mode}_$corner]
     }
-    set worst [lindex [find_timing_paths {*}$scope -path_delay max -path_group $group -group_path_count 1] 0]
-    set wns [expr {$worst eq "" ? "none" : [format %.3f [get_property $worst slack]]}]
-    puts $summary "$corner\t$group\t$wns\t[format %.3f $total]\t[llength $ends]"
+    foreach {delay checks} {max {setup recovery} min {hold removal}} {
+      foreach check $checks {
+        set worst($check) none
+        set endpoint($check) -
+        set total($check) 0.0
+        set failing($check) 0
+      }
+
+      # Recovery and removal have a path group of their own, so the worst path of each group finds every check.
+      # Output, latch and clock gating checks count as setup or hold.
+      foreach end [find_timing_paths {*}$scope -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set check [lindex [$end check_role] end]
+        if {$check ni $checks} {
+          error "timing_report: a $delay path ends on a $check check"
+        }
+        set slack [get_property $end slack]
+        if {$worst($check) eq "none" || $slack < $worst($check)} {
+          set worst($check) $slack
+          set endpoint($check) [get_full_name [get_property $end endpoint]]
+        }
+      }
+
+      foreach end [find_timing_paths {*}$scope -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set check [lindex [$end check_role] end]
+        set total($check) [expr {$total($check) + [get_property $end slack]}]
+        incr failing($check)
+      }
+
+      foreach check $checks {
+        if {$worst($check) ne "none"} {
+          set worst($check) [format %.3f $worst($check)]
+        }
+        puts $summary "$mode\t$corner\t$check\t$worst($check)\t[format %.3f $total($check)]\t$failing($check)\t$endpoint($check)"
+      }
+    }
   }
-  set ends [find_timing_paths {*}$scope -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach end $ends {
-    set total [expr {$total + [get_property $end slack]}]
-  }
-  set hold [lindex [find_timing_paths {*}$scope -path_delay min -group_path_count 1 -sort_by_slack] 0]
-  puts $summary "$corner\thold\t[format %.3f [get_property $hold slack]]\t[format %.3f $total]\t[llength $ends]"
 }
 close $summary
 

@@ -1,30 +1,40 @@
-run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct
-place_trial,synthesized 126961 cells,global_place,-719.88,-11773346,-0.71,not routed,not run,2359890,56.5
-place_trial,synthesized 126961 cells,detail_place,0.946,0,-0.71,10069 gcells,not run,2441313,58.5
-place_grid,synthesized 126961 cells,global_place,-3.283,-516.80,-0.70,not routed,not run,2454128,61.0
-place_grid,synthesized 126961 cells,detail_place,1.138,0,-0.70,1 gcell,not run,2446291,60.8
-place_buffers,synthesized 126961 cells,global_place,-4.684,-7389.68,-0.70,not routed,not run,2426460,60.3
-place_buffers,synthesized 126961 cells,detail_place,0.556,0,-0.70,4 gcells,not run,2432488,60.4
-place_timing,synthesized 126961 cells,global_place,0.221,0,-0.70,not routed,not run,2428315,60.3
-place_timing,synthesized 126961 cells,detail_place,1.380,0,-0.70,3 gcells,not run,2434594,60.5
-place_final,synthesized 126883 cells,global_place,0.710,0,-0.70,not routed,not run,2426750,60.3
-place_final,synthesized 126883 cells,detail_place,1.260,0,-0.70,1 gcell,not run,2433562,60.4
-synth_first,ENGINES=3 first engine,synthesis,,,,,,2550000,
-synth_engine,ENGINES=3 shared multipliers,synthesis,,,,,,2041314,
-route_first,synthesized 126883 cells,final,0.760,0,0.066,0 (1 gcell edge over adjusted capacity),0,2557900,63.5
-route_ports,synthesized 126883 cells,detail_place,1.369,0,-0.699,2 gcell edges over adjusted capacity,not run,2435603,60.5
-route_ports,synthesized 126883 cells,cts,1.103,0,0.100,not routed,not run,2535350,63.0
-route_ports,synthesized 126883 cells,global_route,1.112,0,0.100,0 (1 gcell edge over adjusted capacity),not run,2544854,63.2
-route_ports,synthesized 126883 cells,detail_route,1.120,0,0.082,0 (1 gcell edge over adjusted capacity),0,2544854,63.2
-route_ports,synthesized 126883 cells,final,1.264,0,0.061,0 (1 gcell edge over adjusted capacity),0,2545150,63.2
-route_gate,synthesized 126883 cells,cts,0.885,0,0.100,not routed,not run,2541143,63.1
-route_gate,synthesized 126883 cells,global_route,0.971,0,0.100,0 (3 gcell edges over adjusted capacity),not run,2552799,63.4
-route_gate,synthesized 126883 cells,detail_route,0.963,0,0.072,0 (3 gcell edges over adjusted capacity),0,2552799,63.4
-route_gate,synthesized 126883 cells,final,,,-0.054,0 (3 gcell edges over adjusted capacity),0,2553000,63.4
-next,synthesized 126920 cells (bdbc856),final (sign-off slack),1.055,0,0.069,0,0,,
-route_gate_pin,synthesized 126920 cells (bdbc856),detail_place,1.091,0,-0.698,not routed,not run,2430930,58.8
-route_gate_pin,synthesized 126920 cells (bdbc856),cts,1.181,0,0.100,not routed,not run,,
-route_gate_pin,synthesized 126920 cells (bdbc856),global_route,1.071,0,0.100,0 (3 gcell edges over adjusted capacity),not run,,
-route_gate_pin,synthesized 126920 cells (bdbc856),final,1.012,0,0.064,0 (3 gcell edges over adjusted capacity),0,2545845,61.6
-gate_quick,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,0,0,,
-final,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,0,0,2545845,61.6
+run,netlist,stage,func_wns_ns,func_tns_ns,func_hold_ns,func_recovery_ns,func_removal_ns,shift_wns_ns,shift_tns_ns,shift_hold_ns,shift_recovery_ns,shift_removal_ns,overflow,drc,area_um2,utilization_pct
+place_trial,synthesized 126961 cells,global_place,-719.88,-11773346,-0.71,,,,,,,,not routed,not run,2359890,56.5
+place_trial,synthesized 126961 cells,detail_place,0.946,0,-0.71,,,,,,,,10069 gcells,not run,2441313,58.5
+place_grid,synthesized 126961 cells,global_place,-3.283,-516.80,-0.70,,,,,,,,not routed,not run,2454128,61.0
+place_grid,synthesized 126961 cells,detail_place,1.138,0,-0.70,,,,,,,,1 gcell,not run,2446291,60.8
+place_buffers,synthesized 126961 cells,global_place,-4.684,-7389.68,-0.70,,,,,,,,not routed,not run,2426460,60.3
+place_buffers,synthesized 126961 cells,detail_place,0.556,0,-0.70,,,,,,,,4 gcells,not run,2432488,60.4
+place_timing,synthesized 126961 cells,global_place,0.221,0,-0.70,,,,,,,,not routed,not run,2428315,60.3
+place_timing,synthesized 126961 cells,detail_place,1.380,0,-0.70,,,,,,,,3 gcells,not run,2434594,60.5
+place_final,synthesized 126883 cells,global_place,0.710,0,-0.70,,,,,,,,not routed,not run,2426750,60.3
+place_final,synthesized 126883 cells,detail_place,1.260,0,-0.70,,,,,,,,1 gcell,not run,2433562,60.4
+synth_first,ENGINES=3 first engine,synthesis,,,,,,,,,,,,,2550000,
+synth_engine,ENGINES=3 shared multipliers,synthesis,,,,,,,,,,,,,2041314,
+route_first,synthesized 126883 cells,final,0.760,0,0.066,,,,,,,,0 (1 gcell edge over adjusted capacity),0,2557900,63.5
+route_ports,synthesized 126883 cells,detail_place,1.369,0,-0.699,,,,,,,,2 gcell edges over adjusted capacity,not run,2435603,60.5
+route_ports,synthesized 126883 cells,cts,1.103,0,0.100,,,,,,,,not routed,not run,2535350,63.0
+route_ports,synthesized 126883 cells,global_route,1.112,0,0.100,,,,,,,,0 (1 gcell edge over adjusted capacity),not run,2544854,63.2
+route_ports,synthesized 126883 cells,detail_route,1.120,0,0.082,,,,,,,,0 (1 gcell edge over adjusted capacity),0,2544854,63.2
+route_ports,synthesized 126883 cells,final,1.264,0,0.061,,,,,,,,0 (1 gcell edge over adjusted capacity),0,2545150,63.2
+route_gate,synthesized 126883 cells,cts,0.885,0,0.100,,,,,,,,not routed,not run,2541143,63.1
+route_gate,synthesized 126883 cells,global_route,0.971,0,0.100,,,,,,,,0 (3 gcell edges over adjusted capacity),not run,2552799,63.4
+route_gate,synthesized 126883 cells,detail_route,0.963,0,0.072,,,,,,,,0 (3 gcell edges over adjusted capacity),0,2552799,63.4
+route_gate,synthesized 126883 cells,final,,,-0.054,,,,,,,,0 (3 gcell edges over adjusted capacity),0,2553000,63.4
+next,synthesized 126920 cells (bdbc856),final (sign-off slack),1.055,0,0.069,,,,,,,,0,0,,
+route_gate_pin,synthesized 126920 cells (bdbc856),detail_place,1.091,0,-0.698,,,,,,,,not routed,not run,2430930,58.8
+route_gate_pin,synthesized 126920 cells (bdbc856),cts,1.181,0,0.100,,,,,,,,not routed,not run,,
+route_gate_pin,synthesized 126920 cells (bdbc856),global_route,1.071,0,0.100,,,,,,,,0 (3 gcell edges over adjusted capacity),not run,,
+route_gate_pin,synthesized 126920 cells (bdbc856),final,1.012,0,0.064,,,,,,,,0 (3 gcell edges over adjusted capacity),0,2545845,61.6
+gate_quick,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,,,,,,,,0,0,,
+final,synthesized 126920 cells (bdbc856),final (sign-off slack),1.239,0,0.057,,,,,,,,0,0,2545845,61.6
+modes_joint,synthesized 126920 cells (bdbc856),cts,0.845,0,0.100,0.241,0.210,4.518,0,0.100,7.275,0.180,not routed,not run,,
+modes_joint,synthesized 126920 cells (bdbc856),global_route,1.005,0,0.100,1.398,0.194,4.849,0,0.100,8.147,0.132,0 (3 gcell edges over adjusted capacity),not run,,
+modes_joint,synthesized 126920 cells (bdbc856),detail_route,0.981,0,0.075,0.974,0.193,4.772,0,0.075,8.139,0.130,0,0,,
+modes_joint,synthesized 126920 cells (bdbc856),final,0.981,0,0.075,0.974,0.193,4.772,0,0.075,8.139,0.130,0,0,2546080,61.6
+modes_joint,synthesized 126920 cells (bdbc856),final (sign-off slack),1.138,0,0.075,3.604,0.196,4.610,0,0.075,7.891,0.155,0,0,,
+modes_split,synthesized 126920 cells (bdbc856),cts,1.181,0,0.100,0.818,0.209,4.512,0,0.100,6.411,0.181,not routed,not run,,
+modes_split,synthesized 126920 cells (bdbc856),global_route,1.088,0,0.100,0.935,0.194,4.848,0,0.100,7.578,0.131,0 (1 gcell edge over adjusted capacity),not run,,
+modes_split,synthesized 126920 cells (bdbc856),detail_route,1.088,0,0.068,0.934,0.193,4.715,0,0.068,7.459,0.137,0,0,,
+modes_split,synthesized 126920 cells (bdbc856),final,1.088,0,0.068,0.934,0.193,4.715,0,0.068,7.459,0.137,0,0,2543698,61.5
+modes_split,synthesized 126920 cells (bdbc856),final (sign-off slack),1.253,0,0.082,3.042,0.196,4.550,0,0.082,7.197,0.161,0,0,,
