@@ -3,6 +3,8 @@ LAYOUT_THREADS ?= 6
 NETLIST ?= build/synth/tambourin.v
 SDC_FILES ?= constraints/func/layout.sdc
 SDC_SOURCES := $(sort $(wildcard constraints/func/*.sdc))
+SHIFT_SDC_FILES ?= constraints/shift/tambourin.sdc
+SHIFT_SDC_SOURCES := $(sort $(wildcard constraints/shift/*.sdc))
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
@@ -11,7 +13,7 @@ ROUTER ?= $(error ROUTER is not set: include the tools make file)
 OPENROAD_VIEWER ?= openroad
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) FLOW_DIR=flow NETLIST=$(NETLIST) \
-  SDC_FILES="$(SDC_FILES)" THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
+  SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -41,19 +43,21 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/global_place.tcl 
 $(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/4_global_place.odb flow/detail_place.tcl flow/timing_report.tcl
 	$(call layout_stage,detail_place)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_detail_place.odb flow/cts.tcl flow/libraries.tcl flow/timing_report.tcl
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_detail_place.odb flow/cts.tcl flow/libraries.tcl flow/settings.tcl \
+  flow/timing_report.tcl $(SHIFT_SDC_SOURCES)
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl
+$(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl flow/timing_report.tcl
 	$(call layout_stage,global_route)
 
 $(LAYOUT_DIR)/8_detail_route.odb: $(LAYOUT_DIR)/7_global_route.odb flow/detail_route.tcl
 	$(call layout_stage,detail_route)
 
-$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/8_detail_route.odb flow/eco.tcl
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/8_detail_route.odb flow/eco.tcl flow/timing_report.tcl
 	$(call layout_stage,eco)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/9_eco.odb flow/finish.tcl
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/9_eco.odb flow/finish.tcl \
+  flow/timing_report.tcl
 	$(call layout_stage,finish)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
@@ -99,12 +103,17 @@ layout_picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	  $(OPENROAD_VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1
 
 # clock tree targets in each mode and at each corner, on the extracted final layout
+# The parasitics are the hand-off views' per corner, with the kit's via resistance. The flow's own extraction
+# keeps the low via resistance of the wire settings and one capacitance for both corners, and read the sample
+# clock's insertion delay 0.13 ns short.
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast
 
-check_clocks: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/check_clocks.tcl
+check_clocks: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/tambourin_slow.spef $(LAYOUT_DIR)/views/tambourin_fast.spef \
+  flow/check_clocks.tcl
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_SPEF=$(LAYOUT_DIR)/final.spef \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(LAYOUT_DIR)/final.odb \
+	  CHECK_SPEF=$(LAYOUT_DIR)/views/tambourin_$$corner.spef \
 	  CHECK_SDC=constraints/$$mode/tambourin.sdc $(LAYOUT_ENV) $(ROUTER) flow/check_clocks.tcl \
 	    > $(LAYOUT_DIR)/logs/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL) ' $(LAYOUT_DIR)/logs/check_clocks_$${mode}_$$corner.log; \
