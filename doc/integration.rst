@@ -1,0 +1,522 @@
+Tambourin-DPP integration notes
+===============================
+
+The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
+
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``route_gate_pin`` is the routed layout of the netlist of RTL commit bdbc856, and sign-off run ``final`` is the whole sign-off run on that layout.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Source on the chip
+     - Period
+     - Setup uncertainty
+     - Side
+   * - ``cclk``
+     - core
+     - core clock
+     - 7.843 ns (127.5 MHz)
+     - 0.236 ns
+     - west
+   * - ``sclk``
+     - sample
+     - beamformer
+     - 25 ns (40 MHz)
+     - 0.75 ns
+     - north
+   * - ``lclk``
+     - link
+     - serializer
+     - 20 ns (50 MHz)
+     - 0.6 ns
+     - south
+   * - ``pclk``
+     - register
+     - probe controller
+     - 50 ns (20 MHz)
+     - 1.5 ns
+     - west
+
+Hold uncertainty is 50 ps on every clock, and cells and wires carry 5% on-chip variation. In shift mode every clock runs at 50 ns with 1.5 ns setup uncertainty. The clocks are timed at a 50% duty cycle. Every register, memory and port of the block uses the rising edge only.
+
+The clock pins must keep running. A domain is stopped through its stop handshake, which closes the root clock gate, and the logic that takes the stop request and wakes the domain runs on the ungated clock ahead of the gate.
+
+Root clock gates
+^^^^^^^^^^^^^^^^
+
+Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
+
+.. list-table:: Root clock gates, layout run ``route_gate_pin`` (measured)
+   :header-rows: 1
+
+   * - Pin
+     - Pin centre (die, um)
+     - Gate
+     - Gate origin (die, um)
+     - Distance (um)
+   * - ``cclk``
+     - (1.00, 1,024.80)
+     - ``u_core_clock.u_gate.u_cell``
+     - (20.16, 1,024.38)
+     - 19.6
+   * - ``sclk``
+     - (57.12, 1,087.64)
+     - ``u_sample_clock.u_gate.u_cell``
+     - (57.12, 1,054.62)
+     - 33.0
+   * - ``lclk``
+     - (1,637.76, 1.00)
+     - ``u_link_clock.u_gate.u_cell``
+     - (1,637.76, 22.68)
+     - 21.7
+   * - ``pclk``
+     - (1.00, 325.50)
+     - ``u_register_clock.u_gate.u_cell``
+     - (20.16, 325.08)
+     - 19.6
+
+Distances are taken along x plus along y, as the routed layout check measures them.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``) on the extracted layout, and both modes give the same figures.
+
+.. list-table:: Clock trees, layout run ``route_gate_pin`` (measured)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion delay, slow (ns)
+     - Skew, slow (ns)
+     - Insertion delay, fast (ns)
+     - Skew, fast (ns)
+     - Limits, insertion delay and skew (ns)
+   * - ``cclk``
+     - 14,215
+     - 2.404
+     - 0.325
+     - 1.078
+     - 0.133
+     - 3.0 and 0.6
+   * - ``sclk``
+     - 4,098
+     - 2.634
+     - 0.280
+     - 1.179
+     - 0.071
+     - 2.7 and 0.8
+   * - ``lclk``
+     - 327
+     - 1.187
+     - 0.157
+     - 0.522
+     - 0.065
+     - 2.7 and 0.8
+   * - ``pclk``
+     - 3,275
+     - 1.646
+     - 0.136
+     - 0.723
+     - 0.040
+     - 2.7 and 0.8
+
+Balancing at the chip top
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Port budgets are referenced to the mean clock arrival at the block's registers, not to the clock pin. The constraints take the register nearest that mean as the reference pin of every input and output delay. The chip tree therefore treats each clock pin as a sink whose own latency is the mean arrival below, and balances it against the partner's registers on the same clock: ``sclk`` against the beamformer, ``lclk`` against the serializer and ``pclk`` against the probe controller. Any difference between the partner's arrival and the block's mean, at either corner, is taken from the port budgets, so the balance must hold at the slow and the fast corner alike.
+
+``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
+
+.. list-table:: Mean clock arrival, sign-off run ``final`` (measured)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, slow (ns)
+     - Mean arrival, fast (ns)
+     - Port registers
+     - Largest offset of a port register from the mean, slow (ns)
+   * - ``cclk``
+     - 2.297
+     - 1.037
+     - 10
+     - 0.087
+   * - ``sclk``
+     - 2.448
+     - 1.141
+     - 72
+     - 0.090
+   * - ``lclk``
+     - 1.145
+     - 0.519
+     - 87
+     - 0.010
+   * - ``pclk``
+     - 1.595
+     - 0.721
+     - 46
+     - 0.029
+
+The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
+
+Resets
+------
+
+Every reset pin is active low. Assertion is asynchronous and clears the domain at once. Release passes a two-stage synchronizer on the domain's gated clock, and a second one on the ungated clock for the clock controller, so the domain leaves reset on the second rising edge of its clock after the pin rises. A reset also reopens the domain's clock gate and lowers its stop acknowledge. While a domain is in reset, and in the first cycle after its release, its ports accept nothing.
+
+The chip can release a reset at any time in functional use, and the block's constraints bound only the wire from the pin. The core, sample and link reset pins also clear reset flags in their partner domains directly, so every reset pin must be free of glitches. A reset must be held for four periods of the slowest clock among its own domain and its partners, with every clock running, so that every synchronizer on the far side of each crossing sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clears
+     - Partners
+     - Minimum length
+     - What the partners see
+   * - ``cclk_rst_n``
+     - engines, gate queue, dispatcher, packer, input FIFO read side, output FIFO write side, both basis banks (to the defaults under number 0)
+     - sample, link, register
+     - 200 ns
+     - The input FIFO is flushed. The link delivers every entry written before the reset, fills the open frame to 3,078 words and ends it with an invalid trailer, and the next frame carries the core-restart flag. The register domain offers the committed configuration again.
+   * - ``sclk_rst_n``
+     - beam input registers, oscillator, demodulators, input FIFO write side
+     - core, register
+     - 200 ns
+     - The firing in progress is lost. Entries written before the reset are still used, and the core completes the interrupted ensemble's frame with every beam flagged incomplete. Data is dropped until the next ``beam_ensemble_start``. The register domain offers the committed configuration again.
+   * - ``lclk_rst_n``
+     - output FIFO read side, cable interface
+     - core
+     - 80 ns
+     - The output FIFO is flushed and the frame in flight is dropped. The link discards words up to the next frame boundary, and the next header counts the frames lost.
+   * - ``pclk_rst_n``
+     - register file, committed configuration and its numbering, an access in progress (lost without an acknowledge)
+     - sample, core
+     - 200 ns
+     - Nothing at their ports. Their active and pending configurations are kept.
+
+The full effect of each reset is given in the Reset section of the specification. After a register reset alone, commit numbers count from 1 again and can alias a core bank that still holds an older configuration of the same number (design review R3-5, open).
+
+In ``test_mode`` each reset bypasses its synchronizer and reaches every register of its domain directly. The pin is then a synchronous input, timed against its own domain's clock with the budget given under Port budgets. The reset pins must therefore be driven from the tester's clock in step with the domain, or held high, whenever ``test_mode`` is 1.
+
+Stop handshakes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Request
+     - Acknowledge
+     - Woken while stopped by
+   * - core
+     - ``stop_cclk_req``
+     - ``stop_cclk_ack``
+     - an input FIFO write
+   * - sample
+     - ``stop_sclk_req``
+     - ``stop_sclk_ack``
+     - ``beam_valid`` seen high
+   * - link
+     - ``stop_lclk_req``
+     - ``stop_lclk_ack``
+     - a reset of the core domain
+   * - register
+     - ``stop_pclk_req``
+     - ``stop_pclk_ack``
+     - a reset of the sample or core domain
+
+Every request is an asynchronous level that passes a two-stage synchronizer on its domain's ungated clock, so it must come from a register on the chip. Once the domain is idle, its controller closes the gate and raises the acknowledge. When the request falls, the gate opens, the acknowledge falls and the domain moves data within 32 of its own cycles. A domain that is woken opens its gate and lowers the acknowledge, and stops again once idle if the request is still high.
+
+The sample domain raises ``stop_sclk_ack`` 8 ``sclk`` cycles before its gate closes, and takes a sample that arrives in that window or after the gate has closed. The beamformer must send no sample once it has seen ``stop_sclk_ack`` high for 4 ``sclk`` cycles. ``cable_valid`` is low whenever ``stop_lclk_ack`` is high.
+
+Each acknowledge leaves a register on the ungated clock and must be synchronized by its reader. The block bounds the wire from each request pin and to each acknowledge pin to 7.843 ns and sets no other timing on them.
+
+Test pins and scan chains
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional
+     - Shift
+     - Effect of 1
+   * - ``test_mode``
+     - 0
+     - 1
+     - root clock gates open, reset synchronizers bypassed
+   * - ``scan_en``
+     - 0
+     - 1
+     - every scan flop takes its scan input
+
+Both pins are static. The sign-off constraints take them as constants, and the layout bounds their paths to 7.843 ns, so a change settles within one shift period. ``scan_en`` reaches every scan flop through a buffer tree. In functional use ``scan_in`` can be tied and ``scan_out`` is not defined.
+
+No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
+
+.. list-table:: Scan chains, layout run ``route_gate_pin`` (measured)
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Clock
+     - Flops
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - core
+     - ``cclk``
+     - 2,841
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - core
+     - ``cclk``
+     - 2,841
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - core
+     - ``cclk``
+     - 2,841
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - core
+     - ``cclk``
+     - 2,841
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - core
+     - ``cclk``
+     - 2,841
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - sample
+     - ``sclk``
+     - 4,098
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - link
+     - ``lclk``
+     - 325
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - register
+     - ``pclk``
+     - 3,275
+
+A full load takes as many shift cycles as the longest chain has flops. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+
+Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
+
+Port budgets
+------------
+
+Every synchronous port is sampled or launched on the rising edge of its clock. The delays below are the chip's share of each period, measured from the clock edge at the block's mean register arrival (see Balancing at the chip top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+   * - ``beam_rf``, ``beam_valid``, ``beam_firing_start``, ``beam_ensemble_start``
+     - ``sclk``
+     - both
+     - 10.0 and 0.0
+     -
+   * - ``cable_data``, ``cable_valid``
+     - ``lclk``
+     - both
+     -
+     - 9.0 and 0.0
+   * - ``cable_ready``
+     - ``lclk``
+     - both
+     - 9.0 and 0.0
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``pclk``
+     - both
+     - 27.5 and 0.0
+     -
+   * - ``reg_rdata``, ``reg_ack``, ``reg_error``
+     - ``pclk``
+     - both
+     -
+     - 27.5 and 0.0
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - func
+     - 2.0 and 0.0
+     - 2.0 and 0.0
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - shift
+     - 10.0 and 0.0
+     - 10.0 and 0.0
+   * - reset pins
+     - the domain's clock
+     - shift
+     - 10.0 and 0.0
+     -
+
+The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
+
+.. list-table:: Slack inside the block at these budgets, sign-off run ``final`` (measured)
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup or recovery, slow (ns)
+     - Hold or removal, fast (ns)
+   * - beam port inputs
+     - func
+     - 10.408
+     - 0.341
+   * - ``cable_data``, ``cable_valid``
+     - func
+     - 8.742
+     - 0.308
+   * - ``cable_ready``
+     - func
+     - 6.569
+     - 0.226
+   * - register port inputs
+     - func
+     - 18.103
+     - 0.138
+   * - register port outputs
+     - func
+     - 19.894
+     - 0.149
+   * - ``scan_in``
+     - func
+     - 3.219
+     - 0.210
+   * - ``scan_out``
+     - func
+     - 3.490
+     - 0.525
+   * - reset pins
+     - shift
+     - 7.147
+     - 0.157
+
+Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
+
+Supplies and layers
+-------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
+
+.. list-table:: Supply pins, layout run ``route_gate_pin`` (measured)
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First strap centre, x (die, um)
+     - y span (die, um)
+   * - ``VDD``
+     - TopMetal1
+     - 108
+     - 2.2
+     - 50.4
+     - 30.16
+     - 22.46 to 1,066.18
+   * - ``VSS``
+     - TopMetal1
+     - 107
+     - 2.2
+     - 50.4
+     - 55.36
+     - 22.46 to 1,066.18, some straps 0.41 um longer at each end
+
+The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail over both levels together. For the block's share of it, see the power grid section of the floorplan document.
+
+.. list-table:: Supply, sign-off run ``final`` (measured)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the sustained workload, typical corner (1.2 V)
+     - 129.4 mW (about 108 mA)
+   * - static drop on ``VDD``
+     - 0.574 mV (0.048%)
+   * - static drop on ``VSS``
+     - 0.642 mV (0.054%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - Open to the chip over the block
+   * - Metal1
+     - cell rails
+     - no
+   * - Metal2 to Metal5
+     - signal routing, signal pins on Metal3 (west and east edges) and Metal4 (north and south edges), supply straps on Metal5 over the SRAMs
+     - no
+   * - TopMetal1
+     - ``VDD`` and ``VSS`` straps, which are the supply pins
+     - no
+   * - TopMetal2
+     - nothing
+     - yes, over the whole outline
+
+Signal pins are 0.30 by 2.00 um at the die edge. Their positions are carried by the block's abstract view.
+
+Views
+-----
+
+The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``tambourin.gds``
+     - the layout's own GDS, copied
+   * - Abstract
+     - ``tambourin.lef``
+     - the router's abstract writer, with TopMetal1 corrected as described below
+   * - Timing, slow corner
+     - ``tambourin_slow_1p08V_125C.lib``
+     - the router's timing model writer, in a session with only the slow libraries loaded
+   * - Timing, fast corner
+     - ``tambourin_fast_1p32V_m40C.lib``
+     - the same, with only the fast libraries loaded
+   * - Netlist
+     - ``tambourin.v``
+     - the routed netlist, copied
+   * - Parasitics
+     - ``tambourin_slow.spef``, ``tambourin_fast.spef``
+     - one extraction with the kit's via resistance per cut, scaled per corner
+   * - Constraints
+     - ``tambourin_func.sdc``, ``tambourin_shift.sdc``
+     - written from a session that read the mode's constraints on the extracted layout
+
+The check holds the views together: every view is present, the pins and their directions and widths agree between the abstract, both timing views, the netlist and the RTL top, the abstract's pins equal the layout's, the abstract keeps TopMetal2 free, and every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's.
+
+Abstract
+^^^^^^^^
+
+Signal pins are on Metal3 and Metal4 at the block edge. VDD and VSS are the TopMetal1 straps of the block grid, which the chip joins from TopMetal2. The obstructions on Metal1 to Metal5 follow the block's shapes, so free tracks between them can be used by the chip router. Chip wires placed there couple into the block's nets, which the block's timing does not include, so chip signals should cross the block on TopMetal2. There is no obstruction on TopMetal1 and nothing on TopMetal2. The abstract writer blocks the whole span between the TopMetal1 straps and leaves the via caps at the strap ends as obstructions, so the caps are joined to their supply pins and that obstruction is removed.
+
+Timing views
+^^^^^^^^^^^^
+
+The views describe the functional mode. ``test_mode`` and ``scan_en`` are held at 0 there and carry no arcs. They are written from the functional constraints without ``set_driving_cell``, so that no driving buffer on the clock pins is counted into the arcs. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow corner's minimum period. The clock pins carry the tree delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+The model writer leaves out path exceptions with ``-to`` or ``-through``. The asynchronous pins therefore appear as timed pins: reset recovery is given as a setup check with no removal check, and the stop requests and acknowledges have ordinary clocked arcs. The chip constraints must bound these pins and drop their hold checks as the block's own constraints do.
+
+Parasitics and constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. This extraction gives about 3.5% more total capacitance than sign-off's own, which is pessimistic for setup and optimistic for hold inside the block.
+
+In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The netlist contains the fill cells, which have no pins, and has no supply connections, so it serves timing and not chip LVS.
