@@ -98,8 +98,7 @@
       "+test=stall",
       "+test=sample_stop",
       "+test=link_stop",
-      "+test=registers",
-      "+test=register_alias"
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -170,7 +170,7 @@ Later changes
      - After a register reset, commit numbers count from 1 again, so a core bank that still holds an older configuration of the same number cannot be told apart from a new one.
      - minor
      - Fixed. The sample and core domains each keep the number of the last configuration they received, and the register domain reads both through bit-wise synchronizers (static outside a transfer, taken once stable for two cycles). The first commit after a register reset is numbered after the newest of them, so a held number is never given to a new configuration. Failing case: configuration 1 held by both partners, register reset alone in the middle of an ensemble, then a commit with other bases. The frozen RTL numbered it 1 again and filtered the ensemble in flight with the new bank under a header naming configuration 1 (512 wrong records); the same happened with a partner reset after the register reset (34 wrong records).
-     - ``register_alias`` (register reset alone, then with a sample reset, a core reset and both), model test ``commit_number``
+     - ``registers`` (its last part: every domain reset, a register reset in the middle of an ensemble, then with a core reset and with a sample reset), model test ``commit_number``
    * - R3-6
      - The specification said both that a core reset keeps every output FIFO entry written before it and that a frame closed early has its missing records filled with zero words. A reset that falls between the three entries of one record leaves that record partly written, which the second rule did not allow.
      - minor
@@ -181,3 +181,13 @@ Later changes
      - serious (testbench)
      - The model starts at the reset values, the cut points are drawn before the waits, and records and flags are compared in four states.
      - every run in the four-state simulator (``make bench-assertions``)
+   * - R3-8
+     - A reset of the register domain cleared its committed set, so a core reset after it left the core without the configuration that the sample domain still used. Ensembles started after both resets came out flagged configuration-missing, although no reset met them in flight. The register domain also read the partners' numbers through its synchronizers only four cycles after its reset, so a ``COMMIT`` as the first access could be numbered 1 while a partner held 1.
+     - serious
+     - Fixed. The committed set is kept through a register reset while a partner holds its number, and offered again after a partner reset. A ``COMMIT`` waits at the port until the numbers have been read. Found by the strengthened ``restart`` run (seed 11 in the four-state simulator, frame flagged with status 0x0030).
+     - ``registers`` (register reset then core reset with no commit, ``COMMIT`` as the first access after a register reset), ``restart``
+   * - R3-9
+     - After a sample reset the core stopped waiting for the tag of its last loaded configuration at once. When the register domain offered that configuration to the sample domain again, a commit could start as soon as an ensemble activated it and overwrite its bank before that ensemble's first entry reached the core, which then flagged the ensemble configuration-missing.
+     - serious
+     - Fixed. After a sample reset the core waits for the loaded number's tag, or for an ensemble on the defaults, which shows that the sample domain no longer has the number.
+     - ``config_change`` (register and sample reset with a transferred commit that no ensemble had activated, then a commit before the next ensemble)

@@ -213,9 +213,11 @@ Configuration lives in the register domain. A write to ``COMMIT`` numbers the co
 
 A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use.
 
-After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain clears its committed set, so a later reset of the sample or core domain is followed by no offer until the host commits again.
+After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number, the committed configuration is taken as unknown, and no offer follows until the host commits again.
 
-The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. Until a configuration is loaded the sample domain uses the defaults (number 0). The core stops waiting for the entry of a loaded number once it sees a sample reset, because a reset sample domain may never activate that number. A tag that matches no core bank selects the newest loaded bank and sets the configuration-missing status bit. After a core reset both banks hold the defaults under number 0.
+The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. The register domain reads the two numbers in its first four cycles after a reset, and a ``COMMIT`` waits at the port until then.
+
+Until a configuration is loaded the sample domain uses the defaults (number 0). After a sample reset the core waits for the entry of its last loaded number until that tag arrives or an ensemble on the defaults (tag 0) shows that the sample domain no longer has the number. A sample domain that is offered the number again activates it at its next ensemble, and the wait keeps a later commit from overwriting that bank first. A tag that matches no core bank selects the newest loaded bank and sets the configuration-missing status bit. After a core reset both banks hold the defaults under number 0.
 
 Stop
 ----

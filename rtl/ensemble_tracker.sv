@@ -280,20 +280,29 @@ module ensemble_tracker #(
                          | (slot_active[1] & (slot_bank[1] != loaded_bank))
                          | (outstanding[!loaded_bank] != 6'd0);
 
+  // A reset sample domain is offered the loaded number again if the register domain still holds it, and
+  // may otherwise never activate it. The wait ends at that number's tag, or at an ensemble on the
+  // defaults after the sample reset, which shows that the sample domain no longer has it.
+  logic sample_restarted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= 1'b0;
       loaded_bank <= 1'b0;
       loaded_number <= '0;
       loaded_tag_seen <= 1'b0;
+      sample_restarted <= 1'b0;
     end else if (config_valid) begin
       load_pending <= 1'b1;
       loaded_bank <= load_bank;
       loaded_number <= config_fields[7:0];
       loaded_tag_seen <= 1'b0;
+      sample_restarted <= 1'b0;
     end else begin
-      // a reset sample domain may never activate the loaded number, so stop waiting for its tag
-      if ((open_now & (entry_tag == loaded_number)) | sample_reset_seen) begin
+      if (sample_reset_seen) begin
+        sample_restarted <= 1'b1;
+      end
+      if (open_now & ((entry_tag == loaded_number) | (sample_restarted & (entry_tag == 8'd0)))) begin
         loaded_tag_seen <= 1'b1;
       end
       if (load_pending & loaded_tag_seen & !other_bank_used) begin

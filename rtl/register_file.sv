@@ -63,6 +63,8 @@ module register_file (
   logic [7:0] commit_number;
   logic       commit_waiting;
   logic       has_committed;
+  logic       committed_known;
+  logic       numbers_settled;
 
   // partner reset flags
   logic sample_reset_n;
@@ -89,7 +91,7 @@ module register_file (
   always_ff @(posedge free_clk or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
       sample_reoffer <= 1'b1;
-    end else if (sample_reoffer_start || !has_committed) begin
+    end else if (sample_reoffer_start || (!committed_known && numbers_settled)) begin
       sample_reoffer <= 1'b0;
     end
   end
@@ -97,7 +99,7 @@ module register_file (
   always_ff @(posedge free_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_reoffer <= 1'b1;
-    end else if (core_reoffer_start || !has_committed) begin
+    end else if (core_reoffer_start || (!committed_known && numbers_settled)) begin
       core_reoffer <= 1'b0;
     end
   end
@@ -151,8 +153,8 @@ module register_file (
   assign transfer_busy = ~sample_handshake_idle | ~core_handshake_idle;
 
   // re-offers after a partner reset skip the wait rule and go ahead of a waiting commit
-  assign sample_reoffer_start = sample_reoffer & sample_reset_n & has_committed & sample_handshake_idle;
-  assign core_reoffer_start = core_reoffer & core_reset_n & has_committed & core_handshake_idle;
+  assign sample_reoffer_start = sample_reoffer & sample_reset_n & committed_known & sample_handshake_idle;
+  assign core_reoffer_start = core_reoffer & core_reset_n & committed_known & core_handshake_idle;
   assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer & ~core_reoffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,7 +206,9 @@ module register_file (
   logic        result_error;
   logic        access_start;
 
-  assign access_start = access_ready & reg_req & ~wait_for_release & ~access_valid & ~result_valid & ~stop_pending;
+  // a COMMIT waits until the partners' numbers have been read since reset
+  assign access_start = access_ready & reg_req & ~wait_for_release & ~access_valid & ~result_valid & ~stop_pending
+                      & ~(reg_write & (reg_addr == ADDRESS_COMMIT) & ~numbers_settled);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,6 +367,19 @@ module register_file (
     );
   end
 
+  // two synchronizer stages, the compare and the held value
+  logic [3:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else begin
+      settle <= {settle[2:0], 1'b1};
+    end
+  end
+
+  assign numbers_settled = settle[3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_number_last <= 8'd0;
@@ -395,6 +412,11 @@ module register_file (
   assign first_number = (number_after(newest_held) == core_number_held) ? number_after(core_number_held)
                                                                          : number_after(newest_held);
   assign commit_number_next = (commit_number == 8'd0) ? first_number : number_after(commit_number);
+
+  // committed set kept through a register reset
+  // The committed registers have no reset, so after a register reset they still hold the last set that
+  // was transferred. While a partner holds its number, the set is offered again after a partner reset.
+  assign committed_known = has_committed | ((newest_held != 8'd0) & (committed_number == newest_held));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -130,3 +130,16 @@ scheme = "other"
 from = ["cclk_rst_n", "sclk_rst_n", "lclk_rst_n", "pclk_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the pins are timed against each clock for recovery and removal"
+
+# planted faults for the restart run's checks
+[[fault]]
+patch = "tests/faults/overlapping_resets.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/link_stop_drops_entry.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/beam_flag_without_reset.patch"
+fails = "bench:run/test=restart"

@@ -217,6 +217,15 @@ module tambourin_tb;
   real previous_frame_start = -1.0;
   longint release_cycle [4];
 
+  typedef struct {
+    int  domain;
+    real asserted;
+    real released;
+  } reset_event_t;
+
+  reset_event_t reset_log [$];
+  bit resets_alone = 0;
+
   function automatic void drive_reset(int domain, logic level);
     case (domain)
       CORE: cclk_rst_n = level;
@@ -224,6 +233,26 @@ module tambourin_tb;
       LINK: lclk_rst_n = level;
       default: pclk_rst_n = level;
     endcase
+    if (startup_done && !level && !in_reset[domain]) begin
+      reset_event_t event_entry;
+      if (resets_alone) begin
+        int others;
+        others = 0;
+        for (int d = 0; d < 4; d++) if (d != domain && in_reset[d]) others++;
+        check("resets_alone", others == 0, $sformatf("reset of domain %0d asserted with %0d other domains in reset", domain, others));
+      end
+      event_entry.domain = domain;
+      event_entry.asserted = $realtime;
+      event_entry.released = -1.0;
+      reset_log.push_back(event_entry);
+    end
+    if (level && in_reset[domain]) begin
+      for (int i = reset_log.size() - 1; i >= 0; i--)
+        if (reset_log[i].domain == domain && reset_log[i].released < 0.0) begin
+          reset_log[i].released = $realtime;
+          break;
+        end
+    end
     in_reset[domain] = !level;
     if (!level) begin
       reset_count[domain]++;
@@ -364,11 +393,82 @@ module tambourin_tb;
   bit hold_sending = 0;
   int firing_in_ensemble = 0;
 
+  // An ensemble is in flight in the sample domain while it is sent, and in the core and link domains
+  // from its first sample until its frame is taken or given up. Only a sample reset can leave beams
+  // incomplete, and only a core reset can close a frame early.
+  real ensemble_start_time [int];
+  real ensemble_sent_time [int];
+  real ensemble_done_time [int];
+  bit explain_losses = 0;
+  int clean_ensembles = 0;
+
+  function automatic bit [3:0] resets_met(int serial);
+    real finish;
+    bit [3:0] domains;
+    domains = '0;
+    if (!ensemble_start_time.exists(serial)) return domains;
+    foreach (reset_log[i]) begin
+      case (reset_log[i].domain)
+        SAMPLE: finish = ensemble_sent_time.exists(serial) ? ensemble_sent_time[serial] : $realtime;
+        CORE, LINK: finish = ensemble_done_time.exists(serial) ? ensemble_done_time[serial] : $realtime;
+        default: continue;
+      endcase
+      if (reset_log[i].asserted <= finish && (reset_log[i].released < 0.0 || reset_log[i].released >= ensemble_start_time[serial]))
+        domains[reset_log[i].domain] = 1;
+    end
+    return domains;
+  endfunction
+
+  function automatic bit [3:0] resets_needed(bit valid, logic [15:0] header_status, logic [15:0] final_status);
+    bit [3:0] domains;
+    domains = '0;
+    if (header_status[3:0] != 0 || final_status[3:0] != 0) domains[SAMPLE] = 1;
+    if (!valid) domains[CORE] = 1;
+    return domains;
+  endfunction
+
+  function automatic void explain_loss(int serial);
+    ensemble_done_time[serial] = $realtime;
+    check("loss_explained", resets_met(serial) != 0,
+          $sformatf("ensemble %0d (started at %0.1f ns) has no frame, and no reset met it in flight", serial, ensemble_start_time[serial]));
+  endfunction
+
+  // A frame with no checkable record is given to the newest ensemble that started before the frame did,
+  // and the older ones left without a frame are lost.
+  function automatic void explain_flagged_frame(int frame, bit [3:0] needed);
+    bit [3:0] met;
+    int owner;
+    owner = -1;
+    for (int age = 0; age < SLOTS; age++) begin
+      int serial;
+      serial = ensemble_serial - SLOTS + age;
+      if (serial < 0 || !slot_pending[serial % SLOTS] || slot_serial[serial % SLOTS] != serial) continue;
+      if (ensemble_start_time.exists(serial) && ensemble_start_time[serial] <= frame_start_time) owner = serial;
+    end
+    if (owner < 0) begin
+      fail("flag_explained", $sformatf("flagged frame %0d started at %0.1f ns, before every pending ensemble", frame, frame_start_time));
+      return;
+    end
+    for (int lost = owner - SLOTS + 1; lost < owner; lost++) begin
+      if (lost < 0 || !slot_pending[lost % SLOTS] || slot_serial[lost % SLOTS] != lost) continue;
+      slot_pending[lost % SLOTS] = 0;
+      ensembles_lost++;
+      explain_loss(lost);
+    end
+    met = resets_met(owner);
+    slot_pending[owner % SLOTS] = 0;
+    ensemble_done_time[owner] = $realtime;
+    $display("[%0t ns] frame %0d: flagged frame of ensemble %0d, which met resets of domains 0b%04b", $realtime, frame, owner, met);
+    check("flag_explained", met != 0 && (met & needed) == needed,
+          $sformatf("flagged frame %0d of ensemble %0d needs resets of domains 0b%04b, and met 0b%04b", frame, owner, needed, met));
+  endfunction
+
   function automatic int allocate_slot(int firings, int expected_number);
     int slot;
     slot = ensemble_serial % SLOTS;
     if (slot_pending[slot]) begin
       if (strict && slot_serial[slot] >= strict_serial) fail("frame_missing", $sformatf("no frame for ensemble %0d", slot_serial[slot]));
+      if (explain_losses && ensemble_start_time.exists(slot_serial[slot])) explain_loss(slot_serial[slot]);
       ensembles_lost++;
     end
     slot_serial[slot] = ensemble_serial;
@@ -440,6 +540,7 @@ module tambourin_tb;
     firing_in_ensemble = 0;
     sample_index_in_firing = 0;
     slot_start_index[slot] = ensemble_starts++;
+    ensemble_start_time[slot_serial[slot]] = $realtime;
     sending = 1;
     sample_abort = 0;
     @(posedge sclk);
@@ -478,6 +579,7 @@ module tambourin_tb;
     end
     drive_idle_sample();
     sending = 0;
+    ensemble_sent_time[slot_serial[slot]] = $realtime;
     beam_done++;
     end
   end
@@ -1029,6 +1131,7 @@ module tambourin_tb;
       $display("[%0t ns] frame %0d: flagged, configuration %0d, count %0d, status 0x%04h/0x%04h, trailer 0x%04h",
                $realtime, frames_seen, config_word[15:8], count_word, header_status, final_status, trailer);
       frames_flagged++;
+      if (explain_losses) explain_flagged_frame(frames_seen, resets_needed(valid, header_status, final_status));
       return;
     end
 
@@ -1090,9 +1193,29 @@ module tambourin_tb;
           slot_pending[slot] = 0;
           ensembles_lost++;
           if (strict_now) fail("frame_missing", $sformatf("ensemble %0d skipped", serial));
+          if (explain_losses) explain_loss(serial);
         end
       end
       slot_pending[best_slot] = 0;
+      ensemble_done_time[slot_serial[best_slot]] = $realtime;
+      if (explain_losses) begin
+        bit flagged;
+        bit [3:0] met;
+        bit [3:0] needed;
+        flagged = !valid || header_status[3:0] != 0 || final_status[3:0] != 0 || header_status[STATUS_CONFIG_MISSING]
+                  || final_status[STATUS_CONFIG_MISSING] || checkable_count < RECORDS;
+        met = resets_met(slot_serial[best_slot]);
+        needed = resets_needed(valid, header_status, final_status);
+        if (met != 0) begin
+          if (flagged) check("flag_explained", (met & needed) == needed,
+                             $sformatf("ensemble %0d met resets of domains 0b%04b, its status 0x%04h/0x%04h and trailer 0x%04h need 0b%04b",
+                                       slot_serial[best_slot], met, header_status, final_status, trailer, needed));
+        end else begin
+          check("exact_unflagged", !flagged, $sformatf("ensemble %0d met no reset: trailer 0x%04h, status 0x%04h/0x%04h, %0d records checked",
+                                                      slot_serial[best_slot], trailer, header_status, final_status, checkable_count));
+          if (!flagged) clean_ensembles++;
+        end
+      end
       pass("frame_records");
       $display("[%0t ns] frame %0d: ensemble %0d, configuration %0d, count %0d, status 0x%04h/0x%04h, %0d records checked",
                $realtime, frames_seen, slot_serial[best_slot], config_word[15:8], count_word, header_status, final_status, checkable_count);
@@ -1388,6 +1511,7 @@ module tambourin_tb;
     @(posedge pclk);
     reg_outstanding = 0;
     check_register_defaults("register_reset_value");
+    register_alias();
   endtask
 
   // short ensembles for the traffic runs
@@ -1681,62 +1805,108 @@ module tambourin_tb;
   endtask
 
   // stop and reset every domain under traffic within 50,000 core cycles
+  bit domain_busy [4];
+
+  // a stop and a reset of one domain never meet, so that each reset starts from a running domain
+  task automatic claim_domain(int domain);
+    forever begin
+      wait (!domain_busy[domain]);
+      if (!domain_busy[domain]) break;
+    end
+    domain_busy[domain] = 1;
+  endtask
+
   task automatic run_restart();
     int firings;
+    int resets_before [4];
+    int order [$];
     longint start_cycle;
-    bit traffic_done;
+    real start_time;
     watchdog_us = 1000.0;
     traffic_setup();
     firings = firings_of(short_config);
     strict = 0;
-    pause_percent = 2;
+    pause_percent = 1;
     ready_percent = 90;
     abort_on_sample_reset = 0;
+    explain_losses = 1;
+    resets_alone = 1;
+    foreach (resets_before[d]) resets_before[d] = reset_count[d];
+    for (int d = 0; d < 4; d++) repeat (5) order.push_back(d);
+    order.shuffle();
     start_cycle = cclk_count;
-    traffic_done = 0;
+    start_time = $realtime;
+
+    // three ensembles back to back, the resets drawn over the first two
     fork
+      for (int e = 0; e < 3; e++) send_ensemble(firings, -1);
       begin
-        for (int e = 0; e < 2; e++) send_ensemble(firings, -1);
-        traffic_done = 1;
-      end
-      for (int d = 0; d < 4; d++) begin
         fork
-          automatic int domain = d;
           begin
-            int stops;
-            int resets;
-            int granted_count;
-            bit granted;
-            stops = 0;
-            resets = 0;
-            granted_count = 0;
-            while (stops < 20 || resets < 5) begin
-              random_delay_us(1.0, 5.0);
-              if (resets < 5 && (stops >= 20 || random_range(0, 4) == 0)) begin
-                pulse_reset(domain);
-                resets++;
-                if (domain == REGISTER) configure_used(short_config);
-              end else begin
-                if (domain == SAMPLE) hold_sending = 1;
-                stop_and_restart(domain, real'(random_range(300, 1500)) / 1000.0, granted);
-                hold_sending = 0;
-                stops++;
-                if (granted) granted_count++;
-              end
+            foreach (order[i]) begin
+              random_delay_us(2.0, 8.0);
+              claim_domain(order[i]);
+              pulse_reset(order[i]);
+              $display("[%0t ns] reset of domain %0d released", $realtime, order[i]);
+              if (order[i] == REGISTER) configure_used(short_config);
+              domain_busy[order[i]] = 0;
             end
-            $display("domain %0d: 20 stops (%0d granted), 5 resets", domain, granted_count);
+            $display("resets done at %0.1f us", $realtime / 1000.0);
           end
-        join_none
+          begin
+            for (int d = 0; d < 4; d++) begin
+              fork
+                automatic int domain = d;
+                begin
+                  int granted_count;
+                  bit granted;
+                  granted_count = 0;
+                  // one stop in each 18 us of the traffic, so that the last frame meets stops too
+                  for (int stop = 0; stop < 20; stop++) begin
+                    real stop_time;
+                    stop_time = start_time + 18000.0 * real'(stop) + real'(random_range(0, 16000));
+                    if (stop_time > $realtime) #(stop_time - $realtime);
+                    claim_domain(domain);
+                    // the beam input is held for a sample stop, so its holds are kept short to save cycles
+                    if (domain == SAMPLE) hold_sending = 1;
+                    stop_and_restart(domain, real'(random_range(300, (domain == SAMPLE) ? 800 : 1500)) / 1000.0, granted);
+                    hold_sending = 0;
+                    domain_busy[domain] = 0;
+                    if (granted) granted_count++;
+                  end
+                  $display("domain %0d: 20 stops (%0d granted) by %0.1f us", domain, granted_count, $realtime / 1000.0);
+                end
+              join_none
+            end
+            wait fork;
+          end
+        join
+        pause_percent = 0;
+        ready_percent = 100;
       end
-      wait fork;
     join
-    pause_percent = 0;
-    ready_percent = 100;
-    wait_us(2.0);
-    strict = 1;
-    strict_serial = ensemble_serial;
-    send_ensemble(firings, -1);
-    wait_matched(frames_matched + 1, 150.0);
+    resets_alone = 0;
+    for (int d = 0; d < 4; d++)
+      check("reset_alone_five", reset_count[d] - resets_before[d] == 5, $sformatf("domain %0d reset %0d times", d, reset_count[d] - resets_before[d]));
+
+    // the last frame is taken, then nothing may be left without a frame or a reset
+    begin
+      real start;
+      bit waiting;
+      start = $realtime;
+      do begin
+        wait_us(1.0);
+        waiting = 0;
+        for (int s = 0; s < SLOTS; s++) if (slot_pending[s] && ensemble_start_time.exists(slot_serial[s])) waiting = 1;
+      end while (waiting && $realtime - start < 100000.0);
+    end
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_pending[s] && ensemble_start_time.exists(slot_serial[s])) begin
+        slot_pending[s] = 0;
+        ensembles_lost++;
+        explain_loss(slot_serial[s]);
+      end
+    check("clean_ensemble", clean_ensembles > 0, "no ensemble came through without a reset");
     $display("restart test took %0d core cycles", cclk_count - start_cycle);
     check("restart_within_50000", cclk_count - start_cycle <= 50000, $sformatf("%0d core cycles", cclk_count - start_cycle));
   endtask
@@ -1839,7 +2009,9 @@ module tambourin_tb;
     check("back_to_back_change", frames_matched == 6 && last_matched_serial == serial + 1,
           $sformatf("%0d of 6 frames matched, last ensemble %0d", frames_matched, last_matched_serial));
 
-    // register reset, then sample reset, with a transferred commit that no ensemble has activated
+    // register reset, then sample reset, with a transferred commit that no ensemble has activated: the
+    // register domain keeps that set, offers it to the sample domain again, and holds the next commit
+    // until an ensemble has activated it
     c[8] = make_config(random_range(2, 3), random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
     configure(c[8]);
     numbers[8] = commit_number;
@@ -1848,25 +2020,21 @@ module tambourin_tb;
     pulse_reset(SAMPLE);
     wait_us(1.0);
 
-    // the number starts again at 1, so the firings differ from those of c[1] to keep it from matching
-    firings = (firings_of(c[1]) == 2) ? 3 : 2;
+    firings = firings_of(c[8]);
     c[9] = make_config(firings, random_range(1, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
     configure(c[9], 0);
     numbers[9] = commit_number;
-
-    // nothing is ahead of this commit, so only the status crossing into the register domain
-    // (two stages, 4 pclk periods) and the read itself (4 pclk periods) may delay the waiting bit
-    start = $realtime;
-    do register_read(ADDR_STATUS, data, error);
-    while (data[0] && $realtime - start < 1000.0);
-    check("commit_after_partner_resets", !data[0] && data[15:8] == 8'(numbers[9]),
-          $sformatf("STATUS 0x%04h %0.0f ns after a commit that follows a register and a sample reset", data, $realtime - start));
-    wait_commit_done();
+    wait_us(1.0);
+    register_read(ADDR_STATUS, data, error);
+    check("commit_after_partner_resets", data[0] && data[15:8] == 8'(number_after(numbers[8])),
+          $sformatf("STATUS 0x%04h after a commit that follows a register and a sample reset, expected waiting, number %0d",
+                    data, number_after(numbers[8])));
 
     matched = frames_matched;
     serial = ensemble_serial;
     strict_serial = serial;
-    send_ensemble(firings, numbers[9]);
+    send_ensemble(firings, numbers[8]);
+    wait_commit_done();
     send_ensemble(firings, numbers[9]);
     wait_matched(matched + 2, 150.0);
     check("config_after_partner_resets", frames_matched == matched + 2 && last_matched_serial == serial + 1 && last_config_number == numbers[9],
@@ -2132,21 +2300,30 @@ module tambourin_tb;
     check(name, commit_number == expected, $sformatf("COMMIT numbered %0d, expected %0d", commit_number, expected));
   endtask
 
-  task automatic run_register_alias();
+  task automatic register_alias();
     config_t c [6];
     int firings;
     int held;
     int target;
-    watchdog_us = 1500.0;
-    start_up();
-    firings = random_range(2, 3);
+    bit refused;
+    watchdog_us += 1500.0;
+    firings = 2;
     for (int i = 0; i < 6; i++)
       c[i] = make_config(firings, 1 + i % 3, random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+
+    // every domain reset together, which also drops the ensemble opened above; no domain then holds a
+    // number, and numbering starts at 1
+    fork
+      pulse_reset(CORE, 300.0);
+      pulse_reset(SAMPLE, 300.0);
+      pulse_reset(LINK, 300.0);
+      pulse_reset(REGISTER, 300.0);
+    join
+    wait_us(5.0);
     strict = 1;
     strict_serial = ensemble_serial;
-
-    // numbering from 1 while no domain holds a configuration
-    configure(c[0]);
+    configure_used(c[0]);
+    wait_commit_done();
     check("alias_first_number", commit_number == 1, $sformatf("first COMMIT numbered %0d", commit_number));
     target = frames_matched + 1;
     send_ensemble(firings, commit_number);
@@ -2168,41 +2345,39 @@ module tambourin_tb;
     send_ensemble(firings, commit_number);
     wait_matched(target, 400.0);
 
-    // sample domain reset after the register reset: only the core holds the newest number
-    held = commit_number;
-    pulse_reset(REGISTER);
-    wait_us(1.0);
-    pulse_reset(SAMPLE);
-    wait_us(1.0);
-    alias_commit("alias_core_holds", c[2], number_after(held));
-    target = frames_matched + 1;
-    send_ensemble(firings, commit_number);
-    wait_matched(target, 300.0);
-
-    // core reset after the register reset: only the sample domain holds the newest number
+    // register reset, then a core reset with no commit between: the register domain still holds the set
+    // that both partners hold, and offers it to the core again
     held = commit_number;
     pulse_reset(REGISTER);
     wait_us(1.0);
     pulse_reset(CORE);
-    wait_us(1.0);
-    alias_commit("alias_sample_holds", c[3], number_after(held));
+    wait_us(2.0);
     strict_serial = ensemble_serial;
     target = frames_matched + 1;
-    send_ensemble(firings, commit_number);
+    send_ensemble(firings, held);
     wait_matched(target, 300.0);
 
-    // with both partners reset too, no domain holds a number, and numbering starts again at 1
+    // register reset, then a sample reset: the sample domain is offered the held set again, the next
+    // commit follows its number and waits until the sample domain has activated it
     pulse_reset(REGISTER);
     wait_us(1.0);
     pulse_reset(SAMPLE);
-    pulse_reset(CORE);
-    wait_us(1.0);
-    alias_commit("alias_none_held", c[4], 1);
-    strict_serial = ensemble_serial;
-    target = frames_matched + 1;
+    wait_us(2.0);
+    configure_used(c[2]);
+    check("alias_after_sample_reset", commit_number == number_after(held), $sformatf("COMMIT numbered %0d after %0d", commit_number, held));
+    target = frames_matched + 2;
+    send_ensemble(firings, held);
+    wait_commit_done();
     send_ensemble(firings, commit_number);
-    wait_matched(target, 300.0);
+    wait_matched(target, 400.0);
     expect_no_pending();
+
+    // a COMMIT as the first access after a register reset waits for the partners' numbers
+    held = commit_number;
+    pulse_reset(REGISTER);
+    commit(refused);
+    check("alias_first_access", !refused && commit_number == number_after(held),
+          $sformatf("COMMIT numbered %0d after %0d", commit_number, held));
   endtask
 
   initial begin
@@ -2220,7 +2395,6 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
-      "register_alias": run_register_alias();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     wait_us(1.0);
