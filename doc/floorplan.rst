@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block is a strip of 5,443.20 by 1,088.64 um (5.00:1). The eight ensemble memories stand in two rows along the long edges, packed against the east end, and the two output FIFO macros sit in the south-west corner. The middle band between the rows holds the core domain, and the macro-free west region holds the sample, link and register domains with the clock controls. Beam pins are on the north edge of the west region, cable pins on the south edge beside the output FIFO, and the register port, core clock and stop handshakes on the west edge.
+The block is a strip of 5,443.20 by 1,088.64 um (5.00:1). The eight ensemble memories stand in two rows along the long edges, packed against the east end, and the two output FIFO macros sit in the south-west corner. The middle band between the rows holds the core domain, and the macro-free west region holds the sample, link and register domains with the clock controls. The sample domain is held in a placement region along the north edge of the west region. Beam pins are on the north edge of the west region, cable pins on the south edge beside the output FIFO, and the register port, core clock and stop handshakes on the west edge.
 
 The outline numbers are held once, in ``flow/outline.py``. The floorplan stage, the macro and pin planner and the floorplan and routed layout checks all read them from there.
 
@@ -97,15 +97,40 @@ The rows are right-aligned. The east macro ends 20 um (one halo) from the core e
      - Contents
    * - middle band
      - 660.60 high between the rows, 620.60 inside the halos, 3,277.92 long under the rows
-     - memory wrappers, dispatcher, basis registers, engines, input FIFO read side
+     - memory wrappers, dispatcher, basis registers, engines, input FIFO read pointers
    * - west region
      - 2,104.96 wide west of the rows' halos
-     - demodulators and oscillator, input FIFO write side, register file, packer, clock controls, engines that spill west
+     - sample region along the north edge, below it the register file, packer, clock controls and engines that spill west
    * - cable channel
      - 673.98 between the halos of the output FIFO and the south row
      - cable interface, output FIFO read side
 
 The placer works on about 3.90 mm2 of rows outside the halos, at 62.3% after detailed placement.
+
+Sample region
+-------------
+
+The sample domain is placed in a region along the north edge of the west region, under the beam pins and the ``sclk`` pin in the north-west corner. It holds the demodulators, the oscillator, the firing sequencer, the sample side of the configuration, the sample clock controller and the sample side of the input FIFO with its storage (eight entries of 157 bits). Placed freely, the whole domain went east to the input FIFO's reader in the middle band, with nine in ten of its registers between x = 4.1 and 5.2 mm, and the sample tree crossed most of the block from its root gate.
+
+The region's cells are found by query once the scan flops are in: every register clocked by ``sclk``, the logic in their fan-in, the logic in their fan-out up to the next registers, and every cell of ``u_sample_clock``. The fan-out brings in the read multiplexer of the input FIFO, so 157 bits leave the region instead of 1,256. The core registers that take the read data (``u_core_domain.u_tracker.entry``) are not in the region, so the core clock carries the data east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized area of the sample registers and the logic that feeds them
+     - 0.405 mm2
+   * - region (die coordinates)
+     - x from 20.16 to 2,125.12 um, y from 680.40 to 1,065.96 um (102 rows)
+   * - region area
+     - 0.812 mm2
+   * - region cells after global placement, with scan flops and repair buffers
+     - 30,274 cells, 0.497 mm2 (61.2%)
+
+The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
+
+The placer keeps every cell that is not in a region's group out of that region, and the tree builder's buffers join no group. With the region kept through the tree stage, the sample tree's buffers were legalized outside it and its wire doubled. The region is therefore removed at the end of detailed placement, once its cells are legal, and the tree and later repair place their cells freely.
 
 Pin sides
 ---------
@@ -130,13 +155,13 @@ Signal pins are 0.30 by 2.00 um on Metal4 on the north and south edges and on Me
    * - west
      - register port, ``pclk``, ``pclk_rst_n``, ``cclk``, ``cclk_rst_n``, every stop request and acknowledge
      - 56
-     - pin centres at y from 269.64 to 1,039.08, above the output FIFO's halo
+     - pin centres at y from 266.28 to 676.62, between the output FIFO's halo and the sample region
    * - east
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - y between the halos of the two rows
 
-The cable pins are kept to the west end of the channel. Spread over the whole channel, they left the cable registers between the FIFO read port and pins up to 800 um away, and the output slew reached 2.0 ns.
+The west pins keep below the sample region, so that the root gate of the core clock, which stands at its pin, is not inside it. The register domain then stays on the west edge below the region as well. The cable pins are kept to the west end of the channel. Spread over the whole channel, they left the cable registers between the FIFO read port and pins up to 800 um away, and the output slew reached 2.0 ns.
 
 The root clock gate of each domain stands at the core edge facing its clock pin, so that each tree starts at its pin. The gates are placed there at the start of detailed placement and held for the tree builder, which would otherwise pull them back to their sinks. The floorplan and routed layout checks fail a gate more than 60 um from its pin.
 
@@ -159,4 +184,60 @@ Power grid
      - horizontal straps 2.0 um wide at a 16 um pitch over each SRAM, 10 um halo
      - crossing the SRAMs' Metal4 supply pins, joined to TopMetal1
 
-The rails join TopMetal1 through a via stack at every crossing. The core has no Metal5 straps. Each one lay on a rail of its own net, and the via stack that joined them ran the whole core width and closed Metal2 to Metal4 to vertical routes across it. TopMetal2 is left to the chip, and signals route on Metal2 to Metal5.
+The rails join TopMetal1 through a via stack at every crossing. TopMetal2 is left to the chip, and signals route on Metal2 to Metal5.
+
+The grid is sized for the power of sign-off run ``final``, 129.4 mW at 1.2 V, which is 107.8 mA in each net. The static drop limit is 3% per rail, 36 mV. The chip's grid brings the current of every block from the bumps over TopMetal2, and its drop adds to the block's, so the block takes one third of the limit (12 mV on VDD and 12 mV on VSS) and leaves two thirds to the chip.
+
+The current is not spread evenly. Summed over each 50.4 um column that one strap of a net feeds, the power of run ``final`` peaks at 2.03 mW, 1.7 times the mean. Summed over each rail segment between two straps of its net, with the half rows on both sides of the rail, it peaks at 99 uW, 11 times the mean. The figures below are taken at these peaks. The current limits are the kit's DC current densities (``DCCURRENTDENSITY`` in the technology LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - current per net
+     - 107.8 mA
+     -
+   * - straps per net
+     - 108 (VDD), 107 (VSS)
+     -
+   * - current of one strap, mean and peak column
+     - 1.00 mA, 1.69 mA
+     - 33 mA (15 mA per um)
+   * - resistance of one strap over the core height (1,043.28 um)
+     - 9.96 ohm
+     -
+   * - drop along the peak strap, fed at both ends or at one end
+     - 2.1 mV, 8.4 mV
+     -
+   * - resistance of one rail segment (50.4 um of Metal1)
+     - 15.5 ohm
+     -
+   * - current of one rail segment, mean and peak
+     - 7.3 uA, 82.5 uA
+     -
+   * - current at each end of the peak segment
+     - 41 uA
+     - 0.44 mA (1 mA per um)
+   * - drop along the peak segment
+     - 0.16 mV
+     -
+   * - resistance of one via stack, Metal1 to TopMetal1 (five cuts on Via1 to Via4, two on TopVia1)
+     - 18 ohm
+     -
+   * - current per cut in the peak stack, Via1 to Via4 and TopVia1
+     - 16.5 uA, 41 uA
+     - 0.4 mA, 1.4 mA
+   * - drop in the peak stack
+     - 1.5 mV
+     -
+   * - drop of the block, straps held at the supply or fed at one end
+     - 1.6 mV, 10.1 mV
+     - 12 mV
+
+Every current is a tenth of its limit or less, so the drop sets the sizes. The drop in the stacks and the current of each strap grow with the pitch, and the drop in the rails with its square. At a width of 2.2 um and a pitch of 50.4 um (105 sites) the block stays within its 12 mV even where the chip's TopMetal2 reaches a strap at one end only. The share would be used up at a pitch of about 60 um, or with straps of 1.64 um (the layer's minimum width), which give 12.9 mV.
+
+The sign-off drop check holds every TopMetal1 strap at the supply over its whole length, so it measures the stacks and rails and leaves out the drop along the straps, which depends on where the chip's TopMetal2 crosses them. On the layout of run ``sample_region`` (126.9 mW) it reads 0.684 mV on VDD and 0.683 mV on VSS, 0.06% of the supply, below the 1.6 mV estimated for the peak segment. Run ``final`` read 0.574 mV and 0.642 mV.
+
+The core mesh has no Metal5 straps, although the requirements' layer plan names Metal5 for the grid. Metal5 carries the grid over the SRAMs, whose supply pins on Metal4 need it. In the core, Metal5 straps would have to join TopMetal1 at the crossings only, because a via stack from Metal5 down to the rail under each strap runs the whole core width and closes Metal2 to Metal4 to vertical routes across it. Joined in that way they run beside the rails without touching them, so no cell current passes through them. They would only tie the TopMetal1 straps together sideways, as the chip's TopMetal2 already does, and take Metal5 tracks from signals. Run ``metal5_straps`` tried such straps, 2.0 um wide between the rails at a 52.92 um pitch and joined to TopMetal1 only. At global routing they took 7.3% of the Metal5 resource and pushed Metal3 from 41.7% to 45.8% use, with six gcell edges over the adjusted capacity against four. The drop check read 0.627 mV on VDD and 0.948 mV on VSS on that layout, no lower than without them, so they were not kept.

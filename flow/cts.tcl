@@ -7,6 +7,18 @@ read_constraints
 
 # a buffer beside every port that switches, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# The port buffers are kept. Repair otherwise took the one on cclk_rst_n away, and the port drove the reset
+# bypass mux and three buffers directly.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
 detailed_placement
 
 # trees of all four domains, from each clock port through its root gate

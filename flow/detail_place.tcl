@@ -45,6 +45,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The sample region is removed once placement is legal. Clock tree buffers join no group, and with the region in
+# place they were legalized outside it, which doubled the sample tree's wire.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 write_db $layout_dir/5_detail_place.odb
 write_def $layout_dir/5_detail_place.def
 

@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   puts $query "port\t[$bterm getName]\t[$bterm getIoType]"
 }
+
+# sample domain area, its registers and the logic that feeds them
+set sample_area 0.0
+foreach cell [all_registers -clock sclk -cells] {
+  set sample_area [expr {$sample_area + [get_property [get_lib_cells -of_objects $cell] area]}]
+}
+foreach cell [get_fanin -to [all_registers -clock sclk -data_pins] -only_cells] {
+  if {[get_full_name $cell] ne "" && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    set sample_area [expr {$sample_area + [get_property [get_lib_cells -of_objects $cell] area]}]
+  }
+}
+puts $query "domain\tsample\t$sample_area"
 close $query
 
 exec $::env(PYTHON) $::env(FLOW_DIR)/floorplan_plan.py $layout_dir/design.tsv $layout_dir/floorplan_plan.tcl

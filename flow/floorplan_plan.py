@@ -1,8 +1,9 @@
 """Macro origins, keep-outs and pin positions for the floorplan stage."""
+import math
 import re
 import sys
 
-from outline import EAST_GAP, MACRO_CHANNEL, MACRO_HALO as HALO
+from outline import EAST_GAP, MACRO_CHANNEL, MACRO_HALO as HALO, ROW_HEIGHT
 
 ENSEMBLE_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 FIFO_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -15,13 +16,16 @@ HORIZONTAL_PITCH = 0.42
 PIN_WIDTH = 0.3
 PIN_DEPTH = 2.0
 
+# synthesized sample-domain area over region area; scan flops and repair bring it to about 62%
+REGION_FILL = 0.5
+
 
 def natural_key(name):
     return [int(token) if token.isdigit() else token for token in re.split(r"(\d+)", name)]
 
 
 def read_query(path):
-    macros, ports = [], []
+    macros, ports, domains = [], [], {}
     with open(path) as query:
         for line in query:
             fields = line.rstrip("\n").split("\t")
@@ -32,7 +36,9 @@ def read_query(path):
                                "width": float(fields[3]), "height": float(fields[4])})
             elif fields[0] == "port":
                 ports.append(fields[1])
-    return macros, ports
+            elif fields[0] == "domain":
+                domains[fields[1]] = float(fields[2])
+    return macros, ports, domains
 
 
 def ensemble_pairs(macros):
@@ -99,6 +105,18 @@ def keep_outs(placements):
     return hard, soft
 
 
+def sample_region(placements, area):
+    # The sample domain is held in the north of the west region, under its beam and clock pins, so that its tree
+    # stays short.
+    east = min(x for m, x, y, o in placements if m["master"] == ENSEMBLE_MASTER) - HALO
+    rows = math.ceil(area / REGION_FILL / (east - CORE[0]) / ROW_HEIGHT)
+    bottom = round(CORE[3] - rows * ROW_HEIGHT, 3)
+    fifo_top = max(y + m["height"] for m, x, y, _ in placements if m["master"] == FIFO_MASTER) + HALO
+    if bottom < fifo_top + 20 * ROW_HEIGHT:
+        sys.exit("sample region of %d rows leaves too little of the west region" % rows)
+    return (CORE[0], bottom, round(east, 3), CORE[3])
+
+
 def spread(names, low, high, pitch):
     step = (high - low) / len(names)
     return [(name, round((low + step * (index + 0.5)) / pitch) * pitch) for index, name in enumerate(names)]
@@ -109,7 +127,7 @@ def bits(ports, base):
     return sorted(found, key=natural_key)
 
 
-def pin_sides(ports, placements):
+def pin_sides(ports, placements, region):
     north = ["sclk", "sclk_rst_n", "beam_valid", "beam_firing_start", "beam_ensemble_start"] + bits(ports, "beam_rf")
     south_names = bits(ports, "cable_data") + ["cable_valid", "cable_ready", "lclk", "lclk_rst_n"]
     west = (["stop_sclk_req", "stop_sclk_ack", "stop_lclk_req", "stop_lclk_ack",
@@ -138,7 +156,8 @@ def pin_sides(ports, placements):
     cable_end = min(first_ensemble - HALO, fifo_edge + HALO + len(south_names) * CABLE_PIN_PITCH)
     for name, x in spread(south_names, fifo_edge + HALO, cable_end, VERTICAL_PITCH):
         pins.append((name, VERTICAL_PIN_LAYER, x, 0.0, (PIN_WIDTH, PIN_DEPTH)))
-    for name, y in spread(west, fifo_top + HALO, CORE[3] - HALO, HORIZONTAL_PITCH):
+    # the west pins keep below the sample region, so that the core clock gate at its pin stays outside it
+    for name, y in spread(west, fifo_top + HALO, region[1], HORIZONTAL_PITCH):
         pins.append((name, HORIZONTAL_PIN_LAYER, 0.0, y, (PIN_DEPTH, PIN_WIDTH)))
     for name, y in spread(east, south_row_top + HALO, north_row_bottom - HALO, HORIZONTAL_PITCH):
         pins.append((name, HORIZONTAL_PIN_LAYER, DIE[2], y, (PIN_DEPTH, PIN_WIDTH)))
@@ -146,9 +165,10 @@ def pin_sides(ports, placements):
 
 
 def main():
-    macros, ports = read_query(sys.argv[1])
+    macros, ports, domains = read_query(sys.argv[1])
     placements = macro_origins(macros)
     hard, soft = keep_outs(placements)
+    region = sample_region(placements, domains["sample"])
     lines = ["set macro_halo %g" % HALO, ""]
 
     lines.append("# macros, set directly because the macro placer would snap them off the planned channels")
@@ -165,8 +185,13 @@ def main():
         lines.append("[odb::dbBlockage_create [ord::get_db_block] %s] setSoft"
                      % " ".join("[ord::microns_to_dbu %.3f]" % v for v in box))
 
+    lines += ["", "# sample domain region, filled with its cells after the scan swap"]
+    lines.append("set region [odb::dbRegion_create [ord::get_db_block] sample]")
+    lines.append("odb::dbBox_create $region %s" % " ".join("[ord::microns_to_dbu %.3f]" % v for v in region))
+    lines.append("$region addGroup [odb::dbGroup_create [ord::get_db_block] sample]")
+
     lines += ["", "# pins"]
-    for name, layer, x, y, size in pin_sides(ports, placements):
+    for name, layer, x, y, size in pin_sides(ports, placements, region):
         lines.append("place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.2f %.2f} -force_to_die_boundary"
                      % (name, layer, x, y, size[0], size[1]))
 

@@ -5,6 +5,34 @@ read_constraints
 
 set block [ord::get_db_block]
 
+# sample domain into the floorplan's region
+# The scan swap made new instances, so the group is filled here. The placer keeps every cell outside a group out
+# of its region, so the logic on both sides of the registers joins them too. That includes the read multiplexer
+# of the input FIFO, which leaves 157 bits to cross the region's edge in place of 1,256. The core registers that
+# take the read data stay free, and the core clock carries the data east.
+set sample_group [$block findGroup sample]
+set sample_cells [all_registers -clock sclk -cells]
+foreach cell [concat [get_fanin -to [all_registers -clock sclk -data_pins] -only_cells] \
+  [get_fanout -from [all_registers -clock sclk -output_pins] -only_cells]] {
+  if {[get_full_name $cell] ne "" && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    lappend sample_cells $cell
+  }
+}
+foreach cell $sample_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {[$inst getGroup] eq "NULL"} {
+    $sample_group addInst $inst
+  }
+}
+
+# the clock controller too, whose root gate detailed placement puts at the sclk pin inside the region
+foreach inst [$block getInsts] {
+  if {[string match u_sample_clock.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    $sample_group addInst $inst
+  }
+}
+puts "sample region: [llength [$sample_group getInsts]] cells"
+
 # first placement, before the chains exist
 global_placement -density 0.70 -routability_driven
 
@@ -125,6 +153,11 @@ foreach port [get_ports scan_out*] {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -buffer_name scan_port]
   set_dont_touch $buffer
   set inst [$block findInst [get_full_name $buffer]]
+
+  # a buffer joins its driver's group, and this one stands at the east edge outside the sample region
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
   set y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
   $inst setOrient [dict get $rows $y]
   $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth]}] $y
