@@ -25,10 +25,13 @@ validate:
 early: $(SYNTH_NETLIST) validate
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
-# the whole sign-off, then the project's own checks of what it does not measure
+# the release sign-off, then the project's own checks of what it does not measure
+SIGNOFF_JOBS ?= 8
+
 signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed views check_views \
+	  check_views_test check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
 
 # unit testbenches in the four-state simulator
 units:

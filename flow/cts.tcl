@@ -37,8 +37,11 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_pin_swap
+# capacitance with 15% in hand, as sign-off scales it by 1.12 at the slow corner
+repair_design -cap_margin 15
+# Setup is repaired to 0.4 ns, because sign-off scales capacitance by 1.12 at the slow corner and reads the
+# long read-data paths of the dispatcher slower than the flow's estimate.
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap
 detailed_placement
 
 # The shift mode joins after setup repair, as its 50 ns clocks leave it far from setup limits. With both modes

@@ -9,17 +9,19 @@ read_constraints
 # timing on the extracted routes
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $layout_dir/8_detail_route.spef
-read_spef $layout_dir/8_detail_route.spef
+read_corner_parasitics $layout_dir/8_detail_route.spef
 set stage detail_route
 set parasitics extracted
 source $::env(FLOW_DIR)/timing_report.tcl
 
 # repair of what the routes left, then the changed nets are routed again
-if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
+# Setup is repaired to 0.15 ns: the dispatcher's read-data nets read 0.8 ns slower after detailed routing than
+# at global route.
+if {[sta::worst_slack -max] < 0.15 || [sta::worst_slack -min] < 0.0} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+  repair_design -cap_margin 15
+  repair_timing -setup -setup_margin 0.15 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.05 -skip_pin_swap
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/reports/eco_drc.rpt \

@@ -19,7 +19,7 @@ write_verilog $layout_dir/final.v
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+read_corner_parasitics $layout_dir/final.spef
 report_clock_skew
 set stage final
 set parasitics extracted

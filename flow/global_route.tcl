@@ -19,8 +19,8 @@ source $::env(FLOW_DIR)/timing_report.tcl
 
 # repair on the routed estimate
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin 15
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/reports/global_route_congestion.rpt

@@ -4,6 +4,15 @@ set_thread_count $::env(THREADS)
 # wire values correlated for the kit by the open flow's platform
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# vias at the kit's resistance per cut, as sign-off extracts them; the platform gives a tenth of it, and the
+# core's long read-data paths then read 0.55 ns better in the flow than at sign-off
+set_layer_rc -via Via1 -resistance 20.0E-3
+set_layer_rc -via Via2 -resistance 20.0E-3
+set_layer_rc -via Via3 -resistance 20.0E-3
+set_layer_rc -via Via4 -resistance 20.0E-3
+set_layer_rc -via TopVia1 -resistance 4.0E-3
+set_layer_rc -via TopVia2 -resistance 2.2E-3
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
@@ -39,4 +48,34 @@ proc read_constraints {} {
     read_sdc -mode shift $sdc
   }
   set_mode func
+}
+
+# Extracted parasitics are read with capacitance scaled per corner, 1.12 at slow and 0.88 at fast, as sign-off
+# reads them. Unscaled, the dispatcher's read-data paths read 0.55 ns better in the flow than at sign-off.
+proc read_corner_parasitics {spef} {
+  set scale {slow 1.12 fast 0.88}
+  foreach corner $::corners {
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $scaled w]
+    set done 0
+    while {[gets $in line] >= 0} {
+      if {!$done && [string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "$spef: capacitance unit $line"
+        }
+        set line "*C_UNIT [dict get $scale $corner] PF"
+        set done 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      if {$name eq $corner || $name eq "shift_$corner"} {
+        read_spef -corner $name $scaled
+      }
+    }
+  }
 }

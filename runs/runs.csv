@@ -38,3 +38,10 @@ modes_split,synthesized 126920 cells (bdbc856),global_route,1.088,0,0.100,0.935,
 modes_split,synthesized 126920 cells (bdbc856),detail_route,1.088,0,0.068,0.934,0.193,4.715,0,0.068,7.459,0.137,0,0,,
 modes_split,synthesized 126920 cells (bdbc856),final,1.088,0,0.068,0.934,0.193,4.715,0,0.068,7.459,0.137,0,0,2543698,61.5
 modes_split,synthesized 126920 cells (bdbc856),final (sign-off slack),1.253,0,0.082,3.042,0.196,4.550,0,0.082,7.197,0.161,0,0,,
+sample_control,synthesized 126920 cells (bdbc856),final,1.088,0,0.068,0.934,0.193,4.715,0,0.068,7.459,0.137,0 (1 gcell edge over adjusted capacity),0,2543698,61.5
+sample_fence,synthesized 126920 cells (bdbc856),final,0.469,0,0.062,0.878,0.201,3.082,0,0.062,8.871,0.271,0 (601 gcell edges over adjusted capacity),0,2562724,62.0
+sample_region,synthesized 126920 cells (bdbc856),final,0.782,0,0.080,1.158,0.208,4.224,0,0.080,10.109,0.072,0 (4 gcell edges over adjusted capacity),0,2553610,61.8
+sample_region,synthesized 126920 cells (bdbc856),final (sign-off slack),0.223,0,0.077,1.876,0.209,3.856,0,0.077,9.895,0.134,0,0,,
+metal5_straps,synthesized 126920 cells (bdbc856),final,0.523,0,0.064,0.526,0.205,3.676,0,0.064,8.871,0.051,0 (6 gcell edges over adjusted capacity),0,2550776,61.7
+sample_ports,synthesized 126920 cells (bdbc856),final,0.934,0,0.076,1.695,0.207,4.338,0,0.077,10.189,0.089,0 (2 gcell edges over adjusted capacity),0,2554648,61.8
+sample_ports,synthesized 126920 cells (bdbc856),final (sign-off slack),0.389,0,0.075,1.564,0.208,3.995,0,0.075,9.978,0.145,0,0,,
