@@ -45,3 +45,11 @@ sample_region,synthesized 126920 cells (bdbc856),final (sign-off slack),0.223,0,
 metal5_straps,synthesized 126920 cells (bdbc856),final,0.523,0,0.064,0.526,0.205,3.676,0,0.064,8.871,0.051,0 (6 gcell edges over adjusted capacity),0,2550776,61.7
 sample_ports,synthesized 126920 cells (bdbc856),final,0.934,0,0.076,1.695,0.207,4.338,0,0.077,10.189,0.089,0 (2 gcell edges over adjusted capacity),0,2554648,61.8
 sample_ports,synthesized 126920 cells (bdbc856),final (sign-off slack),0.389,0,0.075,1.564,0.208,3.995,0,0.075,9.978,0.145,0,0,,
+fixed_first,synthesized 127297 cells (9c3d24c),final,0.284,0,0.062,0.615,0.210,4.670,0,0.062,10.845,0.116,0,0,2552919,61.75
+layout_via,synthesized 127297 cells (9c3d24c),final,0.086,0,0.083,0.823,0.204,4.648,0,0.084,10.177,0.096,0,0,2551012,61.7
+layout_margin,synthesized 127297 cells (9c3d24c),final,0.034,0,0.128,1.185,0.204,4.634,0,0.128,10.072,0.227,0,0,2567318,62.09
+layout_margin2,synthesized 127297 cells (9c3d24c),final,0.428,0,0.092,1.540,0.204,4.264,0,0.092,10.322,0.167,0,0,2555346,61.8
+layout_m3,synthesized 127297 cells (9c3d24c),final,0.181,0,0.087,1.416,0.203,3.981,0,0.087,10.198,0.167,0,0,2555668,61.81
+fixed_first,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.319,-0.400,0.064,,,,,,,,0,0,,
+layout_margin2,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.117,-0.117,0.092,,,,,,,,0,0,,
+layout_m3,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.320,0,0.092,,,,,,,,0,0,,
