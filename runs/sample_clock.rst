@@ -129,3 +129,32 @@ Not checked
 -----------
 
 The whole sign-off was run on none of these layouts. The change to the tree stage was tried on this one layout only, and the routed tree wire of ``sample_fence`` was not measured.
+
+On the fixed RTL
+----------------
+
+The release layout (run ``layout_m3`` of the closure record, netlist of commit 9c3d24c, rebuilt byte for byte by the release run) keeps the region. Against the layout that signed off before (``final``), on the views' parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final``
+     - ``layout_m3``
+   * - ``sclk`` insertion delay, slow / fast (ns)
+     - 2.765 / 1.269
+     - 1.609 / 0.724
+   * - ``sclk`` skew, slow / fast (ns)
+     - 0.201 / 0.122
+     - 0.069 / 0.046
+   * - ``sclk`` tree wire, tree builder's estimate (um)
+     - 86,509
+     - 73,799
+   * - ``cclk`` insertion delay and skew, slow (ns)
+     - 2.551, 0.301
+     - 2.680, 0.282
+   * - core clock setup slack, slow, sign-off (ns)
+     - +1.239
+     - +0.320
+
+The core clock lost 0.9 ns of setup slack with the region, because the FIFO's read data now crosses the block on the core clock. The closure record gives the paths and the flow changes that brought them back to a positive slack at sign-off.
