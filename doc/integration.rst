@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``route_gate_pin`` is the routed layout of the netlist of RTL commit bdbc856, and sign-off run ``final`` is the whole sign-off run on that layout.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``release`` is the routed layout of the netlist of RTL commit 9c3d24c, built from a clean checkout and identical to layout run ``layout_m3`` of the run records. Sign-off run ``release`` is the whole sign-off run on that layout.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``route_gate_pin`` (measured)
+.. list-table:: Root clock gates, layout run ``release`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -60,10 +60,10 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
      - Gate origin (die, um)
      - Distance (um)
    * - ``cclk``
-     - (1.00, 1,024.80)
+     - (1.00, 669.06)
      - ``u_core_clock.u_gate.u_cell``
-     - (20.16, 1,024.38)
-     - 19.6
+     - (20.16, 669.06)
+     - 19.2
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
@@ -75,19 +75,19 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
      - (1,637.76, 22.68)
      - 21.7
    * - ``pclk``
-     - (1.00, 325.50)
+     - (1.00, 296.10)
      - ``u_register_clock.u_gate.u_cell``
-     - (20.16, 325.08)
-     - 19.6
+     - (20.16, 294.84)
+     - 20.4
 
 Distances are taken along x plus along y, as the routed layout check measures them.
 
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``) on the extracted layout, and both modes give the same figures.
+Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner, with the kit's via resistance and the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``route_gate_pin`` (measured)
+.. list-table:: Clock trees, layout run ``release`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -98,31 +98,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Skew, fast (ns)
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
-     - 14,215
-     - 2.404
-     - 0.325
-     - 1.078
-     - 0.133
+     - 14,224
+     - 2.680
+     - 0.282
+     - 1.212
+     - 0.124
      - 3.0 and 0.6
    * - ``sclk``
-     - 4,098
-     - 2.634
-     - 0.280
-     - 1.179
-     - 0.071
+     - 4,106
+     - 1.609
+     - 0.069
+     - 0.724
+     - 0.046
      - 2.7 and 0.8
    * - ``lclk``
      - 327
-     - 1.187
-     - 0.157
-     - 0.522
-     - 0.065
+     - 1.392
+     - 0.169
+     - 0.626
+     - 0.080
      - 2.7 and 0.8
    * - ``pclk``
-     - 3,275
-     - 1.646
-     - 0.136
-     - 0.723
+     - 3,343
+     - 2.008
+     - 0.071
+     - 0.913
      - 0.040
      - 2.7 and 0.8
 
@@ -133,7 +133,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``final`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``release`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -142,25 +142,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.297
-     - 1.037
+     - 2.449
+     - 1.097
      - 10
-     - 0.087
+     - 0.045
    * - ``sclk``
-     - 2.448
-     - 1.141
-     - 72
-     - 0.090
+     - 1.471
+     - 0.651
+     - 71
+     - 0.037
    * - ``lclk``
-     - 1.145
-     - 0.519
-     - 87
-     - 0.010
+     - 1.266
+     - 0.565
+     - 86
+     - 0.011
    * - ``pclk``
-     - 1.595
-     - 0.721
+     - 1.861
+     - 0.838
      - 46
-     - 0.029
+     - 0.034
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -195,12 +195,12 @@ The chip can release a reset at any time in functional use, and the block's cons
      - 80 ns
      - The output FIFO is flushed and the frame in flight is dropped. The link discards words up to the next frame boundary, and the next header counts the frames lost.
    * - ``pclk_rst_n``
-     - register file, committed configuration and its numbering, an access in progress (lost without an acknowledge)
+     - configuration registers (to their defaults), an access in progress (lost without an acknowledge)
      - sample, core
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-The full effect of each reset is given in the Reset section of the specification. After a register reset alone, commit numbers count from 1 again and can alias a core bank that still holds an older configuration of the same number (design review R3-5, open).
+The full effect of each reset is given in the Reset section of the specification. A register reset keeps the committed configuration while the sample or core domain holds its number, so a later reset of either partner is still followed by an offer. Commit numbers are not restarted, and the first commit after a register reset is numbered after the newest number that a partner holds. A ``COMMIT`` written right after the release waits four ``pclk`` cycles at the port while those numbers are read.
 
 In ``test_mode`` each reset bypasses its synchronizer and reaches every register of its domain directly. The pin is then a synchronous input, timed against its own domain's clock with the budget given under Port budgets. The reset pins must therefore be driven from the tester's clock in step with the domain, or held high, whenever ``test_mode`` is 1.
 
@@ -260,7 +260,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``route_gate_pin`` (measured)
+.. list-table:: Scan chains, layout run ``release`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -270,27 +270,27 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[0]`` to ``scan_out[0]``
      - core
      - ``cclk``
-     - 2,841
+     - 2,843
    * - ``scan_in[1]`` to ``scan_out[1]``
      - core
      - ``cclk``
-     - 2,841
+     - 2,843
    * - ``scan_in[2]`` to ``scan_out[2]``
      - core
      - ``cclk``
-     - 2,841
+     - 2,843
    * - ``scan_in[3]`` to ``scan_out[3]``
      - core
      - ``cclk``
-     - 2,841
+     - 2,843
    * - ``scan_in[4]`` to ``scan_out[4]``
      - core
      - ``cclk``
-     - 2,841
+     - 2,842
    * - ``scan_in[5]`` to ``scan_out[5]``
      - sample
      - ``sclk``
-     - 4,098
+     - 4,106
    * - ``scan_in[6]`` to ``scan_out[6]``
      - link
      - ``lclk``
@@ -298,7 +298,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[7]`` to ``scan_out[7]``
      - register
      - ``pclk``
-     - 3,275
+     - 3,343
 
 A full load takes as many shift cycles as the longest chain has flops. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
@@ -360,7 +360,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``final`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``release`` (measured)
    :header-rows: 1
 
    * - Ports
@@ -369,36 +369,36 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 10.408
-     - 0.341
+     - 11.397
+     - 0.132
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.742
-     - 0.308
+     - 8.366
+     - 0.313
    * - ``cable_ready``
      - func
-     - 6.569
-     - 0.226
+     - 5.966
+     - 0.402
    * - register port inputs
      - func
-     - 18.103
-     - 0.138
+     - 17.360
+     - 0.197
    * - register port outputs
      - func
-     - 19.894
-     - 0.149
+     - 15.569
+     - 0.392
    * - ``scan_in``
      - func
-     - 3.219
-     - 0.210
+     - 2.875
+     - 0.175
    * - ``scan_out``
      - func
-     - 3.490
-     - 0.525
+     - 2.456
+     - 0.326
    * - reset pins
      - shift
-     - 7.147
-     - 0.157
+     - 9.649
+     - 0.204
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -407,7 +407,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``route_gate_pin`` (measured)
+.. list-table:: Supply pins, layout run ``release`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -430,21 +430,21 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
      - 2.2
      - 50.4
      - 55.36
-     - 22.46 to 1,066.18, some straps 0.41 um longer at each end
+     - 22.46 to 1,066.18, except 28 straps to 1,066.59 and 14 straps from 22.05 to 1,066.59
 
-The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail over both levels together. For the block's share of it, see the power grid section of the floorplan document.
+The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``final`` (measured)
+.. list-table:: Supply, sign-off run ``release`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 129.4 mW (about 108 mA)
+     - 127.1 mW (about 106 mA)
    * - static drop on ``VDD``
-     - 0.574 mV (0.048%)
+     - 0.688 mV (0.057%)
    * - static drop on ``VSS``
-     - 0.642 mV (0.054%)
+     - 0.852 mV (0.071%)
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,6 @@ The model writer leaves out path exceptions with ``-to`` or ``-through``. The as
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. This extraction gives about 3.5% more total capacitance than sign-off's own, which is pessimistic for setup and optimistic for hold inside the block.
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. On the release layout this extraction gives about 3.3% more total capacitance than sign-off's own, which is pessimistic for setup and optimistic for hold inside the block.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The netlist contains the fill cells, which have no pins, and has no supply connections, so it serves timing and not chip LVS.

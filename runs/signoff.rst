@@ -1,7 +1,42 @@
 Sign-off runs
 =============
 
-Five runs of the sign-off command judged the routed block. ``final`` is the whole run of record, on the layout of run ``route_gate_pin`` (flow of commit 25ea08e, netlist of commit bdbc856, rebuilt by ``make place route``) with the testbench and configuration of commit e8dd812. ``whole_gate`` was the whole run on the same layout before the last testbench change. ``first`` was the first whole run, on the layout of run ``route_ports`` with the RTL of commit c4cdf92. ``next`` repeated the checks that the fixes after ``first`` touched, on a layout rebuilt from commit bdbc856, and ``mutants_now`` and ``func_now`` measured the mutant bars on commits eec71ea and e8dd812.
+``release`` is the release run of record: ``make signoff`` from a clean clone of commit 4fb0613 with an empty build folder and an empty home folder. It synthesized the RTL of commit 9c3d24c, built the layout (byte for byte the layout of run ``layout_m3`` in runs/closure.rst) and ran the sign-off command with ``--release`` and ``-j 8``. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release. The earlier runs below judged the layouts before the fixes of review cases R3-5, R3-8 and R3-9.
+
+Release run ``release``
+-----------------------
+
+Synthesis, layout and the sign-off command took 55 minutes. The command failed one check, so make stopped there, and the project's own checks were run afterwards on the same build with the same make targets.
+
+::
+
+    PASS  design, size, structure, equiv, crossings, antenna, placement, grid, power, parasitics
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  macros, bench (18 of 18), coverage (3 of 3), ir, constrained, clocks (28 of 28), exceptions, sdc
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  routing, gatesim (24 of 24), rtl, goals (2 of 2), faults (3 of 3), record (17 of 17)
+    FAIL  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL tambourin (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+The lock check had nothing to compare in a clone outside the project's home. Setup slack was +0.320 ns at the slow corner, hold +0.092 ns at the fast corner, coverage 99.0% of lines and 98.3% of branches, power 127.1 mW, static drop 0.852 mV (0.071%) on VSS, and the die 5,925,685 um2 against the locked goal of 5,930,000 um2.
+
+The mutant draw changed with the RTL. Survivors 0, 4, 8 and 26 are the ones of the earlier draws. Survivor 2 (``link_adopted`` held at 1 where the link side marks itself aligned) is caught by ``reset_transfer`` in the four-state simulator at seeds 1 to 3, and in the sign-off build at seeds 2 to 5, but not at seed 1, which the sign-off build runs. Survivor 19 (bit 7 of the core's configuration number as the register domain holds it) can only show with numbers of 128 and more. A directed link reset with a backlog in the output FIFO, and a check of the stop acknowledge after a link reset, were tried against survivors 2 and 4 and gave different edge counts in the two simulators, so neither was kept. The item stands in signoff/pending.
+
+The project's own checks on the release build passed in 233 s (make exit 0)::
+
+    clock trees: every clock within its skew and insertion limits in both modes at both corners, and the bad tree rejected
+    floorplan check passed; routed layout check passed (utilization 61.81%, root gates 19.2 to 33.0 um from their pins)
+    views check passed; views check rejected the bad input as expected
+    2884 macro input bits checked, 0 faults (bad case: 1 fault found)
+    21988 scan flops in 8 chains: 2843 2843 2843 2843 2842 4106 325 3343; shift exit 0; bad case fails as listed
+    x after reset: passed, bad case rejected
+    13 passed, 0 failed (every testbench run in the four-state simulator, and an inverted wrapper assertion fails)
+    Verdict: EQUIVALENT (exit 0) for the routed netlist against the RTL
 
 Whole run ``final``
 -------------------

@@ -4,48 +4,51 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-The block passed the whole sign-off run `final` (SIGNOFF PASS, every check passed or not applicable). The open items below are targets that the command does not judge, margins worth knowing and points where the requirements and the locked limits disagree.
+The release run `release` (commit 4fb0613, `make signoff` from a clean checkout) ended **SIGNOFF FAIL on one check, mutants**: 24 of 30 mutants over all modules were caught against a bar of 85%. Every other check of the sign-off command passed, or had nothing to judge. **The block is therefore not signed off.** The mutant item stands in signoff/pending with its figure and cause, and the project's own checks were run on the release build after the sign-off command stopped the make (runs/signoff.rst).
 
 ## Targets and measured results
 
-Sign-off figures come from the whole run `final` on the layout built by the flow of commit 25ea08e from the netlist of commit bdbc856, with the testbench and configuration of commit e8dd812; it is summarized in runs/signoff.rst. Clock tree figures come from the project's own check (`make check_clocks`), which reads every register and macro clock pin, and utilization and root-gate figures from the routed layout check (`make check_routed`). The layout run is `route_gate_pin` (runs/root_gates.rst).
+Every figure below comes from the release run `release` of commit 4fb0613: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (run `layout_m3` of runs/closure.rst gave the same layout, byte for byte), ran the sign-off command with `--release` and then the project's own checks. It took 55 minutes for synthesis, layout and the sign-off command, and 4 minutes for the project's own checks, run on the same build after the failure, which all passed and is summarized in runs/signoff.rst. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
 
-| Target | Requirement | Measured | Run | Commit |
-|---|---|---|---|---|
-| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +1.239 ns (slow, func) | sign-off `final` | e8dd812 |
-| all clocks, both corners, both modes | setup and hold met | setup +1.239 ns, hold +0.057 ns (fast, func) | sign-off `final` | e8dd812 |
-| resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) | sign-off `final` | e8dd812 |
-| skew | 0.6 ns `cclk`, 0.8 ns others | 0.325, 0.280, 0.157, 0.136 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow) | `make check_clocks`, `route_gate_pin` | 25ea08e |
-| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.404, 2.634, 1.187, 1.646 ns (slow) | `make check_clocks`, `route_gate_pin` | 25ea08e |
-| root clock gates at their clock entry | at the clock pin | 19.6, 33.0, 21.7, 19.6 um from the pin | `make check_routed`, `route_gate_pin` | 25ea08e |
-| throughput | `ensemble_cycles` at most 12,750 | 11,124 | sign-off `final` (testbench `+test=workload`) | e8dd812 |
-| restart test | passes under 50,000 core cycles | passes, 47,967 core cycles | sign-off `final` (testbench `+test=restart`) | e8dd812 |
-| static IR drop | 3% per rail | 0.054% on VDD and on VSS, fed over the TopMetal1 pins | sign-off `final` | e8dd812 |
-| size | about 105,000 cells | 126,920 synthesized cells with three engines | `make synth` | bdbc856 |
-| utilization | 62% | 61.6% routed (58.8% placed) | `make check_routed`, `route_gate_pin` | 25ea08e |
-| outline | about 5:1 | 5,443.2 x 1,088.64 um (5.00:1, 5.93 mm2) | doc/floorplan.rst | 25ea08e |
-| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | sign-off `final` | e8dd812 |
-| mutants | the command's bars | 26 of 30 over all modules (bar 26), 17 of 20 in control logic | sign-off `final` | e8dd812 |
-| DRC, LVS, routing, antennas, IR, power, gate simulation, equivalence | pass | pass (DRC with the kit's main rules) | sign-off `final` | e8dd812 |
+| Target | Requirement | Measured |
+|---|---|---|
+| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +0.320 ns (slow, func) |
+| all clocks, both corners, both modes | setup and hold met | setup +0.320 ns, hold +0.092 ns (fast) |
+| resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) |
+| skew | 0.6 ns `cclk`, 0.8 ns others | 0.282, 0.069, 0.169, 0.071 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow, func) |
+| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.680, 1.609, 1.392, 2.008 ns (slow, func) |
+| root clock gates at their clock entry | at the clock pin | 19.2, 33.0, 21.7, 20.4 um from the pin |
+| throughput | `ensemble_cycles` at most 12,750 | 11,124 |
+| restart test | passes under 50,000 core cycles, each domain reset alone five times and stopped 20 times | passes, 46,270 core cycles |
+| static IR drop | 3% per rail | 0.071% (0.852 mV) worst, on VSS, with the TopMetal1 pins held at the supply |
+| size | about 105,000 cells | 127,297 (synthesis report; the sign-off size check counts 127,287) synthesized cells with three engines |
+| utilization | 62% | 61.8% routed |
+| outline | about 5:1, die at most 5,930,000 um2 (locked goal) | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2) |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
+| mutants | the command's bars | **24 of 30 over all modules (80%, bar 85%): failed**; 16 of 20 in control logic (80%, passes its bar) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size) |
 
-## RTL freeze
+## Size
 
-The RTL is frozen at commit bdbc856. The synthesized netlist then has 126,920 cells and 2,040,537 um2 of standard cells. At 62% utilization after routing and 5:1, with the growth measured through scan, placement, the clock tree and repair, that gives the die of 5,443.2 by 1,088.64 um derived in doc/floorplan.rst. The first outline (5,397.6 by 1,077.3 um) was sized from a trial of the tree stage and gave 63.2% after routing. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+The `cells` entry of the locked limits (210,000) is a ceiling, twice the level's estimate, because synthesis settings alone move a count by half. The planned size is the measured one, about 127,000 cells with three filter engines, and the outline is derived from it in doc/floorplan.rst.
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build and in the four-state simulator with the RTL's assertions live, unit testbenches, constraints for both modes, synthesis, floorplan, power grid, scan swap and stitching, clock trees with each root gate at its clock pin, routing, fill and GDS, a whole sign-off run with every check passed, and the project's own checks (floorplan targets, routed utilization and root gates, clock tree targets, SRAM inputs without reset, scan shift through every chain, control outputs known after reset, equivalence of the routed netlist).
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) and integration notes (doc/integration.rst), and the release run.
+
+Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set lost by a register reset) and R3-9 (a re-offered configuration's bank overwritten) were fixed in the RTL after freeze, each with a failing case and its test (doc/design_review.rst).
 
 Open items:
 
-- DRC in the sign-off run uses the kit's main rules (`[decks] extra_rules = false`, as at a release of this size). The extra rules run on one core and had not ended after more than an hour on this die. In the whole run `first` five of their six groups finished with no marker, and on the final GDS three groups finished with no marker before the run was stopped (runs/signoff.rst).
-- The sample clock's insertion delay is 2.634 ns at the slow corner against 2.7 ns. Its tree starts at the pin in the north-west corner and reaches the input FIFO's sample-domain registers about 3.9 mm east.
-- The block is about 127,000 cells and 2.04 mm2 of cells against the requirement's estimate of 105,000 cells and 1.9 mm2, so the outline is 23% larger than the requirement's 4.8 mm2.
-- The locked limits give a planned size of 210,000 cells, twice the requirement's 105,000, so the sign-off size check judges against a figure that does not match the requirement.
-- The core has no Metal5 straps; Metal5 is used over the SRAMs only, because straps joined to the rails blocked vertical routing. The IR-drop figure is fed over every TopMetal1 pin, so it shows little of the chip's real feed.
-- After a register reset, commit numbers count from 1 again and can alias a core bank of the same number (design review R3-5).
-- Four mutants of the all-module draw survive (0, 4, 8 and 26). Each changes only timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
-- The design is flat, so flat timing across a hierarchy has nothing to add.
+- Mutants: 24 of 30 caught over all modules, under the bar of 85% (signoff/pending). The RTL fixes after freeze changed the draw. Survivors 0, 4, 8 and 26 change timing that the specification leaves free or a value that is never read while wrong. Survivor 2 (the link side's realignment marked done before it adopts the core's pointer) is caught by `reset_transfer` in the four-state simulator at seeds 1 to 3, but not in the sign-off build at seed 1, and a directed link reset with a backlog did not catch it there either. Survivor 19 (bit 7 of the core's held configuration number) needs configuration numbers of 128 and more, which no run reaches.
+- DRC with the kit's extra rules did not finish. The sign-off command runs them as one deck on one core. On the previous layout's GDS the deck ran 2 hours 14 minutes without finishing and was stopped, and the run on the release GDS is recorded in runs/drc_extra_rules.rst. The release runs the main rules, as the command does at a release of over 10,000 cells, and they pass.
+- Core setup slack is +0.320 ns, against +1.239 ns before the sample region. The input FIFO's read data now crosses the block on the core clock, and its last gates drive long wires (runs/closure.rst). The placement stages still estimate with one capacitance for both corners.
+- The clock check now reads the views' per-corner parasitics. Under it, the layout that signed off before (`final`) had a sample clock insertion delay of 2.765 ns, over the 2.7 ns limit, where the flow's own extraction had read 2.634 ns.
+- The west pins moved below the sample region, which the chip top must pick up (doc/floorplan.rst, doc/integration.rst).
+- The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
+- The testbench runs take 52 s together, over the 40 s that the sign-off command advises for gate simulation and mutants.
+- The timing views leave out path exceptions with `-to` or `-through`, so the asynchronous pins appear as timed pins; the views' netlist has no supply connections; their extraction reads 3.3% more capacitance than sign-off's (doc/integration.rst). Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode.
+- The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs and repeated testbench patterns; they were not refactored.
 
 ## Building
 
@@ -56,12 +59,13 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make synth` | netlist `build/synth/tambourin.v` |
 | `make place` | floorplan, scan, power grid and placement in `build/layout/`, then the floorplan check |
 | `make route` | clock trees, routing, fill, extraction, GDS, the clock tree check and the routed layout check |
+| `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
 | `make early-placed` | sign-off of constraints on the placed layout |
 | `make units` | unit testbenches |
 | `make function` | sign-off of the testbench, design description and locked limits |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
-| `make signoff` | the whole sign-off run on the built layout |
-| `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions live |
+| `make signoff` | the release sign-off on the built layout, then the project's own checks |
+| `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions and the FIFO checks live |
 | `make ci` | every check that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It ends with a count of passed and failed checks. `build/` may be a link to a cache folder.
@@ -70,6 +74,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 - [doc/specification.rst](doc/specification.rst): function, clocking, stop and reset, frame format
 - [doc/interface.rst](doc/interface.rst): ports, registers and the order of events
-- [doc/floorplan.rst](doc/floorplan.rst): outline, macro rows, pins, power grid
+- [doc/floorplan.rst](doc/floorplan.rst): outline, macro rows, sample region, pins, power grid
+- [doc/integration.rst](doc/integration.rst): what the chip top needs at each pin, and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and their tests
-- [runs/](runs/): run records and the table of runs
+- [runs/](runs/): run records and the table of runs (runs/runs.csv: one row per layout run and stage, the worst of both corners per mode; blank where a run timed one mode only)
