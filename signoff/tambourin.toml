@@ -143,3 +143,12 @@ fails = "bench:run/test=restart"
 [[fault]]
 patch = "tests/faults/beam_flag_without_reset.patch"
 fails = "bench:run/test=restart"
+
+# planted faults for the idle link reset sweep of link_stop and the high numbers of registers
+[[fault]]
+patch = "tests/faults/link_aligned_before_adoption.patch"
+fails = "bench:run/test=link_stop"
+
+[[fault]]
+patch = "tests/faults/core_number_top_bit.patch"
+fails = "bench:run/test=registers"

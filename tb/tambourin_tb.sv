@@ -2287,6 +2287,27 @@ module tambourin_tb;
         check("link_stop_granted", granted_count > 0, "link never stopped");
       end
     join
+
+    // Link resets with every frame delivered and the core idle: the link realigns to the core's write
+    // pointer and has nothing to send. The release is swept over eight link edges, which steps its phase
+    // against the core clock by 0.55 of a core period each time, so the realignment exchange is met at
+    // every phase to within a tenth of a core period.
+    wait_us(2.0);
+    for (int offset = 0; offset < 8; offset++) begin
+      longint taken_before;
+      taken_before = words_taken;
+      wait_edges(LINK, offset);
+      pulse_reset(LINK);
+      wait_us(1.5);
+      check("idle_link_reset_silent", words_taken == taken_before && frame_words.size() == 0,
+            $sformatf("%0d words on the cable after a link reset with no frame in flight", words_taken - taken_before));
+    end
+
+    // the next ensemble's frame is exact
+    strict = 1;
+    strict_serial = ensemble_serial;
+    send_ensemble(firings, commit_number);
+    wait_matched(3, 150.0);
   endtask
 
   // commit numbers after a reset of the register domain alone, with the partners holding older numbers
@@ -2378,6 +2399,52 @@ module tambourin_tb;
     commit(refused);
     check("alias_first_access", !refused && commit_number == number_after(held),
           $sformatf("COMMIT numbered %0d after %0d", commit_number, held));
+    wait_commit_done();
+    high_numbers();
+  endtask
+
+  // Numbers of 128 and more, which use the top bit of every number that the domains exchange. Each
+  // commit reaches both partners; a core and link reset then drop the ensemble that the core has open,
+  // and the core is offered the committed set again and takes it in use at the next ensemble start, which
+  // also activates it in the sample domain. After a register reset and then a sample reset only the core
+  // holds the newest number, and the next commit must follow it.
+  task automatic high_numbers();
+    int held;
+    int commits;
+    bit refused;
+    logic [15:0] status;
+    bit error;
+    watchdog_us += 2000.0;
+    commits = 0;
+    forever begin
+      fork
+        pulse_reset(CORE);
+        pulse_reset(LINK);
+      join
+      wait_us(2.0);
+      send_ensemble_opening(16);
+      wait_us(1.0);
+      if (commit_number >= 130 || commits >= 140) break;
+      commit(refused);
+      check("high_number_accepted", !refused, $sformatf("COMMIT refused after number %0d", commit_number));
+      wait_commit_done(20.0);
+      commits++;
+    end
+    held = commit_number;
+    check("high_number_reached", held >= 128, $sformatf("numbers reached %0d", held));
+    register_read(ADDR_STATUS, status, error);
+    check("high_number_status", status[15:8] == 8'(held) && status[1:0] == 2'b00, $sformatf("STATUS 0x%04h after COMMIT %0d", status, held));
+
+    // register reset, then a sample reset: the core alone holds the newest number
+    pulse_reset(REGISTER);
+    wait_us(1.0);
+    pulse_reset(SAMPLE);
+    wait_us(2.0);
+    commit(refused);
+    check("high_number_after_resets", !refused && commit_number == number_after(held),
+          $sformatf("COMMIT numbered %0d after %0d", commit_number, held));
+    send_ensemble_opening(16);
+    wait_commit_done();
   endtask
 
   initial begin
