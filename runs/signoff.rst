@@ -1,7 +1,61 @@
 Sign-off runs
 =============
 
-``release`` is the release run of record: ``make signoff`` from a clean clone of commit 4fb0613 with an empty build folder and an empty home folder. It synthesized the RTL of commit 9c3d24c, built the layout (byte for byte the layout of run ``layout_m3`` in runs/closure.rst) and ran the sign-off command with ``--release`` and ``-j 8``. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release. The earlier runs below judged the layouts before the fixes of review cases R3-5, R3-8 and R3-9.
+``release2`` is the release run of record: ``make signoff`` from a clean clone of commit facf529 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF and routed netlist equal those of run ``release`` byte for byte, and its GDS differs from that run's only in the date fields of the library and structure headers) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release. The earlier runs below judged the same layout before the testbench caught two more mutants, or layouts before the fixes of review cases R3-5, R3-8 and R3-9.
+
+Release run ``release2``
+------------------------
+
+Commit facf529 differs from commit 4fb0613 of run ``release`` in the testbench, two planted faults and the sign-off configuration's fault list: ``link_stop`` sweeps eight link resets with no frame in flight over the core clock phase and checks that the cable stays silent, and ``registers`` takes the configuration number past 127 and checks the first commit after a register reset and then a sample reset, when only the core holds the newest number. Synthesis, layout, the sign-off command and the project's own checks took 70 minutes in all: synthesis and layout about 5 minutes, the sign-off command 62 minutes beside a DRC run with the kit's extra rules on one to two cores (runs/drc_extra_rules.rst), and the own checks 4 minutes. Make ended with exit 0.
+
+::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen, rebuilt, levels
+    PASS  design (14 of 14), size, structure, equiv, crossings (10 of 10), placement
+    PASS  electrical   19 of 19 items passed
+    PASS  parasitics, corners (12 of 12)
+    PASS  slack        42 of 42 items passed
+    PASS  grid, bench (18 of 18), antenna, lvs (11 of 11), macros (11 of 11), constrained (19 of 19)
+    PASS  clocks (28 of 28), exceptions, sdc (23 of 23), power
+    PASS  drc          3 of 3 items passed, 2252 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  coverage, routing, gatesim (24 of 24), ir, rtl
+    PASS  mutants      2 of 2 items passed, 2760 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 947 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Setup slack was +0.320 ns at the slow corner (functional mode), hold +0.092 ns at the fast corner (shift mode; +0.092 ns functional), coverage 99.0% of lines and 98.3% of branches, power 127.1 mW, static drop 0.852 mV (0.071%), the die 5,925,685 um2 against the locked goal of 5,930,000 um2, and 127,287 cells by the size check. The mutant check caught 26 of 30 over all modules (86.7%, bar 85%; one more proved equivalent) and 17 of 20 in control logic (85%). The bench note says the runs took 61 s in all, over the 40 s that the command advises; the registers run grew by about 0.8 ms of simulated time for the high numbers.
+
+Survivors over all modules are 0, 4, 8 and 26, the same as in every draw since the RTL fixes, for the reasons given under run ``next`` below. In control logic, survivors 92 and 95 change when a stopped clock restarts or when the link side counts itself drained, and 99 takes the sample domain's number without the two-cycle agreement; the run does not show what each changes at the ports, and none was studied further, since the control bar is met.
+
+The five planted faults were each caught by the run they name: ``restart`` for overlapping resets, an entry dropped at a link stop and a beam flag without a reset; ``link_stop`` for the link side marking itself aligned before adopting the core's pointers; ``registers`` for the register domain losing the top bit of the core's number.
+
+The project's own checks on the same build passed (make exit 0; ``check_clocks_test``, ``check_floorplan_test`` and ``check_views_test`` each ran the check on its bad case and passed because it failed). Excerpts::
+
+    pass func slow cclk insertion_delay 2.680 ns, limit 3.000 ns
+    pass func slow cclk skew 0.282 ns, limit 0.600 ns
+    pass func slow sclk insertion_delay 1.609 ns, limit 2.700 ns
+    pass func fast cclk insertion_delay 1.212 ns, limit 3.000 ns
+      (32 lines: four clocks, both modes, both corners, all pass)
+    floorplan check passed
+    floorplan check rejected the bad input as expected
+    utilization_pct 61.81
+    routed layout check passed
+    views check passed
+    views check rejected the bad input as expected
+    2884 macro input bits checked, 0 faults
+    4 macro input bits checked, 1 faults
+    21988 scan flops in 8 chains: 2843 2843 2843 2843 2842 4106 325 3343
+    bad case fails as tests/cases/scan_shift_bad.expected lists (exit 1)
+    14 s, exit 0, log build/owncheck/scan/shift.log
+    bad case fails as tests/cases/x_after_reset_bad.expected lists (exit 1)
+    2 s, exit 0, log  build/owncheck/xcheck/reset.log
+    pass  an inverted wrapper assertion fails the workload run
+    13 passed, 0 failed
+    Verdict: EQUIVALENT (exit 0)   (routed netlist against the RTL)
 
 Release run ``release``
 -----------------------
@@ -25,7 +79,7 @@ Synthesis, layout and the sign-off command took 55 minutes. The command failed o
 
 The lock check had nothing to compare in a clone outside the project's home. Setup slack was +0.320 ns at the slow corner, hold +0.092 ns at the fast corner, coverage 99.0% of lines and 98.3% of branches, power 127.1 mW, static drop 0.852 mV (0.071%) on VSS, and the die 5,925,685 um2 against the locked goal of 5,930,000 um2.
 
-The mutant draw changed with the RTL. Survivors 0, 4, 8 and 26 are the ones of the earlier draws. Survivor 2 (``link_adopted`` held at 1 where the link side marks itself aligned) is caught by ``reset_transfer`` in the four-state simulator at seeds 1 to 3, and in the sign-off build at seeds 2 to 5, but not at seed 1, which the sign-off build runs. Survivor 19 (bit 7 of the core's configuration number as the register domain holds it) can only show with numbers of 128 and more. A directed link reset with a backlog in the output FIFO, and a check of the stop acknowledge after a link reset, were tried against survivors 2 and 4 and gave different edge counts in the two simulators, so neither was kept. The item stands in signoff/pending.
+The mutant draw changed with the RTL. Survivors 0, 4, 8 and 26 are the ones of the earlier draws. Survivor 2 (``link_adopted`` held at 1 where the link side marks itself aligned) is caught by ``reset_transfer`` in the four-state simulator at seeds 1 to 3, and in the sign-off build at seeds 2 to 5, but not at seed 1, which the sign-off build runs. Survivor 19 (bit 7 of the core's configuration number as the register domain holds it) can only show with numbers of 128 and more. A directed link reset with a backlog in the output FIFO, and a check of the stop acknowledge after a link reset, were tried against survivors 2 and 4 and gave different edge counts in the two simulators, so neither was kept. The item stood in signoff/pending until the testbench of run ``release2`` caught survivors 2 and 19.
 
 The project's own checks on the release build passed in 233 s (make exit 0)::
 

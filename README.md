@@ -4,11 +4,11 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-The release run `release` (commit 4fb0613, `make signoff` from a clean checkout) ended **SIGNOFF FAIL on one check, mutants**: 24 of 30 mutants over all modules were caught against a bar of 85%. Every other check of the sign-off command passed, or had nothing to judge. **The block is therefore not signed off.** The mutant item stands in signoff/pending with its figure and cause, and the project's own checks were run on the release build after the sign-off command stopped the make (runs/signoff.rst).
+The release run `release2` (commit facf529, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run is recorded in runs/drc_extra_rules.rst.
 
 ## Targets and measured results
 
-Every figure below comes from the release run `release` of commit 4fb0613: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (run `layout_m3` of runs/closure.rst gave the same layout, byte for byte), ran the sign-off command with `--release` and then the project's own checks. It took 55 minutes for synthesis, layout and the sign-off command, and 4 minutes for the project's own checks, run on the same build after the failure, which all passed and is summarized in runs/signoff.rst. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
+Every figure below comes from the release run `release2` of commit facf529: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (run `layout_m3` of runs/closure.rst gave the same layout), ran the sign-off command with `--release` and then the project's own checks. It took 70 minutes in all: about 5 for synthesis and layout, 62 for the sign-off command and 4 for the project's own checks (runs/signoff.rst). Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -25,7 +25,7 @@ Every figure below comes from the release run `release` of commit 4fb0613: `make
 | utilization | 62% | 61.8% routed |
 | outline | about 5:1, die at most 5,930,000 um2 (locked goal) | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
-| mutants | the command's bars | **24 of 30 over all modules (80%, bar 85%): failed**; 16 of 20 in control logic (80%, passes its bar) |
+| mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
 | DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size) |
 
 ## Size
@@ -34,19 +34,18 @@ The `cells` entry of the locked limits (210,000) is a ceiling, twice the level's
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) and integration notes (doc/integration.rst), and the release run.
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) and integration notes (doc/integration.rst), the mutant bars, and the release run.
 
 Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set lost by a register reset) and R3-9 (a re-offered configuration's bank overwritten) were fixed in the RTL after freeze, each with a failing case and its test (doc/design_review.rst).
 
 Open items:
 
-- Mutants: 24 of 30 caught over all modules, under the bar of 85% (signoff/pending). The RTL fixes after freeze changed the draw. Survivors 0, 4, 8 and 26 change timing that the specification leaves free or a value that is never read while wrong. Survivor 2 (the link side's realignment marked done before it adopts the core's pointer) is caught by `reset_transfer` in the four-state simulator at seeds 1 to 3, but not in the sign-off build at seed 1, and a directed link reset with a backlog did not catch it there either. Survivor 19 (bit 7 of the core's held configuration number) needs configuration numbers of 128 and more, which no run reaches.
 - DRC with the kit's extra rules did not finish. The sign-off command runs them as one deck on one core. On the previous layout's GDS the deck ran 2 hours 14 minutes without finishing and was stopped, and the run on the release GDS is recorded in runs/drc_extra_rules.rst. The release runs the main rules, as the command does at a release of over 10,000 cells, and they pass.
 - Core setup slack is +0.320 ns, against +1.239 ns before the sample region. The input FIFO's read data now crosses the block on the core clock, and its last gates drive long wires (runs/closure.rst). The placement stages still estimate with one capacitance for both corners.
 - The clock check now reads the views' per-corner parasitics. Under it, the layout that signed off before (`final`) had a sample clock insertion delay of 2.765 ns, over the 2.7 ns limit, where the flow's own extraction had read 2.634 ns.
 - The west pins moved below the sample region, which the chip top must pick up (doc/floorplan.rst, doc/integration.rst).
 - The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
-- The testbench runs take 52 s together, over the 40 s that the sign-off command advises for gate simulation and mutants.
+- The testbench runs took 61 s together in run `release2`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors over all modules (0, 4, 8 and 26) change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
 - The timing views leave out path exceptions with `-to` or `-through`, so the asynchronous pins appear as timed pins; the views' netlist has no supply connections; their extraction reads 3.3% more capacitance than sign-off's (doc/integration.rst). Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode.
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs and repeated testbench patterns; they were not refactored.
 
