@@ -3,7 +3,7 @@ FUNC_SDC := $(wildcard constraints/func/*.sdc)
 SHIFT_SDC := $(wildcard constraints/shift/*.sdc)
 SIGNOFF_CONFIG := signoff/tambourin.toml
 
-.PHONY: all synth early validate signoff units function ci check-macro-inputs
+.PHONY: all synth early validate signoff units function ci check-macro-inputs drc-extra
 
 all: synth
 
@@ -32,6 +32,16 @@ signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed views check_views \
 	  check_views_test check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
+
+# DRC with the kit's extra rules on the built layout, which a release of this size leaves out; the
+# configuration is the sign-off one with the extra rules switched on, written into the build folder
+build/signoff/extra_rules.toml: $(SIGNOFF_CONFIG)
+	@mkdir -p $(@D)
+	{ echo 'name = "tambourin"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $@
+	@grep -qx 'extra_rules = true' $@ || { echo "extra rules: no extra_rules line to switch in $(SIGNOFF_CONFIG)"; rm -f $@; exit 1; }
+
+drc-extra: build/signoff/extra_rules.toml build/layout/final.def build/layout/final.gds
+	signoff run build/signoff/extra_rules.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
 
 # unit testbenches in the four-state simulator
 units:
