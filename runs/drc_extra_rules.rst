@@ -1,7 +1,79 @@
 DRC with the kit's extra rules
 ==============================
 
-The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own on the GDS of the release run: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration, ``-j 8``, started at 10:53 with no other job on the machine (apart from a two-minute early constraint check at the start). The command splits the extra rules into six groups, each on one core.
+The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
+
+Run ``drc_extra2``: finished, no marker
+---------------------------------------
+
+The run took the GDS of the release run ``release``. The GDS of run ``release2`` has the same records apart from the date fields of the library and structure headers (393 structure headers and the library header differ, every other of the 18,050,127 records is equal, compared record by record), and its DEF is the same byte for byte, so this is the final GDS's geometry. The run started at 15:16 and ended at 18:12, 10,552 s in all, with::
+
+    PASS  drc          3 of 3 items passed, 10552 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It did not have the machine to itself: the mutant and fault checks, the release run ``release2``, a CI trial and part of the whole run ``whole_record`` ran beside it. Memory was never short (group 0 peaked at 6.8 GB, and the machine had at least 26 GB free when checked), and each extra group needs only its one core, so the others slowed the run but did not change what it checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Rules
+     - Result
+     - Time
+     - Peak memory
+   * - main rules, back end
+     - the kit's main deck, tiled
+     - 0 markers
+     - 734 s
+     - 3.8 GB
+   * - main rules, front end
+     - the kit's main deck, tiled
+     - 0 markers
+     - 694 s
+     - 4.6 GB
+   * - main rules, wells
+     - the kit's main deck, tiled
+     - 0 markers
+     - 417 s
+     - 2.3 GB
+   * - extra group 0
+     - 194 rules, flat: seal ring (40), implants, contacts, wells and buried layers, gate, thick oxide, resistors, MIM, bipolar and diode devices, pads, fill of active and poly
+     - 0 markers, every rule 0 errors
+     - 10,133 s
+     - 6.8 GB
+   * - extra group 1
+     - latch-up LU.a
+     - 0 markers
+     - 740 s
+     - 1.8 GB
+   * - extra group 2
+     - latch-up LU.d
+     - 0 markers
+     - 1,691 s
+     - 2.5 GB
+   * - extra group 3
+     - latch-up LU.d1
+     - 0 markers
+     - 1,646 s
+     - 3.4 GB
+   * - extra group 4
+     - latch-up LU.c and LU.c1
+     - 0 markers
+     - 3,381 s
+     - 4.5 GB
+   * - extra group 5
+     - 93 metal, via and fill rules of Metal1 to TopMetal2
+     - 0 markers
+     - 906 s
+     - 4.7 GB
+
+Times and memory are those that each group's log gives at its end, and the rule counts are the rules each log reports. Group 0 decides the run's length: its 194 rules run flat on one core over 5.9 mm2 of cells and fill. The SRAM macros are black boxes to the command, and density is not part of its DRC.
+
+Run ``drc_extra``: stopped
+--------------------------
+
+An earlier run on the same GDS: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration, ``-j 8``, started at 10:53 with no other job on the machine (apart from a two-minute early constraint check at the start). The command splits the extra rules into six groups, each on one core.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +99,7 @@ The sign-off command leaves the kit's extra rules out of a release of over 10,00
      - finished, 0 markers
      - 931 s
    * - extra group 0
-     - 181 front-end rules (well, active, gate, thick oxide), flat
+     - the front-end rules, flat
      - not finished, stopped after 53 minutes
      - 
    * - extra group 4
@@ -39,4 +111,4 @@ The sign-off command leaves the kit's extra rules out of a release of over 10,00
      - not finished, started at 11:40 and stopped after 13 minutes
      - 
 
-The run was stopped at 11:53 to leave time for the release records, so three of the six extra groups are not counted. The deck writes no progress while a group runs (its log goes to ``/dev/null`` until the group ends), so how far groups 0, 3 and 4 got is not known. An earlier run of the same deck as one flat group on one core, on the GDS of the layout before the sample region, ran 2 hours 14 minutes without finishing and was stopped too. In the whole run ``first`` five of the six groups had finished with no marker. Group 0 has never finished on this die, because it runs its 181 rules flat on one core over 5.9 mm2 of cells and fill.
+The run was stopped at 11:53 to leave time for the release records, so three of the six extra groups are not counted. The deck writes no progress while a group runs (its log goes to ``/dev/null`` until the group ends), so how far groups 0, 3 and 4 got is not known. An earlier run of the same deck as one flat group on one core, on the GDS of the layout before the sample region, ran 2 hours 14 minutes without finishing and was stopped too. In the whole run ``first`` five of the six groups had finished with no marker. Group 0 had not finished on this die before run ``drc_extra2``, which gave it 2 hours 49 minutes.

@@ -4,7 +4,7 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-The release run `release2` (commit facf529, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run is recorded in runs/drc_extra_rules.rst.
+The release run `release2` (commit facf529, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run (2 hours 56 minutes, the command that `make drc-extra` runs) on the same geometry finished every group with no marker (runs/drc_extra_rules.rst).
 
 ## Targets and measured results
 
@@ -26,7 +26,7 @@ Every figure below comes from the release run `release2` of commit facf529: `mak
 | outline | about 5:1, die at most 5,930,000 um2 (locked goal) | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules in run `drc_extra2` on the same geometry: no marker) |
 
 ## Size
 
@@ -34,13 +34,12 @@ The `cells` entry of the locked limits (210,000) is a ceiling, twice the level's
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) and integration notes (doc/integration.rst), the mutant bars, and the release run.
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, DRC with the kit's extra rules, hand-off views (`make views`) and integration notes (doc/integration.rst), the mutant bars, and the release run.
 
 Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set lost by a register reset) and R3-9 (a re-offered configuration's bank overwritten) were fixed in the RTL after freeze, each with a failing case and its test (doc/design_review.rst).
 
 Open items:
 
-- DRC with the kit's extra rules did not finish. The sign-off command runs them as one deck on one core. On the previous layout's GDS the deck ran 2 hours 14 minutes without finishing and was stopped, and the run on the release GDS is recorded in runs/drc_extra_rules.rst. The release runs the main rules, as the command does at a release of over 10,000 cells, and they pass.
 - Core setup slack is +0.320 ns, against +1.239 ns before the sample region. The input FIFO's read data now crosses the block on the core clock, and its last gates drive long wires (runs/closure.rst). The placement stages still estimate with one capacitance for both corners.
 - The clock check now reads the views' per-corner parasitics. Under it, the layout that signed off before (`final`) had a sample clock insertion delay of 2.765 ns, over the 2.7 ns limit, where the flow's own extraction had read 2.634 ns.
 - The west pins moved below the sample region, which the chip top must pick up (doc/floorplan.rst, doc/integration.rst).
@@ -64,6 +63,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make function` | sign-off of the testbench, design description and locked limits |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make signoff` | the release sign-off on the built layout, then the project's own checks |
+| `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours) |
 | `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions and the FIFO checks live |
 | `make ci` | every check that CI runs |
 
