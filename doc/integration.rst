@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``release`` is the routed layout of the netlist of RTL commit 9c3d24c, built from a clean checkout and identical to layout run ``layout_m3`` of the run records. Sign-off run ``release`` is the whole sign-off run on that layout.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``release`` is the routed layout of the netlist of RTL commit 9c3d24c, built from a clean checkout and identical to layout run ``layout_m3`` of the run records. Sign-off run ``release`` is the whole sign-off run on that layout, and sign-off run ``release2`` signed the same layout off with a stronger testbench; the layout figures of the two runs are equal.
 
 Clocks
 ------
@@ -471,6 +471,8 @@ Views
 -----
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
+
+The GDS passes the kit's main DRC rules in the release sign-off, and its geometry passed the kit's extra rules (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``). The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
