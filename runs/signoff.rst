@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-``release2`` is the release run of record: ``make signoff`` from a clean clone of commit facf529 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF and routed netlist equal those of run ``release`` byte for byte, and its GDS differs from that run's only in the date fields of the library and structure headers) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release. The earlier runs below judged the same layout before the testbench caught two more mutants, or layouts before the fixes of review cases R3-5, R3-8 and R3-9.
+``release2`` is the release run of record: ``make signoff`` from a clean clone of commit facf529 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF and routed netlist equal those of run ``release`` byte for byte, and its GDS differs from that run's only in the date fields of the library and structure headers) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release, and the whole run ``whole_record`` below wrote them again unchanged. The earlier runs below judged the same layout before the testbench caught two more mutants, or layouts before the fixes of review cases R3-5, R3-8 and R3-9.
 
 Release run ``release2``
 ------------------------
@@ -56,6 +56,22 @@ The project's own checks on the same build passed (make exit 0; ``check_clocks_t
     pass  an inverted wrapper assertion fails the workload run
     13 passed, 0 failed
     Verdict: EQUIVALENT (exit 0)   (routed netlist against the RTL)
+
+Whole run ``whole_record``
+--------------------------
+
+The whole sign-off with ``--record`` and ``-j 6``, in the project's home at commit cc4275f (the testbench and configuration of ``release2``), on the netlist and layout that ``release2`` built (``-D layout=`` pointing to them; its synthesized netlist equals the home's byte for byte). It took 76 minutes beside a CI trial and the end of the extra-rule DRC run, and rewrote runs/signoff.csv with the same 15 figures::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design, size, structure, equiv, placement, crossings, antenna, grid, lvs, power, parasitics
+    PASS  electrical (19 of 19), slack (42 of 42), corners (12 of 12), macros (11 of 11), drc (3 of 3), ir
+    PASS  bench (18 of 18), coverage, constrained (19 of 19), clocks (28 of 28), exceptions, sdc (23 of 23)
+    PASS  gatesim (24 of 24), routing, mutants (2 of 2), rtl, goals (2 of 2), faults (5 of 5)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_ensemble_cycles=11124 synth_cells=1.2729e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5557e+06 wire_length_um=7.5391e+06 power_mw=127.11 period_ns=7.843 setup_slack_ns=0.32042 hold_slack_ns=0.092217 timed_endpoints=99034 exceptions=34 excepted_endpoints=7940 max_delays_ns=32.843 multicycles=3
+    SIGNOFF PASS tambourin: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Here the lock check had the locked files to compare and passed. The bench note gave 59 s for the runs.
 
 Release run ``release``
 -----------------------
