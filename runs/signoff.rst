@@ -10,7 +10,7 @@ Commit facf529 differs from commit 4fb0613 of run ``release`` in the testbench, 
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked files to compare beside a clone outside the project's home)
     N/A   frozen, rebuilt, levels
     PASS  design (14 of 14), size, structure, equiv, crossings (10 of 10), placement
     PASS  electrical   19 of 19 items passed
