@@ -6,6 +6,12 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 The release run `release2` (commit facf529, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run (2 hours 56 minutes, the command that `make drc-extra` runs) on the same geometry finished every group with no marker (runs/drc_extra_rules.rst).
 
+## Releases
+
+| Version | Commit | Sign-off run | Change |
+|---|---|---|---|
+| 1.0 | facf529 | `release2`, SIGNOFF PASS | first release of the block and its hand-off views |
+
 ## Targets and measured results
 
 Every figure below comes from the release run `release2` of commit facf529: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (run `layout_m3` of runs/closure.rst gave the same layout), ran the sign-off command with `--release` and then the project's own checks. It took 70 minutes in all: about 5 for synthesis and layout, 62 for the sign-off command and 4 for the project's own checks (runs/signoff.rst). Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
