@@ -176,7 +176,7 @@ Ports
      - 8
      - per chain
      - east
-     - chain inputs (chains 0 to 4 core, 5 sample, 6 link, 7 register)
+     - chain inputs (chains 0 to 3 core, 4 and 5 sample, 6 link, 7 register)
    * - ``scan_out``
      - out
      - 8

@@ -300,16 +300,16 @@ The sustained workload prints ``FIGURE ensemble_cycles N``. N counts core clock 
 Test modes
 ----------
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. No chain ends on a synchronizer's first stage. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in both modes.
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. The chains of a domain are of equal length within one flop, and the domains share the eight chains so that the longest chain is as short as this allows. No chain ends on a synchronizer's first stage. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Domain
-   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - core
-   * - ``scan_in[5]``, ``scan_out[5]``
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
      - sample
    * - ``scan_in[6]``, ``scan_out[6]``
      - link

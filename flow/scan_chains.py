@@ -1,7 +1,7 @@
 """Scan chain order by location: each domain's flops in a serpentine, split into its chains."""
 import sys
 
-CHAINS = {"core": [0, 1, 2, 3, 4], "sample": [5], "link": [6], "register": [7]}
+CHAINS = {"core": [0, 1, 2, 3], "sample": [4, 5], "link": [6], "register": [7]}
 COLUMN = 40.0
 
 

@@ -107,7 +107,7 @@ module tb;
 
   function automatic string domain(int chain);
     case (chain)
-      5: return "sample";
+      4, 5: return "sample";
       6: return "link";
       7: return "register";
       default: return "core";
