@@ -4,6 +4,8 @@ GATE_SIM ?= $(error GATE_SIM is not set: include the tools make file)
 CHECK_DIR := build/owncheck
 CHECK_NETLIST ?= build/layout/final.v
 CHECK_CHAINS ?= build/layout/scan_chains.tsv
+CHECK_FLOPS ?= build/layout/scan_flops.tsv
+SCAN_PLAN := core,core,core,core,sample,sample,link,register
 CHECK_TIMEOUT ?= 1800
 
 GATE_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -40,6 +42,9 @@ endef
 # wired apart from the record shifts differently from what the bench expects.
 scan-shift: $(CHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/scan
+	python3 tests/scan/chain_domains.py tests/cases/scan_domains_bad_chains.tsv tests/cases/scan_domains_bad_flops.tsv \
+	  --plan core,core,sample,link,link,register --expect-fail tests/cases/scan_domains_bad.expected
+	python3 tests/scan/chain_domains.py $(CHECK_CHAINS) $(CHECK_FLOPS) --plan $(SCAN_PLAN)
 	python3 tests/scan/chain_lengths.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/lengths.txt
 
 	python3 tests/scan/break_chains.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/broken.v
