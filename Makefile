@@ -14,6 +14,7 @@ space := $(empty) $(empty)
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
+-include flow/correlation.mk
 include tests/checks.mk
 
 synth: $(SYNTH_NETLIST)
