@@ -60,3 +60,102 @@ The acceptance was set before the runs. At each corner, for every port:
 - the port must have a path in both runs, launched and captured on its own clock.
 
 A port that is present in one run only, a line that cannot be read, or a path on another clock fails the comparison. ``make model-correlation-test`` runs the comparison on a bad pair of runs (``tests/cases/correlation_bad_*``) and passes only if it fails with exactly the failures listed in ``correlation_bad.expected``.
+
+Results
+-------
+
+Run ``correlation_rel10`` (``build/rel10/correlation``) is ``make LAYOUT_DIR=build/rel10 model-correlation`` on the release 1.0 layout, with ``build/rel10`` holding links to its ``final.v`` and ``final.odb`` and to its views folder. Both corners took 10 s together. The bad case was rejected as listed before the run. The comparison gives four failures, on two ports, and exits 1::
+
+    FAIL slow beam_valid hold: model optimistic by 0.0270 ns, over 0.0100 ns
+    FAIL slow reg_rdata[13] setup: model 40.5033, flat 42.7869, difference -2.2836 ns over 0.1455 ns
+    FAIL fast beam_valid hold: model optimistic by 0.0210 ns, over 0.0100 ns
+    FAIL fast reg_rdata[13] setup: model 45.3994, flat 46.2585, difference -0.8591 ns over 0.0594 ns
+
+.. list-table:: Worst model minus flat slack by port group, run ``correlation_rel10`` (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Verdict
+   * - beam inputs
+     - -29.9 (``beam_valid``)
+     - +27.0 (``beam_valid``)
+     - -23.4 (``beam_valid``)
+     - +21.0 (``beam_valid``)
+     - miss
+   * - cable outputs
+     - -1.4
+     - -0.1
+     - -1.3
+     - -0.1
+     - pass
+   * - ``cable_ready``
+     - -1.2
+     - +1.5
+     - -0.6
+     - +0.6
+     - pass
+   * - register inputs
+     - -4.9
+     - +1.0
+     - -4.1
+     - +0.4
+     - pass
+   * - register outputs
+     - -2,283.6 (``reg_rdata[13]``)
+     - -0.4
+     - -859.1 (``reg_rdata[13]``)
+     - -0.1
+     - miss
+   * - stop acknowledges
+     - -1.2
+     - -0.1
+     - -1.2
+     - -0.1
+     - pass
+
+Outside the two ports every difference is within 5 ps. The mean arrivals that both runs used are below. They lie 0.05 to 0.09 ns below the sign-off table of the integration notes at the slow corner, because the views' parasitics and boundary differ from those of sign-off. The cause was not traced further, and it does not enter the comparison, which uses the same numbers in both runs.
+
+.. list-table:: Mean register arrival measured by the flat run, run ``correlation_rel10`` (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - ``cclk``
+     - 2.359
+     - 1.064
+   * - ``sclk``
+     - 1.382
+     - 0.619
+   * - ``lclk``
+     - 1.172
+     - 0.531
+   * - ``pclk``
+     - 1.770
+     - 0.806
+
+``beam_valid``
+^^^^^^^^^^^^^^
+
+The pin of ``beam_valid`` carries a long wire inside the block (0.135 pF of wire in the slow SPEF, 0.153 pF on the timing view's pin), and the chip register in the test top drives it directly. The view gives that load as a lumped pin capacitance, so the chip register sees all of it. In the flat run the driver sees the wire's resistance and an effective load below the total, so its output switches sooner::
+
+    flat   0.1530    0.7863    0.7962    2.1787 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
+    model  0.1530    0.7705    0.8383    2.2208 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
+
+The late side loses 30 ps of setup slack with the view, which is safe. On the early side the same effect makes the view's arrival late, and its hold slack is 27 ps (slow) and 21 ps (fast) above the flat run's. The view is therefore optimistic for hold where a weak chip cell drives this pin. The budgets assume an ``sg13g2_buf_4`` on every input, and an ``sg13g2_dfrbpq_1`` is far weaker. The correlation was not repeated with a stronger chip driver.
+
+Before the port nets were joined to the chip registers, the flat run had lost the 45 ps wire of this net as well and showed 53 ps of hold optimism. Before every launch register took its own data input, the router timed ``beam_valid``, ``beam_firing_start`` and ``beam_ensemble_start`` as switching together where they meet in one gate (an ``sg13g2_and2_1`` delay grew by 41 ps), and those two ports missed by up to 66 ps. Both were faults of the test top, not of the view.
+
+``reg_rdata[13]``
+^^^^^^^^^^^^^^^^^
+
+``reg_rdata[13]`` leaves its register through a chain of eleven cells, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load, while a session that times the routed block with the functional constraints, as the views are written, gives a latest arrival of 7.35 ns at the pin with a 20 fF load. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
+
+What was not checked
+^^^^^^^^^^^^^^^^^^^^
+
+The scan ports, the reset pins and the stop requests were not compared. The chip-side wires are ideal, and the chip registers' clocks are ideal at the mean arrival, so the correlation says nothing about a chip tree's own skew. The flat run has no coupling, as the views' SPEF is timed with couplings to ground.
