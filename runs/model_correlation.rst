@@ -141,19 +141,19 @@ Outside the two ports every difference is within 5 ps. The mean arrivals that bo
 ``beam_valid``
 ^^^^^^^^^^^^^^
 
-The pin of ``beam_valid`` carries a long wire inside the block (0.135 pF of wire in the slow SPEF, 0.153 pF on the timing view's pin), and the chip register in the test top drives it directly. The view gives that load as a lumped pin capacitance, so the chip register sees all of it. In the flat run the driver sees the wire's resistance and an effective load below the total, so its output switches sooner::
+The pin of ``beam_valid`` carries a long wire inside the block (0.153 pF on the slow timing view's pin), and the chip register in the test top drives it directly. The view gives that load as a lumped pin capacitance, so the chip register sees all of it. In the flat run the driver sees the wire's resistance and an effective load below the total, so its output switches sooner::
 
     flat   0.1530    0.7863    0.7962    2.1787 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
     model  0.1530    0.7705    0.8383    2.2208 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
 
 The late side loses 30 ps of setup slack with the view, which is safe. On the early side the same effect makes the view's arrival late, and its hold slack is 27 ps (slow) and 21 ps (fast) above the flat run's. The view is therefore optimistic for hold where a weak chip cell drives this pin. The budgets assume an ``sg13g2_buf_4`` on every input, and an ``sg13g2_dfrbpq_1`` is far weaker. The correlation was not repeated with a stronger chip driver.
 
-Before the port nets were joined to the chip registers, the flat run had lost the 45 ps wire of this net as well and showed 53 ps of hold optimism. Before every launch register took its own data input, the router timed ``beam_valid``, ``beam_firing_start`` and ``beam_ensemble_start`` as switching together where they meet in one gate (an ``sg13g2_and2_1`` delay grew by 41 ps), and those two ports missed by up to 66 ps. Both were faults of the test top, not of the view.
+Two faults of the test top showed on the beam inputs during development and were fixed before this run. Without the port nets joined to the chip registers, the flat run lost the wire of this net and its hold optimism looked twice as large. With one data input shared by all launch registers, the router timed ``beam_valid``, ``beam_firing_start`` and ``beam_ensemble_start`` as switching together where they meet in one gate, and those ports missed by tens of picoseconds on setup and hold. Those development sessions were not kept as runs.
 
 ``reg_rdata[13]``
 ^^^^^^^^^^^^^^^^^
 
-``reg_rdata[13]`` leaves its register through a chain of eleven cells, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load, while a session that times the routed block with the functional constraints, as the views are written, gives a latest arrival of 7.35 ns at the pin with a 20 fF load. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
+``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load, while a session that times the routed block with the functional constraints, as the views are written, gives a latest arrival of 7.35 ns at the pin with a 20 fF load. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
 
 What was not checked
 ^^^^^^^^^^^^^^^^^^^^
