@@ -153,7 +153,7 @@ Two faults of the test top showed on the beam inputs during development and were
 ``reg_rdata[13]``
 ^^^^^^^^^^^^^^^^^
 
-``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load, while a session that times the routed block with the functional constraints, as the views are written, gives a latest arrival of 7.35 ns at the pin with a 20 fF load. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
+``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load (2.6 fF, before the 5% late derate), against 6.93 ns for the same path in the flat run before derate, with the chip register's 3.5 fF on the pin. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
 
 What was not checked
 ^^^^^^^^^^^^^^^^^^^^
