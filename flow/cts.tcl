@@ -24,9 +24,11 @@ detailed_placement
 # trees of all four domains, from each clock port through its root gate
 # Leaf clusters stop at the library's fanout limit of 8. The skew bound holds the builder to a balanced tree,
 # which it otherwise bends for setup slack. It is half the core clock's 0.6 ns target, so that routing and the
-# fast corner have room.
+# fast corner have room. Leaf clusters are driven by sg13g2_buf_4, since the builder otherwise took sg13g2_buf_8 for
+# most core leaves once the scan chains were restitched, which added 1.3% of cell area for no slack.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets

@@ -44,7 +44,7 @@ The test top holds the block once. Every synchronous port has one chip register 
 
 In the model run the block is the Liberty view of the corner. In the flat run it is the routed netlist with the kit's standard-cell and SRAM Liberty of the corner and the views' SPEF of that corner, read for the instance with ``read_spef -path``. Both runs take the clocks, uncertainties and on-chip variation (5% early and late on cells and wires) from the block's functional constraints, and propagate the clocks from the block's clock pins, which are at latency 0. The four clocks are asynchronous, so only paths from a clock to itself are compared.
 
-The chip registers are clocked as the chip tree is asked to balance them (see the integration notes, section Balancing at the chip top). Each gets an ideal clock latency equal to the mean arrival of its clock at the block's registers at that corner. The flat run measures that mean as the sign-off helper does (the midpoint of early and late arrival at each rising-edge register of the domain, averaged, with macros and clock gates left out) and writes it to ``mean_arrival_CORNER.tsv``, and the model run reads the same numbers.
+The chip registers are clocked as the chip tree is asked to balance them (see the integration notes, section Balancing at the chip top). Each gets an ideal clock latency equal to the mean arrival of its clock at the block's registers at that corner. The flat run measures that mean as the sign-off command's at_mean_arrival does (the midpoint of early and late arrival at each rising-edge register of the domain, averaged, with macros and clock gates left out) and writes it to ``mean_arrival_CORNER.tsv``, and the model run reads the same numbers.
 
 A SPEF read for an instance keeps each port net on the block's net, so the chip register on the other side of a port is not joined to it and the wire of the port net is lost. The make file therefore writes every port net again as a net of the test top (``top_CORNER.spef``), with the chip register in place of the port node, and the flat run reads it after the block's SPEF. Every launch register also takes a data input of its own, because the router times two inputs of one gate that carry the same signal as switching together, which the model cannot know.
 
