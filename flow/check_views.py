@@ -99,6 +99,57 @@ def read_netlist(path):
     return ports
 
 
+# flat netlist: ports, buses, instances as (master, name, {pin: nets}) and assignments
+
+def netlist_identifiers(text):
+    return re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bh][01]", text)
+
+
+def clean_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_structure(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    module = re.search(r"\bmodule\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", text, re.S)
+    if not module:
+        raise ValueError("no module in %s" % path)
+    body = text[module.end():]
+    ports = {}
+    buses = {}
+    instances = []
+    aliases = []
+    for statement in re.split(r";(?=\s|$)", body):
+        statement = statement.strip()
+        if not statement or statement.startswith("endmodule"):
+            continue
+        declared = re.match(r"(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        if declared:
+            for name in netlist_identifiers(declared.group(4)):
+                name = clean_name(name)
+                if declared.group(2):
+                    high, low = int(declared.group(2)), int(declared.group(3))
+                    buses[name] = range(min(high, low), max(high, low) + 1)
+                if declared.group(1) != "wire":
+                    ports[name] = declared.group(1)
+            continue
+        assign = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
+        if assign:
+            aliases.append((clean_name(assign.group(1)), clean_name(assign.group(2))))
+            continue
+        instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            raise ValueError("%s: cannot read '%s'" % (path, statement[:80]))
+        master, name, connections = instance.groups()
+        pins = {}
+        for pin, nets in re.findall(r"\.(\\\S+|\w+)\s*\(((?:\\\S+\s|[^()])*)\)", connections):
+            pins[clean_name(pin)] = [clean_name(net) for net in netlist_identifiers(nets)]
+        instances.append((master, clean_name(name), pins))
+    return ports, buses, instances, aliases
+
+
 def read_lef(path):
     macro = {"name": None, "size": None, "pins": {}, "obstructions": {}}
     pin = None

@@ -83,7 +83,9 @@ $(VIEWS_DIR)/tambourin_shift.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard co
 check_views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --rtl rtl/tambourin.sv --def $(LAYOUT_DIR)/final.def
 
-# the check must reject views that disagree
+# the checks must reject views that disagree and pins that reach more than synchronizers
 check_views_test:
 	$(PYTHON) flow/check_views.py --views tests/cases --top views_bad --rtl tests/cases/views_bad.sv \
 	  --expect-fail tests/cases/views_bad.expected
+	$(PYTHON) flow/check_async_pins.py tests/cases/async_pins_bad.v --rtl tests/cases/async_pins_bad.sv \
+	  --top async_pins_bad --reset-pins rst_n --sync-pins stop_req --expect-fail tests/cases/async_pins_bad.expected
