@@ -16,6 +16,13 @@ CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
 CLOCK_PIN = ("minimum_period", "max_clock_tree_path", "min_clock_tree_path")
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 
+# Reset pins and stop requests enter synchronizers alone, so they carry no timing group. An
+# acknowledge carries clock-to-output arcs on its own domain's clock and nothing else.
+RESET_PIN = re.compile(r"(?:\w+_)?rst_n$")
+STOP_REQUEST = re.compile(r"stop_(\w+)_req$")
+ACKNOWLEDGE = re.compile(r"stop_(\w+)_ack$")
+STATIC_PINS = ("test_mode", "scan_en")
+
 
 class Check:
     def __init__(self):
@@ -301,6 +308,7 @@ def read_liberty_view(path, top):
         raise ValueError("%s: no cell %s" % (path, top))
     bits = {}
     arcs = {}
+    groups = {}
     pins = [(pin, None) for pin in children_of(cells[0], "pin")]
     for bus in children_of(cells[0], "bus"):
         pins += [(pin, bus) for pin in children_of(bus, "pin")]
@@ -310,6 +318,7 @@ def read_liberty_view(path, top):
         bits[name] = direction
         for timing in children_of(pin, "timing"):
             kind = timing[2].get("timing_type", "combinational")
+            groups.setdefault(name, []).append((kind, timing[2].get("related_pin", "-")))
             if kind not in CLOCK_TO_OUTPUT + CLOCK_PIN:
                 continue
             # the model writer puts early times in the groups that carry an sdf_cond
@@ -319,7 +328,7 @@ def read_liberty_view(path, top):
                     key = (name, timing[2].get("related_pin", "-"), kind, edge, table[0])
                     arcs[key] = Table(table, templates)
     conditions = (float(library[2].get("nom_voltage", "nan")), float(library[2].get("nom_temperature", "nan")))
-    return bit_ports(bits), arcs, conditions
+    return bit_ports(bits), arcs, conditions, groups
 
 
 def compare_ports(check, name, reference, found):
@@ -445,10 +454,11 @@ def check_gds(check, path, lef_path, top):
 def check_liberty(check, files, rtl_ports, top):
     arcs = {}
     for corner in CORNERS:
-        ports, arcs[corner], conditions = read_liberty_view(files["lib_" + corner], top)
+        ports, arcs[corner], conditions, groups = read_liberty_view(files["lib_" + corner], top)
         compare_ports(check, "%s_pins" % corner, rtl_ports, ports)
         if conditions != CORNER_CONDITIONS[corner]:
             check.fail("corner", "%s view is characterized at %.2f V, %.0f C" % ((corner,) + conditions))
+        check_pin_rules(check, corner, rtl_ports, groups)
 
     outputs = {key[0] for key in arcs["slow"] if key[2] in CLOCK_TO_OUTPUT}
     for port, (direction, width) in sorted(rtl_ports.items()):
@@ -476,6 +486,50 @@ def check_liberty(check, files, rtl_ports, top):
     if ratios:
         print("liberty: %d tables on clock pins and outputs, fast to slow ratio %.2f to %.2f on %d outputs"
               % (len(arcs["slow"]), min(ratios), max(ratios), len(outputs)))
+
+
+def pin_rule(port, direction):
+    if direction == "input" and RESET_PIN.match(port):
+        return "reset pin", None
+    if direction == "input" and STOP_REQUEST.match(port):
+        return "stop request", None
+    if direction == "output" and ACKNOWLEDGE.match(port):
+        return "acknowledge", ACKNOWLEDGE.match(port).group(1)
+    if direction == "input" and port in STATIC_PINS:
+        return "static pin", None
+    return None
+
+
+def check_pin_rules(check, corner, rtl_ports, groups):
+    held = {}
+    for port, (direction, width) in sorted(rtl_ports.items()):
+        rule = pin_rule(port, direction)
+        if rule is None:
+            continue
+        name, clock = rule
+        held[name] = held.get(name, 0) + 1
+        found = []
+        for bit in ([port] if width == 1 else ["%s[%d]" % (port, bit) for bit in range(width)]):
+            found += groups.get(bit, [])
+        if name in ("reset pin", "stop request", "static pin"):
+            for kind, related in sorted(set(found)):
+                check.fail("static_pins" if name == "static pin" else "async_pins",
+                           "%s %s has %s to %s in the %s view" % (name, port, kind, related, corner))
+            continue
+        for kind, related in sorted(set(found)):
+            if kind not in CLOCK_TO_OUTPUT:
+                check.fail("async_pins", "acknowledge %s has %s to %s in the %s view, not a clock-to-output arc"
+                           % (port, kind, related, corner))
+            elif related != clock:
+                check.fail("async_pins", "acknowledge %s has %s to %s in the %s view, not on its own clock %s"
+                           % (port, kind, related, corner, clock))
+        if (CLOCK_TO_OUTPUT[0], clock) not in found and (CLOCK_TO_OUTPUT[1], clock) not in found:
+            check.fail("async_pins", "acknowledge %s has no clock-to-output arc on %s in the %s view"
+                       % (port, clock, corner))
+    print("liberty %s: asynchronous and static pin rules applied to %d reset pins, %d stop requests, "
+          "%d acknowledges and %d static pins"
+          % (corner, held.get("reset pin", 0), held.get("stop request", 0), held.get("acknowledge", 0),
+             held.get("static pin", 0)))
 
 
 def check_spef(check, files):

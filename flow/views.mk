@@ -61,11 +61,28 @@ $(VIEWS_DIR)/tambourin_%.spef: $(VIEWS_WORK)/nominal.spef
 # timing models
 # The models read the functional constraints without set_driving_cell, which would otherwise add
 # the driving buffer on the clock pins to every arc. Sources are inlined one level deep.
-$(VIEWS_WORK)/func_model.sdc: $(wildcard constraints/func/*.sdc)
+# The reset pins and stop requests are then declared false paths, which holds only while the layout
+# netlist shows them reaching synchronizers alone, so the trace of those pins comes first.
+ASYNC_PINS_SDC := constraints/views/async_pins.sdc
+RESET_PINS := cclk_rst_n sclk_rst_n lclk_rst_n pclk_rst_n
+STOP_REQUESTS := stop_cclk_req stop_sclk_req stop_lclk_req stop_pclk_req
+
+$(VIEWS_WORK)/async_pins.txt: $(VIEWS_WORK)/inputs.sum flow/check_async_pins.py flow/check_views.py $(RTL)
+	@mkdir -p $(VIEWS_WORK)
+	$(PYTHON) flow/check_async_pins.py $(LAYOUT_DIR)/final.v --rtl rtl --reset-pins $(subst $(space),$(comma),$(RESET_PINS)) \
+	  --sync-pins $(subst $(space),$(comma),$(STOP_REQUESTS)) --report $@.part
+	@mv $@.part $@
+
+$(VIEWS_WORK)/func_model.sdc: $(wildcard constraints/func/*.sdc) $(ASYNC_PINS_SDC) $(VIEWS_WORK)/async_pins.txt
 	@mkdir -p $(VIEWS_WORK)
 	awk '/^source constraints\// { while ((getline line < $$2) > 0) if (line !~ /^set_driving_cell/) print line; \
 	  close($$2); next } { print }' constraints/func/tambourin.sdc > $@
+	cat $(ASYNC_PINS_SDC) >> $@
 	@! grep -q -e set_driving_cell -e '^source constraints/' $@
+	@for pin in $(RESET_PINS) $(STOP_REQUESTS); do \
+	  grep -q "^set_false_path -from \[get_ports {.*\b$$pin\b.*}\]" $@ \
+	    || { echo "views: $$pin is not declared a false path in $@"; rm -f $@; exit 1; }; \
+	done
 
 $(VIEWS_DIR)/tambourin_slow_1p08V_125C.lib: $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_WORK)/func_model.sdc flow/views_model.tcl flow/libraries.tcl
 	$(call views_session,model_slow,VIEW_CORNER=slow VIEW_SDC=$(VIEWS_WORK)/func_model.sdc,views_model)
@@ -77,7 +94,7 @@ $(VIEWS_DIR)/tambourin_fast_1p32V_m40C.lib: $(VIEWS_DIR)/tambourin_fast.spef $(V
 $(VIEWS_DIR)/tambourin_func.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard constraints/func/*.sdc) flow/views_sdc.tcl flow/libraries.tcl
 	$(call views_session,sdc_func,VIEW_MODE=func,views_sdc)
 
-$(VIEWS_DIR)/tambourin_shift.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard constraints/*/*.sdc) flow/views_sdc.tcl flow/libraries.tcl
+$(VIEWS_DIR)/tambourin_shift.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard constraints/func/*.sdc constraints/shift/*.sdc) flow/views_sdc.tcl flow/libraries.tcl
 	$(call views_session,sdc_shift,VIEW_MODE=shift,views_sdc)
 
 check_views: $(VIEWS)

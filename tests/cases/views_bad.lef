@@ -85,6 +85,30 @@ MACRO views_bad
         RECT  19.8 0 20.1 0.5 ;
     END
   END data_out[3]
+  PIN stop_clk_req
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 5.8 0.5 6.1 ;
+    END
+  END stop_clk_req
+  PIN stop_clk_ack
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  39.5 5.8 40 6.1 ;
+    END
+  END stop_clk_ack
+  PIN test_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 3.8 0.5 4.1 ;
+    END
+  END test_mode
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;

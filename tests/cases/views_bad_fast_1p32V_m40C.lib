@@ -48,6 +48,13 @@ library (views_bad_fast_1p32V_m40C) {
     pin (rst_n) {
       direction : input;
       capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : removal_rising;
+        rise_constraint (check_template) {
+          values ("0.10,0.12", "0.11,0.13");
+        }
+      }
     }
     pin (valid) {
       direction : output;
@@ -59,6 +66,38 @@ library (views_bad_fast_1p32V_m40C) {
         }
         cell_fall (delay_template) {
           values ("0.20,0.25", "0.22,0.27");
+        }
+      }
+    }
+    pin (stop_clk_req) {
+      direction : input;
+      capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (check_template) {
+          values ("0.02,0.03", "0.03,0.04");
+        }
+      }
+    }
+    pin (stop_clk_ack) {
+      direction : output;
+      timing () {
+        related_pin : "rst_n";
+        timing_type : rising_edge;
+        cell_rise (delay_template) {
+          values ("0.20,0.25", "0.22,0.27");
+        }
+      }
+    }
+    pin (test_mode) {
+      direction : input;
+      capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (check_template) {
+          values ("0.10,0.12", "0.11,0.13");
         }
       }
     }

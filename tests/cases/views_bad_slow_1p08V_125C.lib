@@ -48,6 +48,13 @@ library (views_bad_slow_1p08V_125C) {
     pin (rst_n) {
       direction : input;
       capacitance : 0.01;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (check_template) {
+          values ("0.10,0.12", "0.11,0.13");
+        }
+      }
     }
     pin (valid) {
       direction : output;
@@ -61,6 +68,31 @@ library (views_bad_slow_1p08V_125C) {
           values ("0.50,0.60", "0.55,0.65");
         }
       }
+    }
+    pin (stop_clk_req) {
+      direction : input;
+      capacitance : 0.01;
+    }
+    pin (stop_clk_ack) {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (delay_template) {
+          values ("0.50,0.60", "0.55,0.65");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (check_template) {
+          values ("0.10,0.12", "0.11,0.13");
+        }
+      }
+    }
+    pin (test_mode) {
+      direction : input;
+      capacitance : 0.01;
     }
     bus (data_in) {
       bus_type : data_in;
