@@ -23,6 +23,14 @@ STOP_REQUEST = re.compile(r"stop_(\w+)_req$")
 ACKNOWLEDGE = re.compile(r"stop_(\w+)_ack$")
 STATIC_PINS = ("test_mode", "scan_en")
 
+# netlist with supplies
+SUPPLY_PORTS = {"VDD": "inout", "VSS": "inout"}
+SUPPLY_PIN = re.compile(r"^(VDD|VSS)\w*!?$")
+INSTANCE_CLASSES = (("fill", re.compile(r"_fill_")), ("decap", re.compile(r"_decap_")),
+                    ("tap", re.compile(r"tap")), ("antenna diode", re.compile(r"antenna")),
+                    ("macro", re.compile(r"^(?!sg13g2_)")), ("logic", re.compile(r"")))
+REPORTED = 10
+
 
 class Check:
     def __init__(self):
@@ -38,6 +46,7 @@ def view_files(views, top):
         "gds": "%s.gds" % top,
         "lef": "%s.lef" % top,
         "netlist": "%s.v" % top,
+        "pg_netlist": "%s_pg.v" % top,
     }
     for corner, full_name in CORNERS.items():
         files["lib_" + corner] = "%s_%s.lib" % (top, full_name)
@@ -532,6 +541,95 @@ def check_pin_rules(check, corner, rtl_ports, groups):
              held.get("static pin", 0)))
 
 
+def instance_class(master):
+    return next(name for name, pattern in INSTANCE_CLASSES if pattern.search(master))
+
+
+def report_some(check, name, messages):
+    for message in messages[:REPORTED]:
+        check.fail(name, message)
+    if len(messages) > REPORTED:
+        check.fail(name, "%d more like these" % (len(messages) - REPORTED))
+
+
+def check_pg_netlist(check, files, rtl_ports):
+    ports, _, instances, _ = read_structure(files["pg_netlist"])
+    pg_bits = read_netlist(files["pg_netlist"])
+    extra = sorted(name for name, direction in ports.items() if direction == "inout" and name not in SUPPLY_PORTS)
+    for name in extra:
+        check.fail("pg_pins", "%s is a supply port beside %s" % (name, " and ".join(sorted(SUPPLY_PORTS))))
+    signals = {name: value for name, value in pg_bits.items() if name not in SUPPLY_PORTS and name not in extra}
+    for name, direction in sorted(SUPPLY_PORTS.items()):
+        if ports.get(name) != direction:
+            check.fail("pg_pins", "supply port %s is %s, expected %s" % (name, ports.get(name, "missing"), direction))
+    references = []
+    if present(files["netlist"]):
+        references.append(("the timing netlist", read_netlist(files["netlist"])))
+    if present(files["lef"]):
+        macro = read_lef(files["lef"])
+        references.append(("the abstract", bit_ports({name: pin["direction"] for name, pin in macro["pins"].items()
+                                                      if pin["use"] == "SIGNAL"})))
+        supplies = sorted(name for name, pin in macro["pins"].items() if pin["use"] != "SIGNAL")
+        if supplies != sorted(SUPPLY_PORTS):
+            check.fail("pg_pins", "the abstract's supply pins are %s, the netlist's %s"
+                       % (", ".join(supplies), ", ".join(sorted(SUPPLY_PORTS))))
+    if not references:
+        compare_ports(check, "pg_pins", rtl_ports, signals)
+    for reference_name, reference in references:
+        for port in sorted(set(signals) | set(reference)):
+            if signals.get(port) != reference.get(port):
+                check.fail("pg_pins", "%s is %s in the supply netlist, %s in %s"
+                           % (port, "%s [%d]" % signals[port] if port in signals else "missing",
+                              "%s [%d]" % reference[port] if port in reference else "missing", reference_name))
+
+    wrong_net = []
+    unsupplied = []
+    signal_on_supply = []
+    classes = {}
+    for master, name, pins in instances:
+        classes[instance_class(master)] = classes.get(instance_class(master), 0) + 1
+        supplied = set()
+        for pin, nets in sorted(pins.items()):
+            expected = ("VDD" if pin.startswith("VDD") else "VSS") if SUPPLY_PIN.match(pin) else None
+            for net in nets:
+                if expected and net != expected:
+                    wrong_net.append("%s/%s on %s, not %s" % (name, pin, net, expected))
+                elif expected:
+                    supplied.add(expected)
+                elif net in SUPPLY_PORTS:
+                    signal_on_supply.append("signal pin %s/%s on %s" % (name, pin, net))
+        for supply in sorted(set(SUPPLY_PORTS) - supplied):
+            unsupplied.append("%s (%s) has no %s connection" % (name, master, supply))
+    report_some(check, "pg_instances", wrong_net)
+    report_some(check, "pg_instances", unsupplied)
+    report_some(check, "pg_instances", signal_on_supply)
+
+    compared = ""
+    if present(files["netlist"]):
+        _, _, timing_instances, _ = read_structure(files["netlist"])
+        timing = {name: (master, pins) for master, name, pins in timing_instances}
+        supplied = {name: (master, pins) for master, name, pins in instances}
+        differences = []
+        for name in sorted(set(timing) | set(supplied)):
+            if name not in supplied:
+                differences.append("%s (%s) only in the timing netlist" % (name, timing[name][0]))
+                continue
+            if name not in timing:
+                differences.append("%s (%s) only in the supply netlist" % (name, supplied[name][0]))
+                continue
+            (master, pins), (timing_master, timing_pins) = supplied[name], timing[name]
+            if master != timing_master:
+                differences.append("%s is %s, %s in the timing netlist" % (name, master, timing_master))
+            signal_pins = {pin: nets for pin, nets in pins.items() if not SUPPLY_PIN.match(pin)}
+            if signal_pins != timing_pins:
+                differences.append("%s connects its signal pins unlike the timing netlist" % name)
+        report_some(check, "pg_instances", differences)
+        compared = ", %d in the timing netlist" % len(timing)
+    print("pg netlist: %d instances (%s)%s; ports %s beside %d signal ports"
+          % (len(instances), ", ".join("%s %d" % (name, classes.get(name, 0)) for name, _ in INSTANCE_CLASSES),
+             compared, " and ".join(sorted(SUPPLY_PORTS)), len(signals)))
+
+
 def check_spef(check, files):
     for corner, scale in SPEF_SCALE.items():
         unit = None
@@ -581,6 +679,8 @@ def main():
         check_liberty(check, files, rtl_ports, options.top)
     if present(files["netlist"]):
         compare_ports(check, "netlist_pins", rtl_ports, read_netlist(files["netlist"]))
+    if present(files["pg_netlist"]):
+        check_pg_netlist(check, files, rtl_ports)
     if present(files["spef_slow"]) and present(files["spef_fast"]):
         check_spef(check, files)
     check_sdc(check, files)

@@ -9,7 +9,7 @@ VIEWS_LOGS := $(LAYOUT_DIR)/logs
 VIEWS_ENV = LAYOUT_DIR=$(LAYOUT_DIR) FLOW_DIR=flow VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 
-VIEWS := $(VIEWS_DIR)/tambourin.gds $(VIEWS_DIR)/tambourin.lef $(VIEWS_DIR)/tambourin.v \
+VIEWS := $(VIEWS_DIR)/tambourin.gds $(VIEWS_DIR)/tambourin.lef $(VIEWS_DIR)/tambourin.v $(VIEWS_DIR)/tambourin_pg.v \
   $(VIEWS_DIR)/tambourin_slow_1p08V_125C.lib $(VIEWS_DIR)/tambourin_fast_1p32V_m40C.lib \
   $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_DIR)/tambourin_fast.spef \
   $(VIEWS_DIR)/tambourin_func.sdc $(VIEWS_DIR)/tambourin_shift.sdc
@@ -40,6 +40,10 @@ $(VIEWS_DIR)/tambourin.gds: $(VIEWS_WORK)/inputs.sum
 $(VIEWS_DIR)/tambourin.v: $(VIEWS_WORK)/inputs.sum
 	@mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final.v $@
+
+# netlist with supplies
+$(VIEWS_DIR)/tambourin_pg.v: $(VIEWS_WORK)/inputs.sum flow/views_pg_netlist.tcl flow/libraries.tcl
+	$(call views_session,pg_netlist,,views_pg_netlist)
 
 $(VIEWS_DIR)/tambourin.lef: $(VIEWS_WORK)/inputs.sum flow/views_abstract.tcl flow/libraries.tcl
 	$(call views_session,abstract,,views_abstract)
