@@ -169,7 +169,7 @@ Resets
 
 Every reset pin is active low. Assertion is asynchronous and clears the domain at once. Release passes a two-stage synchronizer on the domain's gated clock, and a second one on the ungated clock for the clock controller, so the domain leaves reset on the second rising edge of its clock after the pin rises. A reset also reopens the domain's clock gate and lowers its stop acknowledge. While a domain is in reset, and in the first cycle after its release, its ports accept nothing.
 
-The chip can release a reset at any time in functional use, and the block's constraints bound only the wire from the pin. The core, sample and link reset pins also clear reset flags in their partner domains directly, so every reset pin must be free of glitches. A reset must be held for four periods of the slowest clock among its own domain and its partners, with every clock running, so that every synchronizer on the far side of each crossing sees it.
+In functional use a reset pin clears nothing but reset synchronizers. It clears both stages of its own domain's two synchronizers and, for the core, sample and link pins, both stages of the reset flags in their partner domains, which are built the same way. The test bypass at each synchronizer's output is closed while ``test_mode`` is 0, so no functional register is cleared from the pin directly. A first stage takes a constant 1 and the second stage takes the first, so a release is resolved inside the synchronizers whatever its phase against any clock. The chip can therefore release a reset at any time and has no recovery or removal to meet at the pin. The block's constraints bound only the wire from the pin, inside the block. Because partner flags are cleared directly, every reset pin must be free of glitches. A reset must be held for four periods of the slowest clock among its own domain and its partners, with every clock running, so that every synchronizer on the far side of each crossing sees it.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,27 @@ The chip can release a reset at any time in functional use, and the block's cons
      - sample, core
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
+
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``release`` (measured)
+   :header-rows: 1
+
+   * - Pin
+     - Own domain
+     - Partner reset flags (clock)
+   * - ``cclk_rst_n``
+     - ``u_core_clock.u_control_reset``, ``u_core_clock.u_domain_reset``
+     - ``u_input_fifo.u_read_reset_flag`` (``sclk``), ``u_output_fifo.u_core_reset_flag`` (``lclk``), ``u_register_file.u_core_reset_flag`` (``pclk``)
+   * - ``sclk_rst_n``
+     - ``u_sample_clock.u_control_reset``, ``u_sample_clock.u_domain_reset``
+     - ``u_input_fifo.u_write_reset_flag`` (``cclk``), ``u_register_file.u_sample_reset_flag`` (``pclk``)
+   * - ``lclk_rst_n``
+     - ``u_link_clock.u_control_reset``, ``u_link_clock.u_domain_reset``
+     - ``u_output_fifo.u_link_reset_flag`` (``cclk``)
+   * - ``pclk_rst_n``
+     - ``u_register_clock.u_control_reset``, ``u_register_clock.u_domain_reset``
+     -
+
+The table comes from the trace of the routed netlist that runs before the timing views are written (see Timing views). Each pin reaches its synchronizers through buffers and inverters alone, and each of the 16 test bypass gates that the pins enter is closed by ``test_mode``.
 
 The full effect of each reset is given in the Reset section of the specification. A register reset keeps the committed configuration while the sample or core domain holds its number, so a later reset of either partner is still followed by an offer. Commit numbers are not restarted, and the first commit after a register reset is numbered after the newest number that a partner holds. A ``COMMIT`` written right after the release waits four ``pclk`` cycles at the port while those numbers are read.
 
@@ -235,7 +256,7 @@ Every request is an asynchronous level that passes a two-stage synchronizer on i
 
 The sample domain raises ``stop_sclk_ack`` 8 ``sclk`` cycles before its gate closes, and takes a sample that arrives in that window or after the gate has closed. The beamformer must send no sample once it has seen ``stop_sclk_ack`` high for 4 ``sclk`` cycles. ``cable_valid`` is low whenever ``stop_lclk_ack`` is high.
 
-Each acknowledge leaves a register on the ungated clock and must be synchronized by its reader. The block bounds the wire from each request pin and to each acknowledge pin to 7.843 ns and sets no other timing on them.
+Each acknowledge leaves a register on the ungated clock and must be synchronized by its reader. The block bounds the wire from each request pin and to each acknowledge pin to 7.843 ns inside itself. In the routed netlist each request enters the first stage of its synchronizer (``u_stop_sync`` in the domain's clock controller) through one buffer and reaches nothing else, so the request has no setup or hold to meet against any block clock. The timing views give a request no arc and an acknowledge its clock-to-output arcs on its own domain's clock.
 
 Test pins and scan chains
 -------------------------
@@ -495,6 +516,9 @@ The GDS passes the kit's main DRC rules in the release sign-off, and its geometr
    * - Netlist
      - ``tambourin.v``
      - the routed netlist, copied
+   * - Netlist with supplies
+     - ``tambourin_pg.v``
+     - the router's netlist writer with supply pins, from the final database
    * - Parasitics
      - ``tambourin_slow.spef``, ``tambourin_fast.spef``
      - one extraction with the kit's via resistance per cut, scaled per corner
@@ -502,7 +526,25 @@ The GDS passes the kit's main DRC rules in the release sign-off, and its geometr
      - ``tambourin_func.sdc``, ``tambourin_shift.sdc``
      - written from a session that read the mode's constraints on the extracted layout
 
-The check holds the views together: every view is present, the pins and their directions and widths agree between the abstract, both timing views, the netlist and the RTL top, the abstract's pins equal the layout's, the abstract keeps TopMetal2 free, and every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's.
+The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
+
+.. list-table:: Netlist with supplies, layout run ``release`` (measured)
+   :header-rows: 1
+
+   * - Instances
+     - Count
+   * - logic cells
+     - 147,618
+   * - fill cells
+     - 159,790
+   * - antenna diodes
+     - 8
+   * - SRAM macros
+     - 10
+   * - total, equal to the timing netlist
+     - 307,426
+
+The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
 Abstract
 ^^^^^^^^
@@ -514,11 +556,34 @@ Timing views
 
 The views describe the functional mode. ``test_mode`` and ``scan_en`` are held at 0 there and carry no arcs. They are written from the functional constraints without ``set_driving_cell``, so that no driving buffer on the clock pins is counted into the arcs. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow corner's minimum period. The clock pins carry the tree delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The model writer leaves out path exceptions with ``-to`` or ``-through``. The asynchronous pins therefore appear as timed pins: reset recovery is given as a setup check with no removal check, and the stop requests and acknowledges have ordinary clocked arcs. The chip constraints must bound these pins and drop their hold checks as the block's own constraints do.
+The views give each pin what the chip must meet at it in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs in the views
+     - Chip requirement
+   * - reset pins
+     - none
+     - a level free of glitches, held for the minimum length (see Resets)
+   * - stop requests
+     - none
+     - a level from a register on the chip (see Stop handshakes)
+   * - acknowledges
+     - clock-to-output on the domain's clock
+     - a synchronizer at the reader
+   * - synchronous ports
+     - setup and hold, or clock-to-output, on the port's clock
+     - the port budgets
+
+The functional constraints bound the reset pins and stop requests to 7.843 ns with ``set_max_delay``, which the model writer would turn into setup checks against the block's clocks. For the views alone, ``constraints/views/async_pins.sdc`` is appended, with its reasons, and declares these pins false paths with ``-from``, which the writer honours. It is used only after the routed netlist has been traced from each of these pins with ``test_mode`` and ``scan_en`` at 0 (``flow/check_async_pins.py``). The trace must show that every reset pin clears both stages of reset synchronizers and nothing else, and that every stop request enters only a synchronizer's first stage. Otherwise ``make views`` stops before the models are written. On layout run ``release``, against views written without the file, only the setup arcs of the reset pins and stop requests are gone, and every other arc and pin attribute is the same at both corners.
+
+The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. On the release layout this extraction gives about 3.3% more total capacitance than sign-off's own, which is pessimistic for setup and optimistic for hold inside the block.
 
-In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The netlist contains the fill cells, which have no pins, and has no supply connections, so it serves timing and not chip LVS.
+In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
