@@ -16,6 +16,21 @@ CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
 CLOCK_PIN = ("minimum_period", "max_clock_tree_path", "min_clock_tree_path")
 TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
 
+# Reset pins and stop requests enter synchronizers alone, so they carry no timing group. An
+# acknowledge carries clock-to-output arcs on its own domain's clock and nothing else.
+RESET_PIN = re.compile(r"(?:\w+_)?rst_n$")
+STOP_REQUEST = re.compile(r"stop_(\w+)_req$")
+ACKNOWLEDGE = re.compile(r"stop_(\w+)_ack$")
+STATIC_PINS = ("test_mode", "scan_en")
+
+# netlist with supplies
+SUPPLY_PORTS = {"VDD": "inout", "VSS": "inout"}
+SUPPLY_PIN = re.compile(r"^(VDD|VSS)\w*!?$")
+INSTANCE_CLASSES = (("fill", re.compile(r"_fill_")), ("decap", re.compile(r"_decap_")),
+                    ("tap", re.compile(r"tap")), ("antenna diode", re.compile(r"antenna")),
+                    ("macro", re.compile(r"^(?!sg13g2_)")), ("logic", re.compile(r"")))
+REPORTED = 10
+
 
 class Check:
     def __init__(self):
@@ -31,6 +46,7 @@ def view_files(views, top):
         "gds": "%s.gds" % top,
         "lef": "%s.lef" % top,
         "netlist": "%s.v" % top,
+        "pg_netlist": "%s_pg.v" % top,
     }
     for corner, full_name in CORNERS.items():
         files["lib_" + corner] = "%s_%s.lib" % (top, full_name)
@@ -97,6 +113,57 @@ def read_netlist(path):
                 for name in declared.group(4).split(","):
                     add_port(ports, name.strip().lstrip("\\"), declared.group(1), width)
     return ports
+
+
+# flat netlist: ports, buses, instances as (master, name, {pin: nets}) and assignments
+
+def netlist_identifiers(text):
+    return re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bh][01]", text)
+
+
+def clean_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_structure(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    module = re.search(r"\bmodule\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", text, re.S)
+    if not module:
+        raise ValueError("no module in %s" % path)
+    body = text[module.end():]
+    ports = {}
+    buses = {}
+    instances = []
+    aliases = []
+    for statement in re.split(r";(?=\s|$)", body):
+        statement = statement.strip()
+        if not statement or statement.startswith("endmodule"):
+            continue
+        declared = re.match(r"(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        if declared:
+            for name in netlist_identifiers(declared.group(4)):
+                name = clean_name(name)
+                if declared.group(2):
+                    high, low = int(declared.group(2)), int(declared.group(3))
+                    buses[name] = range(min(high, low), max(high, low) + 1)
+                if declared.group(1) != "wire":
+                    ports[name] = declared.group(1)
+            continue
+        assign = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
+        if assign:
+            aliases.append((clean_name(assign.group(1)), clean_name(assign.group(2))))
+            continue
+        instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            raise ValueError("%s: cannot read '%s'" % (path, statement[:80]))
+        master, name, connections = instance.groups()
+        pins = {}
+        for pin, nets in re.findall(r"\.(\\\S+|\w+)\s*\(((?:\\\S+\s|[^()])*)\)", connections):
+            pins[clean_name(pin)] = [clean_name(net) for net in netlist_identifiers(nets)]
+        instances.append((master, clean_name(name), pins))
+    return ports, buses, instances, aliases
 
 
 def read_lef(path):
@@ -250,6 +317,7 @@ def read_liberty_view(path, top):
         raise ValueError("%s: no cell %s" % (path, top))
     bits = {}
     arcs = {}
+    groups = {}
     pins = [(pin, None) for pin in children_of(cells[0], "pin")]
     for bus in children_of(cells[0], "bus"):
         pins += [(pin, bus) for pin in children_of(bus, "pin")]
@@ -259,6 +327,7 @@ def read_liberty_view(path, top):
         bits[name] = direction
         for timing in children_of(pin, "timing"):
             kind = timing[2].get("timing_type", "combinational")
+            groups.setdefault(name, []).append((kind, timing[2].get("related_pin", "-")))
             if kind not in CLOCK_TO_OUTPUT + CLOCK_PIN:
                 continue
             # the model writer puts early times in the groups that carry an sdf_cond
@@ -268,7 +337,7 @@ def read_liberty_view(path, top):
                     key = (name, timing[2].get("related_pin", "-"), kind, edge, table[0])
                     arcs[key] = Table(table, templates)
     conditions = (float(library[2].get("nom_voltage", "nan")), float(library[2].get("nom_temperature", "nan")))
-    return bit_ports(bits), arcs, conditions
+    return bit_ports(bits), arcs, conditions, groups
 
 
 def compare_ports(check, name, reference, found):
@@ -394,10 +463,11 @@ def check_gds(check, path, lef_path, top):
 def check_liberty(check, files, rtl_ports, top):
     arcs = {}
     for corner in CORNERS:
-        ports, arcs[corner], conditions = read_liberty_view(files["lib_" + corner], top)
+        ports, arcs[corner], conditions, groups = read_liberty_view(files["lib_" + corner], top)
         compare_ports(check, "%s_pins" % corner, rtl_ports, ports)
         if conditions != CORNER_CONDITIONS[corner]:
             check.fail("corner", "%s view is characterized at %.2f V, %.0f C" % ((corner,) + conditions))
+        check_pin_rules(check, corner, rtl_ports, groups)
 
     outputs = {key[0] for key in arcs["slow"] if key[2] in CLOCK_TO_OUTPUT}
     for port, (direction, width) in sorted(rtl_ports.items()):
@@ -425,6 +495,139 @@ def check_liberty(check, files, rtl_ports, top):
     if ratios:
         print("liberty: %d tables on clock pins and outputs, fast to slow ratio %.2f to %.2f on %d outputs"
               % (len(arcs["slow"]), min(ratios), max(ratios), len(outputs)))
+
+
+def pin_rule(port, direction):
+    if direction == "input" and RESET_PIN.match(port):
+        return "reset pin", None
+    if direction == "input" and STOP_REQUEST.match(port):
+        return "stop request", None
+    if direction == "output" and ACKNOWLEDGE.match(port):
+        return "acknowledge", ACKNOWLEDGE.match(port).group(1)
+    if direction == "input" and port in STATIC_PINS:
+        return "static pin", None
+    return None
+
+
+def check_pin_rules(check, corner, rtl_ports, groups):
+    held = {}
+    for port, (direction, width) in sorted(rtl_ports.items()):
+        rule = pin_rule(port, direction)
+        if rule is None:
+            continue
+        name, clock = rule
+        held[name] = held.get(name, 0) + 1
+        found = []
+        for bit in ([port] if width == 1 else ["%s[%d]" % (port, bit) for bit in range(width)]):
+            found += groups.get(bit, [])
+        if name in ("reset pin", "stop request", "static pin"):
+            for kind, related in sorted(set(found)):
+                check.fail("static_pins" if name == "static pin" else "async_pins",
+                           "%s %s has %s to %s in the %s view" % (name, port, kind, related, corner))
+            continue
+        for kind, related in sorted(set(found)):
+            if kind not in CLOCK_TO_OUTPUT:
+                check.fail("async_pins", "acknowledge %s has %s to %s in the %s view, not a clock-to-output arc"
+                           % (port, kind, related, corner))
+            elif related != clock:
+                check.fail("async_pins", "acknowledge %s has %s to %s in the %s view, not on its own clock %s"
+                           % (port, kind, related, corner, clock))
+        if (CLOCK_TO_OUTPUT[0], clock) not in found and (CLOCK_TO_OUTPUT[1], clock) not in found:
+            check.fail("async_pins", "acknowledge %s has no clock-to-output arc on %s in the %s view"
+                       % (port, clock, corner))
+    print("liberty %s: asynchronous and static pin rules applied to %d reset pins, %d stop requests, "
+          "%d acknowledges and %d static pins"
+          % (corner, held.get("reset pin", 0), held.get("stop request", 0), held.get("acknowledge", 0),
+             held.get("static pin", 0)))
+
+
+def instance_class(master):
+    return next(name for name, pattern in INSTANCE_CLASSES if pattern.search(master))
+
+
+def report_some(check, name, messages):
+    for message in messages[:REPORTED]:
+        check.fail(name, message)
+    if len(messages) > REPORTED:
+        check.fail(name, "%d more like these" % (len(messages) - REPORTED))
+
+
+def check_pg_netlist(check, files, rtl_ports):
+    ports, _, instances, _ = read_structure(files["pg_netlist"])
+    pg_bits = read_netlist(files["pg_netlist"])
+    extra = sorted(name for name, direction in ports.items() if direction == "inout" and name not in SUPPLY_PORTS)
+    for name in extra:
+        check.fail("pg_pins", "%s is a supply port beside %s" % (name, " and ".join(sorted(SUPPLY_PORTS))))
+    signals = {name: value for name, value in pg_bits.items() if name not in SUPPLY_PORTS and name not in extra}
+    for name, direction in sorted(SUPPLY_PORTS.items()):
+        if ports.get(name) != direction:
+            check.fail("pg_pins", "supply port %s is %s, expected %s" % (name, ports.get(name, "missing"), direction))
+    references = []
+    if present(files["netlist"]):
+        references.append(("the timing netlist", read_netlist(files["netlist"])))
+    if present(files["lef"]):
+        macro = read_lef(files["lef"])
+        references.append(("the abstract", bit_ports({name: pin["direction"] for name, pin in macro["pins"].items()
+                                                      if pin["use"] == "SIGNAL"})))
+        supplies = sorted(name for name, pin in macro["pins"].items() if pin["use"] != "SIGNAL")
+        if supplies != sorted(SUPPLY_PORTS):
+            check.fail("pg_pins", "the abstract's supply pins are %s, the netlist's %s"
+                       % (", ".join(supplies), ", ".join(sorted(SUPPLY_PORTS))))
+    if not references:
+        compare_ports(check, "pg_pins", rtl_ports, signals)
+    for reference_name, reference in references:
+        for port in sorted(set(signals) | set(reference)):
+            if signals.get(port) != reference.get(port):
+                check.fail("pg_pins", "%s is %s in the supply netlist, %s in %s"
+                           % (port, "%s [%d]" % signals[port] if port in signals else "missing",
+                              "%s [%d]" % reference[port] if port in reference else "missing", reference_name))
+
+    wrong_net = []
+    unsupplied = []
+    signal_on_supply = []
+    classes = {}
+    for master, name, pins in instances:
+        classes[instance_class(master)] = classes.get(instance_class(master), 0) + 1
+        supplied = set()
+        for pin, nets in sorted(pins.items()):
+            expected = ("VDD" if pin.startswith("VDD") else "VSS") if SUPPLY_PIN.match(pin) else None
+            for net in nets:
+                if expected and net != expected:
+                    wrong_net.append("%s/%s on %s, not %s" % (name, pin, net, expected))
+                elif expected:
+                    supplied.add(expected)
+                elif net in SUPPLY_PORTS:
+                    signal_on_supply.append("signal pin %s/%s on %s" % (name, pin, net))
+        for supply in sorted(set(SUPPLY_PORTS) - supplied):
+            unsupplied.append("%s (%s) has no %s connection" % (name, master, supply))
+    report_some(check, "pg_instances", wrong_net)
+    report_some(check, "pg_instances", unsupplied)
+    report_some(check, "pg_instances", signal_on_supply)
+
+    compared = ""
+    if present(files["netlist"]):
+        _, _, timing_instances, _ = read_structure(files["netlist"])
+        timing = {name: (master, pins) for master, name, pins in timing_instances}
+        supplied = {name: (master, pins) for master, name, pins in instances}
+        differences = []
+        for name in sorted(set(timing) | set(supplied)):
+            if name not in supplied:
+                differences.append("%s (%s) only in the timing netlist" % (name, timing[name][0]))
+                continue
+            if name not in timing:
+                differences.append("%s (%s) only in the supply netlist" % (name, supplied[name][0]))
+                continue
+            (master, pins), (timing_master, timing_pins) = supplied[name], timing[name]
+            if master != timing_master:
+                differences.append("%s is %s, %s in the timing netlist" % (name, master, timing_master))
+            signal_pins = {pin: nets for pin, nets in pins.items() if not SUPPLY_PIN.match(pin)}
+            if signal_pins != timing_pins:
+                differences.append("%s connects its signal pins unlike the timing netlist" % name)
+        report_some(check, "pg_instances", differences)
+        compared = ", %d in the timing netlist" % len(timing)
+    print("pg netlist: %d instances (%s)%s; ports %s beside %d signal ports"
+          % (len(instances), ", ".join("%s %d" % (name, classes.get(name, 0)) for name, _ in INSTANCE_CLASSES),
+             compared, " and ".join(sorted(SUPPLY_PORTS)), len(signals)))
 
 
 def check_spef(check, files):
@@ -476,6 +679,8 @@ def main():
         check_liberty(check, files, rtl_ports, options.top)
     if present(files["netlist"]):
         compare_ports(check, "netlist_pins", rtl_ports, read_netlist(files["netlist"]))
+    if present(files["pg_netlist"]):
+        check_pg_netlist(check, files, rtl_ports)
     if present(files["spef_slow"]) and present(files["spef_fast"]):
         check_spef(check, files)
     check_sdc(check, files)
