@@ -58,6 +58,33 @@ $(VIEWS_DIR)/tambourin_%.spef: $(VIEWS_WORK)/nominal.spef
 	@grep -qx '\*C_UNIT 1 PF' $< || { echo "views: $< is not in plain picofarads"; exit 1; }
 	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 
+# the views' parasitics against sign-off's, corner by corner, after a sign-off run
+SIGNOFF_PARASITICS ?= build/signoff/tambourin/parasitics
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+SPEF_COMPARE = $(PYTHON) flow/compare_spef.py
+
+define compare_corner
+	@$(SPEF_COMPARE) --clock cclk --clock sclk --clock lclk --clock pclk --limit 1 \
+	  --nets-out $(VIEWS_WORK)/compare_$(1).tsv $(SIGNOFF_PARASITICS)/$(SPEF_CORNER_$(1)).spef \
+	  $(VIEWS_DIR)/tambourin_$(1).spef > $(VIEWS_LOGS)/compare_spef_$(1).txt 2>&1; status=$$?; \
+	echo "$(1): $(VIEWS_LOGS)/compare_spef_$(1).txt"; sed -n '/^class/,/^long/p;$$p' $(VIEWS_LOGS)/compare_spef_$(1).txt; \
+	exit $$status
+endef
+
+.PHONY: compare_spef compare_spef_test
+
+compare_spef: $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_DIR)/tambourin_fast.spef
+	$(call compare_corner,slow)
+	$(call compare_corner,fast)
+
+# the comparison must reject a SPEF that it cannot read whole, and a capacitance over the limit
+compare_spef_test:
+	$(SPEF_COMPARE) --expect-fail tests/cases/spef_bad.expected tests/cases/spef_reference.spef tests/cases/spef_bad.spef
+	@$(SPEF_COMPARE) --clock cclk --limit 1 tests/cases/spef_reference.spef tests/cases/spef_over.spef \
+	  | grep -x 'FAIL total capacitance +5.00 %, limit 1.00 %' \
+	  || { echo "the comparison did not reject a capacitance 5% over"; exit 1; }
+
 # timing models
 # The models read the functional constraints without set_driving_cell, which would otherwise add
 # the driving buffer on the clock pins to every arc. Sources are inlined one level deep.

@@ -14,7 +14,7 @@ STEPS = [
     ("function", "make function", 2400),
     ("synthesis", "make synth", 1800),
     ("layout", "make place route check_clocks_test", 4800),
-    ("views", "make views check_views check_views_test", 900),
+    ("views", "make views check_views check_views_test compare_spef_test", 900),
     ("early", "make early-placed", 1800),
     ("floorplan", "make check-floorplan check_floorplan_test", 600),
     ("macro_inputs", "make check-macro-inputs", 600),
