@@ -7,8 +7,6 @@ set ::clock_tree_built 1
 read_constraints
 
 # timing on the extracted routes
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $layout_dir/8_detail_route.spef
 read_corner_parasitics $layout_dir/8_detail_route.spef
 set stage detail_route
 set parasitics extracted

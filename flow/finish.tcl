@@ -12,15 +12,6 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $layout_dir/reports/final_antenna.rpt
 
-# the database and DEF go out before extraction, which drops the router's patches
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_corner_parasitics $layout_dir/final.spef
-report_clock_skew
-set stage final
-set parasitics extracted
-source $::env(FLOW_DIR)/timing_report.tcl

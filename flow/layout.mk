@@ -8,9 +8,10 @@ SHIFT_SDC_SOURCES := $(sort $(wildcard constraints/shift/*.sdc))
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-# ROUTER and OPENROAD_VIEWER come from the tools include
+# ROUTER, OPENROAD_VIEWER and EXTRACTOR come from the tools include
 ROUTER ?= $(error ROUTER is not set: include the tools make file)
 OPENROAD_VIEWER ?= openroad
+EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) FLOW_DIR=flow NETLIST=$(NETLIST) \
   SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
@@ -24,8 +25,18 @@ define layout_stage
 	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit $$status; fi
 endef
 
+# extraction of a DEF in the open openroad, as sign-off runs it
+define extract_step
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: extraction of $(notdir $(1))"
+	@start=$$(date +%s); \
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(EXTRACTOR) flow/extract.tcl > $(LAYOUT_DIR)/logs/extract_$(3).log 2>&1; status=$$?; \
+	echo "extract_$(3) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/stage_times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/logs/extract_$(3).log; exit $$status; fi
+endef
+
 .PHONY: floorplan scan_swap pdn global_place detail_place place placement_picture early-placed \
-  check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish gds route \
+  check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish final_timing gds route \
   check_clocks check_clocks_test check_routed layout_picture
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_SOURCES) flow/floorplan.tcl flow/floorplan_plan.py flow/outline.py flow/libraries.tcl flow/settings.tcl
@@ -53,12 +64,27 @@ $(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/global_route.tcl 
 $(LAYOUT_DIR)/8_detail_route.odb: $(LAYOUT_DIR)/7_global_route.odb flow/detail_route.tcl
 	$(call layout_stage,detail_route)
 
-$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/8_detail_route.odb flow/eco.tcl flow/timing_report.tcl
+# openroad cannot read the router's database, so extraction reads DEF
+$(LAYOUT_DIR)/8_detail_route.def: $(LAYOUT_DIR)/8_detail_route.odb flow/write_def.tcl flow/libraries.tcl
+	@DEF_DB=$< DEF_OUT=$@ $(LAYOUT_ENV) $(ROUTER) flow/write_def.tcl > $(LAYOUT_DIR)/logs/detail_route_def.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/detail_route_def.log; exit 1; }
+
+$(LAYOUT_DIR)/8_detail_route.spef: $(LAYOUT_DIR)/8_detail_route.def flow/extract.tcl
+	$(call extract_step,$<,$@,detail_route)
+
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/8_detail_route.odb $(LAYOUT_DIR)/8_detail_route.spef flow/eco.tcl \
+  flow/timing_report.tcl
 	$(call layout_stage,eco)
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/9_eco.odb flow/finish.tcl \
-  flow/timing_report.tcl
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def &: $(LAYOUT_DIR)/9_eco.odb flow/finish.tcl
 	$(call layout_stage,finish)
+
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def flow/extract.tcl
+	$(call extract_step,$<,$@,final)
+
+$(LAYOUT_DIR)/reports/final_slack.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/final_timing.tcl \
+  flow/timing_report.tcl
+	$(call layout_stage,final_timing)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $< $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || (tail -5 $(LAYOUT_DIR)/logs/gds.log; exit 1)
@@ -74,8 +100,9 @@ global_route: $(LAYOUT_DIR)/7_global_route.odb
 detail_route: $(LAYOUT_DIR)/8_detail_route.odb
 eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_DIR)/final.def
+final_timing: $(LAYOUT_DIR)/reports/final_slack.tsv
 gds: $(LAYOUT_DIR)/final.gds
-route: finish gds check_clocks check_routed
+route: finish final_timing gds check_clocks check_routed
 
 placement_picture: $(LAYOUT_DIR)/5_detail_place.odb flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
@@ -103,9 +130,7 @@ layout_picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	  $(OPENROAD_VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1
 
 # clock tree targets in each mode and at each corner, on the extracted final layout
-# The parasitics are the hand-off views' per corner, with the kit's via resistance. The flow's own extraction
-# keeps the low via resistance of the wire settings and one capacitance for both corners, and read the sample
-# clock's insertion delay 0.13 ns short.
+# The parasitics are the hand-off views' per corner, which come from the same extraction as sign-off's.
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast
 

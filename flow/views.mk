@@ -45,13 +45,20 @@ $(VIEWS_DIR)/tambourin.lef: $(VIEWS_WORK)/inputs.sum flow/views_abstract.tcl flo
 	$(call views_session,abstract,,views_abstract)
 
 # parasitics
-# The kit has a single rules file for extraction, so the corners scale its capacitance by the
-# factors that sign-off uses, with resistance unchanged.
+# Extraction runs in the open openroad on a DEF of the final layout, with the kit's rules and via
+# resistance, as sign-off runs it. The kit has a single rules file, so the corners scale its capacitance
+# by the factors that sign-off uses, with resistance unchanged.
+EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_fast := 0.88
 
-$(VIEWS_WORK)/nominal.spef: $(VIEWS_WORK)/inputs.sum flow/views_extract.tcl flow/libraries.tcl
-	$(call views_session,extract,VIEWS_SPEF=$@,views_extract)
+$(VIEWS_WORK)/final.def: $(VIEWS_WORK)/inputs.sum flow/write_def.tcl flow/libraries.tcl
+	$(call views_session,def,DEF_DB=$(LAYOUT_DIR)/final.odb DEF_OUT=$@,write_def)
+
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_WORK)/final.def flow/extract.tcl
+	@echo "views: extract"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTOR) flow/extract.tcl > $(VIEWS_LOGS)/views_extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/views_extract.log; exit 1; }
 
 $(VIEWS_DIR)/tambourin_%.spef: $(VIEWS_WORK)/nominal.spef
 	@mkdir -p $(VIEWS_DIR)
@@ -75,6 +82,7 @@ endef
 .PHONY: compare_spef compare_spef_test
 
 compare_spef: $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_DIR)/tambourin_fast.spef
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
 	$(call compare_corner,slow)
 	$(call compare_corner,fast)
 
