@@ -66,6 +66,7 @@ $(LAYOUT_DIR)/8_detail_route.odb: $(LAYOUT_DIR)/7_global_route.odb flow/detail_r
 
 # openroad cannot read the router's database, so extraction reads DEF
 $(LAYOUT_DIR)/8_detail_route.def: $(LAYOUT_DIR)/8_detail_route.odb flow/write_def.tcl flow/libraries.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
 	@DEF_DB=$< DEF_OUT=$@ $(LAYOUT_ENV) $(ROUTER) flow/write_def.tcl > $(LAYOUT_DIR)/logs/detail_route_def.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/detail_route_def.log; exit 1; }
 
