@@ -25,7 +25,7 @@ ROUTER ?= laypnr -no_splash -exit
 OPENROAD_VIEWER ?= openroad
 
 # Extraction runs in the open openroad on the router's DEF, as sign-off runs it. The router's
-# extract_parasitics also prices via landing metal and minimum-area patches, which sign-off's
+# extract_parasitics also prices the metal of vias and of minimum-area patches, which sign-off's
 # extractor leaves out, and read 3.3% more capacitance than sign-off on the release layout.
 EXTRACTOR ?= openroad -no_splash -no_init -threads 1 -exit
 
