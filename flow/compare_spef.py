@@ -342,14 +342,14 @@ def main():
     # largest differences
     print()
     print("largest differences of total capacitance (fF):")
-    print("%-60s %9s %9s %8s %9s %9s" % ("net", "ref", "cand", "%", "ref R", "cand R"))
+    print("%9s %9s %8s %9s %9s  %s" % ("ref", "cand", "%", "ref R", "cand R", "net"))
     ranked = sorted(common, key=lambda name: -abs(candidate.nets[name].total - reference.nets[name].total))
     for name in ranked[:options.top]:
         left = reference.nets[name]
         right = candidate.nets[name]
-        print("%-60s %9.2f %9.2f %+8.1f %9.1f %9.1f" % (
-            name[:60], left.total * 1e3, right.total * 1e3, percent(right.total, left.total),
-            left.resistance, right.resistance))
+        print("%9.2f %9.2f %+8.1f %9.1f %9.1f  %s" % (
+            left.total * 1e3, right.total * 1e3, percent(right.total, left.total),
+            left.resistance, right.resistance, name))
 
     if options.nets_out:
         with open(options.nets_out, "w") as out:
