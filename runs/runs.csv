@@ -53,3 +53,4 @@ layout_m3,synthesized 127297 cells (9c3d24c),final,0.181,0,0.087,1.416,0.203,3.9
 fixed_first,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.319,-0.400,0.064,,,,,,,,0,0,,
 layout_margin2,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.117,-0.117,0.092,,,,,,,,0,0,,
 layout_m3,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.320,0,0.092,,,,,,,,0,0,,
+rel10_after,synthesized 127297 cells (9c3d24c),final (release2 layout re-timed on sign-off's extraction),0.240,0,0.086,1.455,0.201,3.972,0,0.086,10.223,0.165,0,0,2555668,61.81
