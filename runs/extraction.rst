@@ -88,7 +88,7 @@ The same extractor served the layout stages. The ECO stage's SPEF of the detaile
 Fix
 ---
 
-Extraction now runs in the open openroad, which sign-off itself runs, on a DEF written by the router, because the router's extractor was seen to miss sign-off by 3.3% and no setting brings it within 1%. ``flow/extract.tcl`` reads the flow's LEF files and the DEF, sets the kit's via resistance per cut as sign-off does, and extracts with the kit's rules. The views write ``views_work/final.def`` from ``final.odb`` and extract it, and the corners keep sign-off's scaling. The ECO stage reads ``8_detail_route.spef``, extracted from a DEF of the detailed-route database, and final timing is a stage of its own (``make final_timing``) that reads ``final.odb`` and the SPEF of ``final.def``. With the release's router SPEF the new final timing stage wrote the release's ``final_timing.rpt`` byte for byte (``rel10_before``), so the split changed nothing else. One extraction takes 57 to 71 s on one thread, and more threads did not shorten it.
+Extraction now runs in the open openroad, which sign-off itself runs, on a DEF written by the router, because the router's extractor was seen to miss sign-off by 3.3% and no setting brings it within 1%. ``flow/extract.tcl`` reads the flow's LEF files and the DEF, sets the kit's via resistance per cut as sign-off does, and extracts with the kit's rules. The views write ``views_work/final.def`` from ``final.odb`` and extract it, and the corners keep sign-off's scaling. The ECO stage reads ``8_detail_route.spef``, extracted from a DEF of the detailed-route database, and final timing is a stage of its own (``make final_timing``) that reads ``final.odb`` and the SPEF of ``final.def``. With the release's router SPEF the new final timing stage wrote the release's ``final_timing.rpt`` byte for byte (``rel10_before``), so the split changed nothing else. One extraction takes 57 to 71 s on one thread, and more threads did not shorten it. The whole views were built again on the new SPEF in ``rel10_after`` (``make views check_views``), and the views check passed.
 
 Clock check
 -----------
