@@ -49,18 +49,54 @@ $(VIEWS_DIR)/tambourin.lef: $(VIEWS_WORK)/inputs.sum flow/views_abstract.tcl flo
 	$(call views_session,abstract,,views_abstract)
 
 # parasitics
-# The kit has a single rules file for extraction, so the corners scale its capacitance by the
-# factors that sign-off uses, with resistance unchanged.
+# Extraction runs in the open openroad on a DEF of the final layout, with the kit's rules and via
+# resistance, as sign-off runs it. The kit has a single rules file, so the corners scale its capacitance
+# by the factors that sign-off uses, with resistance unchanged.
+EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_fast := 0.88
 
-$(VIEWS_WORK)/nominal.spef: $(VIEWS_WORK)/inputs.sum flow/views_extract.tcl flow/libraries.tcl
-	$(call views_session,extract,VIEWS_SPEF=$@,views_extract)
+$(VIEWS_WORK)/final.def: $(VIEWS_WORK)/inputs.sum flow/write_def.tcl flow/libraries.tcl
+	$(call views_session,def,DEF_DB=$(LAYOUT_DIR)/final.odb DEF_OUT=$@,write_def)
+
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_WORK)/final.def flow/extract.tcl
+	@echo "views: extract"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACTOR) flow/extract.tcl > $(VIEWS_LOGS)/views_extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/views_extract.log; exit 1; }
 
 $(VIEWS_DIR)/tambourin_%.spef: $(VIEWS_WORK)/nominal.spef
 	@mkdir -p $(VIEWS_DIR)
 	@grep -qx '\*C_UNIT 1 PF' $< || { echo "views: $< is not in plain picofarads"; exit 1; }
 	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+
+# the views' parasitics against sign-off's, corner by corner, after a sign-off run
+SIGNOFF_PARASITICS ?= build/signoff/tambourin/parasitics
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+SPEF_COMPARE = $(PYTHON) flow/compare_spef.py
+
+define compare_corner
+	@$(SPEF_COMPARE) --clock cclk --clock sclk --clock lclk --clock pclk --limit 1 \
+	  --nets-out $(VIEWS_WORK)/compare_$(1).tsv $(SIGNOFF_PARASITICS)/$(SPEF_CORNER_$(1)).spef \
+	  $(VIEWS_DIR)/tambourin_$(1).spef > $(VIEWS_LOGS)/compare_spef_$(1).txt 2>&1; status=$$?; \
+	echo "$(1): $(VIEWS_LOGS)/compare_spef_$(1).txt, exit $$status"; sed -n '/^class/,/^long/p;$$p' $(VIEWS_LOGS)/compare_spef_$(1).txt
+endef
+
+.PHONY: compare_spef compare_spef_test
+
+compare_spef: $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_DIR)/tambourin_fast.spef
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	$(call compare_corner,slow)
+	$(call compare_corner,fast)
+	@grep -qx 'pass total capacitance .*' $(VIEWS_LOGS)/compare_spef_slow.txt
+	@grep -qx 'pass total capacitance .*' $(VIEWS_LOGS)/compare_spef_fast.txt
+
+# the comparison must reject a SPEF that it cannot read whole, and a capacitance over the limit
+compare_spef_test:
+	$(SPEF_COMPARE) --expect-fail tests/cases/spef_bad.expected tests/cases/spef_reference.spef tests/cases/spef_bad.spef
+	@$(SPEF_COMPARE) --clock cclk --limit 1 tests/cases/spef_reference.spef tests/cases/spef_over.spef \
+	  | grep -x 'FAIL total capacitance +5.00 %, limit 1.00 %' \
+	  || { echo "the comparison did not reject a capacitance 5% over"; exit 1; }
 
 # timing models
 # The models read the functional constraints without set_driving_cell, which would otherwise add
