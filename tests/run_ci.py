@@ -15,6 +15,8 @@ STEPS = [
     ("synthesis", "make synth", 1800),
     ("layout", "make place route check_clocks_test", 4800),
     ("views", "make views check_views check_views_test compare_spef_test", 900),
+    ("correlation_test", "make model-correlation-test", 300),
+    ("correlation", "make model-correlation", 900),
     ("early", "make early-placed", 1800),
     ("floorplan", "make check-floorplan check_floorplan_test", 600),
     ("macro_inputs", "make check-macro-inputs", 600),
