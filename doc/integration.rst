@@ -85,7 +85,7 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Insertion delay and skew
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner, with the kit's via resistance and the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
+Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
 .. list-table:: Clock trees, layout run ``release`` (measured)
    :header-rows: 1
@@ -281,7 +281,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``release`` (measured)
+.. list-table:: Scan chains, layout run ``scan_leaf`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -291,27 +291,27 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[0]`` to ``scan_out[0]``
      - core
      - ``cclk``
-     - 2,843
+     - 3,554
    * - ``scan_in[1]`` to ``scan_out[1]``
      - core
      - ``cclk``
-     - 2,843
+     - 3,554
    * - ``scan_in[2]`` to ``scan_out[2]``
      - core
      - ``cclk``
-     - 2,843
+     - 3,553
    * - ``scan_in[3]`` to ``scan_out[3]``
      - core
      - ``cclk``
-     - 2,843
+     - 3,553
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - core
-     - ``cclk``
-     - 2,842
+     - sample
+     - ``sclk``
+     - 2,053
    * - ``scan_in[5]`` to ``scan_out[5]``
      - sample
      - ``sclk``
-     - 4,106
+     - 2,053
    * - ``scan_in[6]`` to ``scan_out[6]``
      - link
      - ``lclk``
@@ -321,7 +321,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
      - ``pclk``
      - 3,343
 
-A full load takes as many shift cycles as the longest chain has flops. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
 
@@ -584,6 +584,6 @@ The model writer leaves out path exceptions with ``-to`` or ``-through``, so the
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. On the release layout this extraction gives about 3.3% more total capacitance than sign-off's own, which is pessimistic for setup and optimistic for hold inside the block.
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
