@@ -32,7 +32,8 @@ SIGNOFF_JOBS ?= 8
 signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed views check_views \
-	  check_views_test check-macro-inputs scan-shift x-after-reset bench-assertions equivalence
+	  check_views_test compare_spef compare_spef_test model-correlation-test check-macro-inputs scan-shift \
+	  x-after-reset bench-assertions equivalence
 
 # DRC with the kit's extra rules on the built layout, which a release of this size leaves out; the
 # configuration is the sign-off one with the extra rules switched on, written into the build folder
