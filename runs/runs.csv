@@ -54,3 +54,8 @@ fixed_first,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.319,-0.
 layout_margin2,synthesized 127297 cells (9c3d24c),final (sign-off slack),-0.117,-0.117,0.092,,,,,,,,0,0,,
 layout_m3,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.320,0,0.092,,,,,,,,0,0,,
 rel10_after,synthesized 127297 cells (9c3d24c),final (release2 layout re-timed on sign-off's extraction),0.240,0,0.086,1.455,0.201,3.972,0,0.086,10.223,0.165,0,0,2555668,61.81
+scan_balanced,synthesized 127297 cells (9c3d24c),final,0.528,0,0.053,1.126,0.205,4.282,0,0.053,10.013,0.104,0 (1 gcell edge over adjusted capacity),0,2588225,62.6
+scan_leaf,synthesized 127297 cells (9c3d24c),final,0.384,0,0.062,1.768,0.204,4.542,0,0.062,10.450,0.229,0 (2 gcell edges over adjusted capacity),0,2562867,61.99
+scan_leaf,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.451,0,0.071,2.937,0.207,4.565,0,0.071,10.514,0.287,0,0,,
+scan_rcx,synthesized 127297 cells (9c3d24c),final,0.395,0,0.127,1.780,0.203,4.540,0,0.127,10.468,0.231,0 (2 gcell edges over adjusted capacity),0,2574077,62.26
+scan_rcx,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.450,0,0.135,2.941,0.207,4.565,0,0.135,10.513,0.288,0,0,,
