@@ -15,21 +15,12 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_views import children_of, parse_liberty, read_structure  # noqa: E402
+from check_views import Check, children_of, parse_liberty, read_structure  # noqa: E402
 
 # synchronizer modules and their stages
 RESET_SYNC = ("reset_sync", ("first_stage", "second_stage"))
 DATA_SYNC = ("sync_cell", ("first_stage",))
 DEFAULT_CONSTANTS = ("test_mode=0", "scan_en=0")
-
-
-class Check:
-    def __init__(self):
-        self.failures = []
-
-    def fail(self, name, message):
-        self.failures.append((name, message))
-        print("FAIL %s: %s" % (name, message))
 
 
 # cell functions
@@ -431,19 +422,7 @@ def main():
         with open(options.report, "w") as report:
             report.write("\n".join(lines + ["FAIL %s: %s" % failure for failure in check.failures]) + "\n")
 
-    if options.expect_fail:
-        expected = {line.strip() for line in open(options.expect_fail) if line.strip()}
-        found = {"%s: %s" % failure for failure in check.failures}
-        for line in sorted(expected - found):
-            print("the checker let through: %s" % line)
-        for line in sorted(found - expected):
-            print("the checker reported more than expected: %s" % line)
-        if expected != found:
-            return 1
-        print("asynchronous pin check rejected the bad input as expected")
-        return 0
-    print("asynchronous pin check %s" % ("failed" if check.failures else "passed"))
-    return 1 if check.failures else 0
+    return check.verdict("asynchronous pin check", options.expect_fail)
 
 
 if __name__ == "__main__":

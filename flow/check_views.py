@@ -40,6 +40,21 @@ class Check:
         self.failures.append((name, message))
         print("FAIL %s: %s" % (name, message))
 
+    def verdict(self, title, expect_fail=None):
+        if not expect_fail:
+            print("%s %s" % (title, "failed" if self.failures else "passed"))
+            return 1 if self.failures else 0
+        expected = {line.strip() for line in open(expect_fail) if line.strip()}
+        found = {"%s: %s" % failure for failure in self.failures}
+        for line in sorted(expected - found):
+            print("the checker let through: %s" % line)
+        for line in sorted(found - expected):
+            print("the checker reported more than expected: %s" % line)
+        if expected != found:
+            return 1
+        print("%s rejected the bad input as expected" % title)
+        return 0
+
 
 def view_files(views, top):
     files = {
@@ -685,20 +700,7 @@ def main():
         check_spef(check, files)
     check_sdc(check, files)
 
-    if options.expect_fail:
-        expected = {line.strip() for line in open(options.expect_fail) if line.strip()}
-        found = {"%s: %s" % failure for failure in check.failures}
-        for line in sorted(expected - found):
-            print("the checker let through: %s" % line)
-        for line in sorted(found - expected):
-            print("the checker reported more than expected: %s" % line)
-        if expected != found:
-            return 1
-        print("views check rejected the bad input as expected")
-        return 0
-
-    print("views check %s" % ("failed" if check.failures else "passed"))
-    return 1 if check.failures else 0
+    return check.verdict("views check", options.expect_fail)
 
 
 if __name__ == "__main__":
