@@ -581,6 +581,8 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). Setup and hold agree within 5 ps on every port except two. ``beam_valid`` presents 0.15 pF at the pin, because its first buffer stands 1.3 mm east of the pin, and the view gives that load as one lumped capacitance. Driven directly by an ``sg13g2_dfrbpq_1``, the view is then up to 25 ps optimistic for hold, so the chip should time this pin's hold on the block's netlist and parasitics, or keep 25 ps more hold margin at it. The late clock-to-output arc of ``reg_rdata[13]`` is up to 2.35 ns pessimistic, and its early arc is correct.
+
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

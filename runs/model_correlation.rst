@@ -1,7 +1,7 @@
 Timing model correlation
 ========================
 
-The block's timing views stand in for the routed block at the chip top. This record compares them with the routed block itself, at each corner, on every synchronous port, so that the chip knows how far the views can be trusted at its boundary. The figures are from the release 1.0 layout (layout run ``release``, sign-off run ``release2``) and will be replaced on the next layout.
+The block's timing views stand in for the routed block at the chip top. This record compares them with the routed block itself, at each corner, on every synchronous port, so that the chip knows how far the views can be trusted at its boundary. The figures are from the release 1.1 layout (layout run ``scan_rcx``, whose DEF and netlist the release run rebuilt byte for byte), with those of the release 1.0 layout beside them.
 
 Method
 ------
@@ -64,14 +64,14 @@ A port that is present in one run only, a line that cannot be read, or a path on
 Results
 -------
 
-Run ``correlation_rel10`` (``build/rel10/correlation``) is ``make LAYOUT_DIR=build/rel10 model-correlation`` on the release 1.0 layout, with ``build/rel10`` holding links to its ``final.v`` and ``final.odb`` and to its views folder. Both corners took 10 s together. The bad case was rejected as listed before the run. The comparison gives four failures, on two ports, and exits 1::
+Run ``correlation_scan_rcx`` is ``make model-correlation`` in ``build/layout`` on layout run ``scan_rcx`` and its views. The bad case was rejected as listed before the run. The comparison gives four failures, on two ports, and exits 1::
 
-    FAIL slow beam_valid hold: model optimistic by 0.0270 ns, over 0.0100 ns
-    FAIL slow reg_rdata[13] setup: model 40.5033, flat 42.7869, difference -2.2836 ns over 0.1455 ns
-    FAIL fast beam_valid hold: model optimistic by 0.0210 ns, over 0.0100 ns
-    FAIL fast reg_rdata[13] setup: model 45.3994, flat 46.2585, difference -0.8591 ns over 0.0594 ns
+    FAIL slow beam_valid hold: model optimistic by 0.0250 ns, over 0.0100 ns
+    FAIL slow reg_rdata[13] setup: model 40.1790, flat 42.5299, difference -2.3509 ns over 0.1504 ns
+    FAIL fast beam_valid hold: model optimistic by 0.0191 ns, over 0.0100 ns
+    FAIL fast reg_rdata[13] setup: model 45.2506, flat 46.1383, difference -0.8877 ns over 0.0615 ns
 
-.. list-table:: Worst model minus flat slack by port group, run ``correlation_rel10`` (ps)
+.. list-table:: Worst model minus flat slack by port group, run ``correlation_scan_rcx`` (ps)
    :header-rows: 1
 
    * - Group
@@ -81,10 +81,10 @@ Run ``correlation_rel10`` (``build/rel10/correlation``) is ``make LAYOUT_DIR=bui
      - Hold, fast
      - Verdict
    * - beam inputs
-     - -29.9 (``beam_valid``)
-     - +27.0 (``beam_valid``)
-     - -23.4 (``beam_valid``)
-     - +21.0 (``beam_valid``)
+     - -27.8 (``beam_valid``)
+     - +25.0 (``beam_valid``)
+     - -21.3 (``beam_valid``)
+     - +19.1 (``beam_valid``)
      - miss
    * - cable outputs
      - -1.4
@@ -93,55 +93,57 @@ Run ``correlation_rel10`` (``build/rel10/correlation``) is ``make LAYOUT_DIR=bui
      - -0.1
      - pass
    * - ``cable_ready``
-     - -1.2
-     - +1.5
-     - -0.6
+     - -1.6
+     - +1.4
+     - -0.7
      - +0.6
      - pass
    * - register inputs
-     - -4.9
-     - +1.0
-     - -4.1
-     - +0.4
+     - -4.2
+     - +1.2
+     - -2.8
+     - +0.5
      - pass
    * - register outputs
-     - -2,283.6 (``reg_rdata[13]``)
-     - -0.4
-     - -859.1 (``reg_rdata[13]``)
+     - -2,350.9 (``reg_rdata[13]``)
+     - -0.2
+     - -887.7 (``reg_rdata[13]``)
      - -0.1
      - miss
    * - stop acknowledges
-     - -1.2
+     - -1.3
      - -0.1
      - -1.2
      - -0.1
      - pass
 
-Outside the two ports every difference is within 5 ps. The mean arrivals that both runs used are below. They lie 0.05 to 0.09 ns below the sign-off table of the integration notes at the slow corner, because the views' parasitics and boundary differ from those of sign-off. The cause was not traced further, and it does not enter the comparison, which uses the same numbers in both runs.
+Outside the two ports every difference is within 5 ps. Run ``correlation_rel10`` (``make LAYOUT_DIR=build/rel10 model-correlation`` on the release 1.0 layout and views, 10 s for both corners) missed on the same two ports and passed on every other: ``beam_valid`` hold was 27.0 ps (slow) and 21.0 ps (fast) optimistic, and the ``reg_rdata[13]`` setup slack 2,283.6 ps and 859.1 ps pessimistic.
 
-.. list-table:: Mean register arrival measured by the flat run, run ``correlation_rel10`` (ns)
+The mean arrivals that both runs used are below. They are the flat run's own, on the views' parasitics and with no driving cell on the clock pins, so they differ from the sign-off table of the integration notes by up to 0.09 ns. They do not enter the comparison, which uses the same numbers in both runs.
+
+.. list-table:: Mean register arrival measured by the flat run, run ``correlation_scan_rcx`` (ns)
    :header-rows: 1
 
    * - Clock
      - Slow
      - Fast
    * - ``cclk``
-     - 2.359
-     - 1.064
+     - 2.312
+     - 1.050
    * - ``sclk``
-     - 1.382
-     - 0.619
+     - 1.462
+     - 0.653
    * - ``lclk``
-     - 1.172
-     - 0.531
+     - 1.243
+     - 0.555
    * - ``pclk``
-     - 1.770
-     - 0.806
+     - 1.765
+     - 0.792
 
 ``beam_valid``
 ^^^^^^^^^^^^^^
 
-The pin of ``beam_valid`` carries a long wire inside the block (0.153 pF on the slow timing view's pin), and the chip register in the test top drives it directly. The view gives that load as a lumped pin capacitance, so the chip register sees all of it. In the flat run the driver sees the wire's resistance and an effective load below the total, so its output switches sooner::
+The pin of ``beam_valid`` carries a long wire inside the block (0.153 pF on the slow timing view's pin in both layouts), because its first buffer, which repair put there at global placement, stands 1.3 mm east of the pin. The chip register in the test top drives it directly. The view gives that load as a lumped pin capacitance, so the chip register sees all of it. In the flat run the driver sees the wire's resistance and an effective load below the total, so its output switches sooner::
 
     flat   0.1530    0.7863    0.7962    2.1787 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
     model  0.1530    0.7705    0.8383    2.2208 v launch_beam_valid/Q (sg13g2_dfrbpq_1)
@@ -153,7 +155,7 @@ Two faults of the test top showed on the beam inputs during development and were
 ``reg_rdata[13]``
 ^^^^^^^^^^^^^^^^^
 
-``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load (2.6 fF, before the 5% late derate), against 6.93 ns for the same path in the flat run before derate, with the chip register's 3.5 fF on the pin. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
+On the release 1.0 layout ``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load (2.6 fF, before the 5% late derate), against 6.93 ns for the same path in the flat run before derate, with the chip register's 3.5 fF on the pin. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The 1.1 view has the same arcs within 5 ps (9.40 ns at the smallest load in its second late table), and the error grew to 2.35 ns and 0.89 ns. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
 
 What was not checked
 ^^^^^^^^^^^^^^^^^^^^
