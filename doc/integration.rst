@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``release`` is the routed layout of the netlist of RTL commit 9c3d24c, built from a clean checkout and identical to layout run ``layout_m3`` of the run records. Sign-off run ``release`` is the whole sign-off run on that layout, and sign-off run ``release2`` signed the same layout off with a stronger testbench; the layout figures of the two runs are equal.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``release12`` is the routed layout of release 1.1, the netlist of RTL commit 9c3d24c with the scan chains balanced within their domains, built by the release run from a clean checkout of commit 593dc59 and identical to layout run ``scan_rcx`` of the run records. Sign-off run ``release12`` is the whole sign-off run on that layout. Layout run ``release`` and sign-off run ``release2`` are those of release 1.0.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``release`` (measured)
+.. list-table:: Root clock gates, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (57.12, 1,054.62)
-     - 33.0
+     - (57.12, 1,062.18)
+     - 25.5
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -87,7 +87,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``release`` (measured)
+.. list-table:: Clock trees, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -99,30 +99,30 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.680
-     - 0.282
-     - 1.212
-     - 0.124
+     - 2.631
+     - 0.278
+     - 1.193
+     - 0.118
      - 3.0 and 0.6
    * - ``sclk``
      - 4,106
-     - 1.609
-     - 0.069
-     - 0.724
-     - 0.046
+     - 1.685
+     - 0.058
+     - 0.753
+     - 0.040
      - 2.7 and 0.8
    * - ``lclk``
      - 327
-     - 1.392
-     - 0.169
-     - 0.626
-     - 0.080
+     - 1.448
+     - 0.160
+     - 0.638
+     - 0.066
      - 2.7 and 0.8
    * - ``pclk``
      - 3,343
-     - 2.008
-     - 0.071
-     - 0.913
+     - 2.011
+     - 0.053
+     - 0.901
      - 0.040
      - 2.7 and 0.8
 
@@ -133,7 +133,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``release`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``release12`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -142,25 +142,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.449
-     - 1.097
-     - 10
-     - 0.045
+     - 2.414
+     - 1.087
+     - 8
+     - 0.053
    * - ``sclk``
-     - 1.471
-     - 0.651
-     - 71
-     - 0.037
+     - 1.561
+     - 0.689
+     - 73
+     - 0.029
    * - ``lclk``
-     - 1.266
-     - 0.565
+     - 1.344
+     - 0.591
      - 86
-     - 0.011
+     - 0.016
    * - ``pclk``
-     - 1.861
-     - 0.838
+     - 1.863
+     - 0.828
      - 46
-     - 0.034
+     - 0.021
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -200,7 +200,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``release`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -281,7 +281,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``scan_leaf`` (measured)
+.. list-table:: Scan chains, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -381,7 +381,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``release`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``release12`` (measured)
    :header-rows: 1
 
    * - Ports
@@ -390,36 +390,36 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.397
-     - 0.132
+     - 11.367
+     - 0.217
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.366
-     - 0.313
+     - 7.934
+     - 0.316
    * - ``cable_ready``
      - func
-     - 5.966
-     - 0.402
+     - 6.053
+     - 0.397
    * - register port inputs
      - func
-     - 17.360
-     - 0.197
+     - 16.530
+     - 0.199
    * - register port outputs
      - func
-     - 15.569
-     - 0.392
+     - 15.298
+     - 0.399
    * - ``scan_in``
      - func
-     - 2.875
-     - 0.175
+     - 3.200
+     - 0.235
    * - ``scan_out``
      - func
-     - 2.456
-     - 0.326
+     - 3.364
+     - 0.360
    * - reset pins
      - shift
-     - 9.649
-     - 0.204
+     - 9.885
+     - 0.288
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -428,7 +428,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``release`` (measured)
+.. list-table:: Supply pins, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -455,17 +455,17 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``release`` (measured)
+.. list-table:: Supply, sign-off run ``release12`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 127.1 mW (about 106 mA)
+     - 125.9 mW (about 105 mA)
    * - static drop on ``VDD``
-     - 0.688 mV (0.057%)
+     - 0.574 mV (0.048%)
    * - static drop on ``VSS``
-     - 0.852 mV (0.071%)
+     - 0.775 mV (0.065%)
 
 .. list-table::
    :header-rows: 1
@@ -528,21 +528,21 @@ The GDS passes the kit's main DRC rules in the release sign-off, and its geometr
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``release`` (measured)
+.. list-table:: Netlist with supplies, layout run ``release12`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
    * - logic cells
-     - 147,618
+     - 150,150
    * - fill cells
-     - 159,790
+     - 158,798
    * - antenna diodes
-     - 8
+     - 7
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 307,426
+     - 308,965
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -577,7 +577,7 @@ The views give each pin what the chip must meet at it in functional mode.
      - setup and hold, or clock-to-output, on the port's clock
      - the port budgets
 
-The functional constraints bound the reset pins and stop requests to 7.843 ns with ``set_max_delay``, which the model writer would turn into setup checks against the block's clocks. For the views alone, ``constraints/views/async_pins.sdc`` is appended, with its reasons, and declares these pins false paths with ``-from``, which the writer honours. It is used only after the routed netlist has been traced from each of these pins with ``test_mode`` and ``scan_en`` at 0 (``flow/check_async_pins.py``). The trace must show that every reset pin clears both stages of reset synchronizers and nothing else, and that every stop request enters only a synchronizer's first stage. Otherwise ``make views`` stops before the models are written. On layout run ``release``, against views written without the file, only the setup arcs of the reset pins and stop requests are gone, and every other arc and pin attribute is the same at both corners.
+The functional constraints bound the reset pins and stop requests to 7.843 ns with ``set_max_delay``, which the model writer would turn into setup checks against the block's clocks. For the views alone, ``constraints/views/async_pins.sdc`` is appended, with its reasons, and declares these pins false paths with ``-from``, which the writer honours. It is used only after the routed netlist has been traced from each of these pins with ``test_mode`` and ``scan_en`` at 0 (``flow/check_async_pins.py``). The trace must show that every reset pin clears both stages of reset synchronizers and nothing else, and that every stop request enters only a synchronizer's first stage. Otherwise ``make views`` stops before the models are written. On layout run ``release`` of release 1.0, against views written without the file, only the setup arcs of the reset pins and stop requests are gone, and every other arc and pin attribute is the same at both corners.
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
