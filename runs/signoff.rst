@@ -1,10 +1,52 @@
 Sign-off runs
 =============
 
-``release2`` is the release run of record: ``make signoff`` from a clean clone of commit facf529 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF and routed netlist equal those of run ``release`` byte for byte, and its GDS differs from that run's only in the date fields of the library and structure headers) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release, and the whole run ``whole_record`` below wrote them again unchanged. The earlier runs below judged the same layout before the testbench caught two more mutants, or layouts before the fixes of review cases R3-5, R3-8 and R3-9.
+``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release12``
+-------------------------
+
+Release 1.1 changes the layout and not the RTL: the scan chains are balanced within their domains, the tree builder drives leaf clusters with ``sg13g2_buf_4``, the ECO stage repairs hold to 0.1 ns after routing, and the ECO stage, the final timing and the views read sign-off's extraction. Synthesis took 24 s, layout to the GDS 6 minutes, the sign-off command 56 minutes beside a DRC run with the kit's extra rules on the same geometry (runs/drc_extra_rules.rst), and the own checks 7 minutes, 69 minutes in all.
+
+::
+
+    N/A   lock         (no locked files to compare beside a clone outside the project's home)
+    N/A   frozen, rebuilt, levels
+    PASS  design (14 of 14), size, structure, equiv, crossings (10 of 10), placement, antenna
+    PASS  bench (18 of 18), grid, coverage, lvs (11 of 11), power, parasitics, corners (12 of 12)
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  macros (11 of 11), rtl, ir, routing, gatesim (24 of 24)
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  constrained (19 of 19), exceptions, clocks (28 of 28), sdc (23 of 23)
+    PASS  mutants      2 of 2 items passed
+    PASS  goals, faults (5 of 5), record (17 of 17)
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Setup slack was +0.450 ns at the slow corner (functional mode, ``u_core_domain.u_dispatcher.load_data[7]``) and hold +0.135 ns at the fast corner (``u_output_fifo.g_macro[0].u_sram.u_macro/B_REN``), both above release 1.0's +0.320 ns and +0.092 ns. Coverage was 99.0% of lines and 98.3% of branches, power 125.9 mW, static drop 0.775 mV (0.065%) on ``VSS``, the die 5,925,685 um2 against the locked goal of 5,930,000 um2, and 127,287 cells by the size check. The mutant check caught 26 of 30 over all modules (86.7%) and 17 of 20 in control logic (85%), with the survivors of release 1.0. The bench note says the runs took 63 s in all. The record check compared every figure with runs/signoff.csv, written on release 1.0's layout, and passed (setup 0.450 against 0.320 ns and cell area 2.574 against 2.556 mm2, both within its tolerance).
+
+The project's own checks on the same build passed, the new ones included: the asynchronous pin trace and the views check with the netlist with supplies and their bad cases, the views' SPEF against the sign-off run's at both corners, and the model correlation's bad case. Excerpts::
+
+    pass func slow sclk insertion_delay 1.685 ns, limit 2.700 ns
+    routed layout check passed
+    asynchronous pin check passed
+    views check passed
+    pass total capacitance +0.00 %, limit 1.00 %
+    pass total capacitance +0.00 %, limit 1.00 %
+    correlation comparison rejected the bad input as expected
+    2884 macro input bits checked, 0 faults
+    load length 3554 shift cycles (longest chain)
+    Verdict: EQUIVALENT (exit 0)
+
+The model correlation itself (``make model-correlation``) is not one of the own checks, because it misses its acceptance on two ports (runs/model_correlation.rst). Run on this build afterwards, it gave the same four failures as run ``correlation_scan_rcx``.
+
+Release run ``release11`` (commit 5d4bd78) ran before it on the same layout. Its sign-off command said SIGNOFF PASS with the same figures, but the own checks stopped at the floorplan check, which still held chain 4 to the core domain (``FAIL chain_domain: chain 4 (core) holds 2053 flops of other domains``). Commit 593dc59 gave that check the new assignment. The rest of the own checks then passed on the ``release11`` build before ``release12`` was started.
 
 Release run ``release2``
 ------------------------
+
+``release2`` is the release run of record for release 1.0: ``make signoff`` from a clean clone of commit facf529 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF and routed netlist equal those of run ``release`` byte for byte, and its GDS differs from that run's only in the date fields of the library and structure headers) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS. The figures it compares with runs/signoff.csv were recorded on the same layout by a run of their own (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record``, 12 minutes), because the command refuses ``--record`` at a release, and the whole run ``whole_record`` below wrote them again unchanged. The earlier runs below judged the same layout before the testbench caught two more mutants, or layouts before the fixes of review cases R3-5, R3-8 and R3-9.
 
 Commit facf529 differs from commit 4fb0613 of run ``release`` in the testbench, two planted faults and the sign-off configuration's fault list: ``link_stop`` sweeps eight link resets with no frame in flight over the core clock phase and checks that the cable stays silent, and ``registers`` takes the configuration number past 127 and checks the first commit after a register reset and then a sample reset, when only the core holds the newest number. Synthesis, layout, the sign-off command and the project's own checks took 70 minutes in all: synthesis and layout about 5 minutes, the sign-off command 62 minutes beside a DRC run with the kit's extra rules on one to two cores (runs/drc_extra_rules.rst), and the own checks 4 minutes. Make ended with exit 0.
 
