@@ -4,35 +4,38 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-The release run `release2` (commit facf529, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run (2 hours 56 minutes, the command that `make drc-extra` runs) on the same geometry finished every group with no marker (runs/drc_extra_rules.rst).
+Release 1.1 is signed off. Its release run `release12` (commit 593dc59, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size, and their own run is recorded in runs/drc_extra_rules.rst.
 
 ## Releases
 
 | Version | Commit | Sign-off run | Change |
 |---|---|---|---|
 | 1.0 | facf529 | `release2`, SIGNOFF PASS | first release of the block and its hand-off views |
+| 1.1 | 593dc59 | `release12`, SIGNOFF PASS | scan chains balanced within their domains (load 4,106 to 3,554 cycles), hold repaired to 0.1 ns after routing, the views' asynchronous pins modelled and a netlist with supplies added, extraction as sign-off's, model correlation run; RTL unchanged |
 
 ## Targets and measured results
 
-Every figure below comes from the release run `release2` of commit facf529: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (run `layout_m3` of runs/closure.rst gave the same layout), ran the sign-off command with `--release` and then the project's own checks. It took 70 minutes in all: about 5 for synthesis and layout, 62 for the sign-off command and 4 for the project's own checks (runs/signoff.rst). Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
+Every figure below comes from the release run `release12` of commit 593dc59: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (identical to layout run `scan_rcx` of runs/scan_balance.rst), ran the sign-off command with `--release` and then the project's own checks. It took 69 minutes in all: 6 for synthesis and layout, 56 for the sign-off command and 7 for the project's own checks (runs/signoff.rst). Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin on the views' parasitics, and utilization and root-gate figures from the routed layout check (`make check_routed`).
 
 | Target | Requirement | Measured |
 |---|---|---|
-| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +0.320 ns (slow, func) |
-| all clocks, both corners, both modes | setup and hold met | setup +0.320 ns, hold +0.092 ns (fast) |
+| core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +0.450 ns (slow, func) |
+| all clocks, both corners, both modes | setup and hold met | setup +0.450 ns, hold +0.135 ns (fast) |
 | resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) |
-| skew | 0.6 ns `cclk`, 0.8 ns others | 0.282, 0.069, 0.169, 0.071 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow, func) |
-| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.680, 1.609, 1.392, 2.008 ns (slow, func) |
-| root clock gates at their clock entry | at the clock pin | 19.2, 33.0, 21.7, 20.4 um from the pin |
+| skew | 0.6 ns `cclk`, 0.8 ns others | 0.278, 0.058, 0.160, 0.053 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow, func) |
+| insertion delay | 3.0 ns `cclk`, 2.7 ns others | 2.631, 1.685, 1.448, 2.011 ns (slow, func) |
+| root clock gates at their clock entry | at the clock pin | 19.2, 25.5, 21.7, 20.4 um from the pin |
 | throughput | `ensemble_cycles` at most 12,750 | 11,124 |
 | restart test | passes under 50,000 core cycles, each domain reset alone five times and stopped 20 times | passes, 46,270 core cycles |
-| static IR drop | 3% per rail | 0.071% (0.852 mV) worst, on VSS, with the TopMetal1 pins held at the supply |
+| scan load length | eight chains, none crossing a domain | 3,554 shift cycles (4 core chains of 3,553 to 3,554 flops, 2 sample chains of 2,053, link 325, register 3,343) |
+| hand-off views | usable at the chip top as they are | asynchronous pins without arcs, netlist with supplies, SPEF equal to sign-off's (+0.00% capacitance); model correlation misses on 2 of 125 ports (runs/model_correlation.rst) |
+| static IR drop | 3% per rail | 0.065% (0.775 mV) worst, on VSS, with the TopMetal1 pins held at the supply |
 | size | about 105,000 cells | 127,297 (synthesis report; the sign-off size check counts 127,287) synthesized cells with three engines |
-| utilization | 62% | 61.8% routed |
+| utilization | 62% | 62.26% routed |
 | outline | about 5:1, die at most 5,930,000 um2 (locked goal) | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules in run `drc_extra2` on the same geometry: no marker) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules: runs/drc_extra_rules.rst) |
 
 ## Size
 
@@ -40,18 +43,20 @@ The `cells` entry of the locked limits (210,000) is a ceiling, twice the level's
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, DRC with the kit's extra rules, hand-off views (`make views`) and integration notes (doc/integration.rst), the mutant bars, and the release run.
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with twelve runs that pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions and FIFO checks live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, DRC with the kit's extra rules, hand-off views (`make views`) with the asynchronous pins modelled from a trace of the routed netlist, a netlist with supplies and sign-off's extraction (runs/extraction.rst), the model correlation of the views (runs/model_correlation.rst), integration notes (doc/integration.rst), scan chains balanced within their domains (runs/scan_balance.rst), the mutant bars, and the release run of release 1.1.
 
 Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set lost by a register reset) and R3-9 (a re-offered configuration's bank overwritten) were fixed in the RTL after freeze, each with a failing case and its test (doc/design_review.rst).
 
 Open items:
 
-- Core setup slack is +0.320 ns, against +1.239 ns before the sample region. The input FIFO's read data now crosses the block on the core clock, and its last gates drive long wires (runs/closure.rst). The placement stages still estimate with one capacitance for both corners.
-- The clock check now reads the views' per-corner parasitics. Under it, the layout that signed off before (`final`) had a sample clock insertion delay of 2.765 ns, over the 2.7 ns limit, where the flow's own extraction had read 2.634 ns.
-- The west pins moved below the sample region, which the chip top must pick up (doc/floorplan.rst, doc/integration.rst).
+- The model correlation misses its acceptance on two ports, and `make model-correlation` is a listed miss in CI. The `beam_valid` view is up to 25 ps optimistic for hold, because the pin's first buffer stands 1.3 mm inside the block and the view lumps that wire's 0.15 pF. The late clock-to-output arc of `reg_rdata[13]` is up to 2.35 ns pessimistic, for a cause in the model writer that was not found. Moving the `beam_valid` buffer to its pin is a layout change left for a later release.
+- Release 1.1 moves the mean clock arrivals that the chip balances against (`sclk` from 1.471 to 1.561 ns at the slow corner) and the root gate of `sclk`. The chip top must take the new table of doc/integration.rst.
+- Core setup slack is +0.450 ns, against +1.239 ns before the sample region (runs/closure.rst). The placement stages still estimate with one capacitance for both corners.
+- The flow's final timing reads setup 0.055 ns (release 1.1) to 0.08 ns (release 1.0) worse than sign-off on the same parasitics, so the difference lies in the timers (runs/extraction.rst).
+- The west pins moved below the sample region in release 1.0, which the chip top must pick up (doc/floorplan.rst, doc/integration.rst).
 - The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
-- The testbench runs took 61 s together in run `release2`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors over all modules (0, 4, 8 and 26) change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
-- The timing views leave out path exceptions with `-to` or `-through`, so the asynchronous pins appear as timed pins; the views' netlist has no supply connections; their extraction reads 3.3% more capacitance than sign-off's (doc/integration.rst). Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode.
+- The testbench runs took 63 s together in run `release12`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors over all modules (0, 4, 8 and 26) change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
+- Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode.
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs and repeated testbench patterns; they were not refactored.
 
 ## Building
@@ -63,7 +68,9 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make synth` | netlist `build/synth/tambourin.v` |
 | `make place` | floorplan, scan, power grid and placement in `build/layout/`, then the floorplan check |
 | `make route` | clock trees, routing, fill, extraction, GDS, the clock tree check and the routed layout check |
-| `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
+| `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
+| `make compare_spef` | the views' SPEF against the sign-off run's, within 1% of capacitance at both corners |
+| `make model-correlation` | timing of a test top through the views against the routed block, by port and corner |
 | `make early-placed` | sign-off of constraints on the placed layout |
 | `make units` | unit testbenches |
 | `make function` | sign-off of the testbench, design description and locked limits |
