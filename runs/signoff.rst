@@ -24,7 +24,7 @@ Release 1.1 changes the layout and not the RTL: the scan chains are balanced wit
     PASS  goals, faults (5 of 5), record (17 of 17)
     SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-Setup slack was +0.450 ns at the slow corner (functional mode, ``u_core_domain.u_dispatcher.load_data[7]``) and hold +0.135 ns at the fast corner (``u_output_fifo.g_macro[0].u_sram.u_macro/B_REN``), both above release 1.0's +0.320 ns and +0.092 ns. Coverage was 99.0% of lines and 98.3% of branches, power 125.9 mW, static drop 0.775 mV (0.065%) on ``VSS``, the die 5,925,685 um2 against the locked goal of 5,930,000 um2, and 127,287 cells by the size check. The mutant check caught 26 of 30 over all modules (86.7%) and 17 of 20 in control logic (85%), with the survivors of release 1.0. The bench note says the runs took 63 s in all. The record check compared every figure with runs/signoff.csv, written on release 1.0's layout, and passed (setup 0.450 against 0.320 ns and cell area 2.574 against 2.556 mm2, both within its tolerance).
+Setup slack was +0.450 ns at the slow corner (functional mode, ``u_core_domain.u_dispatcher.load_data[7]``) and hold +0.135 ns at the fast corner (``u_output_fifo.g_macro[0].u_sram.u_macro/B_REN``), both above release 1.0's +0.320 ns and +0.092 ns. Coverage was 99.0% of lines and 98.3% of branches, power 125.9 mW, static drop 0.775 mV (0.065%) on ``VSS``, the die 5,925,685 um2 against the locked goal of 5,930,000 um2, and 127,287 cells by the size check. The mutant check caught 26 of 30 over all modules (86.7%) and 17 of 20 in control logic (85%), with the survivors of release 1.0. The bench note says the runs took 63 s in all. The record check compared every figure with runs/signoff.csv, written on release 1.0's layout, and passed (setup 0.450 against 0.320 ns and cell area 2.574 against 2.556 mm2, both within its tolerance). runs/signoff.csv now holds release 1.1's figures: run ``record11`` (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record -j 4`` in the project home, on the same layout) passed its 10 checks and rewrote them, because the command refuses ``--record`` at a release.
 
 The project's own checks on the same build passed, the new ones included: the asynchronous pin trace and the views check with the netlist with supplies and their bad cases, the views' SPEF against the sign-off run's at both corners, and the model correlation's bad case. Excerpts::
 
