@@ -3,6 +3,61 @@ DRC with the kit's extra rules
 
 The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
 
+Run ``drc_extra11``: release 1.1, finished, no marker
+-----------------------------------------------------
+
+``make drc-extra SIGNOFF_JOBS=4`` ran on the layout in ``build/layout`` (layout run ``scan_rcx``). Its DEF equals that of the release run ``release12`` byte for byte, and of the 18,276,869 records of the two GDS files only the library header and the 393 structure headers differ, in their date fields, so this is the geometry of release 1.1. The run started at 22:54 and ended at 01:42, 10,473 s in all, beside the release runs ``release11`` and ``release12``, a CI trial and run ``record11``. Its processes were given the highest OOM score, so that a shortage would have ended this run and not a release run; none occurred::
+
+    PASS  drc          3 of 3 items passed, 10473 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Time
+     - Peak memory
+   * - main rules, back end
+     - 0 markers
+     - 799 s
+     - 3.8 GB
+   * - main rules, front end
+     - 0 markers
+     - 806 s
+     - 4.6 GB
+   * - main rules, wells
+     - 0 markers
+     - 403 s
+     - 2.3 GB
+   * - extra group 0
+     - 0 markers
+     - 10,017 s
+     - 6.5 GB
+   * - extra group 1
+     - 0 markers
+     - 729 s
+     - 1.8 GB
+   * - extra group 2
+     - 0 markers
+     - 1,777 s
+     - 2.7 GB
+   * - extra group 3
+     - 0 markers
+     - 1,732 s
+     - 3.3 GB
+   * - extra group 4
+     - 0 markers
+     - 3,592 s
+     - 4.0 GB
+   * - extra group 5
+     - 0 markers
+     - 950 s
+     - 4.7 GB
+
+The groups hold the rules listed under run ``drc_extra2`` below, which judged the geometry of release 1.0.
+
 Run ``drc_extra2``: finished, no marker
 ---------------------------------------
 

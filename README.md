@@ -4,7 +4,7 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
-Release 1.1 is signed off. Its release run `release12` (commit 593dc59, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size, and their own run is recorded in runs/drc_extra_rules.rst.
+Release 1.1 is signed off. Its release run `release12` (commit 593dc59, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS**: every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. The block is signed off at the locked limits. The kit's extra DRC rules are not part of a release of this size; their own run `drc_extra11` (2 hours 55 minutes, the command that `make drc-extra` runs) on the same geometry finished every group with no marker (runs/drc_extra_rules.rst).
 
 ## Releases
 
@@ -35,7 +35,7 @@ Every figure below comes from the release run `release12` of commit 593dc59: `ma
 | outline | about 5:1, die at most 5,930,000 um2 (locked goal) | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules: runs/drc_extra_rules.rst) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules in run `drc_extra11` on the same geometry: no marker) |
 
 ## Size
 
