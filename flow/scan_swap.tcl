@@ -43,5 +43,19 @@ if {[llength $plain] > 0} {
   error "scan: [llength $plain] registers have no scan twin, first [lindex $plain 0]"
 }
 
+# Clock gates that synthesis made from register enables open in shift, so that every flop shifts:
+# their test enable, which synthesis ties low, joins scan_en. The four root gates keep test_mode.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *u_gate.u_cell [$inst getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+puts "scan: $joined clock gates opened by scan_en"
+
 write_db $layout_dir/2_scan_swap.odb
 write_def $layout_dir/2_scan_swap.def
