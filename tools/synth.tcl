@@ -25,14 +25,19 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# register enables become clock gates of the kit's cell with a test enable; synthesis ties the
+# test enable low, and the scan swap in layout joins it to scan_en
+set_clock_gating -cells sg13g2_slgcp_1
+
 set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter
 }
 read_rtl -top tambourin {*}$options [lsort [glob rtl/*.sv]]
-read_sdc -read_dir /opt/signoff constraints/func/tambourin.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints/func constraints/synth/tambourin.sdc
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt

@@ -2,18 +2,21 @@ GATESYN ?= gatesyn
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tambourin.v
+SYNTH_SDC := constraints/synth/tambourin.sdc
 
 # stages follow their inputs' contents, not their dates
 .PHONY: FORCE
 build/stamps/synth.sum: FORCE
-	@python3 flow/stamp.py $@ $(RTL) $(FUNC_SDC) tools/synth.tcl
+	@python3 flow/stamp.py $@ $(RTL) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl
 
 # the netlist keeps its date when synthesis gives the same text, so layout is not redone
 $(SYNTH_DIR)/done: build/stamps/synth.sum
 	mkdir -p $(SYNTH_DIR)/run
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/run > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E '^Note: .FLOW-04[02].' $(SYNTH_DIR)/synth.log
-	rm -rf $(SYNTH_DIR)/stages && cp -r $(SYNTH_DIR)/run/stages $(SYNTH_DIR)/stages
+	! grep -E "SDC-002.*couldn't read" $(SYNTH_DIR)/synth.log
+	grep -E '^Note: .SEQ-011.' $(SYNTH_DIR)/synth.log
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints && cp -r $(SYNTH_DIR)/run/stages $(SYNTH_DIR)/stages && cp -r $(SYNTH_DIR)/run/hints $(SYNTH_DIR)/hints
 	cp $(SYNTH_DIR)/run/results.txt $(SYNTH_DIR)/run/cells.txt $(SYNTH_DIR)/run/paths.txt $(SYNTH_DIR)/run/slack.txt $(SYNTH_DIR)/
 	cmp -s $(SYNTH_DIR)/run/tambourin.v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/tambourin.v $(SYNTH_NETLIST)
 	touch $@
