@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include flow/correlation.mk
+-include flow/power.mk
 include tests/checks.mk
 
 synth: $(SYNTH_NETLIST)
