@@ -71,6 +71,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
 | `make compare_spef` | the views' SPEF against the sign-off run's, within 1% of capacitance at both corners |
 | `make model-correlation` | timing of a test top through the views against the routed block, by port and corner |
+| `make power-breakdown` | power of a sign-off run by kind, by unit and by register clock gating, in `build/power/breakdown.rst` (`SIGNOFF_RUN` names the run folder, `NETLIST` the netlist of its layout) |
 | `make early-placed` | sign-off of constraints on the placed layout |
 | `make units` | unit testbenches |
 | `make function` | sign-off of the testbench, design description and locked limits |
