@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/correlation.mk
 include tests/checks.mk
+include tests/power/power.mk
 
 synth: $(SYNTH_NETLIST)
 

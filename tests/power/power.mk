@@ -1,0 +1,16 @@
+POWER_DIR := build/power
+POWER_SIM ?= four-state
+POWER_BAD := tests/cases/power_profile_bad
+
+.PHONY: power-profile power-profile-test
+
+# activity of the sign-off power workload on the RTL
+power-profile:
+	GATE_SIM="$(GATE_SIM)" python3 tests/power/run_profile.py --out $(POWER_DIR) --simulator $(POWER_SIM)
+
+# the parser must reject a failed bench, a missing or wrong counter and an empty run
+power-profile-test:
+	@mkdir -p $(POWER_DIR)
+	for case in failed_bench missing_counter wrong_counter zero_cycles; do \
+	  python3 tests/power/run_profile.py --parse $(POWER_BAD)/$$case.txt --expect-fail $(POWER_BAD)/$$case.expected || exit 1; \
+	done
