@@ -39,12 +39,16 @@ BENCHES = [
       "+test=mixed"]),
     ("register_file_tb", ["register_file", "config_receiver"] + COMMON,
      ["+test=registers", "+test=commit", "+test=reoffer"]),
+    ("clock_gate_edges_tb", ["clock_gate"], [""]),
 ]
+
+# benches kept beside the tests they serve rather than in tests/units
+FOLDERS = {"clock_gate_edges_tb": "power"}
 
 
 def run(bench, modules, plusargs, limit):
     sources = [str(ROOT / "rtl" / f"{module}.sv") for module in modules]
-    sources.append(str(ROOT / "tests" / "units" / f"{bench}.sv"))
+    sources.append(str(ROOT / "tests" / FOLDERS.get(bench, "units") / f"{bench}.sv"))
     libraries = []
     for model in SRAM_MODELS + CELL_MODELS:
         libraries += ["-v", str(model)]

@@ -79,7 +79,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours) |
 | `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions and the FIFO checks live |
 | `make power-profile` | cycle counts of the sign-off power workload on the RTL, by block, in `build/power/profile.txt` (`POWER_SIM=verilator` builds the bench as sign-off does) |
-| `make power-profile-test` | the profile's parser on bad logs |
+| `make power-profile-test` | the profile's parser on bad logs, and the clock gate bench on a gate without its latch |
 | `make ci` | every check that CI runs |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It ends with a count of passed and failed checks. `build/` may be a link to a cache folder.
