@@ -23,6 +23,7 @@ STEPS = [
     ("scan_shift", "make scan-shift", 900),
     ("x_after_reset", "make x-after-reset", 600),
     ("assertions", "make bench-assertions", 1200),
+    ("power_profile", "make power-profile-test power-profile", 600),
     ("equivalence", "make equivalence", 1800),
 ]
 
