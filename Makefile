@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/correlation.mk
 -include flow/power.mk
 include tests/checks.mk
+include tests/power/power.mk
 
 synth: $(SYNTH_NETLIST)
 
