@@ -55,7 +55,7 @@ equivalence: $(EQ_NETLIST) $(RTL)
 	gatesyn ref --top tambourin $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/strip_port.py $(EQ_NETLIST) scan_out $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -68,7 +68,8 @@ equivalence: $(EQ_NETLIST) $(RTL)
 	  "clock: ['cclk', 'sclk', 'lclk', 'pclk']" \
 	  "constants: {scan_en: 0}" \
 	  "control_rule: off" \
-	  "hints: ['in/stages']" \
+	  "clock_gates: as_enables" \
+	  "hints: ['in/hints']" \
 	  "budget_wall_s: 1500" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
