@@ -19,6 +19,36 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+
+# The placer drew the beam_valid buffer 1.3 mm into the core, toward its loads, so that the timing views
+# lumped that wire's 0.15 pF at the pin and read hold 25 ps optimistic. Its buffer stands beside the pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+foreach port {beam_valid} {
+  set box [[$block findBTerm $port] getBBox]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height)}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "port buffer [$inst getName] of $port placed at $x $y"
+  }
+}
 detailed_placement
 
 # trees of all four domains, from each clock port through its root gate
