@@ -59,3 +59,7 @@ scan_leaf,synthesized 127297 cells (9c3d24c),final,0.384,0,0.062,1.768,0.204,4.5
 scan_leaf,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.451,0,0.071,2.937,0.207,4.565,0,0.071,10.514,0.287,0,0,,
 scan_rcx,synthesized 127297 cells (9c3d24c),final,0.395,0,0.127,1.780,0.203,4.540,0,0.127,10.468,0.231,0 (2 gcell edges over adjusted capacity),0,2574077,62.26
 scan_rcx,synthesized 127297 cells (9c3d24c),final (sign-off slack),0.450,0,0.135,2.941,0.207,4.565,0,0.135,10.513,0.288,0,0,,
+cg1,synthesized 113968 cells with 1047 clock gates (1d7f611),final,0.221,0,0.127,0.640,0.212,4.047,0,0.127,9.766,0.161,0 (6 gcell edges over adjusted capacity),0,2546764,61.60
+cg1,synthesized 113968 cells with 1047 clock gates (1d7f611),final (sign-off slack),0.312,0,0.140,,,,,,,,0,0,,
+cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final,0.420,0,0.125,1.715,0.207,3.696,0,0.125,9.422,0.172,0 (2 gcell edges over adjusted capacity),0,2545754,61.57
+cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final (sign-off slack),0.533,0,0.142,,,,,,,,0,0,,
