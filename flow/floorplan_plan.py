@@ -16,8 +16,9 @@ HORIZONTAL_PITCH = 0.42
 PIN_WIDTH = 0.3
 PIN_DEPTH = 2.0
 
-# synthesized sample-domain area over region area; scan flops and repair bring it to about 62%
-REGION_FILL = 0.5
+# synthesized sample-domain area over region area at most; scan flops and repair bring it to about 62%
+REGION_FILL_LIMIT = 0.51
+HELD_SAMPLE_ROWS = 102
 
 
 def natural_key(name):
@@ -109,7 +110,13 @@ def sample_region(placements, area):
     # The sample domain is held in the north of the west region, under its beam and clock pins, so that its tree
     # stays short.
     east = min(x for m, x, y, o in placements if m["master"] == ENSEMBLE_MASTER) - HALO
-    rows = math.ceil(area / REGION_FILL / (east - CORE[0]) / ROW_HEIGHT)
+    # Release 1.1 sized the region at 102 rows. The count is held, so that the west pins below the region
+    # and the sample root gate keep their places at the chip top, while the synthesized area leaves the
+    # region at most about half full.
+    rows = HELD_SAMPLE_ROWS
+    fill = area / ((east - CORE[0]) * rows * ROW_HEIGHT)
+    if fill > REGION_FILL_LIMIT:
+        sys.exit("sample region of %d rows would be %.1f%% full, over %.0f%%" % (rows, 100 * fill, 100 * REGION_FILL_LIMIT))
     bottom = round(CORE[3] - rows * ROW_HEIGHT, 3)
     fifo_top = max(y + m["height"] for m, x, y, _ in placements if m["master"] == FIFO_MASTER) + HALO
     if bottom < fifo_top + 20 * ROW_HEIGHT:
