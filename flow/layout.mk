@@ -116,6 +116,7 @@ check-floorplan: check_floorplan
 # utilization and root gates on the routed layout
 check_routed: $(LAYOUT_DIR)/final.def
 	$(PYTHON) flow/check_floorplan.py --routed --def $(LAYOUT_DIR)/final.def
+	$(PYTHON) flow/footprint.py $(LAYOUT_DIR)/final.def flow/footprint_release11.tsv
 
 # constraints and taps on the placed layout, with the chains stitched
 early-placed: $(LAYOUT_DIR)/5_detail_place.odb
@@ -125,6 +126,8 @@ early-placed: $(LAYOUT_DIR)/5_detail_place.odb
 check_floorplan_test:
 	$(PYTHON) flow/check_floorplan.py --def tests/cases/floorplan_bad.def --expect-fail tests/cases/floorplan_bad.expected
 	$(PYTHON) flow/check_floorplan.py --routed --def tests/cases/floorplan_bad.def --expect-fail tests/cases/routed_bad.expected
+	$(PYTHON) flow/footprint.py tests/cases/footprint_bad.def tests/cases/footprint_held.tsv \
+	  --expect-fail tests/cases/footprint_bad.expected
 
 layout_picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
