@@ -63,3 +63,5 @@ cg1,synthesized 113968 cells with 1047 clock gates (1d7f611),final,0.221,0,0.127
 cg1,synthesized 113968 cells with 1047 clock gates (1d7f611),final (sign-off slack),0.312,0,0.140,,,,,,,,0,0,,
 cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final,0.420,0,0.125,1.715,0.207,3.696,0,0.125,9.422,0.172,0 (2 gcell edges over adjusted capacity),0,2545754,61.57
 cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final (sign-off slack),0.533,0,0.142,,,,,,,,0,0,,
+cg3,synthesized 113968 cells with 1047 clock gates (625ec39),final,0.226,0,0.132,1.028,0.200,4.673,0,0.132,9.809,0.183,0 (3 gcell edges over adjusted capacity),0,2539739,61.43
+cg3,synthesized 113968 cells with 1047 clock gates (625ec39),final (sign-off slack),0.320,0,0.139,,,,,,,,0,0,,
