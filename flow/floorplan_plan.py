@@ -111,8 +111,7 @@ def sample_region(placements, area):
     # stays short.
     east = min(x for m, x, y, o in placements if m["master"] == ENSEMBLE_MASTER) - HALO
     # Release 1.1 sized the region at 102 rows. The count is held, so that the west pins below the region
-    # and the sample root gate keep their places at the chip top, while the synthesized area leaves the
-    # region at most about half full.
+    # keep their places at the chip top, while the synthesized area leaves the region at most about half full.
     rows = HELD_SAMPLE_ROWS
     fill = area / ((east - CORE[0]) * rows * ROW_HEIGHT)
     if fill > REGION_FILL_LIMIT:
