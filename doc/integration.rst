@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg2`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains and the ``beam_valid`` input buffer placed beside its pin. Sign-off run ``record12`` ran the sign-off command's timing, power, placement, grid and routing checks on that layout. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg3`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains, the ``beam_valid`` input buffer placed beside its pin and the sample region held at release 1.1's 102 rows. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``record13`` ran the sign-off command's size, placement, grid, bench, power, slack, routing, exception, constraint and SDC checks on that layout. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``cg2`` (measured)
+.. list-table:: Root clock gates, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -60,32 +60,34 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
      - Gate origin (die, um)
      - Distance (um)
    * - ``cclk``
-     - (1.00, 665.70)
+     - (1.00, 669.06)
      - ``u_core_clock.u_gate.u_cell``
-     - (20.16, 665.28)
-     - 19.6
+     - (20.16, 669.06)
+     - 19.2
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (57.12, 1,054.62)
-     - 33.0
+     - (55.20, 1,050.84)
+     - 38.7
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
      - (1,637.76, 22.68)
      - 21.7
    * - ``pclk``
-     - (1.00, 295.68)
+     - (1.00, 296.10)
      - ``u_register_clock.u_gate.u_cell``
      - (20.16, 294.84)
-     - 20.0
+     - 20.4
 
 Distances are taken along x plus along y, as the routed layout check measures them.
 
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``cg2`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``cg3`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+
+Each gate is placed near the flops it drives. In layout run ``cg3`` the farthest load of a gate lies 14.6 um from it at median and 130.7 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.304 ns, at ``clockgate$_648`` from ``compute_select`` of engine 0, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -94,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``cg2`` (measured)
+.. list-table:: Clock trees, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -106,31 +108,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.855
-     - 0.339
-     - 1.299
-     - 0.160
+     - 2.972
+     - 0.373
+     - 1.340
+     - 0.161
      - 3.0 and 0.6
    * - ``sclk``
      - 4,106
-     - 1.670
-     - 0.075
-     - 0.736
-     - 0.033
+     - 1.823
+     - 0.124
+     - 0.772
+     - 0.031
      - 2.7 and 0.8
    * - ``lclk``
      - 327
-     - 1.456
-     - 0.180
-     - 0.644
-     - 0.073
+     - 1.583
+     - 0.178
+     - 0.698
+     - 0.083
      - 2.7 and 0.8
    * - ``pclk``
      - 3,343
-     - 1.832
-     - 0.070
-     - 0.807
-     - 0.057
+     - 1.741
+     - 0.048
+     - 0.775
+     - 0.060
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -140,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``record12`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``record13`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -149,25 +151,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.562
-     - 1.159
+     - 2.651
+     - 1.199
      - 8
-     - 0.096
+     - 0.086
    * - ``sclk``
-     - 1.529
-     - 0.675
+     - 1.622
+     - 0.715
      - 73
-     - 0.049
+     - 0.101
    * - ``lclk``
-     - 1.343
-     - 0.598
+     - 1.456
+     - 0.634
      - 86
-     - 0.025
+     - 0.031
    * - ``pclk``
-     - 1.687
-     - 0.742
-     - 47
-     - 0.021
+     - 1.612
+     - 0.711
+     - 46
+     - 0.017
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -207,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``cg2`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -288,7 +290,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``cg2`` (measured)
+.. list-table:: Scan chains, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -388,7 +390,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``record12`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``record13`` (measured)
    :header-rows: 1
 
    * - Ports
@@ -397,36 +399,36 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.034
-     - 0.205
+     - 11.081
+     - 0.194
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.150
-     - 0.412
+     - 7.848
+     - 0.382
    * - ``cable_ready``
      - func
-     - 6.519
-     - 0.369
+     - 6.422
+     - 0.324
    * - register port inputs
      - func
-     - 17.973
-     - 0.161
+     - 17.467
+     - 0.213
    * - register port outputs
      - func
-     - 19.889
-     - 0.159
+     - 20.039
+     - 0.201
    * - ``scan_in``
      - func
-     - 2.869
-     - 0.234
+     - 2.657
+     - 0.221
    * - ``scan_out``
      - func
-     - 3.014
-     - 0.310
+     - 3.606
+     - 0.322
    * - reset pins
      - shift
-     - 9.402
-     - 0.202
+     - 9.813
+     - 0.216
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -435,7 +437,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``cg2`` (measured)
+.. list-table:: Supply pins, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -462,13 +464,13 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``record12`` (measured)
+.. list-table:: Supply, sign-off run ``record13`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 91.4 mW (about 76 mA)
+     - 90.5 mW (about 75 mA)
 
 .. list-table:: Static drop, sign-off run ``release12`` (measured)
    :header-rows: 1
@@ -541,21 +543,21 @@ The GDS of release 1.1 passed the kit's main DRC rules in sign-off run ``release
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``cg2`` (measured)
+.. list-table:: Netlist with supplies, layout run ``cg3`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
    * - logic cells
-     - 141,227
+     - 141,265
    * - fill cells
-     - 157,083
+     - 154,286
    * - antenna diodes
      - 5
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 298,325
+     - 295,566
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -594,7 +596,7 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``cg2`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 9.4 ps pessimistic (``reg_addr[7]``, fast corner), and they are at most 1.3 ps optimistic for hold (``cable_ready``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``cg3`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.4 ps pessimistic (``reg_addr[2]``, slow corner), and they are at most 1.4 ps optimistic for hold (``cable_ready``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
