@@ -18,6 +18,7 @@ STEPS = [
     ("correlation_test", "make model-correlation-test", 300),
     ("correlation", "make model-correlation", 900),
     ("power_breakdown_test", "make power-breakdown-test", 300),
+    ("grid_currents_test", "make grid-currents-test", 300),
     ("early", "make early-placed", 1800),
     ("floorplan", "make check-floorplan check_floorplan_test", 600),
     ("macro_inputs", "make check-macro-inputs", 600),
