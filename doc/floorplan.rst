@@ -186,9 +186,9 @@ Power grid
 
 The rails join TopMetal1 through a via stack at every crossing. TopMetal2 is left to the chip, and signals route on Metal2 to Metal5.
 
-The grid is sized for the power of sign-off run ``final``, 129.4 mW at 1.2 V, which is 107.8 mA in each net. The static drop limit is 3% per rail, 36 mV. The chip's grid brings the current of every block from the bumps over TopMetal2, and its drop adds to the block's, so the block takes one third of the limit (12 mV on VDD and 12 mV on VSS) and leaves two thirds to the chip.
+The grid was sized for the power of sign-off run ``final``, 129.4 mW at 1.2 V. With register clock gating the block draws 90.5 mW in sign-off run ``record13`` on layout ``cg3``, which is 75.5 mA in each net, and the figures below are for that run. The grid is unchanged, because the footprint is held. The static drop limit is 3% per rail, 36 mV. The chip's grid brings the current of every block from the bumps over TopMetal2, and its drop adds to the block's, so the block takes one third of the limit (12 mV on VDD and 12 mV on VSS) and leaves two thirds to the chip.
 
-The current is not spread evenly. Summed over each 50.4 um column that one strap of a net feeds, the power of run ``final`` peaks at 2.03 mW, 1.7 times the mean. Summed over each rail segment between two straps of its net, with the half rows on both sides of the rail, it peaks at 99 uW, 11 times the mean. The figures below are taken at these peaks. The current limits are the kit's DC current densities (``DCCURRENTDENSITY`` in the technology LEF).
+The current is not spread evenly. The core is cut into 50.4 um columns from its west edge, each holding one strap of each net, and every cell counts at its placement origin. Summed over a column, the power of run ``record13`` peaks at 1.36 mW, 1.6 times the mean. Summed over one column of one rail, with the half rows on both sides of the rail, it peaks at 100 uW, 16 times the mean. The figures below are taken at these peaks. The SRAMs draw through the Metal5 grid over them and count in their columns only. The current limits are the kit's DC current densities (``DCCURRENTDENSITY`` in the technology LEF). ``make grid-currents`` prints every figure of the table from a sign-off run folder (``SIGNOFF_RUN``) and the routed DEF (``DEF``), and on run ``final`` it gives the figures from which the grid was sized.
 
 .. list-table::
    :header-rows: 1
@@ -197,28 +197,28 @@ The current is not spread evenly. Summed over each 50.4 um column that one strap
      - Value
      - Limit
    * - current per net
-     - 107.8 mA
+     - 75.5 mA
      -
    * - straps per net
      - 108 (VDD), 107 (VSS)
      -
    * - current of one strap, mean and peak column
-     - 1.00 mA, 1.69 mA
+     - 0.70 mA, 1.13 mA
      - 33 mA (15 mA per um)
    * - resistance of one strap over the core height (1,043.28 um)
      - 9.96 ohm
      -
    * - drop along the peak strap, fed at both ends or at one end
-     - 2.1 mV, 8.4 mV
+     - 1.4 mV, 5.7 mV
      -
    * - resistance of one rail segment (50.4 um of Metal1)
      - 15.5 ohm
      -
    * - current of one rail segment, mean and peak
-     - 7.3 uA, 82.5 uA
+     - 5.1 uA, 83.4 uA
      -
    * - current at each end of the peak segment
-     - 41 uA
+     - 42 uA
      - 0.44 mA (1 mA per um)
    * - drop along the peak segment
      - 0.16 mV
@@ -227,17 +227,19 @@ The current is not spread evenly. Summed over each 50.4 um column that one strap
      - 18 ohm
      -
    * - current per cut in the peak stack, Via1 to Via4 and TopVia1
-     - 16.5 uA, 41 uA
+     - 16.7 uA, 42 uA
      - 0.4 mA, 1.4 mA
    * - drop in the peak stack
      - 1.5 mV
      -
    * - drop of the block, straps held at the supply or fed at one end
-     - 1.6 mV, 10.1 mV
+     - 1.7 mV, 7.3 mV
      - 12 mV
 
-Every current is a tenth of its limit or less, so the drop sets the sizes. The drop in the stacks and the current of each strap grow with the pitch, and the drop in the rails with its square. At a width of 2.2 um and a pitch of 50.4 um (105 sites) the block stays within its 12 mV even where the chip's TopMetal2 reaches a strap at one end only. The share would be used up at a pitch of about 60 um, or with straps of 1.64 um (the layer's minimum width), which give 12.9 mV.
+Every current is a tenth of its limit or less, so the drop sets the sizes. The drop in the stacks and the current of each strap grow with the pitch, and the drop in the rails with its square. At a width of 2.2 um and a pitch of 50.4 um (105 sites) the block takes 7.3 mV of its 12 mV where the chip's TopMetal2 reaches a strap at one end only, and leaves a margin of 4.7 mV. At the 129.4 mW of run ``final``, drawn without clock gates, the same grid took 10.1 mV. At the lower power the share would be used up at a pitch of about 82 um, and straps of 1.64 um (the layer's minimum width) would give 9.2 mV.
 
-The sign-off drop check holds every TopMetal1 strap at the supply over its whole length, so it measures the stacks and rails and leaves out the drop along the straps, which depends on where the chip's TopMetal2 crosses them. On the layout of run ``sample_region`` (126.9 mW) it reads 0.684 mV on VDD and 0.683 mV on VSS, 0.06% of the supply, below the 1.6 mV estimated for the peak segment. Run ``final`` read 0.574 mV and 0.642 mV.
+The margin comes from the straps alone. Their peak column fell by a third with the power, but the peak rail segment did not fall, because it holds a 16-drive buffer of the core clock tree (58 uW of its 100 uW). The register clock gates hang on the leaves of that tree, so the buffers above them still switch every core cycle while the root gate is open, and the stacks and rails still take 1.7 mV at the peak.
+
+The sign-off drop check holds every TopMetal1 strap at the supply over its whole length, so it measures the stacks and rails and leaves out the drop along the straps, which depends on where the chip's TopMetal2 crosses them. On the layout of run ``sample_region`` (126.9 mW) it reads 0.684 mV on VDD and 0.683 mV on VSS, 0.06% of the supply, below the 1.6 mV estimated there for the peak segment. Run ``final`` read 0.574 mV and 0.642 mV. Run ``record13`` did not run the drop check, so layout ``cg3`` has no reading.
 
 The core mesh has no Metal5 straps, although the requirements' layer plan names Metal5 for the grid. Metal5 carries the grid over the SRAMs, whose supply pins on Metal4 need it. In the core, Metal5 straps would have to join TopMetal1 at the crossings only, because a via stack from Metal5 down to the rail under each strap runs the whole core width and closes Metal2 to Metal4 to vertical routes across it. Joined in that way they run beside the rails without touching them, so no cell current passes through them. They would only tie the TopMetal1 straps together sideways, as the chip's TopMetal2 already does, and take Metal5 tracks from signals. Run ``metal5_straps`` tried such straps, 2.0 um wide between the rails at a 52.92 um pitch and joined to TopMetal1 only. At global routing they took 7.3% of the Metal5 resource and pushed Metal3 from 41.7% to 45.8% use, with six gcell edges over the adjusted capacity against four. The drop check read 0.627 mV on VDD and 0.948 mV on VSS on that layout, no lower than without them, so they were not kept.

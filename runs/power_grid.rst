@@ -84,3 +84,61 @@ Not checked
 -----------
 
 The drop along the straps rests on the estimate alone. No check feeds the straps from TopMetal2 crossings, because the chip's TopMetal2 plan is not known to the block. The mean power comes from the sign-off activity of one workload, and a busier one scales every current and drop in the table. The Metal5 trial was judged at global routing and by the drop check, and not timed.
+
+Power after register clock gating
+---------------------------------
+
+Register clock gating took the block from 129.4 mW in run ``final`` to 90.5 mW in sign-off run ``record13`` (``build/signoff/record13``) on layout ``cg3``. The grid stays as it was, because the footprint is held, and the derivation was redone for the new power. It had been worked out by hand, so ``make grid-currents`` (``flow/grid_currents.py``) now makes it from a run folder and its routed DEF. On run ``final``, whose folder still holds its power table and its copy of the layout, the script gives the figures of the derivation above (peak column 2.031 mW, peak rail segment 99.0 uW, 1.64 mV and 10.07 mV for the block). Its columns are 50.4 um bins from the core's west edge, taken in floating-point microns as before. A cell that lies exactly on a bin edge can then fall to either side. With bins in database units the peak column of ``final`` reads 2.042 mW and the block 10.12 mV, so the convention moves the figures by about 0.5%.
+
+On ``record13`` the script reads::
+
+    VDD column power, mean and peak        0.838 mW, 1.362 mW (1.62 times, x from 1582.56 to 1632.96 um)
+    VSS rail segment power, mean and peak  6.15 uW, 100.1 uW (16.3 times, y 612.36 um, x from 3245.76 um)
+    drop of the block, straps held at the supply or fed at one end   1.66 mV, 7.31 mV       12 mV
+    pitch at which the block uses its share, straps fed at one end   82 um
+
+The peak column fell with the power, but the peak rail segment did not. In both runs it holds a 16-drive buffer of the core clock tree (``clkbuf_7_6_0__000734_``, 63.6 uW in ``final`` and 58.4 uW in ``record13``). The net ``_000734_`` is the output of the core root gate, and the register clock gates hang on its leaves, so the buffers above them switch as often as before. The stacks and rails keep their 1.7 mV, and the whole gain lies in the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``final``
+     - ``record13`` (layout ``cg3``)
+   * - power (mW)
+     - 129.4
+     - 90.5
+   * - current per net (mA)
+     - 107.8
+     - 75.5
+   * - peak column, power (mW) and times the mean
+     - 2.03, 1.7
+     - 1.36, 1.6
+   * - peak strap current (mA)
+     - 1.69
+     - 1.13
+   * - peak rail segment, power (uW) and times the mean
+     - 99.0 (VDD), 11
+     - 100.1 (VSS), 16
+   * - drop along the peak strap fed at one end (mV)
+     - 8.4
+     - 5.7
+   * - drop in the peak stack (mV)
+     - 1.5
+     - 1.5
+   * - drop of the block, straps held at the supply or fed at one end (mV)
+     - 1.6, 10.1
+     - 1.7, 7.3
+   * - margin to the block's 12 mV
+     - 1.9
+     - 4.7
+   * - pitch that uses up the share (um)
+     - 60
+     - 82
+   * - worst static drop of the sign-off check, VDD / VSS (mV)
+     - 0.574 / 0.642
+     - not run
+
+The script fails on a missing file, a line of the power table or the DEF that it cannot read, an instance of the power table that the DEF lacks, a DEF instance without power, a power table whose sum differs from ``power_mw`` by more than 0.01 mW and a net without straps. ``make grid-currents-test`` runs it on the bad case ``tests/cases/grid_currents_bad`` and passes only when it reports exactly the faults listed for it.
+
+Run ``record13`` left the drop check out (``ir`` is among its checks not run), so layout ``cg3`` has no measured drop, and its 1.7 mV for the stacks and rails rests on the estimate alone.
