@@ -157,6 +157,18 @@ Two faults of the test top showed on the beam inputs during development and were
 
 On the release 1.0 layout ``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load (2.6 fF, before the 5% late derate), against 6.93 ns for the same path in the flat run before derate, with the chip register's 3.5 fF on the pin. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The 1.1 view has the same arcs within 5 ps (9.40 ns at the smallest load in its second late table), and the error grew to 2.35 ns and 0.89 ns. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
 
+Release 1.2
+^^^^^^^^^^^
+
+From layout ``cg2`` on, the ``beam_valid`` input buffer is placed beside its pin before the clock tree is built (about 26 um away), so the long wire to its loads lies behind it and the pin carries 6.2 fF in both views. Run ``correlation_cg3`` (``make views model-correlation`` on layout ``cg3``, the layout of release 1.2, 80 s) met the acceptance on every port at both corners and exited 0::
+
+    slow   beam_inputs            -2.6 beam_firing_start        +1.2 beam_rf[12]          pass
+    slow   register_outputs       -1.3 reg_rdata[12]            -0.1 reg_rdata[0]         pass
+    fast   register_inputs        -2.8 reg_addr[2]              +0.5 reg_addr[2]          pass
+    model correlation: every port within the acceptance
+
+The late arc of ``reg_rdata[13]`` no longer stands out on this layout, and no pin's setup differs by more than 3.4 ps. Its cause on the earlier layouts was not found, so a view on a later layout must still be checked for it. ``make model-correlation`` is no longer a listed miss in CI.
+
 What was not checked
 ^^^^^^^^^^^^^^^^^^^^
 
