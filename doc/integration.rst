@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg3`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains, the ``beam_valid`` input buffer placed beside its pin and the sample region held at release 1.1's 102 rows. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``record13`` ran the sign-off command's size, placement, grid, bench, power, slack, routing, exception, constraint and SDC checks on that layout. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg3`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains, the ``beam_valid`` input buffer placed beside its pin and the sample region held at release 1.1's 102 rows. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``record13`` ran the sign-off command's size, placement, grid, bench, power, slack, routing, exception, constraint and SDC checks on that layout. Release run ``release14`` of release 1.2, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``record13`` where both measured. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -472,15 +472,15 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 90.5 mW (about 75 mA)
 
-.. list-table:: Static drop, sign-off run ``release12`` (measured)
+.. list-table:: Static drop, sign-off run ``release14`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.574 mV (0.048%)
+     - 0.551 mV (0.046%)
    * - static drop on ``VSS``
-     - 0.775 mV (0.065%)
+     - 0.685 mV (0.057%)
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.1 passed the kit's main DRC rules in sign-off run ``release12``, and its geometry passed the kit's extra rules (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``). The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.2 passed the kit's main DRC rules and LVS in sign-off run ``release14``. The geometry of release 1.1 passed the kit's extra rules (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``); they were not run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
