@@ -243,7 +243,7 @@ Clock gating saved 34.4 mW (27.4%) on ``cg1``. The filter engines fell from 14.8
 
 Two layout changes followed from reading ``cg1``. Its floorplan had derived 103 rows for the sample region from a synthesized sample area 0.25% larger, which moved 56 west pins by 0.4 to 3.8 um. The region now keeps release 1.1's 102 rows (50.0% filled by the synthesized area), and a footprint check in the routed layout check holds the die, every pin and the ten SRAMs to release 1.1's places (``flow/footprint.py``, seen to fail on ``cg1`` and on its bad case). The ``beam_valid`` input buffer is placed beside its pin (layout ``cg2`` onward), so that the model correlation meets its acceptance on every port. Layout ``cg3`` carries both and is the layout of release 1.2.
 
-Each gate stands by its registers: the farthest register of a gate is 14.6 um away at the median and 130.7 um at most, and the worst enable path at the slow corner has 1.304 ns of slack (``build/layout/reports/clock_gates.txt``). The core insertion delay of 2.972 ns leaves 28 ps to its 3.0 ns target, the thinnest margin of the block. The latest sinks are spread over the whole tree (engine registers behind gates and ungated synchronizers of the input FIFO at 2.94 to 2.97 ns), because the tree builder balances every branch to the gated ones. Setup at the slow corner is +0.3195 ns, 0.5 ps below release 1.0's +0.320 ns and 0.13 ns below release 1.1's. The worst path is the SRAM read data into the dispatcher's load register, as in release 1.1, and its slack moves with placement: layout ``cg2``, with the same gates and tree settings, had +0.533 ns at sign-off.
+Each gate stands by its registers: the farthest register of a gate is 14.6 um away at the median and 130.7 um at most, and the worst enable path at the slow corner has 1.304 ns of slack (``build/layout/reports/clock_gates.txt``). ``make gate-enables`` traced the enable of every gate on layout ``cg3`` to its start points: all 12,825 are registers on the gate's own clock, so no enable comes from another domain (run ``gate_enables``, after the release run; its test, which relabels one gate's clock, was seen to fail that gate). The sign-off crossings check passed on the same netlist. The core insertion delay of 2.972 ns leaves 28 ps to its 3.0 ns target, the thinnest margin of the block. The latest sinks are spread over the whole tree (engine registers behind gates and ungated synchronizers of the input FIFO at 2.94 to 2.97 ns), because the tree builder balances every branch to the gated ones. Setup at the slow corner is +0.3195 ns, 0.5 ps below release 1.0's +0.320 ns and 0.13 ns below release 1.1's. The worst path runs from the dispatcher's staged beam select to its load register, as in release 1.1, and its slack moves with placement: layout ``cg2``, with the same gates and tree settings, had +0.533 ns at sign-off.
 
 The gates come from synthesis, not from the RTL, so the mutants of the sign-off command change no power logic. The gate cell itself has a unit testbench (``tests/power/clock_gate_edges_tb.sv``) that counts gated clock edges, and it was seen to fail on a gate without its latch.
 

@@ -1,7 +1,37 @@
 Sign-off runs
 =============
 
+``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
+
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release14``
+-------------------------
+
+Release 1.2 changes synthesis and the layout and not the RTL: synthesis turns register enables into 1,047 clock gates over 6,072 core flops, whose test enables the scan swap joins to ``scan_en``, the ``beam_valid`` input buffer stands beside its pin, and the sample region keeps release 1.1's rows so that the footprint of release 1.1 is held. Synthesis and layout to the GDS took 6 minutes, the sign-off command 50 minutes and the own checks 7 minutes, 62 minutes in all. A CI trial on commit 1a2d3ad ran beside the first part of it (17 passed, 0 failed, 42 minutes)::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1396e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5397e+06 wire_length_um=7.3043e+06 power_mw=90.544 period_ns=7.843 setup_slack_ns=0.31954 hold_slack_ns=0.13875 ...
+    PASS  rtl          7 of 7 items passed, 2296 s
+    PASS  crossings    10 of 10 items passed, 717 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Lock is not applicable in a clone, which has no locked copies beside it; ``signoff lock`` in the project home passed (10 locked files and the pending list unchanged). The rtl check passed with the clock gates in, so no module is listed under ``[[retimed]]``, and the equivalence check proved the routed netlist equal to the RTL with the gates taken as enables. The crossings check passed on the netlist with the gates, and ``make gate-enables``, run afterwards on the same layout, found every gate's enable on its gate's own clock (runs/power.rst).
+
+Setup slack was +0.3195 ns at the slow corner (functional mode, ``u_core_domain.u_dispatcher.stage_beam[3][1]`` to ``load_data[29]``), 0.5 ps below release 1.0's +0.320 ns and 0.13 ns below release 1.1's +0.450 ns; the path is the one that bound release 1.1, and layout ``cg2`` had +0.533 ns on it. Hold was +0.139 ns at the fast corner, above both earlier releases. Power was 90.544 mW against 125.861 mW in release 1.1, static drop 0.685 mV (0.057%) on ``VSS``, coverage 99.0% of lines and 98.3% of branches, and the mutant check caught 26 of 30 over all modules and 17 of 20 in control logic, with the survivors of release 1.1. The bench note says the runs took 59 s in all. The record check compared every figure with runs/signoff.csv, which run ``record13`` (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record -j 6`` on the same layout) had written, and passed.
+
+The project's own checks on the same build passed, the footprint check among them::
+
+    pass func slow cclk insertion_delay 2.972 ns, limit 3.000 ns
+    pass func slow cclk skew 0.373 ns, limit 0.600 ns
+    utilization_pct 61.43
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    21988 scan flops in 8 chains: 3554 3554 3553 3553 2053 2053 325 3343
+    2884 macro input bits checked, 0 faults
+    Verdict: EQUIVALENT (exit 0) ... clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops)
+
+Release run ``release13`` (commit e25d5f2) was stopped during its layout, because its floorplan had moved 56 west pins by up to 3.8 um. Commit 625ec39 held the sample region's rows, and the footprint check was added before ``release14``.
 
 Release run ``release12``
 -------------------------

@@ -53,7 +53,7 @@ Open items:
 
 - Release 1.2 moves the mean clock arrivals that the chip balances against, because the register clock gates deepen the core tree and the tree builder balances every branch to them (`cclk` from 2.414 to 2.651 ns and `sclk` from 1.561 to 1.622 ns at the slow corner). The chip top must take the new table of doc/integration.rst.
 - The core insertion delay is 2.972 ns at the slow corner, 28 ps under its 3.0 ns target, the thinnest margin of the block (2.631 ns in release 1.1).
-- Setup at the slow corner is +0.3195 ns, 0.5 ps below release 1.0's +0.320 ns and 0.13 ns below release 1.1's +0.450 ns. The worst path is the SRAM read data into the dispatcher, as before, and its slack moves with placement (+0.533 ns on layout `cg2` with the same gates). Hold at the fast corner is +0.139 ns, above both earlier releases.
+- Setup at the slow corner is +0.3195 ns, 0.5 ps below release 1.0's +0.320 ns and 0.13 ns below release 1.1's +0.450 ns. The worst path runs from the dispatcher's staged beam select to its load register, as in release 1.1, and its slack moves with placement (+0.533 ns on layout `cg2` with the same gates). Hold at the fast corner is +0.139 ns, above both earlier releases.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 38.7 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
 - The flow's final timing reads setup 0.09 ns worse than sign-off on the same parasitics (0.226 against 0.3195 ns), so the difference lies in the timers (runs/extraction.rst).
@@ -75,6 +75,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
 | `make compare_spef` | the views' SPEF against the sign-off run's, within 1% of capacitance at both corners |
 | `make model-correlation` | timing of a test top through the views against the routed block, by port and corner |
+| `make gate-enables` | every start point behind a register clock gate's enable on the gate's own clock (`make gate-enables-test` relabels one gate's clock and expects it to fail) |
 | `make grid-currents` | strap, rail and via stack currents and drops of the power grid derivation for a sign-off run (`SIGNOFF_RUN`) and its routed DEF (`DEF`) |
 | `make power-breakdown` | power of a sign-off run by kind, by unit and by register clock gating, in `build/power/breakdown.rst` (`SIGNOFF_RUN` names the run folder, `NETLIST` the netlist of its layout) |
 | `make early-placed` | sign-off of constraints on the placed layout |
