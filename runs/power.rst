@@ -239,7 +239,7 @@ Synthesis ties each gate's test enable low, and the scan swap joins it to ``scan
      - 91.428
      - 90.544
 
-Clock gating saved 34.4 mW (27.4%) on ``cg1``. The filter engines fell from 14.8 to 7.0 mW each and the core configuration copy from 6.1 to 0.3 mW, while the gates added 2.1 mW and the core tree lost 5.1 mW. The deeper core tree cost 0.29 ns of insertion delay and 0.14 ns of setup slack. The routed netlist of ``cg1`` is equivalent to the RTL with the gates in (``make equivalence``, hints from synthesis, gates taken as enables).
+Release run ``release14`` built layout ``cg3`` again byte for byte and measured the same 90.544 mW, 35.3 mW (28.1%) below release 1.1. Clock gating saved 34.4 mW (27.4%) on ``cg1``. The filter engines fell from 14.8 to 7.0 mW each and the core configuration copy from 6.1 to 0.3 mW, while the gates added 2.1 mW and the core tree lost 5.1 mW. The deeper core tree cost 0.29 ns of insertion delay and 0.14 ns of setup slack. The routed netlist of ``cg1`` is equivalent to the RTL with the gates in (``make equivalence``, hints from synthesis, gates taken as enables).
 
 Two layout changes followed from reading ``cg1``. Its floorplan had derived 103 rows for the sample region from a synthesized sample area 0.25% larger, which moved 56 west pins by 0.4 to 3.8 um. The region now keeps release 1.1's 102 rows (50.0% filled by the synthesized area), and a footprint check in the routed layout check holds the die, every pin and the ten SRAMs to release 1.1's places (``flow/footprint.py``, seen to fail on ``cg1`` and on its bad case). The ``beam_valid`` input buffer is placed beside its pin (layout ``cg2`` onward), so that the model correlation meets its acceptance on every port. Layout ``cg3`` carries both and is the layout of release 1.2.
 
