@@ -31,6 +31,8 @@ The project's own checks on the same build passed, the footprint check among the
     2884 macro input bits checked, 0 faults
     Verdict: EQUIVALENT (exit 0) ... clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops)
 
+After the release run, a CI trial of ``.ci/run`` with an empty HOME on a clean clone of commit 82335c8, which adds the gate enable check to CI, passed 19 steps with none failed and no listed miss, in 39 minutes.
+
 Release run ``release13`` (commit e25d5f2) was stopped during its layout, because its floorplan had moved 56 west pins by up to 3.8 um. Commit 625ec39 held the sample region's rows, and the footprint check was added before ``release14``.
 
 Release run ``release12``
