@@ -24,6 +24,7 @@
     "rtl/realign_requester.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_strap.sv",
     "rtl/sample_domain.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_512x32.sv",

@@ -36,7 +36,8 @@ module register_file (
   localparam logic [7:0]  ADDRESS_PHASE_INC = 8'h03;
   localparam logic [7:0]  ADDRESS_RESULT_SHIFT = 8'h04;
   localparam logic [7:0]  ADDRESS_COMMIT = 8'h05;
-  localparam logic [15:0] BLOCK_ID = 16'h7D01;
+  localparam logic [7:0]  BLOCK_NUMBER = 8'h7D;
+  localparam logic [7:0]  REVISION = 8'h01;
   localparam logic [15:0] DEFAULT_COEFFICIENT = 16'd8192;
 
   // configuration registers
@@ -239,6 +240,18 @@ module register_file (
   logic [15:0] read_value;
   logic [15:0] status_value;
 
+  // revision straps, each bit from a tie cell pair that a metal change can rewire
+  logic [7:0]  revision;
+
+  revision_strap #(.VALUE(REVISION[0])) u_revision_bit0 (.value(revision[0]));
+  revision_strap #(.VALUE(REVISION[1])) u_revision_bit1 (.value(revision[1]));
+  revision_strap #(.VALUE(REVISION[2])) u_revision_bit2 (.value(revision[2]));
+  revision_strap #(.VALUE(REVISION[3])) u_revision_bit3 (.value(revision[3]));
+  revision_strap #(.VALUE(REVISION[4])) u_revision_bit4 (.value(revision[4]));
+  revision_strap #(.VALUE(REVISION[5])) u_revision_bit5 (.value(revision[5]));
+  revision_strap #(.VALUE(REVISION[6])) u_revision_bit6 (.value(revision[6]));
+  revision_strap #(.VALUE(REVISION[7])) u_revision_bit7 (.value(revision[7]));
+
   assign basis_address = access_address[7:6] == 2'b01;
   assign status_value = {commit_number, 6'd0, transfer_busy, commit_waiting};
 
@@ -250,7 +263,7 @@ module register_file (
     end else begin
       case (access_address)
         ADDRESS_ID: begin
-          read_value = BLOCK_ID;
+          read_value = {BLOCK_NUMBER, revision};
           access_refused = access_write;
         end
         ADDRESS_STATUS: begin
