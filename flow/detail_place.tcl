@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(LAYOUT_DIR)/4_global_place.odb
+read_db $::env(LAYOUT_DIR)/4_spares.odb
 source $::env(FLOW_DIR)/settings.tcl
 read_constraints
 set_timing_derate -late 1.05

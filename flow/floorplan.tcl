@@ -21,6 +21,18 @@ read_constraints
 # synthesis buffers were chosen without places, so the placement stages buffer afresh
 remove_buffers
 
+# revision straps keep both tie cells and their nets, which tie repair would otherwise replace
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_register_file.u_revision_bit*.u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # design query for the floorplan plan
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

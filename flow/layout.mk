@@ -35,7 +35,7 @@ define extract_step
 	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/logs/extract_$(3).log; exit $$status; fi
 endef
 
-.PHONY: floorplan scan_swap pdn global_place detail_place place placement_picture early-placed \
+.PHONY: floorplan scan_swap pdn global_place spares detail_place place placement_picture early-placed \
   check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish final_timing gds route \
   check_clocks check_clocks_test check_routed layout_picture gate-enables gate-enables-test
 
@@ -51,7 +51,11 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_chains.py flow/timing_report.tcl
 	$(call layout_stage,global_place)
 
-$(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/4_global_place.odb flow/detail_place.tcl flow/timing_report.tcl
+$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb flow/spares.tcl flow/spare_plan.py
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(call layout_stage,spares)
+
+$(LAYOUT_DIR)/5_detail_place.odb: $(LAYOUT_DIR)/4_spares.odb flow/detail_place.tcl flow/timing_report.tcl
 	$(call layout_stage,detail_place)
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_detail_place.odb flow/cts.tcl flow/libraries.tcl flow/settings.tcl \
@@ -94,6 +98,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan_swap: $(LAYOUT_DIR)/2_scan_swap.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 global_place: $(LAYOUT_DIR)/4_global_place.odb
+spares: $(LAYOUT_DIR)/4_spares.odb
 detail_place: $(LAYOUT_DIR)/5_detail_place.odb
 place: detail_place check_floorplan
 cts: $(LAYOUT_DIR)/6_cts.odb
@@ -113,10 +118,14 @@ check_floorplan: $(LAYOUT_DIR)/5_detail_place.odb
 
 check-floorplan: check_floorplan
 
-# utilization and root gates on the routed layout
+# utilization, root gates, footprint and spares in reach of every register on the routed layout
+SPARE_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_inv_1 sg13g2_inv_4 \
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_1
+SPARE_KINDS = $(subst $(space),$(comma),$(strip $(SPARE_CELLS)))
 check_routed: $(LAYOUT_DIR)/final.def
 	$(PYTHON) flow/check_floorplan.py --routed --def $(LAYOUT_DIR)/final.def
 	$(PYTHON) flow/footprint.py $(LAYOUT_DIR)/final.def flow/footprint_release11.tsv
+	$(PYTHON) flow/spare_reach.py $(LAYOUT_DIR)/final.def --kinds $(SPARE_KINDS)
 
 # constraints and taps on the placed layout, with the chains stitched
 early-placed: $(LAYOUT_DIR)/5_detail_place.odb
@@ -128,6 +137,8 @@ check_floorplan_test:
 	$(PYTHON) flow/check_floorplan.py --routed --def tests/cases/floorplan_bad.def --expect-fail tests/cases/routed_bad.expected
 	$(PYTHON) flow/footprint.py tests/cases/footprint_bad.def tests/cases/footprint_held.tsv \
 	  --expect-fail tests/cases/footprint_bad.expected
+	$(PYTHON) flow/spare_reach.py tests/cases/spares_bad.def --kinds sg13g2_nand2_1,sg13g2_nor2_1 \
+	  --expect-fail tests/cases/spares_bad.expected
 
 layout_picture: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen \
