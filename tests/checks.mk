@@ -45,6 +45,8 @@ scan-shift: $(CHECK_NETLIST)
 	python3 tests/scan/chain_domains.py tests/cases/scan_domains_bad_chains.tsv tests/cases/scan_domains_bad_flops.tsv \
 	  --plan core,core,sample,link,link,register --expect-fail tests/cases/scan_domains_bad.expected
 	python3 tests/scan/chain_domains.py $(CHECK_CHAINS) $(CHECK_FLOPS) --plan $(SCAN_PLAN)
+	python3 tests/scan/chain_lengths.py tests/cases/scan_spares_bad_chains.tsv tests/cases/scan_spares_bad.v \
+	  $(CHECK_DIR)/scan/bad_lengths.txt --expect-fail tests/cases/scan_spares_bad.expected
 	python3 tests/scan/chain_lengths.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/lengths.txt
 
 	python3 tests/scan/break_chains.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/broken.v

@@ -5,17 +5,19 @@ import re
 import sys
 
 CHAINS = 8
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\S+)\s*\(")
+FLOP = re.compile(r"^\s*(sg13g2_s?df\w+)\s+(\\\S+|\S+)\s*\(")
 
 
-def netlist_scan_flops(path):
-    names = set()
+def netlist_flops(path):
+    scan = set()
+    plain = set()
     with open(path) as netlist:
         for line in netlist:
-            match = SCAN_FLOP.match(line)
+            match = FLOP.match(line)
             if match:
-                names.add(match.group(2).lstrip("\\"))
-    return names
+                name = match.group(2).lstrip("\\")
+                (scan if match.group(1).startswith("sg13g2_sdf") else plain).add(name)
+    return scan, plain
 
 
 def main():
@@ -23,6 +25,7 @@ def main():
     parser.add_argument("chains", help="chain and instance name a line, in shift order")
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--expect-fail", help="file with the failure line that the check must give")
     args = parser.parse_args()
 
     lengths = [0] * CHAINS
@@ -39,21 +42,41 @@ def main():
             listed.add(name)
             lengths[int(fields[0])] += 1
 
-    flops = netlist_scan_flops(args.netlist)
+    # spare flops stay off the chains, since nothing reads them until a metal fix takes one
+    flops, plain = netlist_flops(args.netlist)
+    spares = sorted(name for name in plain | flops if name.startswith("spare_"))
     missing = sorted(listed - flops)
-    unlisted = sorted(flops - listed)
+    unlisted = sorted(flops - listed - set(spares))
+    off_chain = sorted(plain - set(spares))
+    chained_spares = sorted(listed & set(spares))
     for name in missing[:5]:
         print("listed but not a scan flop in the netlist: %s" % name)
     for name in unlisted[:5]:
         print("scan flop in no chain: %s" % name)
-    if missing or unlisted or 0 in lengths:
-        sys.exit("record and netlist disagree: %d listed flops missing, %d flops unlisted, chain lengths %s"
-                 % (len(missing), len(unlisted), lengths))
+    for name in off_chain[:5]:
+        print("flop without scan: %s" % name)
+    for name in chained_spares[:5]:
+        print("spare flop in a chain: %s" % name)
+    failure = None
+    if missing or unlisted or off_chain or chained_spares or 0 in lengths:
+        failure = ("record and netlist disagree: %d listed flops missing, %d flops unlisted, %d flops without scan, "
+                   "%d spare flops in chains, chain lengths %s"
+                   % (len(missing), len(unlisted), len(off_chain), len(chained_spares), lengths))
+    if args.expect_fail:
+        with open(args.expect_fail) as expected_file:
+            expected = expected_file.read().strip()
+        if failure != expected:
+            sys.exit("chain lengths: the bad case gave %r, expected %r" % (failure, expected))
+        print("chain lengths: the bad case failed as expected")
+        return
+    if failure:
+        sys.exit(failure)
 
     with open(args.output, "w") as out:
         for chain, length in enumerate(lengths):
             out.write("%d %d\n" % (chain, length))
     print("%d scan flops in %d chains: %s" % (len(flops), CHAINS, " ".join(map(str, lengths))))
+    print("%d spare flops (spare_*) are outside the chains" % len(spares))
 
 
 if __name__ == "__main__":
