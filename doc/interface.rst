@@ -222,7 +222,7 @@ Addresses not listed and writes to read-only registers are refused with ``reg_er
      - ``ID``
      - read
      - 0x7D01
-     - block identifier
+     - bits 15 to 8 block number (0x7D), bits 7 to 0 revision (0x01 up to release 1.3, set by metal straps)
    * - 0x01
      - ``STATUS``
      - read

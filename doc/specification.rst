@@ -300,7 +300,7 @@ The sustained workload prints ``FIGURE ensemble_cycles N``. N counts core clock 
 Test modes
 ----------
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. The chains of a domain are of equal length within one flop, and the domains share the eight chains so that the longest chain is as short as this allows. No chain ends on a synchronizer's first stage. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in both modes.
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. The chains of a domain are of equal length within one flop, and the domains share the eight chains so that the longest chain is as short as this allows. No chain ends on a synchronizer's first stage, and the spare flops of the layout are on no chain. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,8 @@ There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``s
      - link
    * - ``scan_in[7]``, ``scan_out[7]``
      - register
+
+Revision and metal changes
+--------------------------
+
+The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.3, so ``ID`` reads 0x7D01. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.
