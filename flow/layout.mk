@@ -37,7 +37,7 @@ endef
 
 .PHONY: floorplan scan_swap pdn global_place detail_place place placement_picture early-placed \
   check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish final_timing gds route \
-  check_clocks check_clocks_test check_routed layout_picture gate-enables gate-enables-test
+  check_clocks check_clocks_test check_routed layout_picture gate-enables gate-enables-test gate-enable-bad
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_SOURCES) flow/floorplan.tcl flow/floorplan_plan.py flow/outline.py flow/libraries.tcl flow/settings.tcl
 	$(call layout_stage,floorplan)
@@ -156,6 +156,17 @@ gate-enables: $(LAYOUT_DIR)/final.odb flow/gate_enables.tcl
 gate-enables-test: $(LAYOUT_DIR)/final.odb flow/gate_enables.tcl
 	GATE_ENABLES_SELF_TEST=1 $(LAYOUT_ENV) $(ROUTER) flow/gate_enables.tcl > $(LAYOUT_DIR)/logs/gate_enables_test.log 2>&1; status=$$?; \
 	  grep -E '^gate enables' $(LAYOUT_DIR)/logs/gate_enables_test.log; exit $$status
+
+# A layout with one core gate's enable taken from a sample domain register, for the crossings check
+# (signoff run ... --only crossings -D layout=$(GATE_ENABLE_BAD_DIR)). The final layout is read as it stands
+# and not remade, so that a released layout folder can be given as LAYOUT_DIR.
+GATE_ENABLE_BAD_DIR ?= build/gate_enable_bad
+
+gate-enable-bad: flow/gate_enable_bad.tcl flow/libraries.tcl
+	@mkdir -p $(GATE_ENABLE_BAD_DIR)
+	BAD_DIR=$(GATE_ENABLE_BAD_DIR) $(LAYOUT_ENV) $(ROUTER) flow/gate_enable_bad.tcl > $(GATE_ENABLE_BAD_DIR)/gate_enable_bad.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|gate enable bad case)' $(GATE_ENABLE_BAD_DIR)/gate_enable_bad.log; exit $$status
+	ln -sf $(abspath $(LAYOUT_DIR))/final.gds $(GATE_ENABLE_BAD_DIR)/final.gds
 
 # the check must reject a tree whose skew and insertion delay break the targets
 check_clocks_test:
