@@ -46,9 +46,42 @@ if {$gate eq ""} {
 
 # rewire the enable
 set gate_pin [$gate findITerm GATE]
-$gate_pin disconnect
-$gate_pin connect $source_net
-puts "gate enable bad case: [$gate getName]/GATE moved from [$enable_net getName] to [$source_net getName]\
-  ([$source getName]/Q on sclk)"
+set moved_pin $gate_pin
+
+# With GATE_ENABLE_BAD_AT=logic, the first input of the first logic cell behind the enable is moved instead,
+# so that the foreign register joins the gate's own start points in one cone.
+if {$::env(GATE_ENABLE_BAD_AT) eq "logic"} {
+  set net $enable_net
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      puts "FAIL gate enable bad case: no logic cell behind [$gate getName]/GATE"
+      exit 1
+    }
+    set input_names {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend input_names [[$iterm getMTerm] getName]
+      }
+    }
+    set first_input [$driver findITerm [lindex [lsort $input_names] 0]]
+    if {[llength $input_names] > 1} {
+      set moved_pin $first_input
+      break
+    }
+    set net [$first_input getNet]
+  }
+}
+
+set old_net [$moved_pin getNet]
+$moved_pin disconnect
+$moved_pin connect $source_net
+puts "gate enable bad case: [[$moved_pin getInst] getName]/[[$moved_pin getMTerm] getName] of [$gate getName]\
+  moved from [$old_net getName] to [$source_net getName] ([$source getName]/Q on sclk)"
 
 write_def $::env(BAD_DIR)/final.def

@@ -157,14 +157,16 @@ gate-enables-test: $(LAYOUT_DIR)/final.odb flow/gate_enables.tcl
 	GATE_ENABLES_SELF_TEST=1 $(LAYOUT_ENV) $(ROUTER) flow/gate_enables.tcl > $(LAYOUT_DIR)/logs/gate_enables_test.log 2>&1; status=$$?; \
 	  grep -E '^gate enables' $(LAYOUT_DIR)/logs/gate_enables_test.log; exit $$status
 
-# A layout with one core gate's enable taken from a sample domain register, for the crossings check
+# A layout with one core gate's enable taken from a sample domain register, directly or through its logic
+# (GATE_ENABLE_BAD_AT=gate or logic), for the crossings check
 # (signoff run ... --only crossings -D layout=$(GATE_ENABLE_BAD_DIR)). The final layout is read as it stands
 # and not remade, so that a released layout folder can be given as LAYOUT_DIR.
 GATE_ENABLE_BAD_DIR ?= build/gate_enable_bad
+GATE_ENABLE_BAD_AT ?= gate
 
 gate-enable-bad: flow/gate_enable_bad.tcl flow/libraries.tcl
 	@mkdir -p $(GATE_ENABLE_BAD_DIR)
-	BAD_DIR=$(GATE_ENABLE_BAD_DIR) $(LAYOUT_ENV) $(ROUTER) flow/gate_enable_bad.tcl > $(GATE_ENABLE_BAD_DIR)/gate_enable_bad.log 2>&1; \
+	BAD_DIR=$(GATE_ENABLE_BAD_DIR) GATE_ENABLE_BAD_AT=$(GATE_ENABLE_BAD_AT) $(LAYOUT_ENV) $(ROUTER) flow/gate_enable_bad.tcl > $(GATE_ENABLE_BAD_DIR)/gate_enable_bad.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|gate enable bad case)' $(GATE_ENABLE_BAD_DIR)/gate_enable_bad.log; exit $$status
 	ln -sf $(abspath $(LAYOUT_DIR))/final.gds $(GATE_ENABLE_BAD_DIR)/final.gds
 
