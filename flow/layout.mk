@@ -37,7 +37,7 @@ endef
 
 .PHONY: floorplan scan_swap pdn global_place detail_place place placement_picture early-placed \
   check_floorplan check-floorplan check_floorplan_test cts global_route detail_route eco finish final_timing gds route \
-  check_clocks check_clocks_test check_routed layout_picture gate-enables gate-enables-test gate-enable-bad
+  check_clocks check_clocks_test check_routed layout_picture gate-enable-bad
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_SOURCES) flow/floorplan.tcl flow/floorplan_plan.py flow/outline.py flow/libraries.tcl flow/settings.tcl
 	$(call layout_stage,floorplan)
@@ -147,15 +147,6 @@ check_clocks: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/tambourin_slow.spef $(
 	    > $(LAYOUT_DIR)/logs/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL) ' $(LAYOUT_DIR)/logs/check_clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
-
-# every register clock gate's enable comes from its own clock domain; the test relabels one gate's clock
-gate-enables: $(LAYOUT_DIR)/final.odb flow/gate_enables.tcl
-	$(LAYOUT_ENV) $(ROUTER) flow/gate_enables.tcl > $(LAYOUT_DIR)/logs/gate_enables.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|gate enables)' $(LAYOUT_DIR)/logs/gate_enables.log | head -20; exit $$status
-
-gate-enables-test: $(LAYOUT_DIR)/final.odb flow/gate_enables.tcl
-	GATE_ENABLES_SELF_TEST=1 $(LAYOUT_ENV) $(ROUTER) flow/gate_enables.tcl > $(LAYOUT_DIR)/logs/gate_enables_test.log 2>&1; status=$$?; \
-	  grep -E '^gate enables' $(LAYOUT_DIR)/logs/gate_enables_test.log; exit $$status
 
 # A layout with one core gate's enable taken from a sample domain register, directly or through its logic
 # (GATE_ENABLE_BAD_AT=gate or logic), for the crossings check

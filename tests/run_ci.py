@@ -21,7 +21,6 @@ STEPS = [
     ("grid_currents_test", "make grid-currents-test", 300),
     ("early", "make early-placed", 1800),
     ("floorplan", "make check-floorplan check_floorplan_test", 600),
-    ("gate_enables", "make gate-enables gate-enables-test", 900),
     ("macro_inputs", "make check-macro-inputs", 600),
     ("scan_shift", "make scan-shift", 900),
     ("x_after_reset", "make x-after-reset", 600),

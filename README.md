@@ -75,7 +75,6 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
 | `make compare_spef` | the views' SPEF against the sign-off run's, within 1% of capacitance at both corners |
 | `make model-correlation` | timing of a test top through the views against the routed block, by port and corner |
-| `make gate-enables` | every start point behind a register clock gate's enable on the gate's own clock (`make gate-enables-test` relabels one gate's clock and expects it to fail) |
 | `make grid-currents` | strap, rail and via stack currents and drops of the power grid derivation for a sign-off run (`SIGNOFF_RUN`) and its routed DEF (`DEF`) |
 | `make power-breakdown` | power of a sign-off run by kind, by unit and by register clock gating, in `build/power/breakdown.rst` (`SIGNOFF_RUN` names the run folder, `NETLIST` the netlist of its layout) |
 | `make early-placed` | sign-off of constraints on the placed layout |
