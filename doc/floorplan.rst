@@ -165,6 +165,82 @@ The west pins keep below the sample region, so that the root gate of the core cl
 
 The root clock gate of each domain stands at the core edge facing its clock pin, so that each tree starts at its pin. The gates are placed there at the start of detailed placement and held for the tree builder, which would otherwise pull them back to their sinks. The floorplan and routed layout checks fail a gate more than 60 um from its pin.
 
+Spare cells
+-----------
+
+The base layers hold spare gates and flops, so that a later functional fix can be made by metal layers alone. The mix follows what a fix of control logic needs: two-input NAND and NOR gates for any function, AND-OR-invert and OR-AND-invert gates to merge a term into an existing condition, a multiplexer for a held value or a bypass, inverters and buffers at two drives for polarity and load, a delay cell to mend hold on a rewired path, and a reset flop of the kind that synthesis maps every register to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Full cluster
+     - Gate cluster
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - two-input logic
+     - 1 each
+     - 1 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - AND-OR and OR-AND terms
+     - 1 each
+     - 1 each
+   * - ``sg13g2_mux2_1``
+     - selection, held values
+     - 1
+     - 1
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - polarity, small loads
+     - 1 each
+     - 1 each
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_4``
+     - larger loads
+     - 1 each
+     -
+   * - ``sg13g2_dlygate4sd3_1``
+     - hold
+     - 1
+     -
+   * - ``sg13g2_dfrbpq_1``
+     - register with asynchronous reset
+     - 1
+     -
+   * - ``sg13g2_tielo``
+     - inputs held low, eight pins to a cell
+     - 3
+     - 2
+
+The spares stage runs after global placement (``flow/spares.tcl``, with the plan in ``flow/spare_plan.py``). Full clusters stand on a regular grid over the whole core, 29 columns by 6 rows at a pitch of 186.3 by 173.9 um, so that the farthest point of a grid cell is 127 um from its nearest cluster. Grid points inside a macro or its halo are dropped. Between the grid points, gate clusters are added over the control logic, where most fixes land: the dispatcher, the ensemble tracker, the packer, the register file and the control of both FIFOs, each taken as the box of the central 80% of its registers. The input FIFO's storage does not count as control. A register that is still more than 125 um from a full cluster gets one at its own place. Each cluster's region is the clock domain of most registers within 150 um, and clusters inside the sample region join its group, so that legalization keeps them there.
+
+The beam pins stand on the north edge above the sample region, and their wires drop to the input registers within about 40 um of the core edge. The strip of 45 um along that edge, over the pins' span and 10 um beyond, carries no spares, so that the beam data keeps its straight path from the pins. The memory channels carry none either, because they lie inside the macro halos.
+
+Spare gates and tie cells are held by dont_touch. Spare flops are left free, because a held flop stops the tree builder, and with their clock pin tied low they join no tree. They are placed after the scan chains are stitched, so they are on no chain, and the scan check counts them apart. Each spare's inputs are tied low. A fix moves a spare's pins to its own nets, and a spare flop's clock to a leaf of its domain's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (layout ``l15``)
+   * - clusters: grid, gate clusters over control logic, added at a register
+     - 130, 35 (register file 16, dispatcher 7, tracker 5, input FIFO control 4, output FIFO control 2, packer 1), 14
+   * - clusters by region: core, sample, link, register
+     - 111, 31, 4, 33
+   * - spare cells, tie cells included
+     - 2,331 (1,829 gates and flops, 502 tie cells)
+   * - spare area
+     - 28,074 um2, 1.10% of the routed standard-cell area
+   * - farthest register from a spare of each kind, routed
+     - 130.5 um (``sg13g2_inv_4``), against 150 um
+   * - median distance, full-cluster kinds and gate kinds
+     - 68.2 um, 60.3 um
+
+The stage writes ``reports/spares.tsv`` with the name, cell, place, region and cluster of every spare, which the ECO stage reads. The routed layout check fails a register more than 150 um from a spare of any kind.
+
+Revision straps
+---------------
+
+The low byte of ``ID`` is the revision. Each bit comes from a strap of one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` (``u_register_file.u_revision_bit0`` to ``bit7``, cells ``u_high`` and ``u_low``), and the bit's net is on the cell that gives its value. Synthesis keeps both cells of each strap, because they are written with dont_touch, and the floorplan stage holds them and their nets against tie repair. The spares stage leaves the used cell of each strap where global placement put it, beside the read logic of the register file, puts its partner on the next sites of the same row, and fixes both. A metal change can then move the bit's net to the other cell within 2 um. The stage writes ``reports/straps.tsv``.
+
 Power grid
 ----------
 
