@@ -2,6 +2,12 @@
 set out [lindex $argv 0]
 set parameters [lrange $argv 1 end]
 
+# an ECO synthesizes a patched copy of the sources, named by RTL_DIR
+set rtl_dir rtl
+if {[info exists env(RTL_DIR)] && $env(RTL_DIR) ne ""} {
+    set rtl_dir $env(RTL_DIR)
+}
+
 set stdcell $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -33,7 +39,7 @@ set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter
 }
-read_rtl -top tambourin {*}$options [lsort [glob rtl/*.sv]]
+read_rtl -top tambourin {*}$options [lsort [glob $rtl_dir/*.sv]]
 read_sdc -read_dir /opt/signoff -read_dir constraints/func constraints/synth/tambourin.sdc
 
 synthesize -stages $out/stages

@@ -23,6 +23,17 @@ $(SYNTH_DIR)/done: build/stamps/synth.sum
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
 
+# a metal-only ECO synthesizes its patched copy of the sources (build/eco/NAME/rtl, made by the ECO
+# stage) with the same script and constraints
+build/eco/%/synth/tambourin.v: build/eco/%/rtl/patched tools/synth.tcl $(FUNC_SDC) $(SYNTH_SDC)
+	rm -rf build/eco/$*/synth && mkdir -p build/eco/$*/synth/run
+	RTL_DIR=build/eco/$*/rtl $(GATESYN) tools/synth.tcl build/eco/$*/synth/run > build/eco/$*/synth/synth.log 2>&1 \
+	  || (tail -20 build/eco/$*/synth/synth.log; exit 1)
+	grep -E '^Note: .FLOW-04[02].' build/eco/$*/synth/synth.log
+	! grep -E "SDC-002.*couldn't read" build/eco/$*/synth/synth.log
+	cp build/eco/$*/synth/run/results.txt build/eco/$*/synth/run/cells.txt build/eco/$*/synth/
+	cp build/eco/$*/synth/run/tambourin.v $@
+
 # layout stages run in the router, pictures in the open viewer
 ROUTER ?= laypnr -no_splash -exit
 OPENROAD_VIEWER ?= openroad
