@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/correlation.mk
 -include flow/power.mk
+include flow/metal_eco.mk
 include tests/checks.mk
 include tests/power/power.mk
 

@@ -1,0 +1,22 @@
+module tambourin (cclk, rst_n, a, b, q);
+  input cclk;
+  input rst_n;
+  input a;
+  input b;
+  output q;
+  wire n1;
+  wire n2;
+  wire rev0;
+  wire rev0_low;
+  wire spare_low;
+  wire spare_high;
+  sg13g2_nand2_1 u_logic (.A(a), .B(b), .Y(n1));
+  sg13g2_nand2_1 u_mix (.A(n1), .B(rev0), .Y(n2));
+  sg13g2_dfrbpq_1 \r0$_DFF_PP0_  (.CLK(cclk), .RESET_B(rst_n), .D(n2), .Q(q));
+  sg13g2_tiehi \u_register_file.u_revision_bit0.u_high  (.L_HI(rev0));
+  sg13g2_tielo \u_register_file.u_revision_bit0.u_low  (.L_LO(rev0));
+  sg13g2_nand2_1 spare_c0_nand2_1_0 (.A(spare_low), .B(spare_low));
+  sg13g2_inv_1 spare_c0_inv_1_1 (.A(spare_low));
+  sg13g2_tielo spare_c0_tielo_2 (.L_LO(spare_low));
+  sg13g2_tiehi spare_c0_tiehi_3 (.L_HI(spare_high));
+endmodule
