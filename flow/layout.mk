@@ -165,3 +165,16 @@ check_clocks_test:
 	  > $(LAYOUT_DIR)/logs/check_clocks_test.log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "check_clocks passed a bad tree"; exit 1; fi; \
 	grep -E '^FAIL ' $(LAYOUT_DIR)/logs/check_clocks_test.log | cut -d' ' -f1-5 | diff - tests/cases/clocks_bad.expected
+
+# clock insertion delay stage by stage at the slow corner, for the slowest and the median register; another
+# finished layout is measured with INSERTION_LAYOUT=DIR, and the report stays in this layout's reports
+.PHONY: clock-insertion
+INSERTION_LAYOUT ?= $(LAYOUT_DIR)
+INSERTION_CLOCK ?= cclk
+
+clock-insertion: $(INSERTION_LAYOUT)/final.odb $(INSERTION_LAYOUT)/views/tambourin_slow.spef flow/clock_insertion.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	INSERTION_LAYOUT=$(INSERTION_LAYOUT) INSERTION_CLOCK=$(INSERTION_CLOCK) INSERTION_SDC=constraints/func/tambourin.sdc \
+	  $(LAYOUT_ENV) $(ROUTER) flow/clock_insertion.tcl > $(LAYOUT_DIR)/logs/clock_insertion.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/clock_insertion.log; exit 1; }
+	@sed -n '1,/^$$/p' $(LAYOUT_DIR)/reports/clock_insertion.txt
