@@ -3,7 +3,7 @@ ECO_SPARES ?= $(ECO_BASE)/reports/spares.tsv
 ECO_THREADS ?= 4
 ECO_SIGNOFF_JOBS ?= 4
 ECO_NAMES := $(basename $(notdir $(wildcard eco/*.patch)))
-ECO_SIGNOFF_ITEMS ?= frozen,equiv,rtl,drc,lvs,antenna,slack,bench
+ECO_SIGNOFF_ITEMS ?= frozen,equiv,rtl,structure,crossings,routing,antenna,grid,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,bench
 
 ROUTER ?= $(error ROUTER is not set: include the tools make file)
 EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)

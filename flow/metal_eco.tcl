@@ -152,6 +152,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $eco_dir/reports/eco_antenna.rpt
 
+# Fill again. The patch moves and removes no cell, so no gap opens and nothing may be added: the check
+# below fails the stage if any filler cell was.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # no cell added, removed or moved
 if {[cell_places $block] ne $places_before} {
   error "metal eco: the cells or their places changed"

@@ -26,6 +26,108 @@ sdc = ["constraints/func/tambourin.sdc"]
 name = "shift"
 sdc = ["constraints/shift/tambourin.sdc"]
 
+# port budgets and crossing schemes as in the release configuration, signoff/tambourin.toml
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "cable_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 27.5]
+output_ns = [0.0, 27.5]
+
+# in test_mode the reset pins reach every register of their domain through the bypass
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# scan ports against their chain's clock
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The kit's extra rules run on one core and had not ended after more than an hour on this die, so DRC runs
+# the main rules, as a release of this size does.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.write_gray", "u_input_fifo.read_gray", "u_output_fifo.write_published", "u_output_fifo.read_published"]
+reason = "FIFO pointers in Gray code, registered before they cross and taken by two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_input_fifo.u_write_requester.request", "u_input_fifo.u_read_requester.request",
+  "u_input_fifo.write_answer_ready", "u_input_fifo.read_answer_ready", "u_input_fifo.write_toggle",
+  "u_output_fifo.core_request", "u_output_fifo.core_answer", "u_output_fifo.core_aligned",
+  "u_output_fifo.link_request", "u_output_fifo.link_answer", "u_output_fifo.link_aligned",
+]
+reason = "single-bit levels of the FIFO realignment handshakes and the core wake toggle, each taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_register_file.sample_config_req", "u_register_file.core_config_req",
+  "u_sample_config.ack", "u_core_config.ack",
+  "u_sample_domain.u_sequencer.pending_valid", "u_core_domain.u_tracker.load_pending",
+  "u_sample_config.number", "u_core_config.number",
+]
+reason = "configuration request and acknowledge levels, the pending and bank status bits and the received configuration numbers (static outside a transfer), each bit taken by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["stop_cclk_req", "stop_sclk_req", "stop_lclk_req", "stop_pclk_req"]
+reason = "stop requests are asynchronous pins, synchronized in two stages on each domain's ungated clock"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_input_fifo.memory*", "u_output_fifo.core_answer_pointer", "u_output_fifo.core_answer_position",
+  "u_output_fifo.link_answer_pointer", "u_input_fifo.write_answer", "u_input_fifo.read_answer",
+]
+reason = "FIFO entries are read only behind the synchronized write pointer, and realignment answers are held until their ready level has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_register_file.committed_number", "u_register_file.committed_length", "u_register_file.committed_phase",
+  "u_register_file.committed_shift", "u_register_file.committed_basis", "u_register_file.committed_bases",
+]
+reason = "committed configuration is held from the request until the acknowledge returns, and each receiver loads it behind its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["cclk_rst_n", "sclk_rst_n", "lclk_rst_n", "pclk_rst_n"]
+modes = ["func"]
+reason = "each reset pin clears its own domain's synchronizer and the partners' reset-flag synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["cclk_rst_n", "sclk_rst_n", "lclk_rst_n", "pclk_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the pins are timed against each clock for recovery and removal"
+
+# planted faults for the restart run's checks
+
 [decks]
 extra_rules = false
 
