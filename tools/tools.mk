@@ -23,6 +23,11 @@ $(SYNTH_DIR)/done: build/stamps/synth.sum
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
 
+# the metal-only ECO maps its patch onto the spare kinds in synthesis and proves its pairs in eqcheck
+ECO_MAPPER ?= tools/map_spares.sh $(GATESYN)
+ECO_PROVER ?= python3 tools/prove_pairs.py --eqcheck $(EQCHECK) --threads $(ECO_THREADS)
+ECO_TOOLS := tools/map_spares.sh tools/prove_pairs.py
+
 # a metal-only ECO synthesizes its patched copy of the sources (build/eco/NAME/rtl, made by the ECO
 # stage) with the same script and constraints
 build/eco/%/synth/tambourin.v: build/eco/%/rtl/patched tools/synth.tcl $(FUNC_SDC) $(SYNTH_SDC)
