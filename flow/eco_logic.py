@@ -1,7 +1,8 @@
-"""Flat gate netlists of the kit's cells: reading, bit-parallel simulation and BLIF for equivalence proofs."""
+"""Flat gate netlists of the kit's cells: reading, bit-parallel simulation and cones for equivalence proofs."""
 import os
 import random
 import re
+import shlex
 import subprocess
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -463,86 +464,90 @@ class Simulator:
         return data
 
 
-# BLIF of chosen endpoints, for proofs in ABC
+# gate-level cones of chosen endpoints, for proofs in the equivalence checker
 
-class BlifWriter:
+class ConeWriter:
+    """Kit cells of the cones behind chosen nets. Signals are internal names (prefix and a number),
+    constants, or the keys of leaves, which prove_pairs turns into shared inputs."""
+
     def __init__(self, model, prefix):
         self.model = model
         self.netlist = model.netlist
         self.prefix = prefix
-        self.lines = []
-        self.done = set()
+        self.cells = []
+        self.names = {}
         self.inputs = set()
+        self.count = 0
         self.drivers = self.netlist.drivers()
 
+    def fresh(self):
+        self.count += 1
+        return "%s%d" % (self.prefix, self.count)
+
+    def add(self, cell, pins):
+        self.cells.append((cell, pins))
+
     def signal(self, net):
-        """BLIF signal name for a net, emitting its cone."""
+        """Signal of a net, emitting its cone."""
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.done:
+            if current in self.names:
                 stack.pop()
                 continue
             pending = self._emit(current)
             if pending:
                 stack.extend(pending)
             else:
-                self.done.add(current)
                 stack.pop()
-        return self._name(net)
-
-    def _name(self, net):
-        leaf = self.model.leaf_of_net.get(net) if net not in ("1'b0", "1'b1", None) else None
-        if leaf is not None:
-            return (self.prefix + "n_" if leaf[1] else "") + leaf[0]
-        return self.prefix + str(net).replace("'", "_")
-
-    def leaf(self, key):
-        self.inputs.add(key)
-        return key
+        return self.names[net]
 
     def _emit(self, net):
-        name = self._name(net)
         if net in ("1'b0", None):
-            self.lines.append(".names %s" % name)
+            self.names[net] = "1'b0"
             return None
         if net == "1'b1":
-            self.lines.append(".names %s\n1" % name)
+            self.names[net] = "1'b1"
             return None
         leaf = self.model.leaf_of_net.get(net)
         if leaf is not None:
             self.inputs.add(leaf[0])
             if leaf[1]:
-                self.lines.append(".names %s %s\n0 1" % (leaf[0], name))
+                name = self.fresh()
+                self.add("sg13g2_inv_1", {"A": leaf[0], "Y": name})
+                self.names[net] = name
+            else:
+                self.names[net] = leaf[0]
             return None
         found = self.drivers.get(net)
         if not found:
-            self.lines.append(".names %s" % name)
+            self.names[net] = "1'b0"
             return None
         instance_name, pin = found[0]
         instance = self.netlist.instances[instance_name]
         cell = instance.cell
         if cell.kind == "tie":
-            value = cell.evaluate[pin]({}, 1)
-            self.lines.append(".names %s%s" % (name, "\n1" if value else ""))
+            self.names[net] = "1'b1" if cell.evaluate[pin]({}, 1) else "1'b0"
             return None
         if cell.kind != "logic":
             key = "opaque:%s/%s" % (instance_name, pin)
             self.inputs.add(key)
-            self.lines.append(".names %s %s\n1 1" % (key, name))
+            self.names[net] = key
             return None
         sources = [instance.pins.get(input_pin) for input_pin in cell.inputs]
-        pending = [source for source in sources if source is not None and source not in self.done]
+        pending = [source for source in sources if source is not None and source not in self.names]
         if pending:
             return pending
-        rows = []
-        count = len(cell.inputs)
-        for pattern in range(1 << count):
-            arguments = {input_pin: (pattern >> index) & 1 for index, input_pin in enumerate(cell.inputs)}
-            if cell.evaluate[pin](arguments, 1):
-                rows.append("".join(str((pattern >> index) & 1) for index in range(count)) + " 1")
-        signals = [self._name(source) for source in sources]
-        self.lines.append(".names %s %s\n%s" % (" ".join(signals), name, "\n".join(rows)))
+        pins = {input_pin: self.names[source] if source is not None else "1'b0"
+                for input_pin, source in zip(cell.inputs, sources)}
+        for output in cell.outputs:
+            driven = instance.pins.get(output)
+            name = self.fresh()
+            pins[output] = name
+            if driven is not None and driven not in self.names:
+                self.names[driven] = name
+        self.names.setdefault(net, pins[pin])
+        self.add(cell.name, pins)
         return None
 
     def endpoint(self, key):
@@ -551,46 +556,76 @@ class BlifWriter:
         if kind != "register" or not gates:
             return data
         enables = [self.signal(gate) for gate in gates]
-        held = hold
-        self.inputs.add(held)
-        name = "%sfold_%s" % (self.prefix, key)
-        count = len(enables)
-        rows = ["1" + "1" * count + "- 1"]
-        for index in range(count):
-            rows.append("-" + "-" * index + "0" + "-" * (count - index - 1) + "1 1")
-        self.lines.append(".names %s %s %s %s\n%s" % (data, " ".join(enables), held, name, "\n".join(rows)))
-        return name
+        enable = enables[0]
+        for other in enables[1:]:
+            joined = self.fresh()
+            self.add("sg13g2_and2_1", {"A": enable, "B": other, "X": joined})
+            enable = joined
+        self.inputs.add(hold)
+        folded = self.fresh()
+        self.add("sg13g2_mux2_1", {"A0": hold, "A1": data, "S": enable, "X": folded})
+        return folded
+
+    def module(self, name, inputs, outputs):
+        """Verilog of the cones, with leaves renamed by 'inputs' and 'outputs' as (port, signal)."""
+        def word(signal):
+            return inputs.get(signal, signal)
+        wires = [pins[pin] for cell, pins in self.cells for pin in self.netlist.library.cells[cell].outputs]
+        lines = ["module %s(%s);" % (name, ", ".join(list(inputs.values()) + [port for port, _ in outputs]))]
+        lines += ["  input %s;" % port for port in inputs.values()]
+        lines += ["  output %s;" % port for port, _ in outputs]
+        lines += ["  wire %s;" % wire for wire in wires]
+        for index, (cell, pins) in enumerate(self.cells):
+            connections = ", ".join(".%s(%s)" % (pin, word(signal)) for pin, signal in pins.items())
+            lines.append("  %s c%d (%s);" % (cell, index, connections))
+        lines += ["  assign %s = %s;" % (port, word(signal)) for port, signal in outputs]
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
 
 
-def prove_pairs(pairs, work, abc="yosys-abc", conflicts=100000):
-    """Prove each pair of (label, writer_a, signal_a, writer_b, signal_b) equal; return the labels not proved."""
+def prove_pairs(pairs, work, prover):
+    """Prove each pair of (label, writer_a, signal_a, writer_b, signal_b) equal; return the labels not proved.
+    Side b is the reference. 'prover' is the command of the equivalence checker's helper, which gets the
+    work folder and writes there the outputs that it did not prove."""
     if not pairs:
         return []
     os.makedirs(work, exist_ok=True)
-    writers = []
-    for _, writer_a, _, writer_b, _ in pairs:
-        for writer in (writer_a, writer_b):
-            if all(writer is not other for other in writers):
-                writers.append(writer)
-    inputs = sorted(set().union(*[writer.inputs for writer in writers]))
-    outputs = ["miter_%d" % index for index in range(len(pairs))]
-    path = os.path.join(work, "miter.blif")
-    with open(path, "w") as handle:
-        handle.write(".model miter\n.inputs %s\n.outputs %s\n" % (" ".join(inputs), " ".join(outputs)))
-        for writer in writers:
-            handle.write("\n".join(writer.lines) + "\n")
-        for index, (_, _, signal_a, _, signal_b) in enumerate(pairs):
-            handle.write(".names %s %s miter_%d\n01 1\n10 1\n" % (signal_a, signal_b, index))
-        handle.write(".end\n")
-    result = os.path.join(work, "miter_out.blif")
-    script = "read_blif %s; strash; fraig -C %d; fraig -C %d; write_blif %s" % (path, conflicts, conflicts * 10, result)
-    log = subprocess.run([abc, "-c", script], capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
-    if log.returncode != 0 or not os.path.exists(result):
-        raise EcoError("the proof in ABC failed: %s" % (log.stdout[-2000:] + log.stderr[-2000:]))
-    constant = set()
-    text = open(result).read().replace("\\\n", " ")
-    for block in re.split(r"\n(?=\.)", text):
-        words = block.split()
-        if len(words) >= 2 and words[0] == ".names" and words[1] in outputs and words[2:] in ([], ["0"]):
-            constant.add(words[1])
-    return [pairs[index][0] for index, output in enumerate(outputs) if output not in constant]
+    sides = []
+    for position in (1, 3):
+        writers = []
+        for pair in pairs:
+            if all(pair[position] is not other for other in writers):
+                writers.append(pair[position])
+        if len(writers) != 1:
+            raise EcoError("each side of a proof takes its cones from one netlist")
+        sides.append(writers[0])
+    candidate, golden = sides
+    leaves = sorted(candidate.inputs | golden.inputs)
+    inputs = {key: "in_%d" % index for index, key in enumerate(leaves)}
+    ports = ["pair_%d" % index for index in range(len(pairs))]
+    with open(os.path.join(work, "golden.v"), "w") as handle:
+        handle.write(golden.module("cones", inputs, [(port, pair[4]) for port, pair in zip(ports, pairs)]))
+    with open(os.path.join(work, "candidate.v"), "w") as handle:
+        handle.write(candidate.module("cones", inputs, [(port, pair[2]) for port, pair in zip(ports, pairs)]))
+    with open(os.path.join(work, "pairs.tsv"), "w") as handle:
+        handle.write("".join("%s\t%s\n" % (port, pair[0]) for port, pair in zip(ports, pairs)))
+
+    result = os.path.join(work, "unproved.txt")
+    if os.path.exists(result):
+        os.remove(result)
+    command = shlex.split(prover) + [work]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        raise EcoError("the equivalence checker could not start (%s): %s" % (prover, error))
+    with open(os.path.join(work, "prover.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    if run.returncode != 0 or not os.path.exists(result):
+        raise EcoError("the proof of %d pairs failed (exit %d): %s" %
+                       (len(pairs), run.returncode, (run.stdout + run.stderr)[-2000:]))
+    label = dict(zip(ports, [pair[0] for pair in pairs]))
+    unproved = open(result).read().split()
+    unknown = [port for port in unproved if port not in label]
+    if unknown:
+        raise EcoError("the proof names outputs that were not asked for: %s" % ", ".join(unknown[:10]))
+    return [label[port] for port in unproved]

@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -220,11 +221,11 @@ class Patch:
                 if self.trial_model.clock_root(instance) != self.base_model.clock_root(self.base_model.registers[key]):
                     raise EcoError("register %s changes its clock" % key)
 
-        base_writer = logic.BlifWriter(self.base_model, "b_")
-        trial_writer = logic.BlifWriter(self.trial_model, "t_")
+        base_writer = logic.ConeWriter(self.base_model, "b")
+        trial_writer = logic.ConeWriter(self.trial_model, "t")
         pairs = [(key, base_writer, base_writer.endpoint(key), trial_writer, trial_writer.endpoint(key))
                  for key in same]
-        unproved = logic.prove_pairs(pairs, os.path.join(self.args.work, "compare"))
+        unproved = logic.prove_pairs(pairs, os.path.join(self.args.work, "compare"), self.args.prover)
         changed += unproved
         self.base_sim, self.trial_sim = base_sim, trial_sim
         return sorted(set(changed)), len(same) - len(unproved)
@@ -346,8 +347,8 @@ class Patch:
         return gates, reuse
 
     def verify_reuse(self, reuse):
-        base_writer = logic.BlifWriter(self.base_model, "b_")
-        trial_writer = logic.BlifWriter(self.trial_model, "t_")
+        base_writer = logic.ConeWriter(self.base_model, "b")
+        trial_writer = logic.ConeWriter(self.trial_model, "t")
         pairs = []
         for trial_net, (base_net, _) in reuse.items():
             if base_net in ("1'b0", "1'b1") or self.trial_model.leaf_of_net.get(trial_net):
@@ -356,7 +357,7 @@ class Patch:
                 continue
             pairs.append((trial_net, base_writer, base_writer.signal(base_net), trial_writer,
                           trial_writer.signal(trial_net)))
-        return set(logic.prove_pairs(pairs, os.path.join(self.args.work, "reuse")))
+        return set(logic.prove_pairs(pairs, os.path.join(self.args.work, "reuse"), self.args.prover))
 
     # the whole derivation
 
@@ -560,9 +561,6 @@ class Patch:
                 data = "(%s) ? %s : %s" % (enable, data, inputs[hold_net])
             lines.append("  assign out_%d = %s;" % (index, data))
             outputs.append("out_%d" % index)
-        if self.new_registers:
-            for name, entry in self.new_registers.items():
-                pass
 
         module = os.path.join(work, "patch.v")
         with open(module, "w") as handle:
@@ -579,13 +577,16 @@ class Patch:
         liberty = os.path.join(work, "spares.lib")
         write_liberty_subset(logic.CELL_LIBERTY, liberty, SPARE_KINDS)
         mapped = os.path.join(work, "mapped.v")
-        script = ("read_verilog %s; hierarchy -top patch; proc; opt; techmap; opt -purge; "
-                  "abc -liberty %s; opt_clean -purge; write_verilog -noattr %s" % (module, liberty, mapped))
-        log = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
-                             env=dict(os.environ, TMPDIR="/tmp"))
-        with open(os.path.join(work, "yosys.log"), "w") as handle:
+        if os.path.exists(mapped):
+            os.remove(mapped)
+        command = shlex.split(self.args.mapper) + ["patch", module, liberty, mapped]
+        try:
+            log = subprocess.run(command, capture_output=True, text=True)
+        except OSError as error:
+            raise EcoError("synthesis of the patch could not start (%s): %s" % (self.args.mapper, error))
+        with open(os.path.join(work, "mapper.log"), "w") as handle:
             handle.write(log.stdout + log.stderr)
-        if log.returncode != 0:
+        if log.returncode != 0 or not os.path.exists(mapped):
             raise EcoError("mapping onto the spare kinds failed: %s" % (log.stdout + log.stderr)[-1500:])
         netlist = logic.Netlist(self.library).read(mapped)
         netlist.check_drivers()
@@ -872,11 +873,11 @@ class Patch:
         missing = [key for key in self.trial_model.endpoints if key not in model.endpoints]
         if differ or missing:
             raise EcoError("the patched base still differs at %s" % ", ".join((differ + missing)[:10]))
-        base_writer = logic.BlifWriter(model, "b_")
-        trial_writer = logic.BlifWriter(self.trial_model, "t_")
+        base_writer = logic.ConeWriter(model, "b")
+        trial_writer = logic.ConeWriter(self.trial_model, "t")
         pairs = [(key, base_writer, base_writer.endpoint(key), trial_writer, trial_writer.endpoint(key))
                  for key in changed]
-        unproved = logic.prove_pairs(pairs, os.path.join(self.args.work, "verify"))
+        unproved = logic.prove_pairs(pairs, os.path.join(self.args.work, "verify"), self.args.prover)
         if unproved:
             raise EcoError("the patched base is not proved equal at %s" % ", ".join(unproved[:10]))
         self.summary["verified"] = len(pairs)
@@ -946,6 +947,8 @@ def main():
     parser.add_argument("--out", required=True, help="patch description (JSON)")
     parser.add_argument("--edits", help="router commands of the patch")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--prover", required=True, help="command of the equivalence checker's pair proofs")
+    parser.add_argument("--mapper", required=True, help="command that maps the patch onto the spare kinds")
     parser.add_argument("--expect-fail", help="file whose first line the failure message must contain")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)

@@ -7,6 +7,8 @@ ECO_SIGNOFF_ITEMS ?= frozen,equiv,rtl,structure,crossings,routing,antenna,grid,d
 
 ROUTER ?= $(error ROUTER is not set: include the tools make file)
 EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)
+ECO_MAPPER ?= $(error ECO_MAPPER is not set: include the tools make file)
+ECO_PROVER ?= $(error ECO_PROVER is not set: include the tools make file)
 PYTHON_EXE ?= python3
 
 # touched paths are timed with the sign-off constraints of each mode
@@ -29,9 +31,10 @@ build/eco/%/design.json: design.json build/eco/%/rtl/patched flow/eco_design.py
 
 # patch derived from the changed registers' cones, on the base's own netlist and places
 build/eco/%/patch.json build/eco/%/edits.tcl &: build/eco/%/synth/tambourin.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def \
-  $(ECO_SPARES) flow/eco_patch.py flow/eco_logic.py
+  $(ECO_SPARES) flow/eco_patch.py flow/eco_logic.py $(ECO_TOOLS)
 	python3 flow/eco_patch.py --base-netlist $(ECO_BASE)/final.v --base-def $(ECO_BASE)/final.def \
 	  --spares $(ECO_SPARES) --trial-netlist build/eco/$*/synth/tambourin.v --work build/eco/$*/work \
+	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
 	  --out build/eco/$*/patch.json --edits build/eco/$*/edits.tcl > build/eco/$*/patch.log 2>&1; \
 	  status=$$?; tail -1 build/eco/$*/patch.log; exit $$status
 
@@ -76,7 +79,9 @@ eco-test:
 	@mkdir -p build/eco/test
 	python3 flow/eco_patch.py --base-netlist tests/cases/eco_base.v --base-def tests/cases/eco_base.def \
 	  --spares tests/cases/eco_spares.tsv --trial-netlist tests/cases/eco_trial_kind.v --work build/eco/test/kind \
+	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
 	  --out build/eco/test/kind.json --expect-fail tests/cases/eco_trial_kind.expected
 	python3 flow/eco_patch.py --base-netlist tests/cases/eco_base.v --base-def tests/cases/eco_base.def \
 	  --spares tests/cases/eco_spares.tsv --trial-netlist tests/cases/eco_trial_strap.v --work build/eco/test/strap \
+	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
 	  --out build/eco/test/strap.json --expect-fail tests/cases/eco_trial_strap.expected
