@@ -36,7 +36,7 @@ Steps
 Patch derivation
 ----------------
 
-Registers keep their names through synthesis and layout, while gate and net names do not, and synthesis restructures the logic globally. The stage therefore compares functions, not structure. Every endpoint (a register's next state with its clock gate enables folded in, a register's reset, an SRAM input, a clock gate enable) is written as a function of the leaves that both netlists share: register outputs, input ports, SRAM outputs and revision straps. 1,024 random patterns, a quarter of them mostly low and a quarter mostly high, separate the changed endpoints. Endpoints that the patterns find equal are then proved equal in a combinational miter, and an endpoint that is not proved counts as changed.
+Registers keep their names through synthesis and layout, while gate and net names do not, and synthesis restructures the logic globally. The stage therefore compares functions, not structure. Every endpoint (a register's next state with its clock gate enables folded in, a register's reset, an SRAM input, a clock gate enable) is written as a function of the leaves that both netlists share: register outputs, input ports, SRAM outputs and revision straps. 1,024 random patterns, a quarter of them mostly low and a quarter mostly high, separate the changed endpoints. Endpoints that the patterns find equal are then proved equal by the equivalence checker, on two gate-level netlists of the cones (the trial's and the base's) with the same leaf inputs, and an endpoint that is not proved counts as changed.
 
 For each changed endpoint, the trial's cone is walked back from the endpoint. A trial net whose pattern signature matches a base net is taken from the base (the nearest such net to the load), once the pair is proved equal. Only the rest of the cone is new logic. It is mapped onto the spare kinds by synthesis with a library that holds only those cells, and each mapped gate takes the free spare of its kind nearest to the middle of what it connects. A pass of swaps between spares of a kind then shortens the patch's nets. A new register takes the nearest free spare flop; its clock pin joins the nearest ungated leaf net of its domain's tree that has fewer than eight loads, its reset joins a base net that carries the trial register's reset, and an enable that synthesis would have put on a clock gate is folded into its data input. Base gates that lose all their loads keep their place, and their outputs are disconnected.
 
