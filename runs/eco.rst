@@ -50,3 +50,93 @@ Checks
 ``make eco-test`` runs the derivation on two small netlists in ``tests/cases`` that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``) and a strap net driven by both its cells (``eco_trial_strap.v``). Both are seen to fail with the expected message.
 
 On the patched layout, the trial's sign-off runs ``frozen`` (``base_layers``, ``pins`` and ``outline`` against the base's DEF, with Metal1 to Metal5 and Via1 to Via4 open to change), ``equiv`` against the trial's synthesized netlist, ``rtl`` against the trial's sources, ``structure``, ``crossings``, ``routing``, ``grid``, ``antenna``, ``drc``, ``lvs``, and the timing groups in both modes at every corner. No ``except`` entry is needed. The locked testbench runs as ``bench`` and may fail only where the trial changes the function.
+
+Core clock insertion
+--------------------
+
+A fix that hangs a flop on a leaf of ``cclk`` adds load to that leaf, so the base keeps 0.1 ns of insertion margin: at most 2.90 ns at the slow corner against the specification's 3.0 ns. ``make clock-insertion`` (``flow/clock_insertion.tcl``) times the finished layout's tree at the slow corner on the views' parasitics and splits the path to a register's clock pin into stages: the pin (the wire to the root buffer and the buffer), the root clock gate, the trunk, a register clock gate, the leaf buffers below such a gate, and the last wire.
+
+.. list-table:: ``cclk`` arrivals by branch, layout run ``l16`` (slow corner)
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+   * - ungated (clock controller, synchronizers)
+     - 25
+     - 2.662
+     - 2.729
+     - 2.754
+   * - behind the root gate only
+     - 8,127
+     - 2.403
+     - 2.616
+     - 2.682
+   * - behind a register clock gate
+     - 6,072
+     - 2.560
+     - 2.638
+     - 2.705
+
+.. list-table:: Slowest leaf of each branch by stage, layout run ``l16`` (slow corner, ns)
+   :header-rows: 1
+
+   * - Stage
+     - Ungated (``u_input_fifo.u_write_reset_sync.q``)
+     - Root gate only (``u_tracker.entry[152]``)
+     - Register clock gate (``u_packer.word_end[2]``)
+   * - pin and root buffer
+     - 0.187
+     - 0.187
+     - 0.187
+   * - root clock gate
+     - none
+     - 0.217
+     - 0.217
+   * - trunk
+     - 2.335 (17 buffers)
+     - 2.076 (10 buffers)
+     - 1.279 (6 buffers)
+   * - register clock gate
+     - none
+     - none
+     - 0.247
+   * - leaf buffers
+     - 0.227 (1)
+     - 0.200 (1)
+     - 0.775 (4)
+   * - last wire
+     - 0.004
+     - 0.001
+     - 0.000
+   * - insertion
+     - 2.754
+     - 2.682
+     - 2.705
+
+The slowest register of the domain is a synchronizer on the ungated branch. Its branch holds 25 flops next to the pin, and the tree builder balances it to the gated branches with a chain of 14 small buffers (``sg13g2_buf_2`` and ``sg13g2_buf_4``, about 0.10 to 0.13 ns each) before three long stages that carry it 1.4 mm along the strip. Every gated register sits behind 2.0 to 2.3 ns of trunk, register clock gate and leaf buffers, with up to 5.8 mm of reach, so the trunk sets the insertion of the whole domain and the ungated branch follows it. On the release 1.2 layout (release run ``release14``), the same measurement found the slowest register on the same ungated branch, at 2.972 ns behind 18 balancing buffers, with 2.0 to 2.25 ns of trunk on every path. The base of release 1.3 reads 2.754 ns, 0.146 ns under the target, with no change to the tree's settings. Its layout differs from release 1.2's by the spare cells, the straps and a synthesis run of 114,300 cells against 113,968, and which of these changed the builder's balancing was not traced.
+
+What each measure would save, read from the breakdown above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Acts on
+     - Saving on the insertion
+   * - trunk on Metal5 with ``sg13g2_buf_16`` at about 1 mm spacing
+     - the 10 trunk buffers of 0.15 to 0.24 ns and 0.25 to 0.29 ns of trunk wire on every gated path
+     - about 0.5 to 0.8 ns on every path, if four to five stages go; the largest and the only one that moves the whole domain
+   * - register clock gates moved into the trunk's last level, beside their flops
+     - the 0.775 ns of four leaf buffers below the slowest register clock gate
+     - about 0.3 ns on that branch, but only 0.02 ns on the domain's latest arrival, which the root gate branch (2.682 ns) then sets
+   * - larger leaf clusters
+     - the last buffer (0.19 to 0.23 ns)
+     - under 0.05 ns, paid for in slew at the flops
+   * - no padding of the ungated branch
+     - 14 balancing buffers (about 1.6 ns)
+     - none allowed: the branch would arrive about 1.5 ns before the mean and break the 0.6 ns skew limit
+
+None of these measures was built for release 1.3, because the base met the target without them. The trunk is the one to take if a later layout loses the margin.
