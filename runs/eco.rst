@@ -49,7 +49,7 @@ Checks
 
 ``make eco-test`` runs the derivation on two small netlists in ``tests/cases`` that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``) and a strap net driven by both its cells (``eco_trial_strap.v``). Both are seen to fail with the expected message.
 
-On the patched layout, the trial's sign-off runs ``frozen`` (``base_layers``, ``pins`` and ``outline`` against the base's DEF, with Metal1 to Metal5 and Via1 to Via4 open to change), ``equiv`` against the trial's synthesized netlist, ``rtl`` against the trial's sources, ``structure``, ``crossings``, ``routing``, ``grid``, ``antenna``, ``drc``, ``lvs``, and the timing groups in both modes at every corner. No ``except`` entry is needed. The locked testbench runs as ``bench`` and may fail only where the trial changes the function.
+On the patched layout, the trial's sign-off runs ``frozen`` (``base_layers``, ``pins`` and ``outline`` against the base's DEF, and the supply layers TopMetal1 and TopMetal2 with their vias unchanged; Metal1 to Metal5 may change), ``equiv`` against the trial's synthesized netlist, ``rtl`` against the trial's sources, ``structure``, ``crossings``, ``routing``, ``grid``, ``antenna``, ``drc``, ``lvs``, and the timing groups in both modes at every corner. No ``except`` entry is needed. The locked testbench runs as ``bench`` and may fail only where the trial changes the function.
 
 Core clock insertion
 --------------------

@@ -12,11 +12,11 @@ synth = "$trial/synth/tambourin.v"
 def = "$trial/layout/final.def"
 gds = "$trial/layout/final.gds"
 
-# a metal-only change: the same cells in the same places, and new wires on the routing layers alone
+# a metal-only change: the same cells in the same places, and the supply layers above Metal5 untouched
 [frozen]
 start = "$base/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 
 [[mode]]
 name = "func"
