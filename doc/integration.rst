@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg3`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains, the ``beam_valid`` input buffer placed beside its pin and the sample region held at release 1.1's 102 rows. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``record13`` ran the sign-off command's size, placement, grid, bench, power, slack, routing, exception, constraint and SDC checks on that layout. Release run ``release14`` of release 1.2, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``record13`` where both measured. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It is the layout of release 1.2 with 2,331 spare cells and eight revision straps added, synthesized from the RTL of commit ac4a913 and placed and routed again. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is the sign-off command's whole release run on that layout. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``cg3`` (measured)
+.. list-table:: Root clock gates, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (55.20, 1,050.84)
-     - 38.7
+     - (57.12, 1,050.84)
+     - 36.8
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -96,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``cg3`` (measured)
+.. list-table:: Clock trees, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -108,31 +108,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.972
-     - 0.373
-     - 1.340
-     - 0.161
+     - 2.754
+     - 0.351
+     - 1.241
+     - 0.155
      - 3.0 and 0.6
    * - ``sclk``
      - 4,106
-     - 1.823
-     - 0.124
-     - 0.772
-     - 0.031
+     - 1.736
+     - 0.106
+     - 0.754
+     - 0.046
      - 2.7 and 0.8
    * - ``lclk``
      - 327
-     - 1.583
-     - 0.178
-     - 0.698
-     - 0.083
+     - 1.431
+     - 0.144
+     - 0.645
+     - 0.071
      - 2.7 and 0.8
    * - ``pclk``
      - 3,343
-     - 1.741
-     - 0.048
-     - 0.775
-     - 0.060
+     - 1.811
+     - 0.058
+     - 0.800
+     - 0.057
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -209,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``cg3`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -228,7 +228,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - ``u_register_clock.u_control_reset``, ``u_register_clock.u_domain_reset``
      -
 
-The table comes from the trace of the routed netlist that runs before the timing views are written (see Timing views). Each pin reaches its synchronizers through buffers and inverters alone, and each of the 16 test bypass gates that the pins enter is closed by ``test_mode``.
+The table comes from the trace of the routed netlist that runs before the timing views are written (see Timing views). Each pin reaches its synchronizers through buffers and inverters alone, and each of the 14 test bypass gates that the pins enter is closed by ``test_mode``.
 
 The full effect of each reset is given in the Reset section of the specification. A register reset keeps the committed configuration while the sample or core domain holds its number, so a later reset of either partner is still followed by an offer. Commit numbers are not restarted, and the first commit after a register reset is numbered after the newest number that a partner holds. A ``COMMIT`` written right after the release waits four ``pclk`` cycles at the port while those numbers are read.
 
@@ -290,7 +290,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``cg3`` (measured)
+.. list-table:: Scan chains, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -330,7 +330,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
      - ``pclk``
      - 3,343
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low. The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
 
@@ -437,7 +437,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``cg3`` (measured)
+.. list-table:: Supply pins, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -543,21 +543,21 @@ The GDS of release 1.2 passed the kit's main DRC rules and LVS in sign-off run `
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``cg3`` (measured)
+.. list-table:: Netlist with supplies, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
-   * - logic cells
-     - 141,265
+   * - logic cells, spare cells and revision straps included
+     - 141,506
    * - fill cells
-     - 154,286
+     - 154,267
    * - antenna diodes
-     - 5
+     - 8
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 295,566
+     - 295,791
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
