@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It is the layout of release 1.2 with 2,331 spare cells and eight revision straps added, synthesized from the RTL of commit ac4a913 and placed and routed again. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is the sign-off command's whole release run on that layout. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It is the layout of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and placed and routed again. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is the sign-off command's whole release run on that layout. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -330,7 +330,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
      - ``pclk``
      - 3,343
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low. The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
 
@@ -604,3 +604,104 @@ Parasitics and constraints
 The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
+
+Spare cells
+-----------
+
+The base layers of the block hold 2,331 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
+
+The spares stand in 179 clusters, 144 full clusters on a grid over the core and 35 smaller gate clusters over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+
+.. list-table:: Spare cells by kind and region, layout run ``l16`` (measured)
+   :header-rows: 1
+
+   * - Cells
+     - Core
+     - Sample
+     - Link
+     - Register
+     - All regions
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, each
+     - 111
+     - 31
+     - 4
+     - 33
+     - 179
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dfrbpq_1``, each
+     - 92
+     - 27
+     - 4
+     - 21
+     - 144
+   * - ``sg13g2_tielo``
+     - 314
+     - 89
+     - 12
+     - 87
+     - 502
+   * - all spare cells
+     - 1,459
+     - 414
+     - 56
+     - 402
+     - 2,331
+
+The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
+
+A metal change at the chip top may touch no spare and no revision strap. Both are reached only through Metal1 to Metal5, which are closed to the chip over the block (see Supplies and layers). A fix of the block is made by the block's own metal-only ECO stage (run record Metal-only ECO stage), on the block's routed database, in Metal1 to Metal5 and their vias alone. Its sign-off holds the outline and the pins to those of this layout, so the footprint, the pins and the supply straps given here stay as they are.
+
+Revision straps
+---------------
+
+The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D01 in release 1.3 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
+
+.. list-table:: Revision straps, layout run ``l16`` (measured)
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Cell that gives the value
+     - ``u_high`` origin (die, um)
+     - ``u_low`` origin (die, um)
+   * - 0
+     - 1
+     - ``u_high``
+     - (891.36, 551.88)
+     - (893.28, 551.88)
+   * - 1
+     - 0
+     - ``u_low``
+     - (892.32, 555.66)
+     - (894.24, 555.66)
+   * - 2
+     - 0
+     - ``u_low``
+     - (885.60, 536.76)
+     - (887.52, 536.76)
+   * - 3
+     - 0
+     - ``u_low``
+     - (886.08, 532.98)
+     - (888.00, 532.98)
+   * - 4
+     - 0
+     - ``u_low``
+     - (771.36, 446.04)
+     - (773.28, 446.04)
+   * - 5
+     - 0
+     - ``u_low``
+     - (788.16, 419.58)
+     - (790.08, 419.58)
+   * - 6
+     - 0
+     - ``u_low``
+     - (779.52, 415.80)
+     - (781.44, 415.80)
+   * - 7
+     - 0
+     - ``u_low``
+     - (788.16, 412.02)
+     - (790.08, 412.02)
+
+The spares stage writes the same table, with the net of each bit and the origin of ``u_high``, to ``build/layout/reports/straps.tsv``.
