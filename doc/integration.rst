@@ -85,9 +85,9 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``cg3`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l16`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
 
-Each gate is placed near the flops it drives. In layout run ``cg3`` the farthest load of a gate lies 14.6 um from it at median and 130.7 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.304 ns, at ``clockgate$_648`` from ``compute_select`` of engine 0, in the final timing of the layout.
+Each gate is placed near the flops it drives. In layout run ``l16`` the farthest load of a gate lies 14.8 um from it at median and 102.2 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.732 ns, at ``clockgate$_348`` from the engines' ``order_read[0]``, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -596,7 +596,7 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``cg3`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.4 ps pessimistic (``reg_addr[2]``, slow corner), and they are at most 1.4 ps optimistic for hold (``cable_ready``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l16`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.6 ps pessimistic (``reg_write``, fast corner), and they are at most 1.3 ps optimistic for hold (``beam_rf[19]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
