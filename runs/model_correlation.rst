@@ -1,7 +1,7 @@
 Timing model correlation
 ========================
 
-The block's timing views stand in for the routed block at the chip top. This record compares them with the routed block itself, at each corner, on every synchronous port, so that the chip knows how far the views can be trusted at its boundary. The figures are from the release 1.1 layout (layout run ``scan_rcx``, whose DEF and netlist the release run rebuilt byte for byte), with those of the release 1.0 layout beside them.
+The block's timing views stand in for the routed block at the chip top. This record compares them with the routed block itself, at each corner, on every synchronous port, so that the chip knows how far the views can be trusted at its boundary. The figures are from the release 1.3 layout (layout run ``l16``), with those of the earlier releases after them.
 
 Method
 ------
@@ -64,7 +64,91 @@ A port that is present in one run only, a line that cannot be read, or a path on
 Results
 -------
 
-Run ``correlation_scan_rcx`` is ``make model-correlation`` in ``build/layout`` on layout run ``scan_rcx`` and its views. The bad case was rejected as listed before the run. The comparison gives four failures, on two ports, and exits 1::
+Run ``correlation_l16`` is ``make views model-correlation`` in ``build/layout`` on layout run ``l16``, the layout of release 1.3 with its spare cells and revision straps. Its DEF is the one that sign-off run ``s16`` read, byte for byte. ``make model-correlation-test`` rejected the bad case as listed before the run. The flat and model runs took 10 s for both corners. Every port met the acceptance at both corners, and the comparison exited 0::
+
+    slow   beam_inputs            -1.8 beam_rf[26]              +1.3 beam_rf[19]          pass
+    slow   register_inputs        -3.5 reg_req                  +1.2 reg_wdata[6]         pass
+    fast   register_inputs        -3.6 reg_write                +0.4 reg_addr[1]          pass
+    model correlation: every port within the acceptance
+
+.. list-table:: Worst model minus flat slack by port group, run ``correlation_l16`` (ps)
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Verdict
+   * - beam inputs
+     - -1.8
+     - +1.3
+     - -0.8
+     - +0.6
+     - pass
+   * - cable outputs
+     - -1.4
+     - -0.1
+     - -1.4
+     - -0.1
+     - pass
+   * - ``cable_ready``
+     - -1.6
+     - +1.1
+     - -0.7
+     - +0.4
+     - pass
+   * - register inputs
+     - -3.5
+     - +1.2
+     - -3.6
+     - +0.4
+     - pass
+   * - register outputs
+     - -1.3
+     - -0.1
+     - -1.1
+     - -0.1
+     - pass
+   * - stop acknowledges
+     - -1.2
+     - -0.1
+     - -1.2
+     - -0.1
+     - pass
+
+The views are pessimistic for setup on every port, by 3.6 ps at most (``reg_write``, fast corner), and optimistic for hold by 1.3 ps at most (``beam_rf[19]``, slow corner). Against run ``correlation_cg3`` of release 1.2 the worst setup difference moved from 3.4 to 3.6 ps and the worst hold optimism from 1.4 to 1.3 ps. Both ports that missed on earlier layouts stay close. ``reg_rdata[13]`` differs by -1.3 ps (slow) and -0.9 ps (fast) in setup, so the late arc of its view shows no error on this layout. ``beam_valid`` differs by +1.1 ps (slow) and +0.5 ps (fast) in hold, with 6.2 fF on its pin in both views.
+
+The mean arrivals that both runs used are below. They are the flat run's own, on the views' parasitics and with no driving cell on the clock pins, so they differ from the sign-off table of the integration notes. They do not enter the comparison, which uses the same numbers in both runs.
+
+.. list-table:: Mean register arrival measured by the flat run, run ``correlation_l16`` (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow
+     - Fast
+   * - ``cclk``
+     - 14,214
+     - 2.370
+     - 1.074
+   * - ``sclk``
+     - 4,106
+     - 1.465
+     - 0.651
+   * - ``lclk``
+     - 325
+     - 1.237
+     - 0.560
+   * - ``pclk``
+     - 3,343
+     - 1.575
+     - 0.701
+
+Release 1.1 and earlier
+-----------------------
+
+Run ``correlation_scan_rcx`` is ``make model-correlation`` in ``build/layout`` on layout run ``scan_rcx`` of release 1.1, whose DEF and netlist that release's run rebuilt byte for byte. The bad case was rejected as listed before the run. The comparison gives four failures, on two ports, and exits 1::
 
     FAIL slow beam_valid hold: model optimistic by 0.0250 ns, over 0.0100 ns
     FAIL slow reg_rdata[13] setup: model 40.1790, flat 42.5299, difference -2.3509 ns over 0.1504 ns
@@ -158,7 +242,7 @@ Two faults of the test top showed on the beam inputs during development and were
 On the release 1.0 layout ``reg_rdata[13]`` leaves its register through a chain of nine buffers and inverters, which gives the longest clock-to-output path of the block (7.27 ns at the slow corner in the flat run). The view's late clock-to-output arc of that pin is 9.10 ns at its smallest load (2.6 fF, before the 5% late derate), against 6.93 ns for the same path in the flat run before derate, with the chip register's 3.5 fF on the pin. The view's early arc agrees with the flat run to 0.4 ps. The late arc is wrong by about 2.2 ns at the slow corner and 0.86 ns at the fast corner, in the safe direction. No other pin of the view shows it. The 1.1 view has the same arcs within 5 ps (9.40 ns at the smallest load in its second late table), and the error grew to 2.35 ns and 0.89 ns. The cause lies in the model writer and was not found. The pin has more than 40 ns of setup slack at the chip, so the error costs nothing there, but a view on a later layout must be checked for it again.
 
 Release 1.2
-^^^^^^^^^^^
+-----------
 
 From layout ``cg2`` on, the ``beam_valid`` input buffer is placed beside its pin before the clock tree is built (about 26 um away), so the long wire to its loads lies behind it and the pin carries 6.2 fF in both views. Run ``correlation_cg3`` (``make views model-correlation`` on layout ``cg3``, the layout of release 1.2, 80 s) met the acceptance on every port at both corners and exited 0::
 
@@ -170,6 +254,6 @@ From layout ``cg2`` on, the ``beam_valid`` input buffer is placed beside its pin
 The late arc of ``reg_rdata[13]`` no longer stands out on this layout, and no pin's setup differs by more than 3.4 ps. Its cause on the earlier layouts was not found, so a view on a later layout must still be checked for it. ``make model-correlation`` is no longer a listed miss in CI.
 
 What was not checked
-^^^^^^^^^^^^^^^^^^^^
+--------------------
 
 The scan ports, the reset pins and the stop requests were not compared. The chip-side wires are ideal, and the chip registers' clocks are ideal at the mean arrival, so the correlation says nothing about a chip tree's own skew. The flat run has no coupling, as the views' SPEF is timed with couplings to ground.
