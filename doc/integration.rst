@@ -610,7 +610,7 @@ Spare cells
 
 The base layers of the block hold 2,331 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
 
-The spares stand in 179 clusters, 144 full clusters on a grid over the core and 35 smaller gate clusters over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+The spares stand in 179 clusters. Of the 144 full clusters, 130 are on a grid over the core and 14 at registers that the grid leaves far from a cluster, and 35 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
 
 .. list-table:: Spare cells by kind and region, layout run ``l16`` (measured)
    :header-rows: 1
@@ -648,7 +648,7 @@ The spares stand in 179 clusters, 144 full clusters on a grid over the core and 
 
 The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
 
-A metal change at the chip top may touch no spare and no revision strap. Both are reached only through Metal1 to Metal5, which are closed to the chip over the block (see Supplies and layers). A fix of the block is made by the block's own metal-only ECO stage (run record Metal-only ECO stage), on the block's routed database, in Metal1 to Metal5 and their vias alone. Its sign-off holds the outline and the pins to those of this layout, so the footprint, the pins and the supply straps given here stay as they are.
+A metal change at the chip top may touch no spare and no revision strap. Both are reached only through Metal1 to Metal5, which are closed to the chip over the block (see Supplies and layers). A fix of the block is made by the block's own metal-only ECO stage (run record Metal-only ECO stage) on the block's routed database. It changes Metal1 to Metal5 and Via1 to Via4 alone, and its sign-off holds the base layers, the pins and the outline to those of this layout. The footprint, the pins and the TopMetal1 supply straps given here therefore stay as they are.
 
 Revision straps
 ---------------
