@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``record13`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -151,25 +151,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.651
-     - 1.199
+     - 2.469
+     - 1.111
      - 8
-     - 0.086
+     - 0.049
    * - ``sclk``
-     - 1.622
-     - 0.715
+     - 1.567
+     - 0.688
      - 73
-     - 0.101
+     - 0.074
    * - ``lclk``
-     - 1.456
-     - 0.634
+     - 1.336
+     - 0.596
      - 86
-     - 0.031
+     - 0.010
    * - ``pclk``
-     - 1.612
-     - 0.711
-     - 46
-     - 0.017
+     - 1.674
+     - 0.737
+     - 47
+     - 0.016
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -390,7 +390,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``record13`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Ports
@@ -399,36 +399,36 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.081
-     - 0.194
+     - 11.352
+     - 0.190
    * - ``cable_data``, ``cable_valid``
      - func
-     - 7.848
-     - 0.382
+     - 8.172
+     - 0.313
    * - ``cable_ready``
      - func
-     - 6.422
-     - 0.324
+     - 6.593
+     - 0.317
    * - register port inputs
      - func
-     - 17.467
-     - 0.213
+     - 17.773
+     - 0.176
    * - register port outputs
      - func
-     - 20.039
-     - 0.201
+     - 20.046
+     - 0.194
    * - ``scan_in``
      - func
-     - 2.657
-     - 0.221
+     - 3.093
+     - 0.219
    * - ``scan_out``
      - func
-     - 3.606
-     - 0.322
+     - 2.899
+     - 0.237
    * - reset pins
      - shift
-     - 9.813
-     - 0.216
+     - 9.801
+     - 0.195
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -464,7 +464,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``record13`` (measured)
+.. list-table:: Supply, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Figure
@@ -472,15 +472,15 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 90.5 mW (about 75 mA)
 
-.. list-table:: Static drop, sign-off run ``release14`` (measured)
+.. list-table:: Static drop, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.551 mV (0.046%)
+     - 0.563 mV (0.047%)
    * - static drop on ``VSS``
-     - 0.685 mV (0.057%)
+     - 0.772 mV (0.064%)
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.2 passed the kit's main DRC rules and LVS in sign-off run ``release14``. The geometry of release 1.1 passed the kit's extra rules (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``); they were not run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.1 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``), and no such run has been completed on release 1.2 or 1.3. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
