@@ -119,7 +119,7 @@ Run ``correlation_l16`` is ``make views model-correlation`` in ``build/layout`` 
 
 The views are pessimistic for setup on every port, by 3.6 ps at most (``reg_write``, fast corner), and optimistic for hold by 1.3 ps at most (``beam_rf[19]``, slow corner). Against run ``correlation_cg3`` of release 1.2 the worst setup difference moved from 3.4 to 3.6 ps and the worst hold optimism from 1.4 to 1.3 ps. Both ports that missed on earlier layouts stay close. ``reg_rdata[13]`` differs by -1.3 ps (slow) and -0.9 ps (fast) in setup, so the late arc of its view shows no error on this layout. ``beam_valid`` differs by +1.1 ps (slow) and +0.5 ps (fast) in hold, with 6.2 fF on its pin in both views.
 
-The mean arrivals that both runs used are below. They are the flat run's own, on the views' parasitics and with no driving cell on the clock pins, so they differ from the sign-off table of the integration notes. They do not enter the comparison, which uses the same numbers in both runs.
+The mean arrivals that both runs used are below. They are the flat run's own, on the views' parasitics and with no driving cell on the clock pins, so they lie below the sign-off table of the integration notes (sign-off run ``s16``) by about 0.1 ns at the slow corner and 0.04 ns at the fast corner. They do not enter the comparison, which uses the same numbers in both runs.
 
 .. list-table:: Mean register arrival measured by the flat run, run ``correlation_l16`` (ns)
    :header-rows: 1
