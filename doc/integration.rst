@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``cg3`` is the routed layout of the netlist of RTL commit 9c3d24c synthesized with register clock gates, with the scan chains balanced within their domains, the ``beam_valid`` input buffer placed beside its pin and the sample region held at release 1.1's 102 rows. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``record13`` ran the sign-off command's size, placement, grid, bench, power, slack, routing, exception, constraint and SDC checks on that layout. Release run ``release14`` of release 1.2, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``record13`` where both measured. Layout run ``release12`` and sign-off run ``release12`` are those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is the sign-off command's whole release run on that layout. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``cg3`` (measured)
+.. list-table:: Root clock gates, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (55.20, 1,050.84)
-     - 38.7
+     - (57.12, 1,050.84)
+     - 36.8
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -85,9 +85,9 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``cg3`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l16`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
 
-Each gate is placed near the flops it drives. In layout run ``cg3`` the farthest load of a gate lies 14.6 um from it at median and 130.7 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.304 ns, at ``clockgate$_648`` from ``compute_select`` of engine 0, in the final timing of the layout.
+Each gate is placed near the flops it drives. In layout run ``l16`` the farthest load of a gate lies 14.8 um from it at median and 102.2 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.732 ns, at ``clockgate$_348`` from the engines' ``order_read[0]``, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -96,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``cg3`` (measured)
+.. list-table:: Clock trees, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -108,31 +108,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.972
-     - 0.373
-     - 1.340
-     - 0.161
+     - 2.754
+     - 0.351
+     - 1.241
+     - 0.155
      - 3.0 and 0.6
    * - ``sclk``
      - 4,106
-     - 1.823
-     - 0.124
-     - 0.772
-     - 0.031
+     - 1.736
+     - 0.106
+     - 0.754
+     - 0.046
      - 2.7 and 0.8
    * - ``lclk``
      - 327
-     - 1.583
-     - 0.178
-     - 0.698
-     - 0.083
+     - 1.431
+     - 0.144
+     - 0.645
+     - 0.071
      - 2.7 and 0.8
    * - ``pclk``
      - 3,343
-     - 1.741
-     - 0.048
-     - 0.775
-     - 0.060
+     - 1.811
+     - 0.058
+     - 0.800
+     - 0.057
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``record13`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -151,25 +151,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.651
-     - 1.199
+     - 2.469
+     - 1.111
      - 8
-     - 0.086
+     - 0.049
    * - ``sclk``
-     - 1.622
-     - 0.715
+     - 1.567
+     - 0.688
      - 73
-     - 0.101
+     - 0.074
    * - ``lclk``
-     - 1.456
-     - 0.634
+     - 1.336
+     - 0.596
      - 86
-     - 0.031
+     - 0.010
    * - ``pclk``
-     - 1.612
-     - 0.711
-     - 46
-     - 0.017
+     - 1.674
+     - 0.737
+     - 47
+     - 0.016
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -209,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``cg3`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -228,7 +228,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - ``u_register_clock.u_control_reset``, ``u_register_clock.u_domain_reset``
      -
 
-The table comes from the trace of the routed netlist that runs before the timing views are written (see Timing views). Each pin reaches its synchronizers through buffers and inverters alone, and each of the 16 test bypass gates that the pins enter is closed by ``test_mode``.
+The table comes from the trace of the routed netlist that runs before the timing views are written (see Timing views). Each pin reaches its synchronizers through buffers and inverters alone, and each of the 14 test bypass gates that the pins enter is closed by ``test_mode``.
 
 The full effect of each reset is given in the Reset section of the specification. A register reset keeps the committed configuration while the sample or core domain holds its number, so a later reset of either partner is still followed by an offer. Commit numbers are not restarted, and the first commit after a register reset is numbered after the newest number that a partner holds. A ``COMMIT`` written right after the release waits four ``pclk`` cycles at the port while those numbers are read.
 
@@ -290,7 +290,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``cg3`` (measured)
+.. list-table:: Scan chains, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -330,7 +330,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
      - ``pclk``
      - 3,343
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
 
@@ -390,7 +390,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``record13`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Ports
@@ -399,36 +399,36 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.081
-     - 0.194
+     - 11.352
+     - 0.190
    * - ``cable_data``, ``cable_valid``
      - func
-     - 7.848
-     - 0.382
+     - 8.172
+     - 0.313
    * - ``cable_ready``
      - func
-     - 6.422
-     - 0.324
+     - 6.593
+     - 0.317
    * - register port inputs
      - func
-     - 17.467
-     - 0.213
+     - 17.773
+     - 0.176
    * - register port outputs
      - func
-     - 20.039
-     - 0.201
+     - 20.046
+     - 0.194
    * - ``scan_in``
      - func
-     - 2.657
-     - 0.221
+     - 3.093
+     - 0.219
    * - ``scan_out``
      - func
-     - 3.606
-     - 0.322
+     - 2.899
+     - 0.237
    * - reset pins
      - shift
-     - 9.813
-     - 0.216
+     - 9.801
+     - 0.195
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -437,7 +437,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``cg3`` (measured)
+.. list-table:: Supply pins, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -464,7 +464,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``record13`` (measured)
+.. list-table:: Supply, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Figure
@@ -472,15 +472,15 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 90.5 mW (about 75 mA)
 
-.. list-table:: Static drop, sign-off run ``release14`` (measured)
+.. list-table:: Static drop, sign-off run ``s16`` (measured)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.551 mV (0.046%)
+     - 0.563 mV (0.047%)
    * - static drop on ``VSS``
-     - 0.685 mV (0.057%)
+     - 0.772 mV (0.064%)
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.2 passed the kit's main DRC rules and LVS in sign-off run ``release14``. The geometry of release 1.1 passed the kit's extra rules (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``); they were not run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.1 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``), and no such run has been completed on release 1.2 or 1.3. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
@@ -543,21 +543,21 @@ The GDS of release 1.2 passed the kit's main DRC rules and LVS in sign-off run `
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``cg3`` (measured)
+.. list-table:: Netlist with supplies, layout run ``l16`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
-   * - logic cells
-     - 141,265
+   * - logic cells, spare cells and revision straps included
+     - 141,506
    * - fill cells
-     - 154,286
+     - 154,267
    * - antenna diodes
-     - 5
+     - 8
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 295,566
+     - 295,791
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -596,11 +596,112 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``cg3`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.4 ps pessimistic (``reg_addr[2]``, slow corner), and they are at most 1.4 ps optimistic for hold (``cable_ready``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l16`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.6 ps pessimistic (``reg_write``, fast corner), and they are at most 1.3 ps optimistic for hold (``beam_rf[19]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). On layout run ``l16`` they differ from those of sign-off run ``s16`` only in their date lines (``make compare_spef``). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
+
+Spare cells
+-----------
+
+The base layers of the block hold 2,331 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
+
+The spares stand in 179 clusters. Of the 144 full clusters, 130 are on a grid over the core and 14 at registers that the grid leaves far from a cluster, and 35 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+
+.. list-table:: Spare cells by kind and region, layout run ``l16`` (measured)
+   :header-rows: 1
+
+   * - Cells
+     - Core
+     - Sample
+     - Link
+     - Register
+     - All regions
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, each
+     - 111
+     - 31
+     - 4
+     - 33
+     - 179
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dfrbpq_1``, each
+     - 92
+     - 27
+     - 4
+     - 21
+     - 144
+   * - ``sg13g2_tielo``
+     - 314
+     - 89
+     - 12
+     - 87
+     - 502
+   * - all spare cells
+     - 1,459
+     - 414
+     - 56
+     - 402
+     - 2,331
+
+The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
+
+A metal change at the chip top may touch no spare and no revision strap. Both are reached only through Metal1 to Metal5, which are closed to the chip over the block (see Supplies and layers). A fix of the block is made by the block's own metal-only ECO stage (run record Metal-only ECO stage) on the block's routed database. It changes Metal1 to Metal5 and Via1 to Via4 alone, and its sign-off holds the base layers, the pins and the outline to those of this layout. The footprint, the pins and the TopMetal1 supply straps given here therefore stay as they are.
+
+Revision straps
+---------------
+
+The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D01 in release 1.3 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
+
+.. list-table:: Revision straps, layout run ``l16`` (measured)
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Cell that gives the value
+     - ``u_high`` origin (die, um)
+     - ``u_low`` origin (die, um)
+   * - 0
+     - 1
+     - ``u_high``
+     - (891.36, 551.88)
+     - (893.28, 551.88)
+   * - 1
+     - 0
+     - ``u_low``
+     - (892.32, 555.66)
+     - (894.24, 555.66)
+   * - 2
+     - 0
+     - ``u_low``
+     - (885.60, 536.76)
+     - (887.52, 536.76)
+   * - 3
+     - 0
+     - ``u_low``
+     - (886.08, 532.98)
+     - (888.00, 532.98)
+   * - 4
+     - 0
+     - ``u_low``
+     - (771.36, 446.04)
+     - (773.28, 446.04)
+   * - 5
+     - 0
+     - ``u_low``
+     - (788.16, 419.58)
+     - (790.08, 419.58)
+   * - 6
+     - 0
+     - ``u_low``
+     - (779.52, 415.80)
+     - (781.44, 415.80)
+   * - 7
+     - 0
+     - ``u_low``
+     - (788.16, 412.02)
+     - (790.08, 412.02)
+
+The spares stage writes the same table, with the net of each bit and the origin of ``u_high``, to ``build/layout/reports/straps.tsv``.
