@@ -220,7 +220,7 @@ Spare gates and tie cells are held by dont_touch. Spare flops are left free, bec
    :header-rows: 1
 
    * - Item
-     - Value (layout ``l15``)
+     - Value (layout ``l16``)
    * - clusters: grid, gate clusters over control logic, added at a register
      - 130, 35 (register file 16, dispatcher 7, tracker 5, input FIFO control 4, output FIFO control 2, packer 1), 14
    * - clusters by region: core, sample, link, register
