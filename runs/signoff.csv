@@ -1,16 +1,16 @@
 name,figure,value
 tambourin,bench_ensemble_cycles,11124
-tambourin,cell_area_um2,2.53974e+06
+tambourin,cell_area_um2,2.55389e+06
 tambourin,core_area_um2,5.63672e+06
 tambourin,die_area_um2,5.92569e+06
-tambourin,excepted_endpoints,7940
+tambourin,excepted_endpoints,7936
 tambourin,exceptions,34
-tambourin,hold_slack_ns,0.138747
+tambourin,hold_slack_ns,0.134202
 tambourin,max_delays_ns,32.843
 tambourin,multicycles,3
 tambourin,period_ns,7.843
-tambourin,power_mw,90.5436
-tambourin,setup_slack_ns,0.319544
-tambourin,synth_cells,113958
-tambourin,timed_endpoints,101114
-tambourin,wire_length_um,7.30429e+06
+tambourin,power_mw,90.5284
+tambourin,setup_slack_ns,0.561345
+tambourin,synth_cells,114290
+tambourin,timed_endpoints,101112
+tambourin,wire_length_um,7.23207e+06
