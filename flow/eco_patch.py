@@ -14,6 +14,7 @@ from eco_logic import EcoError  # noqa: E402
 WIDTH = 1024
 SEED = 13
 MAX_CLOCK_LOADS = 8
+MAX_FANOUT = 8
 
 # spare kinds and what may stand in for each
 SPARE_KINDS = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_mux2_1",
@@ -261,6 +262,7 @@ class Patch:
 
     def index_base(self):
         """Base nets by the values that the patterns give them, for reuse in the patch."""
+        self.start_loads = {net: list(found) for net, found in self.base.loads().items()}
         clock = self.clock_nets(self.base, self.base_model)
         mask = (1 << WIDTH) - 1
         self.base_index = {}
@@ -320,11 +322,19 @@ class Patch:
                 base_net = self.base_leaf_net(leaf[0])
                 if leaf[1]:
                     raise EcoError("inverted leaf %s" % leaf[0])
+
+                # a leaf net at the fanout limit is read from a buffered copy, where one has room
+                if net not in refused and base_net not in self.new_q_nets and not self.has_room(base_net):
+                    copies = [other for other in self.base_index.get(self.trial_sim.value(net), [])
+                              if other != base_net and self.has_room(other)]
+                    if copies:
+                        base_net = self.nearest(copies, target_places.get(net))
                 reuse[net] = (base_net, False)
                 continue
             value = self.trial_sim.value(net)
             found = drivers.get(net)
-            candidates = [] if net in refused else self.base_index.get(value, [])
+            candidates = [] if net in refused else [
+                other for other in self.base_index.get(value, []) if self.has_room(other)]
             if candidates:
                 reuse[net] = (self.nearest(candidates, target_places.get(net)), False)
                 continue
@@ -346,12 +356,19 @@ class Patch:
                     stack.append(source)
         return gates, reuse
 
+    def has_room(self, net):
+        """A base net that can take one more load within the library's fanout limit."""
+        return len(self.start_loads.get(net, [])) < MAX_FANOUT
+
     def verify_reuse(self, reuse):
         base_writer = logic.ConeWriter(self.base_model, "b")
         trial_writer = logic.ConeWriter(self.trial_model, "t")
         pairs = []
         for trial_net, (base_net, _) in reuse.items():
-            if base_net in ("1'b0", "1'b1") or self.trial_model.leaf_of_net.get(trial_net):
+            if base_net in ("1'b0", "1'b1"):
+                continue
+            leaf = self.trial_model.leaf_of_net.get(trial_net)
+            if leaf and base_net == self.base_leaf_net(leaf[0]):
                 continue
             if base_net in self.new_q_nets:
                 continue
@@ -691,6 +708,36 @@ class Patch:
                 raise EcoError("patch output %s is not driven" % target["key"])
             for instance, pin in target["sinks"]:
                 self.move(instance, pin, source, target["key"])
+
+        # A base net that the patch loads past the library's fanout limit hands its new loads to a
+        # spare buffer. Reuse picks only nets with room for one more load, so the buffer fits.
+        self.buffered = []
+        loads = self.base.loads()
+        clock = self.clock_nets(self.base, self.base_model)
+        for net in sorted(self.start_loads):
+            now = loads.get(net, [])
+            if net in clock or len(now) <= MAX_FANOUT:
+                continue
+            before = set(self.start_loads[net])
+            added = [load for load in now if load not in before]
+            if len(before) >= MAX_FANOUT or len(added) > MAX_FANOUT:
+                raise EcoError("net %s would drive %d loads, over the fanout limit of %d" %
+                               (net, len(now), MAX_FANOUT))
+            points = [self.place(name) for name, _ in added if name != "port" and self.place(name)]
+            middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
+                if points else None
+            spare, kind = self.take("sg13g2_buf_1", middle, "fanout of %s" % net)
+            spare_cell = self.base.instances[spare].cell
+            branch = self.new_net("fanout")
+            for name, pin in added:
+                self.move(name, pin, branch, "fanout of %s" % net)
+            self.move(spare, spare_cell.inputs[0], net, "spare input")
+            self.base.instances[spare].pins[spare_cell.outputs[0]] = branch
+            self.base.invalidate()
+            self.edits.append({"edit": "connect", "instance": spare, "pin": spare_cell.outputs[0], "to": branch,
+                               "reason": "fanout of %s" % net})
+            self.spares_used.append({"spare": spare, "kind": kind, "gate": "buffer for %s" % net})
+            self.buffered.append(net)
 
         # distances from each spare to what it drives
         loads = self.base.loads()

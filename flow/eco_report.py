@@ -90,7 +90,7 @@ def main():
     lines += ["  " + name for name in rerouted]
     lines.append("")
 
-    lines.append("touched paths (setup at slow, hold at fast, sign-off constraints, extracted parasitics; "
+    lines.append("touched paths (setup and hold at both corners, sign-off constraints, extracted parasitics; "
                  "through the net, or through its loads' outputs where the net starts no path)")
     lines.append("  net\tthrough\tmode\tcheck\tcorner\tslack_ns\tstartpoint\tendpoint")
     for row in paths:

@@ -9,7 +9,7 @@ read_corner_parasitics $::env(ECO_LAYOUT)/final.spef
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 
-# worst path through each touched net: setup at the slow corner, hold at the fast one, in both modes
+# worst setup and hold path through each touched net, at both corners and in both modes
 set in [open $::env(ECO_LAYOUT)/reports/nets_rerouted.txt]
 set names [split [string trim [read $in]] "\n"]
 close $in
@@ -34,7 +34,9 @@ foreach name $names {
     }
   }
 
-  foreach {mode corner delay check} {func slow max setup func fast min hold shift slow max setup shift fast min hold} {
+  foreach {mode corner delay check} {
+      func slow max setup func slow min hold func fast max setup func fast min hold
+      shift slow max setup shift slow min hold shift fast max setup shift fast min hold} {
     set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
     set slack -
     set start -

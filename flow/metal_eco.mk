@@ -74,7 +74,8 @@ $(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-%
 	signoff run signoff/eco_$*.toml --only $(ECO_SIGNOFF_ITEMS) -j $(ECO_SIGNOFF_JOBS) -D base=$(ECO_BASE) \
 	  --out build/signoff/eco_$*
 
-# the derivation must refuse a trial that needs a spare kind the base lacks, and a strap net with two drivers
+# the derivation must refuse a trial that needs a spare kind the base lacks, a strap net with two drivers, and a
+# load on a net that is already at the fanout limit
 eco-test:
 	@mkdir -p build/eco/test
 	python3 flow/eco_patch.py --base-netlist tests/cases/eco_base.v --base-def tests/cases/eco_base.def \
@@ -85,3 +86,7 @@ eco-test:
 	  --spares tests/cases/eco_spares.tsv --trial-netlist tests/cases/eco_trial_strap.v --work build/eco/test/strap \
 	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
 	  --out build/eco/test/strap.json --expect-fail tests/cases/eco_trial_strap.expected
+	python3 flow/eco_patch.py --base-netlist tests/cases/eco_fanout_base.v --base-def tests/cases/eco_fanout_base.def \
+	  --spares tests/cases/eco_spares.tsv --trial-netlist tests/cases/eco_trial_fanout.v --work build/eco/test/fanout \
+	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
+	  --out build/eco/test/fanout.json --expect-fail tests/cases/eco_trial_fanout.expected
