@@ -140,3 +140,78 @@ What each measure would save, read from the breakdown above:
      - none allowed: the branch would arrive about 1.5 ns before the mean and break the 0.6 ns skew limit
 
 None of these measures was built for release 1.3, because the base met the target without them. The trunk is the one to take if a later layout loses the margin.
+
+Trial (a): revision 0x02 by straps
+----------------------------------
+
+``eco/revision_02.patch`` changes ``REVISION`` in the register file from 8'h01 to 8'h02, so that ``ID`` reads 0x7D02. It is a trial only and is not released. ``make eco-revision_02`` on the base (layout run ``l16``) derived the patch in 19 s::
+
+    patch: 0 endpoints changed, 44115 proved equal, 2 edits, 0 spares, 2 straps rewired, 0 gates swept
+
+.. list-table:: Straps rewired, ``build/eco/revision_02/reports/eco.txt``
+   :header-rows: 1
+
+   * - Bit
+     - Value before and after
+     - Loads moved
+     - Cell that now gives the bit
+   * - 0
+     - 1 to 0
+     - 1
+     - ``u_register_file.u_revision_bit0.u_low``
+   * - 1
+     - 0 to 1
+     - 1
+     - ``u_register_file.u_revision_bit1.u_high``
+
+The router destroyed and rerouted four nets (the two strap nets that gained a load and the two that lost one) with no DRC or antenna violation, and the fill stage placed no cell. The touched paths read from the register file's read data: setup +41.678 ns at the slow corner and hold +0.540 ns at the fast corner in both modes. The two strap nets that lost their load start no timed path.
+
+The trial's sign-off, run ``eco_revision_02`` (``make eco-signoff-revision_02 ECO_SIGNOFF_JOBS=3``), passed 18 of its 19 checks::
+
+    PASS  frozen       7 of 7 items passed, 644 s
+    PASS  equiv        6 of 6 items passed, 302 s
+    PASS  rtl          7 of 7 items passed, 2989 s
+    PASS  drc          3 of 3 items passed, 2388 s
+    PASS  lvs          11 of 11 items passed, 2606 s
+    PASS  antenna      1 of 1 items passed, 457 s
+    PASS  slack        42 of 42 items passed, 1019 s
+    FAIL  bench        16 of 18 items passed, 810 s
+            fail run/test=reset_each: ... FAIL register_reset_value: address 0x00 read 0x7d02 error 0, expected 0x7d01
+            fail run/test=registers: ... FAIL register_reset_value: address 0x00 read 0x7d02 error 0, expected 0x7d01
+    SIGNOFF FAIL eco_revision_02 (not signed off): 18 passed; failed: bench
+
+Structure, crossings, routing, grid, corners, parasitics, electrical, clocks, SDC, constrained and exceptions passed too. The frozen check counted no cell added, removed, resized or moved, and four nets rerouted. Timing equals the base's (setup +0.561 ns at the slow corner, hold +0.134 ns at the fast corner). The locked testbench fails only in the two runs that read ``ID`` after reset, because the trial changes exactly that value. An earlier run of the same trial failed ``frozen`` because the configuration listed Metal1 to Metal5 under ``layers``, which holds the layers it names. The entry now holds the supply layers, and the rerun above passed.
+
+Trial (b): a control change with a new core flop
+------------------------------------------------
+
+``eco/previous_status.patch`` changes the packer, a control unit on ``cclk``. Bits 7 and 6 of the status word in a frame's header (word 3) are always zero in release 1.3, because overrun and saturation are known only at the final status. The trial sets header bit 6 when the previous frame's final status was not zero. A new register, ``u_core_domain.u_packer.previous_flagged``, with the core domain's asynchronous reset, loads the OR of the 16 final status bits when the trailer is loaded, and the header's status word takes it in bit 6. It is a trial only and is not released.
+
+``make eco-previous_status`` derived the patch in 25 s::
+
+    patch: 3 endpoints changed, 44114 proved equal, 77 edits, 25 spares, 0 straps rewired, 1 gates swept
+
+The changed endpoints are the new register's next state and its reset, and the register that holds bit 6 of the header word in the packer's output buffer (``u_packer.words[1][6]``). Synthesis of the trial's RTL gave their cones, and after the base nets that carry the same functions were taken out, 24 gates remained. They were mapped onto 12 ``sg13g2_nor2_1``, 5 ``sg13g2_nand2_1``, 4 ``sg13g2_inv_1``, 2 ``sg13g2_a21oi_1`` and one ``sg13g2_o21ai_1``, all spares of clusters over the packer and the output FIFO control (x from 3,270 to 3,664 um). The new register took ``spare_c173_flop`` at (3,552.96, 370.44) um. Its clock joined ``clknet_leaf_748__000734_``, a leaf of the core tree behind the root clock gate, and its reset joined the core domain's synchronized reset. Synthesis of the trial kept the register's load enable as logic in its data input, on the root-gated clock, so the spare flop needs no register clock gate. The old gate that drove bit 6 of the header word lost its load, so its output was disconnected and the cell stays in place. The farthest load of a used spare lies 366 um away, and the median 174 um.
+
+The router destroyed and rerouted 67 nets with no DRC or antenna violation, and the fill stage placed no cell. The worst touched paths, in ``build/eco/previous_status/reports/eco.txt``, are other paths that share a reused base net, not the patch's own:
+
+.. list-table:: Worst path through a touched net
+   :header-rows: 1
+
+   * - Check
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - setup, functional
+     - +0.792
+     - +4.838
+   * - hold, functional
+     - +0.468
+     - +0.153
+   * - setup, shift
+     - +32.360
+     - +35.923
+   * - hold, shift
+     - +0.468
+     - +0.153
+
+A first run of this trial, before the stage knew the library's fanout limit, reused two base nets that already drove eight loads (the outputs of ``fanout27308`` and ``rebuffer68394``), and the sign-off electrical check failed both at nine loads. The stage now reuses only nets with room for a load, hands new loads to a spare buffer where a net would still pass eight, and stops on a net that is already at the limit (``make eco-test``). The trial then reused ``fanout27025`` and ``rebuffer68393``, which carry the same functions.
