@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is the sign-off command's whole release run on that layout. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is a whole run of the sign-off command on that layout. Release run ``release15`` of release 1.3, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``s16``. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------

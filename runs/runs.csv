@@ -65,3 +65,5 @@ cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final,0.420,0,0.125
 cg2,synthesized 113968 cells with 1047 clock gates (1d60cf0),final (sign-off slack),0.533,0,0.142,,,,,,,,0,0,,
 cg3,synthesized 113968 cells with 1047 clock gates (625ec39),final,0.226,0,0.132,1.028,0.200,4.673,0,0.132,9.809,0.183,0 (3 gcell edges over adjusted capacity),0,2539739,61.43
 cg3,synthesized 113968 cells with 1047 clock gates (625ec39),final (sign-off slack),0.320,0,0.139,,,,,,,,0,0,,
+l16,synthesized 114300 cells with 1047 clock gates and revision straps (d5492e6),final,0.399,0,0.129,0.506,0.193,4.389,0,0.129,9.755,0.163,1 track on 1 gcell edge,0,2553893,61.77
+l16,synthesized 114300 cells with 1047 clock gates and revision straps (d5492e6),final (sign-off slack),0.561,0,0.134,,,,,,,,0,0,,

@@ -1,9 +1,38 @@
 Sign-off runs
 =============
 
+``release15`` is the release run of record for release 1.3: ``make signoff SIGNOFF_JOBS=6`` from a clean clone of commit d5492e6 with an empty build folder. It synthesized the RTL with the revision straps (114,300 cells), built the layout with the spare cells (its DEF and synthesized netlist equal those of layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 6``, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
+
 ``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release15``
+-------------------------
+
+Release 1.3 adds 2,331 spare cells after global placement and eight revision straps in the register file, and keeps the function, clocks and footprint of release 1.2. The run took 85 minutes in all, beside two ECO trial sign-offs and the extra-rule DRC run: 7 for synthesis and layout, 72 for the sign-off command and 6 for the project's own checks::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1429e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5539e+06 wire_length_um=7.2321e+06 power_mw=90.528 period_ns=7.843 setup_slack_ns=0.56134 hold_slack_ns=0.1342 ...
+    PASS  rtl          7 of 7 items passed, 3832 s
+    PASS  faults       5 of 5 items passed, 477 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Lock is not applicable in a clone; ``signoff lock`` in the project home passed (10 locked files and the pending list unchanged). The record check compared the figures with runs/signoff.csv, which run ``record16`` (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record -j 4`` on the same layout) had written, and passed. Whole run ``s16`` on the same layout, made before the record was renewed, failed only that record check against release 1.2's figures (setup 0.561 against 0.320 ns, excepted endpoints 7,936 against 7,940), and every other figure of it equals that of ``release15``.
+
+Setup slack was +0.561 ns at the slow corner (functional mode, ``u_core_domain.u_dispatcher.stage_beam[3][1]`` to ``load_data[26]``), the path that bound releases 1.1 and 1.2 at +0.450 and +0.3195 ns, whose slack moves with placement. Hold was +0.134 ns at the fast corner (``u_core_domain.g_beam[2].u_memory.g_macro[1].u_sram.write_pin`` to the SRAM's write enable), 5 ps below release 1.2. Power was 90.528 mW against 90.544 mW in release 1.2, and the spare cells take 0.36 uW of it (leakage, from the run's instance power). Static drop was 0.772 mV (0.064%) on ``VSS``, coverage 99.0% of lines and 98.3% of branches, and the mutant check caught 26 of 30 over all modules and 17 of 20 in control logic, with the survivors of release 1.1. The bench note says the runs took 66 s in all.
+
+The project's own checks on the same build passed::
+
+    pass func slow cclk insertion_delay 2.754 ns, limit 3.000 ns
+    utilization_pct 61.77
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    spare reach: 21988 registers, 1829 spares
+    sg13g2_inv_4            144 spares, farthest register   130.5 um (u_sample_domain.write_data[73]$_DFFE_PP_), median  68.2 um
+    21988 scan flops in 8 chains: 3554 3554 3553 3553 2053 2053 325 3343
+    144 spare flops (spare_*) are outside the chains
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 Release run ``release14``
 -------------------------
