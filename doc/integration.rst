@@ -508,7 +508,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.1 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``), and no such run has been completed on release 1.2 or 1.3. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did; none was run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

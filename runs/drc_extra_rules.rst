@@ -3,6 +3,61 @@ DRC with the kit's extra rules
 
 The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
 
+Run ``drc_extra16``: release 1.3, finished, no marker
+-----------------------------------------------------
+
+``make drc-extra SIGNOFF_JOBS=3`` ran on the layout in ``build/layout`` (layout run ``l16``, the base of release 1.3 with its spare cells and straps), with its own output folder. Its DEF equals that of the release run ``release15`` byte for byte, and of the 17,316,189 records of the two GDS files only the library header and the 393 structure headers differ, in their date fields, so this is the geometry of release 1.3. The run started at 08:27 and ended at 11:42, 11,960 s in all, beside the release run, the whole run ``s16`` and the ECO trial sign-offs::
+
+    PASS  drc          3 of 3 items passed, 11960 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Time
+     - Peak memory
+   * - main rules, back end
+     - 0 markers
+     - 1,021 s
+     - 3.9 GB
+   * - main rules, front end
+     - 0 markers
+     - 890 s
+     - 5.0 GB
+   * - main rules, wells
+     - 0 markers
+     - 471 s
+     - 2.2 GB
+   * - extra group 0
+     - 0 markers
+     - 11,534 s
+     - 6.2 GB
+   * - extra group 1
+     - 0 markers
+     - 943 s
+     - 1.6 GB
+   * - extra group 2
+     - 0 markers
+     - 1,900 s
+     - 2.3 GB
+   * - extra group 3
+     - 0 markers
+     - 1,783 s
+     - 3.1 GB
+   * - extra group 4
+     - 0 markers
+     - 3,899 s
+     - 4.2 GB
+   * - extra group 5
+     - 0 markers
+     - 1,044 s
+     - 4.5 GB
+
+No marker was found, so nothing needed a fix. The spare cells and the tie cells of the straps are kit cells in rows, as the rest of the logic, and brought no new rule into play. Density was not checked by this run, as in the earlier ones.
+
 Run ``drc_extra11``: release 1.1, finished, no marker
 -----------------------------------------------------
 

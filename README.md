@@ -15,7 +15,7 @@ Release 1.3 is signed off. Its release run `release15` (commit d5492e6, `make si
 | 1.0 | facf529 | `release2`, SIGNOFF PASS | first release of the block and its hand-off views |
 | 1.1 | 593dc59 | `release12`, SIGNOFF PASS | scan chains balanced within their domains (load 4,106 to 3,554 cycles), hold repaired to 0.1 ns after routing, the views' asynchronous pins modelled and a netlist with supplies added, extraction as sign-off's, model correlation run; RTL unchanged |
 | 1.2 | 4a081ef | `release14`, SIGNOFF PASS | power 125.9 to 90.5 mW by 1,047 register clock gates inferred in synthesis (test enables on `scan_en`), the `beam_valid` buffer at its pin (model correlation within its acceptance on every port), footprint of release 1.1 held and checked; RTL unchanged |
-| 1.3 | d5492e6 | `release15`, SIGNOFF PASS | 2,331 spare cells (1.10% of the cell area) and a strap per revision bit (`ID` 0x7D01), a metal-only ECO stage with two trials signed off apart (runs/eco.rst), `cclk` insertion 2.754 ns against the 2.90 ns kept for metal fixes, extra-rule DRC on the new geometry; RTL unchanged but for the revision straps |
+| 1.3 | d5492e6 | `release15`, SIGNOFF PASS | 2,331 spare cells (1.10% of the cell area) and a strap per revision bit (`ID` 0x7D01), a metal-only ECO stage qualified on two trials (runs/eco.rst), `cclk` insertion 2.754 ns against the 2.90 ns kept for metal fixes, extra-rule DRC on the new geometry; RTL unchanged but for the revision straps |
 
 ## Targets and measured results
 
@@ -43,7 +43,7 @@ Every figure below comes from the release run `release15` of commit d5492e6: `ma
 | metal-only ECO | a scripted stage, qualified on two trials | both trials pass frozen, equivalence, DRC, LVS, antennas and timing; the locked testbench fails only where each trial changes the function (runs/eco.rst) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules in run `drc_extra16`, runs/drc_extra_rules.rst) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules passed with no marker on the release 1.3 geometry in run `drc_extra16`, runs/drc_extra_rules.rst) |
 
 ## Size
 
@@ -57,7 +57,6 @@ Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set l
 
 Open items:
 
-- EXTRA_DRC_STATUS
 - Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The chip top must take the new table of doc/integration.rst.
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings, and the cause of the drop was not traced. None of the measures at the tree was built, so a later layout may lose the margin again. The trunk is the measure to take then (runs/eco.rst).
 - Setup at the slow corner rose from +0.3195 to +0.561 ns on the same path as in releases 1.1 and 1.2 (the dispatcher's staged beam select to its load register), whose slack moves with placement. Hold at the fast corner fell from +0.139 to +0.134 ns, on the write enable path of an ensemble SRAM, above release 1.0's +0.092 ns.
