@@ -38,16 +38,16 @@ Patch derivation
 
 Registers keep their names through synthesis and layout, while gate and net names do not, and synthesis restructures the logic globally. The stage therefore compares functions, not structure. Every endpoint (a register's next state with its clock gate enables folded in, a register's reset, an SRAM input, a clock gate enable) is written as a function of the leaves that both netlists share: register outputs, input ports, SRAM outputs and revision straps. 1,024 random patterns, a quarter of them mostly low and a quarter mostly high, separate the changed endpoints. Endpoints that the patterns find equal are then proved equal by the equivalence checker, on two gate-level netlists of the cones (the trial's and the base's) with the same leaf inputs, and an endpoint that is not proved counts as changed.
 
-For each changed endpoint, the trial's cone is walked back from the endpoint. A trial net whose pattern signature matches a base net is taken from the base (the nearest such net to the load), once the pair is proved equal. Only the rest of the cone is new logic. It is mapped onto the spare kinds by synthesis with a library that holds only those cells, and each mapped gate takes the free spare of its kind nearest to the middle of what it connects. A pass of swaps between spares of a kind then shortens the patch's nets. A new register takes the nearest free spare flop; its clock pin joins the nearest ungated leaf net of its domain's tree that has fewer than eight loads, its reset joins a base net that carries the trial register's reset, and an enable that synthesis would have put on a clock gate is folded into its data input. Base gates that lose all their loads keep their place, and their outputs are disconnected.
+For each changed endpoint, the trial's cone is walked back from the endpoint. A trial net whose pattern signature matches a base net is taken from the base (the nearest such net to the load), once the pair is proved equal. Only base nets that drive fewer than eight loads, the library's fanout limit, are taken, and a register output at the limit is read from a buffered copy where one exists. Only the rest of the cone is new logic. It is mapped onto the spare kinds by synthesis with a library that holds only those cells, and each mapped gate takes the free spare of its kind nearest to the middle of what it connects. A pass of swaps between spares of a kind then shortens the patch's nets. A new register takes the nearest free spare flop; its clock pin joins the nearest ungated leaf net of its domain's tree that has fewer than eight loads, its reset joins a base net that carries the trial register's reset, and an enable that synthesis would have put on a clock gate is folded into its data input. A base net that the patch would still load past eight hands its new loads to a spare buffer. Base gates that lose all their loads keep their place, and their outputs are disconnected.
 
-Before any edit is written, the patched base netlist is simulated against the trial on the same patterns at every endpoint, and every changed endpoint is proved equal. The stage stops with a message if a spare kind runs out, if a strap bit reads both or neither of its cells, if a changed endpoint is of a kind that it does not patch, or if a register would have to change its clock.
+Before any edit is written, the patched base netlist is simulated against the trial on the same patterns at every endpoint, and every changed endpoint is proved equal. The stage stops with a message if a spare kind runs out, if a strap bit reads both or neither of its cells, if a changed endpoint is of a kind that it does not patch, if a register would have to change its clock, or if a net already at the fanout limit would take another load.
 
 Revision straps are handled before the comparison. A strap bit whose value differs between base and trial moves its loads from one tie cell of the pair to the other.
 
 Checks
 ------
 
-``make eco-test`` runs the derivation on two small netlists in ``tests/cases`` that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``) and a strap net driven by both its cells (``eco_trial_strap.v``). Both are seen to fail with the expected message.
+``make eco-test`` runs the derivation on two small netlists in ``tests/cases`` that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``) a strap net driven by both its cells (``eco_trial_strap.v``), and a new gate on an input that already drives eight loads (``eco_trial_fanout.v`` on ``eco_fanout_base.v``). All three are seen to fail with the expected message.
 
 On the patched layout, the trial's sign-off runs ``frozen`` (``base_layers``, ``pins`` and ``outline`` against the base's DEF, and the supply layers TopMetal1 and TopMetal2 with their vias unchanged; Metal1 to Metal5 may change), ``equiv`` against the trial's synthesized netlist, ``rtl`` against the trial's sources, ``structure``, ``crossings``, ``routing``, ``grid``, ``antenna``, ``drc``, ``lvs``, and the timing groups in both modes at every corner. No ``except`` entry is needed. The locked testbench runs as ``bench`` and may fail only where the trial changes the function.
 
