@@ -37,7 +37,7 @@ BENCHES = [
     ("output_fifo_tb", ["output_fifo", "sram_2p_512x32", "cable_interface", "realign_requester"] + COMMON,
      ["+test=traffic", "+test=core_reset", "+test=link_reset", "+test=link_reset_boundary", "+test=both_reset",
       "+test=mixed"]),
-    ("register_file_tb", ["register_file", "config_receiver"] + COMMON,
+    ("register_file_tb", ["register_file", "revision_strap", "config_receiver"] + COMMON,
      ["+test=registers", "+test=commit", "+test=reoffer"]),
     ("clock_gate_edges_tb", ["clock_gate"], [""]),
 ]
