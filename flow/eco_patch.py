@@ -997,6 +997,7 @@ def main():
     parser.add_argument("--prover", required=True, help="command of the equivalence checker's pair proofs")
     parser.add_argument("--mapper", required=True, help="command that maps the patch onto the spare kinds")
     parser.add_argument("--expect-fail", help="file whose first line the failure message must contain")
+    parser.add_argument("--expect-spare", help="file whose first line names a use that the patch must give a spare")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     logic.random.seed(SEED)
@@ -1026,6 +1027,13 @@ def main():
                    "instances": {name: patch.places[name][3] for name in
                                  {edit["instance"] for edit in patch.edits} if name in patch.places},
                    "ports": {name: entry[0] for name, entry in patch.ports.items()}})
+    if args.expect_spare:
+        expected = open(args.expect_spare).readline().strip()
+        uses = [entry["gate"] for entry in result["spares_used"]]
+        if not expected or expected not in uses:
+            print("expected a spare used as '%s'; the patch uses spares as: %s" % (expected, ", ".join(uses)))
+            return 1
+        print("uses a spare as %s expects" % args.expect_spare)
     if args.edits:
         write_edits(patch, args.edits)
     with open(args.out, "w") as handle:

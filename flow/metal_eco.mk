@@ -90,3 +90,7 @@ eco-test:
 	  --spares tests/cases/eco_spares.tsv --trial-netlist tests/cases/eco_trial_fanout.v --work build/eco/test/fanout \
 	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
 	  --out build/eco/test/fanout.json --expect-fail tests/cases/eco_trial_fanout.expected
+	python3 flow/eco_patch.py --base-netlist tests/cases/eco_buffer_base.v --base-def tests/cases/eco_buffer_base.def \
+	  --spares tests/cases/eco_buffer_spares.tsv --trial-netlist tests/cases/eco_trial_buffer.v --work build/eco/test/buffer \
+	  --mapper "$(ECO_MAPPER)" --prover "$(ECO_PROVER)" \
+	  --out build/eco/test/buffer.json --expect-spare tests/cases/eco_trial_buffer.expected

@@ -47,7 +47,7 @@ Revision straps are handled before the comparison. A strap bit whose value diffe
 Checks
 ------
 
-``make eco-test`` runs the derivation on two small netlists in ``tests/cases`` that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``) a strap net driven by both its cells (``eco_trial_strap.v``), and a new gate on an input that already drives eight loads (``eco_trial_fanout.v`` on ``eco_fanout_base.v``). All three are seen to fail with the expected message.
+``make eco-test`` runs the derivation on small netlists in ``tests/cases``, three that it must refuse: a trial that needs a spare kind the base lacks (``eco_trial_kind.v``), a strap net driven by both its cells (``eco_trial_strap.v``), and a new gate on an input that already drives eight loads (``eco_trial_fanout.v`` on ``eco_fanout_base.v``). All three are seen to fail with the expected message. A fourth case must pass: two new gates read an input that drives seven loads (``eco_trial_buffer.v`` on ``eco_buffer_base.v``), so the derivation must hand both new loads to a spare buffer and prove the patched netlist equal to the trial. Its check (``--expect-spare``) asks that a spare serve as the buffer for that input. It passes, with the input left at eight loads (seven inverters and the buffer), and the check was seen to fail when it asked for a buffer on another net.
 
 On the patched layout, the trial's sign-off runs ``frozen`` (``base_layers``, ``pins`` and ``outline`` against the base's DEF, and the supply layers TopMetal1 and TopMetal2 with their vias unchanged; Metal1 to Metal5 may change), ``equiv`` against the trial's synthesized netlist, ``rtl`` against the trial's sources, ``structure``, ``crossings``, ``routing``, ``grid``, ``antenna``, ``drc``, ``lvs``, and the timing groups in both modes at every corner. No ``except`` entry is needed. The locked testbench runs as ``bench`` and may fail only where the trial changes the function.
 

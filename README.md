@@ -60,7 +60,7 @@ Open items:
 - Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The chip top must take the new table of doc/integration.rst.
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings, and the cause of the drop was not traced. None of the measures at the tree was built, so a later layout may lose the margin again. The trunk is the measure to take then (runs/eco.rst).
 - Setup at the slow corner rose from +0.3195 to +0.561 ns on the same path as in releases 1.1 and 1.2 (the dispatcher's staged beam select to its load register), whose slack moves with placement. Hold at the fast corner fell from +0.139 to +0.134 ns, on the write enable path of an ensemble SRAM, above release 1.0's +0.092 ns.
-- The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run on no case. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
+- The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
 - The locked testbench does not read bits 7 and 6 of a frame header's status word, so it passed trial (b), which changes bit 6. A later fix there needs a test of its own.
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
