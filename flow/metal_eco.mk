@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 ECO_ENV = FLOW_DIR=flow THREADS=$(ECO_THREADS) SDC_FILES=constraints/func/tambourin.sdc \
   SHIFT_SDC_FILES=constraints/shift/tambourin.sdc
 
-.PHONY: $(addprefix eco-,$(ECO_NAMES)) $(addprefix eco-signoff-,$(ECO_NAMES)) eco-test
+.PHONY: $(addprefix eco-,$(ECO_NAMES)) $(addprefix eco-signoff-,$(ECO_NAMES)) $(addprefix eco-units-,$(ECO_NAMES)) eco-test
 .PRECIOUS: build/eco/%/rtl/patched build/eco/%/design.json build/eco/%/synth/tambourin.v build/eco/%/patch.json \
   build/eco/%/edits.tcl build/eco/%/layout/final.odb build/eco/%/layout/final.def build/eco/%/layout/final.v \
   build/eco/%/layout/final.spef build/eco/%/layout/reports/touched_slack.tsv
@@ -67,6 +67,10 @@ build/eco/%/reports/eco.txt: build/eco/%/patch.json build/eco/%/layout/reports/t
 
 # a trial through routing, views and its report
 $(addprefix eco-,$(ECO_NAMES)): eco-%: build/eco/%/reports/eco.txt build/eco/%/layout/final.gds build/eco/%/design.json
+
+# the unit testbenches on the trial's patched sources, which fail where the trial changes the function
+$(addprefix eco-units-,$(ECO_NAMES)): eco-units-%: build/eco/%/rtl/patched
+	GATE_SIM="$(GATE_SIM)" python3 tests/units/run_units.py --rtl build/eco/$*/rtl
 
 # the trial's own sign-off, with the base named for the frozen comparison
 $(addprefix eco-signoff-,$(ECO_NAMES)): eco-signoff-%: eco-%

@@ -180,7 +180,7 @@ The trial's sign-off, run ``eco_revision_02`` (``make eco-signoff-revision_02 EC
             fail run/test=registers: ... FAIL register_reset_value: address 0x00 read 0x7d02 error 0, expected 0x7d01
     SIGNOFF FAIL eco_revision_02 (not signed off): 18 passed; failed: bench
 
-Structure, crossings, routing, grid, corners, parasitics, electrical, clocks, SDC, constrained and exceptions passed too. The frozen check counted no cell added, removed, resized or moved, and four nets rerouted. Timing equals the base's (setup +0.561 ns at the slow corner, hold +0.134 ns at the fast corner). The locked testbench fails only in the two runs that read ``ID`` after reset, because the trial changes exactly that value. An earlier run of the same trial failed ``frozen`` because the configuration listed Metal1 to Metal5 under ``layers``, which holds the layers it names. The entry now holds the supply layers, and the rerun above passed.
+Structure, crossings, routing, grid, corners, parasitics, electrical, clocks, SDC, constrained and exceptions passed too. The frozen check counted no cell added, removed, resized or moved, and four nets rerouted. Timing equals the base's (setup +0.561 ns at the slow corner, hold +0.134 ns at the fast corner). The locked testbench fails only in the two runs that read ``ID`` after reset, because the trial changes exactly that value. The unit testbenches on the trial's patched sources (``make eco-units-revision_02``) fail likewise only where they read ``ID``: the three runs of the register file bench, whose first access after reset expects 0x7D01, while the other 19 runs pass. An earlier run of the same trial failed ``frozen`` because the configuration listed Metal1 to Metal5 under ``layers``, which holds the layers it names. The entry now holds the supply layers, and the rerun above passed.
 
 Trial (b): a control change with a new core flop
 ------------------------------------------------
@@ -232,7 +232,7 @@ The trial's sign-off, run ``eco_previous_status`` (``make eco-signoff-previous_s
 
 Structure, crossings, routing, grid, corners, parasitics, SDC, constrained and exceptions passed too. The frozen check counted no cell added, removed, resized or moved, and 68 nets rerouted, one more than the stage's list of touched nets. Setup is +0.561 ns at the slow corner and hold +0.134 ns at the fast corner, those of the base within 0.03 ps. The clocks check passed with the new flop on its leaf, and the equivalence check proved the patched netlist equal to the trial's synthesized netlist, with the new register under its spare's name.
 
-The locked testbench passed all 18 runs, so it does not see the change. Its frame checks read header bits 3 to 0, 4, 5 and 15 to 8 and leave bits 7 and 6 alone, and the vector run, which compares every word of its frames, passed as well, so none of its frames follows one with a non-zero final status. A fix of this kind would need a test of its own.
+The locked testbench passed all 18 runs, so it does not see the change. Its frame checks read header bits 3 to 0, 4, 5 and 15 to 8 and leave bits 7 and 6 alone, and the vector run, which compares every word of its frames, passed as well, so none of its frames follows one with a non-zero final status. The unit testbenches do read the bit. On the trial's patched sources (``make eco-units-previous_status``) the core domain bench, which checks every header word against its own model, fails with six errors, each a header whose bit 6 is set after a frame with a non-zero final status (for example ``0130004f`` where ``0130000f`` is expected), and the other 21 runs pass. So a fix of this kind is seen by ``make units`` on its RTL, though not by the locked testbench on the patched layout.
 
 An earlier start of this sign-off was stopped by the kernel's out-of-memory handler while the release run shared the machine, after four checks had passed. Its processes had been given a raised OOM score so that the release run would be kept, and the run above was started again afterwards.
 
@@ -253,12 +253,12 @@ Summary
      - none, two straps rewired
      - 4
      - ``eco_revision_02``
-     - 18 of 19 checks pass; ``bench`` fails in the two runs that read ``ID``, which the trial changes
+     - 18 of 19 checks pass; ``bench`` fails in the two runs that read ``ID``, which the trial changes, as do the three register file unit runs
    * - (b) ``previous_status``
      - header status bit 6 from a new core flop
      - 24 gates and one flop
      - 67 (68 by the frozen check)
      - ``eco_previous_status``
-     - 19 of 19 checks pass; the testbench does not read the changed bit
+     - 19 of 19 checks pass; the locked testbench does not read the changed bit, and the core domain unit bench fails on it
 
 Both trials ran on the base of release 1.3 (layout run ``l16``, identical to release run ``release15``), and neither is released. ``make eco-revision_02 eco-previous_status`` on a clean build of the same commit gave the same edits and the same patched DEF files.

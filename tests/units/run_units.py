@@ -46,8 +46,8 @@ BENCHES = [
 FOLDERS = {"clock_gate_edges_tb": "power"}
 
 
-def run(bench, modules, plusargs, limit):
-    sources = [str(ROOT / "rtl" / f"{module}.sv") for module in modules]
+def run(bench, modules, plusargs, limit, rtl):
+    sources = [str(rtl / f"{module}.sv") for module in modules]
     sources.append(str(ROOT / "tests" / FOLDERS.get(bench, "units") / f"{bench}.sv"))
     libraries = []
     for model in SRAM_MODELS + CELL_MODELS:
@@ -68,6 +68,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", help="comma-separated bench names")
     parser.add_argument("--limit", type=int, default=600, help="seconds a run")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL sources (a trial's patched copy)")
     args = parser.parse_args()
     if not os.environ.get("GATE_SIM"):
         sys.exit("GATE_SIM is not set")
@@ -78,7 +79,7 @@ def main():
             continue
         for plusargs in runs:
             start = time.monotonic()
-            ok, detail = run(bench, modules, plusargs, args.limit)
+            ok, detail = run(bench, modules, plusargs, args.limit, pathlib.Path(args.rtl).resolve())
             seconds = time.monotonic() - start
             label = f"{bench} {plusargs}".strip()
             if ok:

@@ -40,7 +40,7 @@ Every figure below comes from the release run `release15` of commit d5492e6: `ma
 | utilization | 62% (61% to 62.5% with spares) | 61.77% routed, spares included |
 | outline and footprint | about 5:1, die at most 5,930,000 um2 (locked goal); pins and SRAMs of release 1.1 | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2); die, 155 pins and 10 SRAMs at release 1.1's places (footprint check) |
 | revision | `ID` reads 0x7D01, low byte set by metal straps | 0x7D01 (testbench `registers` run), eight straps (doc/integration.rst) |
-| metal-only ECO | a scripted stage, qualified on two trials | both trials pass frozen, equivalence with their RTL, DRC, LVS, antennas and timing in runs `eco_revision_02` and `eco_previous_status`; the locked testbench fails trial (a) only in the two runs that read `ID`, and passes trial (b), whose changed header bit it does not read (runs/eco.rst) |
+| metal-only ECO | a scripted stage, qualified on two trials | both trials pass frozen, equivalence with their RTL, DRC, LVS, antennas and timing in runs `eco_revision_02` and `eco_previous_status`; the locked testbench fails trial (a) only in the two runs that read `ID`, and passes trial (b), whose changed header bit it does not read; the unit testbenches fail each trial's sources only where it changes the function (runs/eco.rst) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 17 of 20 in control logic (85%) |
 | DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules passed with no marker on the release 1.3 geometry in run `drc_extra16`, runs/drc_extra_rules.rst) |
@@ -61,7 +61,7 @@ Open items:
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings, and the cause of the drop was not traced. None of the measures at the tree was built, so a later layout may lose the margin again. The trunk is the measure to take then (runs/eco.rst).
 - Setup at the slow corner rose from +0.3195 to +0.561 ns on the same path as in releases 1.1 and 1.2 (the dispatcher's staged beam select to its load register), whose slack moves with placement. Hold at the fast corner fell from +0.139 to +0.134 ns, on the write enable path of an ensemble SRAM, above release 1.0's +0.092 ns.
 - The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
-- The locked testbench does not read bits 7 and 6 of a frame header's status word, so it passed trial (b), which changes bit 6. A later fix there needs a test of its own.
+- The locked testbench does not read bits 7 and 6 of a frame header's status word, so it passed trial (b), which changes bit 6. The core domain unit bench reads them and fails on the trial's sources (`make eco-units-previous_status`), but it runs on RTL only, so the patched layout of such a fix is simulated only by the locked testbench.
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
@@ -94,6 +94,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make clock-insertion` | the insertion delay of a clock (`INSERTION_CLOCK`, `cclk` by default) stage by stage, for its slowest, median and each branch's slowest register |
 | `make eco-NAME` | the metal-only ECO of `eco/NAME.patch` on the built layout (`ECO_BASE`): patched sources, synthesis, patch, spares, routing, timing and report in `build/eco/NAME/` |
 | `make eco-signoff-NAME` | the trial's sign-off with `signoff/eco_NAME.toml`, frozen against the base |
+| `make eco-units-NAME` | the unit testbenches on the patched sources of `eco/NAME.patch` |
 | `make eco-test` | the patch derivation on bad cases that it must refuse |
 | `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions and the FIFO checks live |
 | `make power-profile` | cycle counts of the sign-off power workload on the RTL, by block, in `build/power/profile.txt` (`POWER_SIM=verilator` builds the bench as sign-off does) |
