@@ -2,6 +2,13 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/4_global_place.odb
 source $::env(FLOW_DIR)/settings.tcl
 
+# SPARE_STAGE=0 passes the placement on without spares, only to measure what the spares change (runs/eco.rst)
+if {[info exists ::env(SPARE_STAGE)] && $::env(SPARE_STAGE) == 0} {
+  puts "spares: none placed (SPARE_STAGE=0)"
+  write_db $::env(LAYOUT_DIR)/4_spares.odb
+  exit
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]

@@ -116,7 +116,37 @@ A fix that hangs a flop on a leaf of ``cclk`` adds load to that leaf, so the bas
      - 2.682
      - 2.705
 
-The slowest register of the domain is a synchronizer on the ungated branch. Its branch holds 25 flops next to the pin, and the tree builder balances it to the gated branches with a chain of 14 small buffers (``sg13g2_buf_2`` and ``sg13g2_buf_4``, about 0.10 to 0.13 ns each) before three long stages that carry it 1.4 mm along the strip. Every gated register sits behind 2.0 to 2.3 ns of trunk, register clock gate and leaf buffers, with up to 5.8 mm of reach, so the trunk sets the insertion of the whole domain and the ungated branch follows it. On the release 1.2 layout (release run ``release14``), the same measurement found the slowest register on the same ungated branch, at 2.972 ns behind 18 balancing buffers, with 2.0 to 2.25 ns of trunk on every path. The base of release 1.3 reads 2.754 ns, 0.146 ns under the target, with no change to the tree's settings. Its layout differs from release 1.2's by the spare cells, the straps and a synthesis run of 114,300 cells against 113,968, and which of these changed the builder's balancing was not traced.
+The slowest register of the domain is a synchronizer on the ungated branch. Its branch holds 25 flops next to the pin, and the tree builder balances it to the gated branches with a chain of 14 small buffers (``sg13g2_buf_2`` and ``sg13g2_buf_4``, about 0.10 to 0.13 ns each) before three long stages that carry it 1.4 mm along the strip. Every gated register sits behind 2.0 to 2.3 ns of trunk, register clock gate and leaf buffers, with up to 5.8 mm of reach, so the trunk sets the insertion of the whole domain and the ungated branch follows it. On the release 1.2 layout (release run ``release14``), the same measurement found the slowest register on the same ungated branch, at 2.972 ns behind 18 balancing buffers, with 2.0 to 2.25 ns of trunk on every path. The base of release 1.3 reads 2.754 ns, 0.146 ns under the target, with no change to the tree's settings. Its layout differs from release 1.2's by the spare cells, the straps and a synthesis run of 114,300 cells against 113,968. Three layouts, each built from committed files with the same settings and measured with ``make clock-insertion``, split the drop between these:
+
+.. list-table:: ``cclk`` insertion on three layouts (slow corner, views' parasitics)
+   :header-rows: 1
+
+   * - Layout run
+     - What it holds
+     - Tree levels (builder's report)
+     - Buffers from the root gate to a root-gated register (registers)
+     - Latest arrival (ns)
+     - Mean arrival (ns)
+   * - ``l12r``
+     - release 1.2 (commit 4a081ef) rebuilt; its flow timing, area and utilization equal those of release 1.2's layout run ``cg3``
+     - 20
+     - 12 (6,605), 13 (1,512)
+     - 2.972
+     - 2.815
+   * - ``l16n``
+     - release 1.3's netlist and straps, ``SPARE_STAGE=0`` (no spare cells)
+     - 20
+     - 12 (8,117)
+     - 2.810
+     - 2.712
+   * - ``l16``
+     - release 1.3
+     - 19
+     - 11 (6,733), 12 (1,384)
+     - 2.754
+     - 2.626
+
+``l12r`` repeats release 1.2's figure of 2.972 ns exactly. ``l16n`` is release 1.3's flow with ``SPARE_STAGE=0``, which passes the placement on without spares, in a build folder of its own; it is a measurement only, and its routed utilization (60.99%) is under the routed check's floor. Their rows are in runs/runs.csv. The new synthesis run and the straps gave a tree in which the 1,512 root-gated registers that sat 13 buffers deep in release 1.2 sit 12 deep, which took 0.162 ns off the latest arrival. The spare stage then took the tree one level shallower for most registers, gated or not (the builder's estimate after the tree fell from 2.716 to 2.662 ns), which took the other 0.056 ns. Neither is a setting of the tree: the builder chooses its levels from where the registers stand, and a small change of placement moved whole levels. The margin of 0.146 ns therefore rests on the builder's choice of levels for this placement, and a layout that changes placement may lose it; the trunk measure below acts on every level and is the one to take then.
 
 What each measure would save, read from the breakdown above:
 
