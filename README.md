@@ -57,7 +57,7 @@ Review cases R3-5 (commit numbers after a register reset), R3-8 (committed set l
 
 Open items:
 
-- Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The chip top must take the new table of doc/integration.rst.
+- Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The tree builder's new choice of levels, traced in runs/eco.rst, moved them. The chip top must take the new table of doc/integration.rst.
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings. The drop was traced to the tree builder's choice of levels: with release 1.3's netlist the deepest root-gated registers sit one buffer higher (0.162 ns), and the spare cells took most registers one level higher again (0.056 ns), in layout runs `l12r`, `l16n` and `l16` (runs/eco.rst). None of the measures at the tree was built, so a later layout that moves placement may lose the margin again. The trunk is the measure to take then.
 - Setup at the slow corner rose from +0.3195 to +0.561 ns on the same path as in releases 1.1 and 1.2 (the dispatcher's staged beam select to its load register), whose slack moves with placement. Hold at the fast corner fell from +0.139 to +0.134 ns, on the write enable path of an ensemble SRAM, above release 1.0's +0.092 ns.
 - The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
