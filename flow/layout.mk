@@ -183,6 +183,21 @@ check_clocks_test:
 
 # clock insertion delay stage by stage at the slow corner, for the slowest and the median register; another
 # finished layout is measured with INSERTION_LAYOUT=DIR, and the report stays in this layout's reports
+.PHONY: liberty-probe
+# worst slack of the final layout at each corner with the kit's standard-cell Liberty and with the open flow
+# platform's copy, which sign-off reads by default (runs/extraction.rst)
+PROBE_LIBS := kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib platform=$(FLOW_HOME)/platforms/ihp-sg13g2/lib
+liberty-probe: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/views/tambourin_slow.spef $(LAYOUT_DIR)/views/tambourin_fast.spef \
+  flow/liberty_probe.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@for entry in $(PROBE_LIBS); do for corner in slow fast; do \
+	  PROBE_CORNER=$$corner PROBE_LIB_DIR=$${entry#*=} PROBE_SPEF=$(LAYOUT_DIR)/views/tambourin_$$corner.spef \
+	  PROBE_SDC=constraints/func/tambourin.sdc LAYOUT_DIR=$(LAYOUT_DIR) $(ROUTER) flow/liberty_probe.tcl \
+	    > $(LAYOUT_DIR)/logs/liberty_probe_$${entry%%=*}_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/liberty_probe_$${entry%%=*}_$$corner.log; exit 1; }; \
+	  echo "$${entry%%=*} $$corner: $$(grep '^worst' $(LAYOUT_DIR)/logs/liberty_probe_$${entry%%=*}_$$corner.log)"; \
+	done; done
+
 .PHONY: clock-insertion
 INSERTION_LAYOUT ?= $(LAYOUT_DIR)
 INSERTION_CLOCK ?= cclk

@@ -24,7 +24,7 @@ Every figure below comes from the release run `release15` of commit d5492e6: `ma
 | Target | Requirement | Measured |
 |---|---|---|
 | core clock `cclk` | 127.5 MHz (7.843 ns), slow corner | setup slack +0.561 ns (slow, func) |
-| all clocks, both corners, both modes | setup and hold met | setup +0.561 ns, hold +0.134 ns (fast) |
+| all clocks, both corners, both modes | setup and hold met | setup +0.561 ns, hold +0.134 ns (fast); with the kit's standard-cell Liberty in place of the command's default, +0.400 and +0.128 ns (runs `kit_liberty17`, runs/extraction.rst) |
 | resets | recovery and removal met, both corners and modes | met (slack check, 42 of 42 items) |
 | skew | 0.6 ns `cclk`, 0.8 ns others | 0.351, 0.106, 0.144, 0.058 ns (`cclk`, `sclk`, `lclk`, `pclk`, slow, func) |
 | insertion delay | 3.0 ns `cclk` (2.90 ns kept for metal fixes), 2.7 ns others | 2.754, 1.736, 1.431, 1.811 ns (slow, func) |
@@ -65,7 +65,7 @@ Open items:
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
-- The flow's final timing reads setup 0.16 ns worse than sign-off on the same parasitics (+0.399 ns on an engine's fit register against +0.561 ns), so the difference lies in the timers (runs/extraction.rst).
+- The sign-off command times with the open flow platform's copy of the standard cells' Liberty (revision 0.1.3) by default, and the flow with the kit's own (revision 0.1.4), whose cells are slower. The flow's setup figure of +0.399 ns against sign-off's +0.561 ns is all this difference. Sign-off with the kit's Liberty (signoff/kit_liberty.toml, runs `kit_liberty17` and `kit_liberty17c`) reads setup +0.400 ns and hold +0.128 ns, both above their bars, and passes the electrical and clocks checks, but the release is signed off on the default (runs/extraction.rst).
 - The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
 - The testbench runs took 66 s together in run `release15`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors are those of release 1.1; they change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
 - Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode. In capture the register clock gates follow their functional enables.
@@ -91,6 +91,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make signoff` | the release sign-off on the built layout, then the project's own checks |
 | `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours) |
+| `make liberty-probe` | worst slack of the built layout at each corner with the kit's standard-cell Liberty and with the copy that sign-off reads by default |
 | `make clock-insertion` | the insertion delay of a clock (`INSERTION_CLOCK`, `cclk` by default) stage by stage, for its slowest, median and each branch's slowest register |
 | `make eco-NAME` | the metal-only ECO of `eco/NAME.patch` on the built layout (`ECO_BASE`): patched sources, synthesis, patch, spares, routing, timing and report in `build/eco/NAME/` |
 | `make eco-signoff-NAME` | the trial's sign-off with `signoff/eco_NAME.toml`, frozen against the base |
