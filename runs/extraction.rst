@@ -172,7 +172,7 @@ Standard-cell Liberty
 
 On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns against sign-off's +0.561 ns, and hold +0.129 ns against +0.134 ns, with the same parasitics, and the difference was taken for the timers'. It is the Liberty. Synthesis, the layout stages, the views, the clock check, the ECO stage and the power breakdown read the standard cells' Liberty of the installed kit (``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4), while the sign-off command by default reads the open flow platform's copy (``platforms/ihp-sg13g2/lib``, revision 0.1.3). The two revisions differ in their tables at every corner.
 
-``make liberty-probe`` (``flow/liberty_probe.tcl``) times the final layout in the router with the views' parasitics and the sign-off constraints of the functional mode, one corner a session, with either Liberty. Signoff/kit_liberty.toml is the release configuration with a ``[[corner]]`` entry for each corner that names the kit's Liberty; runs ``kit_liberty17`` (``--only slack,electrical``) and ``kit_liberty17c`` (``--only clocks``) ran it on the same layout, beside run ``slack17`` (``--only slack``) of the release configuration:
+``make liberty-probe`` (``flow/liberty_probe.tcl``) times the final layout in the router with the views' parasitics and the sign-off constraints of the functional mode, one corner a session, with either Liberty. The configuration ``signoff/kit_liberty.toml`` is the release one with a ``[[corner]]`` entry for each corner that names the kit's Liberty; runs ``kit_liberty17`` (``--only slack,electrical``) and ``kit_liberty17c`` (``--only clocks``) ran it on the same layout, beside run ``slack17`` (``--only slack``) of the release configuration:
 
 .. list-table:: Worst functional slack on layout ``l16`` (ns)
    :header-rows: 1
@@ -198,7 +198,7 @@ On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns a
      - +0.561
      - +0.134
 
-On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns with revision 0.1.4 and 6.463 ns with 0.1.3 in sign-off's timer, 4.5% longer. With the kit's Liberty, sign-off's electrical check passed 19 of 19 items and its clocks check 28 of 28 (``cclk`` mean arrival 2.468 ns, skew 0.200 ns, port skew 0.139 ns), so the block meets its setup bar (+0.30 ns) and its hold bar (+0.092 ns) on both revisions. The release is signed off on the command's default Liberty, and the kit's is timed only in the runs above.
+On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns in the flow's final timing with revision 0.1.4, 4.5% more than the 6.463 ns that sign-off's timer gives it with 0.1.3. With the kit's Liberty, sign-off's electrical check passed 19 of 19 items and its clocks check 28 of 28 (``cclk`` mean arrival 2.468 ns, skew 0.200 ns, port skew 0.139 ns), so the block meets its setup bar (+0.30 ns) and its hold bar (+0.092 ns) on both revisions. The release is signed off on the command's default Liberty, and the kit's is timed only in the runs above.
 
 Open
 ----
