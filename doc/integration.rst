@@ -571,7 +571,7 @@ Timing views
 
 The views describe the functional mode. ``test_mode`` and ``scan_en`` are held at 0 there and carry no arcs. They are written from the functional constraints without ``set_driving_cell``, so that no driving buffer on the clock pins is counted into the arcs. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow corner's minimum period. The clock pins carry the tree delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The views are characterized with the standard cells' Liberty of the installed kit (revision 0.1.4), as are the flow's timing and the clock figures above. The sign-off command, whose power run gives the supply figures below, times with the open flow platform's copy (revision 0.1.3) by default, whose cells are faster: the block's setup slack reads +0.561 ns there and +0.400 ns with the kit's Liberty, and hold +0.134 and +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
+The views are characterized with the standard cells' Liberty of the installed kit (revision 0.1.4), as are the flow's timing and the clock figures above. The sign-off command, whose power run gives the supply figures of these notes, times with the open flow platform's copy (revision 0.1.3) by default, whose cells are faster: the block's setup slack reads +0.561 ns there and +0.400 ns with the kit's Liberty, and hold +0.134 and +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
 
 The views give each pin what the chip must meet at it in functional mode.
 
