@@ -198,7 +198,7 @@ On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns a
      - +0.561
      - +0.134
 
-On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns in the flow's final timing with revision 0.1.4, 4.5% more than the 6.463 ns that sign-off's timer gives it with 0.1.3. With the kit's Liberty, sign-off's electrical check passed 19 of 19 items and its clocks check 28 of 28 (``cclk`` mean arrival 2.468 ns, skew 0.200 ns, port skew 0.139 ns), so the block meets its setup bar (+0.30 ns) and its hold bar (+0.092 ns) on both revisions. The release is signed off on the command's default Liberty, and the kit's is timed only in the runs above.
+On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns in the flow's final timing with revision 0.1.4, 4.5% more than the 6.463 ns that sign-off's timer gives it with 0.1.3. With the kit's Liberty, sign-off's electrical check passed 19 of 19 items and its clocks check 28 of 28 (``cclk`` mean arrival 2.468 ns, skew 0.200 ns, port skew 0.139 ns), so the block meets its setup bar (+0.30 ns) and its hold bar (+0.092 ns) on both revisions. Run ``kit_liberty17p`` (``--only power,ir,corners,sdc,constrained,exceptions,goals``) with the same configuration passed power (91.431 mW against 90.528 mW on the default Liberty, limit 100 mW), static drop (0.065%, 0.779 mV), corners, SDC, constrained and exceptions. Its goals check ended in an error, because that selection left out the checks that measure two of the goals' figures (``bench_ensemble_cycles`` and ``die_area_um2``), which do not depend on the Liberty; it was not run again. The release is signed off on the command's default Liberty, and the kit's is judged only in the runs above.
 
 Open
 ----

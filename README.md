@@ -65,7 +65,7 @@ Open items:
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
-- The sign-off command times with the open flow platform's copy of the standard cells' Liberty (revision 0.1.3) by default, and the flow with the kit's own (revision 0.1.4), whose cells are slower. The flow's setup figure of +0.399 ns against sign-off's +0.561 ns is all this difference. Sign-off with the kit's Liberty (signoff/kit_liberty.toml, runs `kit_liberty17` and `kit_liberty17c`) reads setup +0.400 ns and hold +0.128 ns, both above their bars, and passes the electrical and clocks checks, but the release is signed off on the default (runs/extraction.rst).
+- The sign-off command times with the open flow platform's copy of the standard cells' Liberty (revision 0.1.3) by default, and the flow with the kit's own (revision 0.1.4), whose cells are slower. The flow's setup figure of +0.399 ns against sign-off's +0.561 ns is all this difference. Sign-off with the kit's Liberty (signoff/kit_liberty.toml) reads setup +0.400 ns and hold +0.128 ns, both above their bars, power 91.431 mW, and passes the electrical, clocks, power, drop, corners, SDC, constrained and exceptions checks (runs `kit_liberty17`, `kit_liberty17c`, `kit_liberty17p`; the last one's goals check erred for figures its selection did not measure), but the release is signed off on the default (runs/extraction.rst). The next release should sign off on the kit's Liberty.
 - The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
 - The testbench runs took 66 s together in run `release15`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors are those of release 1.1; they change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
 - Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode. In capture the register clock gates follow their functional enables.
