@@ -1,6 +1,7 @@
 RTL := $(wildcard rtl/*.sv)
 FUNC_SDC := $(wildcard constraints/func/*.sdc)
 SHIFT_SDC := $(wildcard constraints/shift/*.sdc)
+CAPTURE_SDC := $(wildcard constraints/capture/*.sdc)
 SIGNOFF_CONFIG := signoff/tambourin.toml
 
 .PHONY: all synth early validate signoff units function ci check-macro-inputs drc-extra

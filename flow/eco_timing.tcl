@@ -1,5 +1,5 @@
 set corners {slow fast}
-set modes {func shift}
+set modes {func shift capture}
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(ECO_LAYOUT)/final.odb
 source $::env(FLOW_DIR)/settings.tcl
@@ -36,8 +36,9 @@ foreach name $names {
 
   foreach {mode corner delay check} {
       func slow max setup func slow min hold func fast max setup func fast min hold
-      shift slow max setup shift slow min hold shift fast max setup shift fast min hold} {
-    set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+      shift slow max setup shift slow min hold shift fast max setup shift fast min hold
+      capture slow max setup capture slow min hold capture fast max setup capture fast min hold} {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
     set slack -
     set start -
     set end -

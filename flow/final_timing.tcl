@@ -1,5 +1,5 @@
 set corners {slow fast}
-set modes {func shift}
+set modes {func shift capture}
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(LAYOUT_DIR)/final.odb
 source $::env(FLOW_DIR)/settings.tcl

@@ -5,6 +5,8 @@ SDC_FILES ?= constraints/func/layout.sdc
 SDC_SOURCES := $(sort $(wildcard constraints/func/*.sdc))
 SHIFT_SDC_FILES ?= constraints/shift/tambourin.sdc
 SHIFT_SDC_SOURCES := $(sort $(wildcard constraints/shift/*.sdc))
+CAPTURE_SDC_FILES ?= constraints/capture/tambourin.sdc
+CAPTURE_SDC_SOURCES := $(sort $(wildcard constraints/capture/*.sdc))
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
@@ -14,7 +16,8 @@ OPENROAD_VIEWER ?= openroad
 EXTRACTOR ?= $(error EXTRACTOR is not set: include the tools make file)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) FLOW_DIR=flow NETLIST=$(NETLIST) \
-  SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
+  SDC_FILES="$(SDC_FILES)" SHIFT_SDC_FILES="$(SHIFT_SDC_FILES)" \
+  CAPTURE_SDC_FILES="$(CAPTURE_SDC_FILES)" THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON)
 
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs
@@ -88,7 +91,7 @@ $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def flow/extract.tcl
 	$(call extract_step,$<,$@,final)
 
 $(LAYOUT_DIR)/reports/final_slack.tsv: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/final_timing.tcl \
-  flow/timing_report.tcl
+  flow/timing_report.tcl flow/settings.tcl $(SDC_SOURCES) $(SHIFT_SDC_SOURCES) $(CAPTURE_SDC_SOURCES)
 	$(call layout_stage,final_timing)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py

@@ -13,7 +13,7 @@ PYTHON_EXE ?= python3
 
 # touched paths are timed with the sign-off constraints of each mode
 ECO_ENV = FLOW_DIR=flow THREADS=$(ECO_THREADS) SDC_FILES=constraints/func/tambourin.sdc \
-  SHIFT_SDC_FILES=constraints/shift/tambourin.sdc
+  SHIFT_SDC_FILES=constraints/shift/tambourin.sdc CAPTURE_SDC_FILES=constraints/capture/tambourin.sdc
 
 .PHONY: $(addprefix eco-,$(ECO_NAMES)) $(addprefix eco-signoff-,$(ECO_NAMES)) $(addprefix eco-units-,$(ECO_NAMES)) eco-test
 .PRECIOUS: build/eco/%/rtl/patched build/eco/%/design.json build/eco/%/synth/tambourin.v build/eco/%/patch.json \
@@ -56,7 +56,7 @@ build/eco/%/layout/final.spef: build/eco/%/layout/final.def flow/extract.tcl
 	$(call extract_step,$<,$@,final)
 
 build/eco/%/layout/reports/touched_slack.tsv: build/eco/%/layout/final.odb build/eco/%/layout/final.spef \
-  flow/eco_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+  flow/eco_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
 	$(ECO_ENV) LAYOUT_DIR=build/eco/$*/layout ECO_LAYOUT=build/eco/$*/layout $(ROUTER) flow/eco_timing.tcl \
 	  > build/eco/$*/layout/logs/eco_timing.log 2>&1 || { tail -20 build/eco/$*/layout/logs/eco_timing.log; exit 1; }
 

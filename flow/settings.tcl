@@ -28,24 +28,28 @@ proc read_constraints {} {
     read_sdc -mode func $sdc
   }
 
-  # The shift mode joins once the tree is built, because its port budgets follow the tree. Its scenes
-  # (shift_slow, shift_fast) stand beside the functional slow and fast, and its constraints hold scan_en and
-  # test_mode by case analysis, as sign-off does.
-  if {"shift" ni $::modes || ![info exists ::clock_tree_built]} {
+  # The test modes join once the tree is built, because their port budgets follow the tree. Their scenes
+  # (shift_slow, capture_fast and so on) stand beside the functional slow and fast, and their constraints hold
+  # scan_en and test_mode by case analysis, as sign-off does. The repair stages time func and shift; capture
+  # is timed only where a stage lists it, so that the base layout is repaired as before.
+  set test_modes [lsearch -all -inline -not -exact $::modes func]
+  if {![llength $test_modes] || ![info exists ::clock_tree_built]} {
     return
   }
-  if {"shift_[lindex $::corners 0]" ni [lmap scene [sta::scenes] {$scene name}]} {
-    set_mode shift
-    foreach corner $::corners {
-      set libraries [list sg13g2_stdcell_[dict get $::cell_corner $corner]]
-      foreach master $::macro_masters {
-        lappend libraries ${master}_[dict get $::macro_corner $corner]
+  foreach mode $test_modes {
+    if {"${mode}_[lindex $::corners 0]" ni [lmap scene [sta::scenes] {$scene name}]} {
+      set_mode $mode
+      foreach corner $::corners {
+        set libraries [list sg13g2_stdcell_[dict get $::cell_corner $corner]]
+        foreach master $::macro_masters {
+          lappend libraries ${master}_[dict get $::macro_corner $corner]
+        }
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
       }
-      define_scene shift_$corner -mode shift -liberty $libraries
     }
-  }
-  foreach sdc [split $::env(SHIFT_SDC_FILES)] {
-    read_sdc -mode shift $sdc
+    foreach sdc [split $::env([string toupper $mode]_SDC_FILES)] {
+      read_sdc -mode $mode $sdc
+    }
   }
   set_mode func
 }
@@ -73,7 +77,7 @@ proc read_corner_parasitics {spef} {
     close $out
     foreach scene [sta::scenes] {
       set name [$scene name]
-      if {$name eq $corner || $name eq "shift_$corner"} {
+      if {$name eq $corner || [string match *_$corner $name]} {
         read_spef -corner $name $scaled
       }
     }
