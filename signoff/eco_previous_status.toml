@@ -26,21 +26,49 @@ sdc = ["constraints/func/tambourin.sdc"]
 name = "shift"
 sdc = ["constraints/shift/tambourin.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture/tambourin.sdc"]
+
+# the standard cells' and SRAMs' Liberty of the installed kit, which synthesis and every layout stage read;
+# the command's default for the cells is the open flow platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# capture pulses at the shift rate: 3% setup uncertainty of the 50 ns period
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
 # port budgets and crossing schemes as in the release configuration, signoff/tambourin.toml
 [[timing.port]]
 name = "beam_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "cable_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "reg_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 27.5]
 output_ns = [0.0, 27.5]
 
@@ -48,7 +76,7 @@ output_ns = [0.0, 27.5]
 
 [[timing.port]]
 name = "*_rst_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 
 # scan ports against their chain's clock
@@ -61,7 +89,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -123,7 +151,7 @@ reason = "each reset pin clears its own domain's synchronizer and the partners' 
 [[crossing]]
 scheme = "other"
 from = ["cclk_rst_n", "sclk_rst_n", "lclk_rst_n", "pclk_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, and the pins are timed against each clock for recovery and removal"
 
 # planted faults for the restart run's checks
@@ -131,11 +159,14 @@ reason = "test_mode bypasses the reset synchronizers, and the pins are timed aga
 [decks]
 extra_rules = false
 
+# the kit's SRAM views, as the flow reads them; the command's default for the ensemble SRAM is the platform's copy
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
