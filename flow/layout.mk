@@ -113,8 +113,13 @@ final_timing: $(LAYOUT_DIR)/reports/final_slack.tsv
 gds: $(LAYOUT_DIR)/final.gds
 route: finish final_timing gds check_clocks check_routed
 
-placement_picture: $(LAYOUT_DIR)/5_detail_place.odb flow/picture.tcl
-	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+# macros, rows, cells, spare clusters, the sample region and the pins, each in its own colour
+PICTURE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+placement_picture: $(LAYOUT_DIR)/5_detail_place.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py --def $(LAYOUT_DIR)/5_detail_place.def --plan $(LAYOUT_DIR)/floorplan_plan.tcl \
+	  --lef $(PICTURE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --lef $(PICTURE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef --out runs/placement.png
 
 check_floorplan: $(LAYOUT_DIR)/5_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_DIR)/5_detail_place.def
