@@ -276,14 +276,17 @@ Test pins and scan chains
    * - Pin
      - Functional
      - Shift
+     - Capture
      - Effect of 1
    * - ``test_mode``
      - 0
+     - 1
      - 1
      - root clock gates open, reset synchronizers bypassed
    * - ``scan_en``
      - 0
      - 1
+     - 0
      - every scan flop takes its scan input, register clock gates open
 
 Both pins are static. The sign-off constraints take them as constants, and the layout bounds their paths to 7.843 ns, so a change settles within one shift period. ``scan_en`` reaches every scan flop through a buffer tree. In functional use ``scan_in`` can be tied and ``scan_out`` is not defined.
@@ -332,7 +335,68 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
 
 A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
-Capture (``test_mode`` 1 and ``scan_en`` 0) is not a timed mode of its own. It uses the functional paths, which are timed at functional periods no longer than the shift period, and the reset bypass, which is timed in shift mode. Paths between domains are timed only as bounded crossings, so a capture pulse should be given to one domain at a time.
+Capture
+^^^^^^^
+
+A pattern is loaded and unloaded in shift mode and captured with ``scan_en`` at 0. ``test_mode`` stays at 1 for the whole test, so the root clock gates stay open and every reset pin reaches its domain's registers through the bypass. The register clock gates follow their functional enables in capture, so the gated registers capture only where the pattern enables them.
+
+.. list-table:: Capture protocol
+   :header-rows: 1
+
+   * - Signal
+     - During capture
+   * - ``test_mode``
+     - 1
+   * - ``scan_en``
+     - 0, lowered at least one shift period (50 ns) before the capture edge and raised after it
+   * - ``stop_*_req``
+     - 0
+   * - ``*_rst_n``
+     - 1, or driven from the tester in step with the domain's clock with the shift budgets of Port budgets
+   * - clock of the domain under capture
+     - one rising edge, at least 50 ns after the last shift edge or the previous capture edge
+   * - the other three clocks
+     - held low
+   * - ``beam_*``, ``cable_*``, ``reg_*`` inputs
+     - driven with the shift budgets of Port budgets, against their own domain's clock
+
+One capture cycle pulses one domain's clock. A path from another domain was launched at least one shift period earlier, by the last shift edge or by that domain's own capture edge, so it has settled within its functional crossing bound, at most 25 ns in the block's constraints, and no hold check applies between domains. Several domains may be captured in one pattern, one after the other and 50 ns apart, and the pattern generator must then take each domain's captured values as the launch values of the next. The SRAMs are black boxes to the pattern generator. Shifting reads and writes them at random, so their read data must be masked in capture unless the pattern initializes the macro.
+
+Capture is a timed mode of the sign-off constraints (``constraints/capture``), at 50 ns with 1.5 ns of setup uncertainty and 50 ps of hold uncertainty and the 5% on-chip variation of the other modes. The crossings keep their functional bounds and the ensemble SRAM read is a single-cycle path, because shifting leaves the wrapper's read enable at any value.
+
+.. list-table:: Capture mode, worst slack on layout run ``l16`` (sign-off run ``cap1``, kit Liberty)
+   :header-rows: 1
+
+   * - Check
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Worst endpoint
+   * - setup
+     - 4.389
+     - 6.643
+     - ``u_core_domain.u_tracker.entry[140]`` from the input FIFO
+   * - hold
+     - 0.335
+     - 0.128
+     - ensemble SRAM mask and write enable pins
+   * - recovery
+     - 9.748
+     - 12.705
+     - ``u_input_fifo.read_copy_live`` from ``cclk_rst_n``
+   * - removal
+     - 0.445
+     - 0.163
+     - register and sample clock controllers' reset synchronizers
+   * - output setup
+     - 6.705
+     - 7.431
+     - ``stop_pclk_ack``
+   * - output hold
+     - 0.544
+     - 0.191
+     - ``reg_rdata[3]``
+
+Every check is met at both corners, and the shift figures are the same within 1 ps, because the functional data inputs of the scan flops are timed in shift mode too.
 
 Port budgets
 ------------

@@ -300,7 +300,9 @@ The sustained workload prints ``FIGURE ensemble_cycles N``. N counts core clock 
 Test modes
 ----------
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. The chains of a domain are of equal length within one flop, and the domains share the eight chains so that the longest chain is as short as this allows. No chain ends on a synchronizer's first stage, and the spare flops of the layout are on no chain. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in both modes.
+There are three modes, ``func``, ``shift`` and ``capture``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, every clock runs at 50 ns, and each root clock gate is open through its test enable. Each domain shifts its own chains, so no chain crosses domains and no lockup latch is needed. The chains of a domain are of equal length within one flop, and the domains share the eight chains so that the longest chain is as short as this allows. No chain ends on a synchronizer's first stage, and the spare flops of the layout are on no chain. In ``test_mode`` each reset is taken from its pin by a bypass of its synchronizer, and the reset pins are timed against the 20 MHz clocks, so recovery and removal are checked in every mode.
+
+In ``capture``, ``test_mode`` stays 1 and ``scan_en`` is 0, so every scan flop takes its functional input and each register clock gate follows its functional enable, while the root clock gates stay open. One capture cycle pulses the clock of one domain once, at the shift rate: its edge comes at least 50 ns after the last shift edge or the previous capture edge, and the other three clocks stay low. The stop requests are held low and the reset pins high, or driven in step with the domain's clock as in ``shift``. A path between domains is launched by an edge of another domain at least 50 ns before the capture edge, so it needs only its functional crossing bound and has no hold check. The two-cycle read of the ensemble SRAMs is timed as one cycle of 50 ns in this mode, because shifting leaves their enables at any value.
 
 .. list-table::
    :header-rows: 1

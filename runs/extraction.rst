@@ -167,12 +167,61 @@ Worst slack in functional mode from ``reports/final_slack.tsv`` (finish stage of
 
 The setup endpoint is the same before and after (``u_dispatcher.load_data[6]``). The flow still reads setup 0.08 ns worse than sign-off with the same parasitics, so what remains there is in the timers and not in extraction. Shift mode moved by at most 0.025 ns.
 
+Libraries by step
+-----------------
+
+Every step reads the standard cells' and SRAMs' Liberty of the installed kit (``libs.ref``), and the sign-off configurations name them at every corner. The technology LEF is the open flow platform's copy wherever a DEF is written or read, because its via rules are named as the router names them; synthesis reads the kit's. The platform's cell LEF differs from the kit's only in ``BUSBITCHARS``, and its ensemble SRAM LEF equals the kit's. Extraction after routing uses the kit's OpenRCX rules (``IHP_rcx_patterns.rules``) with the kit's via resistance per cut everywhere.
+
+.. list-table:: Libraries read by each step
+   :header-rows: 1
+
+   * - Step
+     - Standard-cell Liberty
+     - SRAM Liberty
+     - LEF
+     - Parasitics
+   * - synthesis (``tools/synth.tcl``)
+     - kit, slow
+     - kit, slow
+     - kit technology, cells and SRAMs
+     - none
+   * - layout stages (``flow/libraries.tcl``)
+     - kit, slow up to placement, slow and fast from the clock tree on
+     - kit, slow and fast
+     - platform technology, kit cells and SRAMs
+     - platform wire values with the kit's via resistance up to global route, kit rules from detailed route on
+   * - clock check (``flow/check_clocks.tcl``)
+     - kit, one corner a session
+     - kit, one corner a session
+     - as the layout stages
+     - the views' SPEF, kit rules
+   * - hand-off views (``flow/views.mk``)
+     - kit, slow and fast, one a session
+     - kit, slow and fast
+     - as the layout stages
+     - kit rules, capacitance scaled 1.12 and 0.88
+   * - ECO stage (``flow/metal_eco.tcl``, ``flow/eco_timing.tcl``, ``flow/eco_logic.py``)
+     - kit, slow and fast; the spare subset for mapping is cut from the kit's slow file
+     - kit, slow and fast
+     - as the layout stages
+     - kit rules
+   * - power breakdown (``flow/power_breakdown.py``)
+     - the sign-off run's power figures; kit, typical, for pin directions
+     - kit, typical, for pin directions
+     - none
+     - the sign-off run's
+   * - sign-off (``signoff/tambourin.toml`` and both ECO trial configurations)
+     - kit, slow, typical and fast, named under ``[[corner]]``
+     - kit, slow, typical and fast, named under ``[[macro]]``
+     - platform technology and cells, platform ensemble SRAM (equal to the kit's), kit output FIFO SRAM
+     - kit rules, capacitance scaled 1.12 and 0.88
+
 Standard-cell Liberty
 ---------------------
 
-On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns against sign-off's +0.561 ns, and hold +0.129 ns against +0.134 ns, with the same parasitics, and the difference was taken for the timers'. It is the Liberty. Synthesis, the layout stages, the views, the clock check, the ECO stage and the power breakdown read the standard cells' Liberty of the installed kit (``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4), while the sign-off command by default reads the open flow platform's copy (``platforms/ihp-sg13g2/lib``, revision 0.1.3). The two revisions differ in their tables at every corner.
+On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns against sign-off's +0.561 ns, and hold +0.129 ns against +0.134 ns, with the same parasitics. The difference was the Liberty. The flow read the standard cells' Liberty of the installed kit (``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4), while the sign-off command by default read the open flow platform's copy (``platforms/ihp-sg13g2/lib``, revision 0.1.3), whose tables differ at every corner. For the ensemble SRAM the command's default was the platform's copy too, which differs from the kit's only in the unit string of one pin's capacitance limit.
 
-``make liberty-probe`` (``flow/liberty_probe.tcl``) times the final layout in the router with the views' parasitics and the sign-off constraints of the functional mode, one corner a session, with either Liberty. The configuration ``signoff/kit_liberty.toml`` is the release one with a ``[[corner]]`` entry for each corner that names the kit's Liberty; runs ``kit_liberty17`` (``--only slack,electrical``) and ``kit_liberty17c`` (``--only clocks``) ran it on the same layout, beside run ``slack17`` (``--only slack``) of the release configuration:
+``make liberty-probe`` (``flow/liberty_probe.tcl``) times the final layout in the router with the views' parasitics and the sign-off constraints of the functional mode, one corner a session, with either Liberty. It stays as the record of the revision difference:
 
 .. list-table:: Worst functional slack on layout ``l16`` (ns)
    :header-rows: 1
@@ -193,12 +242,38 @@ On release 1.3's layout (``l16``) the flow's final timing read setup +0.399 ns a
      - platform, 0.1.3
      - +0.560
      - +0.134
-   * - sign-off (``slack17``, as the release)
+   * - sign-off (``slack17``, release 1.3's configuration)
      - platform, 0.1.3
      - +0.561
      - +0.134
 
-On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns in the flow's final timing with revision 0.1.4, 4.5% more than the 6.463 ns that sign-off's timer gives it with 0.1.3. With the kit's Liberty, sign-off's electrical check passed 19 of 19 items and its clocks check 28 of 28 (``cclk`` mean arrival 2.468 ns, skew 0.200 ns, port skew 0.139 ns), so the block meets its setup bar (+0.30 ns) and its hold bar (+0.092 ns) on both revisions. Run ``kit_liberty17p`` (``--only power,ir,corners,sdc,constrained,exceptions,goals``) with the same configuration passed power (91.431 mW against 90.528 mW on the default Liberty, limit 100 mW), static drop (0.065%, 0.779 mV), corners, SDC, constrained and exceptions. Its goals check ended in an error, because that selection left out the checks that measure two of the goals' figures (``bench_ensemble_cycles`` and ``die_area_um2``), which do not depend on the Liberty; it was not run again. The release is signed off on the command's default Liberty, and the kit's is judged only in the runs above.
+On one Liberty the two timers agree within 2 ps, so the whole gap is the characterization revision. On the flow's worst path (engine 2's ``g_basis[0]`` product bit 14 to ``fit[23]``) the data path takes 6.755 ns with revision 0.1.4, 4.5% more than the 6.463 ns it takes with 0.1.3.
+
+From release 1.4 the sign-off configurations name the kit's Liberty for the cells at every corner and for both SRAMs, so sign-off times the block as it is built. On the same layout the flow's final timing (``reports/final_slack.tsv``) and sign-off run ``cap1`` (``--only timing``) then agree within 1 ps on the worst paths:
+
+.. list-table:: Flow and sign-off on layout ``l16``, kit Liberty (ns)
+   :header-rows: 1
+
+   * - Check
+     - Flow, final timing
+     - Sign-off (``cap1``)
+   * - setup, slow, func
+     - +0.399
+     - +0.39985
+   * - hold, fast, func
+     - +0.129
+     - +0.12848
+   * - setup, slow, capture
+     - +4.389
+     - +4.3891
+   * - hold, fast, capture
+     - +0.129
+     - +0.12848
+   * - removal, fast, capture
+     - +0.163
+     - +0.16313
+
+Both setup paths end at ``u_core_domain.u_engines.g_engine[2].u_engine.fit[23]``, and both hold paths at the write enable of ``g_beam[2].g_macro[1]``'s SRAM. The flow's capture scenes first read no parasitics, because the reader annotated only the functional and shift scenes; capture hold then read -0.614 ns at the output FIFO SRAMs' data pins, where the SRAM's hold time of about 1 ns meets a data path that had no wire delay. Every scene now reads its corner's file.
 
 Open
 ----
