@@ -8,7 +8,7 @@ import sys
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
 SPEF_SCALE = {"slow": "1.12", "fast": "0.88"}
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CLOCKS = ("cclk", "sclk", "lclk", "pclk")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal1"

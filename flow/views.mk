@@ -12,7 +12,7 @@ VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/fi
 VIEWS := $(VIEWS_DIR)/tambourin.gds $(VIEWS_DIR)/tambourin.lef $(VIEWS_DIR)/tambourin.v $(VIEWS_DIR)/tambourin_pg.v \
   $(VIEWS_DIR)/tambourin_slow_1p08V_125C.lib $(VIEWS_DIR)/tambourin_fast_1p32V_m40C.lib \
   $(VIEWS_DIR)/tambourin_slow.spef $(VIEWS_DIR)/tambourin_fast.spef \
-  $(VIEWS_DIR)/tambourin_func.sdc $(VIEWS_DIR)/tambourin_shift.sdc
+  $(VIEWS_DIR)/tambourin_func.sdc $(VIEWS_DIR)/tambourin_shift.sdc $(VIEWS_DIR)/tambourin_capture.sdc
 
 .PHONY: views check_views check_views_test FORCE
 
@@ -136,6 +136,9 @@ $(VIEWS_DIR)/tambourin_func.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard con
 
 $(VIEWS_DIR)/tambourin_shift.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard constraints/func/*.sdc constraints/shift/*.sdc) flow/views_sdc.tcl flow/libraries.tcl
 	$(call views_session,sdc_shift,VIEW_MODE=shift,views_sdc)
+
+$(VIEWS_DIR)/tambourin_capture.sdc: $(VIEWS_DIR)/tambourin_slow.spef $(wildcard constraints/func/*.sdc constraints/shift/*.sdc constraints/capture/*.sdc) flow/views_sdc.tcl flow/libraries.tcl
+	$(call views_session,sdc_capture,VIEW_MODE=capture,views_sdc)
 
 check_views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --views $(VIEWS_DIR) --rtl rtl/tambourin.sv --def $(LAYOUT_DIR)/final.def
