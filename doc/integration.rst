@@ -602,7 +602,7 @@ The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run `
      - ``tambourin_slow.spef``, ``tambourin_fast.spef``
      - one extraction with the kit's via resistance per cut, scaled per corner
    * - Constraints
-     - ``tambourin_func.sdc``, ``tambourin_shift.sdc``
+     - ``tambourin_func.sdc``, ``tambourin_shift.sdc``, ``tambourin_capture.sdc``
      - written from a session that read the mode's constraints on the extracted layout
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
