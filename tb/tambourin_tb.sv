@@ -527,7 +527,9 @@ module tambourin_tb;
     int ticket;
     ticket = beam_tickets++;
     beam_requests.push_back(slot);
-    wait (beam_done > ticket);
+    // Every caller waits on the counter alone, so that all share one event. A wait on an expression
+    // with the caller's own ticket is one more expression that the simulator evaluates at every step.
+    while (beam_done <= ticket) @(beam_done);
   endtask
 
   initial begin
@@ -731,7 +733,7 @@ module tambourin_tb;
     int ticket;
     ticket = register_tickets++;
     register_requests.push_back({write, address, data});
-    wait (register_done > ticket);
+    while (register_done <= ticket) @(register_done);
     rdata = register_result_data[ticket % 64];
     error = register_result_error[ticket % 64];
     acked = register_result_acked[ticket % 64];
