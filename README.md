@@ -67,7 +67,7 @@ Open items:
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
 - The sign-off command times with the open flow platform's copy of the standard cells' Liberty (revision 0.1.3) by default, and the flow with the kit's own (revision 0.1.4), whose cells are slower. The flow's setup figure of +0.399 ns against sign-off's +0.561 ns is all this difference. Sign-off with the kit's Liberty (signoff/kit_liberty.toml) reads setup +0.400 ns and hold +0.128 ns, both above their bars, power 91.431 mW, and passes the electrical, clocks, power, drop, corners, SDC, constrained and exceptions checks (runs `kit_liberty17`, `kit_liberty17c`, `kit_liberty17p`; the last one's goals check erred for figures its selection did not measure), but the release is signed off on the default (runs/extraction.rst). The next release should sign off on the kit's Liberty.
 - The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
-- The testbench runs took 66 s together in run `release15`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors are those of release 1.1; they change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
+- The mutant survivors are those of release 1.1; they change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst). The testbench runs took 66 s together in run `release15`, over the 40 s that the sign-off command advises for gate simulation and mutants, and take 14.5 s since the waits of the bench's drivers were shared (sign-off run `speed1`, runs/bench_speed.rst).
 - Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode. In capture the register clock gates follow their functional enables.
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, repeated testbench patterns, the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
 
