@@ -1,7 +1,7 @@
 Testbench run time
 ==================
 
-The twelve testbench runs took 59 s together in sign-off run ``bench22`` (66 s in release run ``release15``), over the 40 s that the sign-off command advises, because gate simulation and the mutant runs repeat them. They now take 14.5 s in sign-off run ``speed1``, with the same checks, the same stimulus and the same simulated time.
+The twelve testbench runs took 59 s together in sign-off run ``bench22`` (66 s in release run ``release15``), over the 40 s that the sign-off command advises, because gate simulation and the mutant runs repeat them. They now take 14.5 s in sign-off run ``speed1``, with the same checks and simulated time. Only the ``registers`` run moved, by one ``pclk`` period from its register stop on.
 
 Cause
 -----
@@ -14,12 +14,12 @@ The bench was built by hand with the sign-off command's own compile line and eac
      9.82%  Vbench___024root___timing_resume
      9.76%  Vbench___024root___eval_triggers_vec__act__1
 
-The model held 362 wait expressions, and 328 of them were ``register_done > ticket`` and ``beam_done > ticket`` from the register and beam drivers. The simulator expands a task at each call, so every call of ``register_write``, ``register_read`` and ``send_ensemble`` in the file brought its own copy of the wait on its own ticket. Every copy is evaluated at every step of every run, whichever test is running.
+The compiled bench held 362 distinct event controls and wait conditions, and 328 of them were ``register_done > ticket`` and ``beam_done > ticket`` from the register and beam drivers. The simulator expands a task at each call, so every call of ``register_write``, ``register_read`` and ``send_ensemble`` in the file brought its own copy of the wait on its own ticket. Every copy is evaluated at every step of every run, whichever test is running.
 
 Fix
 ---
 
-A caller of either driver now waits on the change of the shared counter and tests its own ticket after each change, so all callers share one expression. The caller still resumes in the time step in which its request completes, and the drivers, the checks and the stimulus are unchanged. The model then holds 36 wait expressions, and the design takes about half of the remaining time (52% in ``config_change``), the wait expressions and resumptions 33%, and the bench's own processes 7%.
+A caller of either driver now waits on the change of the shared counter and tests its own ticket after each change, so all callers share one expression. The caller still resumes in the time step in which its request completes, and the drivers and the checks are unchanged. The compiled bench then holds 36, and the design takes about half of the remaining time (52% in ``config_change``), the wait expressions and resumptions 33%, and the bench's own processes 7%.
 
 Results
 -------
