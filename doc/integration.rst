@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``s16`` (measured)
+.. list-table:: Mean clock arrival, sign-off run ``cap1`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Clock
@@ -151,27 +151,27 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.469
-     - 1.111
+     - 2.468
+     - 1.109
      - 8
      - 0.049
    * - ``sclk``
-     - 1.567
-     - 0.688
+     - 1.566
+     - 0.687
      - 73
-     - 0.074
+     - 0.075
    * - ``lclk``
-     - 1.336
-     - 0.596
+     - 1.335
+     - 0.595
      - 86
      - 0.010
    * - ``pclk``
-     - 1.674
-     - 0.737
+     - 1.673
+     - 0.736
      - 47
-     - 0.016
+     - 0.015
 
-The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in both modes. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
+The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in every mode. On the open flow platform's older Liberty, which sign-off read up to release 1.3 (run ``s16``), each mean was 1 to 2 ps later. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
 Resets
 ------
@@ -454,7 +454,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``s16`` (measured)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``record22`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Ports
@@ -463,36 +463,44 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.352
-     - 0.190
+     - 11.258
+     - 0.164
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.172
-     - 0.313
+     - 8.166
+     - 0.310
    * - ``cable_ready``
      - func
-     - 6.593
-     - 0.317
+     - 6.456
+     - 0.285
    * - register port inputs
      - func
-     - 17.773
-     - 0.176
+     - 17.650
+     - 0.140
    * - register port outputs
      - func
-     - 20.046
-     - 0.194
+     - 20.041
+     - 0.191
    * - ``scan_in``
      - func
-     - 3.093
-     - 0.219
+     - 3.018
+     - 0.170
    * - ``scan_out``
      - func
-     - 2.899
-     - 0.237
+     - 2.870
+     - 0.232
    * - reset pins
-     - shift
-     - 9.801
-     - 0.195
+     - shift and capture
+     - 9.748
+     - 0.163
+   * - ``scan_in``
+     - shift and capture
+     - 34.818
+     - 0.170
+   * - ``scan_out``
+     - shift and capture
+     - 34.938
+     - 0.232
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -528,13 +536,13 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``s16`` (measured)
+.. list-table:: Supply, sign-off run ``record22`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 90.5 mW (about 75 mA)
+     - 91.4 mW (about 76 mA)
 
 .. list-table:: Static drop, sign-off run ``s16`` (measured)
    :header-rows: 1
@@ -635,7 +643,7 @@ Timing views
 
 The views describe the functional mode. ``test_mode`` and ``scan_en`` are held at 0 there and carry no arcs. They are written from the functional constraints without ``set_driving_cell``, so that no driving buffer on the clock pins is counted into the arcs. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow corner's minimum period. The clock pins carry the tree delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The views are characterized with the standard cells' Liberty of the installed kit (revision 0.1.4), as are the flow's timing and the clock figures above. The sign-off command, whose power run gives the supply figures of these notes, times with the open flow platform's copy (revision 0.1.3) by default, whose cells are faster: the block's setup slack reads +0.561 ns there and +0.400 ns with the kit's Liberty, and hold +0.134 and +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
+The views are characterized with the standard cells' and SRAMs' Liberty of the installed kit (revision 0.1.4 of the cells), as are the flow's timing, the clock figures above and, from release 1.4, every sign-off figure in these notes. Up to release 1.3 the sign-off command read the open flow platform's older copy (revision 0.1.3) by default, whose cells are faster. The block's setup slack read +0.561 ns there against +0.400 ns with the kit's, and hold +0.134 against +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
 
 The views give each pin what the chip must meet at it in functional mode.
 
