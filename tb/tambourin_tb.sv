@@ -2184,6 +2184,47 @@ module tambourin_tb;
     check("core_restart_flag", last_header_status[STATUS_RESTART], $sformatf("header status 0x%04h after a core reset", last_header_status));
   endtask
 
+  // A stopped domain whose request falls for a few of its own cycles and rises again restarts, lowers
+  // its acknowledge and, being idle, stops again and raises it. A one-cycle drop is the narrowest that
+  // the request synchronizer must pass.
+  task automatic stop_request_drops(int domain);
+    int cycles;
+    bit fell;
+    drive_stop(domain, 1);
+    cycles = 0;
+    while (stop_ack_level[domain] !== 1'b1 && cycles < 400) begin
+      wait_edges(domain, 1);
+      cycles++;
+    end
+    check("idle_stop_granted", stop_ack_level[domain] === 1'b1, $sformatf("domain %0d idle and not stopped", domain));
+    wait_edges(domain, 16);
+    for (int width = 1; width <= 3; width++) begin
+      wait_edges(domain, 1);
+      #1;
+      drive_stop(domain, 0);
+      wait_edges(domain, width);
+      #1;
+      drive_stop(domain, 1);
+      fell = 0;
+      cycles = 0;
+      while (cycles < 200 && !(fell && stop_ack_level[domain] === 1'b1)) begin
+        wait_edges(domain, 1);
+        cycles++;
+        if (stop_ack_level[domain] !== 1'b1) fell = 1;
+      end
+      check("stop_taken_again", fell && stop_ack_level[domain] === 1'b1,
+            $sformatf("domain %0d after a request drop of %0d cycles: acknowledge %s", domain, width,
+                      fell ? "fell and stayed low" : "never fell"));
+      wait_edges(domain, 16);
+    end
+    drive_stop(domain, 0);
+    cycles = 0;
+    while (stop_ack_level[domain] === 1'b1 && cycles < 200) begin
+      wait_edges(domain, 1);
+      cycles++;
+    end
+  endtask
+
   task automatic run_sample_stop();
     int firings;
     int wakes_before;
@@ -2255,6 +2296,9 @@ module tambourin_tb;
     wait_matched(4, 200.0);
     $display("ensemble cycles with the sample stop held: %0d", trailer_cclk - last_firing_cclk);
     check("ensemble_cycles_stop_held", trailer_cclk - last_firing_cclk <= FIGURE_LIMIT, $sformatf("%0d cycles", trailer_cclk - last_firing_cclk));
+
+    // request drops while stopped and idle
+    stop_request_drops(SAMPLE);
   endtask
 
   task automatic run_link_stop();
