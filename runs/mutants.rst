@@ -1,0 +1,84 @@
+Mutant survivors
+================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Run ``mut1`` (``signoff run signoff/tambourin.toml --only mutants -j 6`` on commit 468092b, 904 s) caught 26 of 30 and 17 of 20, the counts of every release since 1.0. Mutant 21 was proved equivalent by the command and replaced by mutant 30. Each of the seven survivors was judged against the specification and the interface description at the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Answer
+   * - 0 (all)
+     - ``rtl/dispatcher.sv:100``, ``dispatch_bank == last_bank`` inverted in ``config_clear``
+     - A frame's first gate under the same configuration waits until the engines have drained, and the first gate of a new configuration no longer waits for them. The engine array returns results in dispatch order, and the bank-free rule counts gates per bank, so the records, their order and the commit timing rules are kept. Only the time of a frame moves, which the specification leaves free.
+     - none: the specification fixes no port behaviour that it changes, and a proof is not possible while frame timing moves
+   * - 4 (all)
+     - ``rtl/reset_sync.sv:22``, ``test_mode`` inverted at the synchronizer bypass of the link's stop controller
+     - The controller leaves reset two edges early (two late in ``test_mode``). Its acknowledge also needs the link idle, which after every link reset waits for the output FIFO realignment of 10 to 14 ``lclk`` edges, so ``stop_lclk_ack`` is unchanged.
+     - none: a proof needs both sides of the output FIFO on their two clocks and was not attempted
+   * - 8 (all)
+     - ``rtl/basis_registers.sv:38``, bit 2 of bank 0's ensemble length inverted where it is read
+     - The bit toggles in step with the bank's ring phase and is right at every odd phase. Engines read the length only when they start a gate, at phase 15.
+     - proved equivalent (below)
+   * - 26 (all)
+     - ``rtl/ensemble_memory.sv:39``, ``read_word[2]`` stuck at 0 in the macro select of beam 2's first macro
+     - Every read of beam 2's second macro also reads the first one at the address that it has just read, so the data is unchanged, and the next read or write of the first macro waits one cycle. A gate of beam 2 then loads in about 13 cycles instead of 10, and the shared load sequencer stays below its share of 21 cycles a gate at N = 16 and K = 4, so only load timing moves.
+     - none: the specification fixes no port behaviour that it changes, and a proof is not possible while load timing moves
+   * - 92 (control)
+     - ``rtl/clock_control.sv:103``, the sample domain's stopped state restarts into the quiet window instead of running
+     - After a request that falls for one cycle, the idle sample domain closes its gate again with ``stop_sclk_ack`` low and keeps it low while the request stays high.
+     - caught by the new check of ``sample_stop``
+   * - 95 (control)
+     - ``rtl/output_fifo.sv:402``, ``queue_count == 3'd0`` stuck at 1 in ``drained``
+     - The change shows only while the link discards entries after its own reset and a core reset's frame close is pending. The close then ends one ``lclk`` edge early, while the last discarded entry leaves the queue, with the same frozen write pointer as its answer, so only the realignment moves by one edge.
+     - none: timing only, so no proof
+   * - 99 (control)
+     - ``rtl/register_file.sv:406``, the two-cycle agreement of the sample domain's number skipped
+     - The bits of a partner's number change together in simulation, so the held copy only changes one ``pclk`` cycle earlier. A ``COMMIT`` that meets that cycle can take the number either way, which the order of asynchronous events leaves free. The agreement guards against bits that resolve in different cycles in silicon, which no zero-delay simulation shows.
+     - none: timing only, so no proof
+
+Test for mutant 92
+------------------
+
+At its end, ``sample_stop`` stops the idle sample domain, waits past the quiet window, and then lowers ``stop_sclk_req`` for one, two and three ``sclk`` cycles, each time raising it again one nanosecond after an edge. The specification requires the domain to restart, lower its acknowledge and, being idle with the request high, stop again and raise it. The check ``stop_taken_again`` needs the acknowledge to fall and come back within 200 cycles. It adds about 5 us of simulated time to the run.
+
+The planted fault ``tests/faults/sample_restart_through_quiet.patch`` makes the same change as mutant 92 in the RTL. With the project's Verilator build of the bench, ``sample_stop`` failed with it at seeds 1 to 3 (``domain 1 after a request drop of 1 cycles: acknowledge fell and stayed low``), and without it every run passed at seed 1 and ``sample_stop`` at seeds 1 to 3.
+
+Proof for mutant 8
+------------------
+
+``make mutant-proofs`` proves mutant 8 equivalent on the engine array, the smallest unit that holds the basis registers and every reader of the length, in two parts. The first compares the original basis registers with the mutated ones and allows bit 2 of bank 0's length to differ only while that bank's wrap is low. The second compares two filter engines with equal inputs, of which one sees that bit flipped at will while bank 0's wrap is low, and requires their gate length registers to agree in every cycle. The length reaches nothing else in an engine, so two engines whose registers agree are equal everywhere. Each part is written as an AIG from a start of zeros, with ``rst_n`` free, and ABC's ``dprove`` proves that the two sides never differ. Together they show that every output of the engine array, and so every port, is unchanged. The flow's equivalence checker gave no answer on the whole engine array within its budget (Tools, section Mutant proofs), so Yosys and ABC make this proof. A make rule checks that the length input of ``filter_engine`` still has no reader but the gate's length register before it brings that register out for the second part.
+
+Both parts were proved in under a second each, and each bad case was refuted: the basis registers without the allowed difference fail in the first cycle, and an engine that sees the bit flipped at its wrap fails in the third.
+
+::
+
+    length_bit_basis: proved, expected proved
+    length_bit_basis_bad: refuted, expected refuted
+    length_bit_engine: proved, expected proved
+    length_bit_engine_bad: refuted, expected refuted
+
+Results
+-------
+
+Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutant 92, in 904 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``mut1``
+     - ``mut2``
+     - Release 1.3
+   * - all modules
+     - 26 of 30 (survivors 0, 4, 8, 26)
+     - 26 of 30 (survivors 0, 4, 8, 26)
+     - 26
+   * - control logic
+     - 17 of 20 (survivors 92, 95, 99)
+     - 18 of 20 (survivors 95, 99)
+     - 17
+
+Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although the proof above shows it equivalent. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 4, 95 and 99 were not proved, and the timing changes argued for mutants 0 and 26 were not traced at the cable.
