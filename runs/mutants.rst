@@ -44,7 +44,7 @@ Test for mutant 92
 
 At its end, ``sample_stop`` stops the idle sample domain, waits past the quiet window, and then lowers ``stop_sclk_req`` for one, two and three ``sclk`` cycles, each time raising it again one nanosecond after an edge. The specification requires the domain to restart, lower its acknowledge and, being idle with the request high, stop again and raise it. The check ``stop_taken_again`` needs the acknowledge to fall and come back within 200 cycles. It adds 2.5 us of simulated time to the run.
 
-The planted fault ``tests/faults/sample_restart_through_quiet.patch`` makes the same change as mutant 92 in the RTL. With the project's Verilator build of the bench, ``sample_stop`` failed with it at seeds 1 to 3 (``domain 1 after a request drop of 1 cycles: acknowledge fell and stayed low``), and without it every run passed at seed 1 and ``sample_stop`` at seeds 1 to 3. The four-state simulator, with the RTL's assertions and the FIFO checks live, gives the same verdicts for ``sample_stop`` with and without the fault. Sign-off run ``bench2`` (``--only bench -j 6`` on commit 7b7ebb9) passed 18 of 18 items, with the runs at 77 s in all on a loaded machine (66 s in ``release15``). The new check lengthens ``sample_stop`` from 1,296.2 to 1,298.7 us of simulated time at seed 1.
+The planted fault ``tests/faults/sample_restart_through_quiet.patch`` makes the same change as mutant 92 in the RTL. With the bench built in Verilator outside the sign-off command, ``sample_stop`` failed with it at seeds 1 to 3 (``domain 1 after a request drop of 1 cycles: acknowledge fell and stayed low``), and without it every run passed at seed 1 and ``sample_stop`` at seeds 1 to 3. The four-state simulator, with the RTL's assertions and the FIFO checks live, gives the same verdicts for ``sample_stop`` with and without the fault. Sign-off run ``bench2`` (``--only bench -j 6`` on commit 7b7ebb9) passed 18 of 18 items, with the runs at 77 s in all on a loaded machine (66 s in ``release15``). The new check lengthens ``sample_stop`` from 1,296.2 to 1,298.7 us of simulated time at seed 1.
 
 Proof for mutant 8
 ------------------
