@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/metal_eco.mk
 include tests/checks.mk
 include tests/power/power.mk
+include tests/mutants/mutants.mk
 
 synth: $(SYNTH_NETLIST)
 
