@@ -542,4 +542,9 @@ module output_fifo (
 
   assign read_idle = link_aligned & ~core_reset_pending & ~link_closing & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
 
+  // no write lands on an unread entry, and no fetch passes the written entries
+  write_within_depth: assert property (@(posedge write_clk) disable iff (!write_rst_n) write_fire |-> ((write_binary - read_copy_binary) < 11'd1024));
+  fetch_behind_write: assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    fetch_start |-> ((write_copy_binary - fetch_address) != 11'd0 && (write_copy_binary - fetch_address) <= 11'd1024));
+
 endmodule

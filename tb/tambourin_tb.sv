@@ -212,9 +212,7 @@ module tambourin_tb;
   int reset_count [4] = '{0, 0, 0, 0};
   bit abort_on_sample_reset = 1;
   bit sample_abort = 0;
-  real last_core_reset_time = -1.0;
   real frame_start_time = 0.0;
-  real previous_frame_start = -1.0;
   longint release_cycle [4];
 
   typedef struct {
@@ -257,7 +255,12 @@ module tambourin_tb;
     if (!level) begin
       reset_count[domain]++;
       if (domain == SAMPLE && abort_on_sample_reset) sample_abort = 1;
-      if (domain == CORE) last_core_reset_time = $realtime;
+      if (domain == CORE) begin
+        restart_due = 1;
+        restart_lenient = 0;
+        core_reset_since_header = 1;
+      end
+      if (domain == LINK) link_resets_since_header++;
       if (domain == REGISTER) register_reset_model();
     end else begin
       case (domain)
@@ -410,7 +413,7 @@ module tambourin_tb;
     foreach (reset_log[i]) begin
       case (reset_log[i].domain)
         SAMPLE: finish = ensemble_sent_time.exists(serial) ? ensemble_sent_time[serial] : $realtime;
-        CORE, LINK: finish = ensemble_done_time.exists(serial) ? ensemble_done_time[serial] : $realtime;
+        CORE: finish = ensemble_done_time.exists(serial) ? ensemble_done_time[serial] : $realtime;
         default: continue;
       endcase
       if (reset_log[i].asserted <= finish && (reset_log[i].released < 0.0 || reset_log[i].released >= ensemble_start_time[serial]))
@@ -427,10 +430,25 @@ module tambourin_tb;
     return domains;
   endfunction
 
+  // A link reset loses only the frames that the next header counts, so a loss that no core or sample reset
+  // met takes one of those counted frames.
+  int link_credit = 0;
+
   function automatic void explain_loss(int serial);
+    string link_note;
     ensemble_done_time[serial] = $realtime;
+    if (resets_met(serial) == 0 && link_credit > 0) begin
+      link_credit--;
+      pass("loss_explained");
+      return;
+    end
+    link_note = "";
+    foreach (reset_log[i])
+      if (reset_log[i].domain == LINK && reset_log[i].asserted >= ensemble_start_time[serial])
+        link_note = $sformatf(", though a link reset at %0.1f ns fell in its flight", reset_log[i].asserted);
     check("loss_explained", resets_met(serial) != 0,
-          $sformatf("ensemble %0d (started at %0.1f ns) has no frame, and no reset met it in flight", serial, ensemble_start_time[serial]));
+          $sformatf("ensemble %0d (started at %0.1f ns) has no frame, no core or sample reset met it, and no header counts it lost%s",
+                    serial, ensemble_start_time[serial], link_note));
   endfunction
 
   // A frame with no checkable record is given to the newest ensemble that started before the frame did,
@@ -883,7 +901,11 @@ module tambourin_tb;
     if (!startup_done) return;
     if (in_reset[LINK]) begin
       if (cable_valid === 1'b1) fail("reset_port_closed", "cable_valid high in link reset");
-      if (frame_words.size() > 0) frames_cut++;
+      if (frame_words.size() > 0) begin
+        frames_cut++;
+        cut_words = frame_words;
+        if (frame_words.size() >= 4) header_frame_cut = 1;
+      end
       frame_words.delete();
       hold_pending = 0;
       return;
@@ -917,6 +939,64 @@ module tambourin_tb;
   endfunction
 
   logic [15:0] last_frame [FRAME_WORDS];
+  logic [15:0] cut_words [$];
+
+  // header model, judged as the status word arrives: bits 7 and 6 are known only at the final status, the
+  // restart flag marks the first frame opened after a core reset, and frames lost need a link reset
+  bit restart_due = 1;
+  bit restart_lenient = 0;
+  bit restart_missing = 0;
+  bit core_reset_since_header = 0;
+  bit header_frame_cut = 0;
+  int link_resets_since_header = 0;
+  int previous_header_count = -1;
+  bit realign_watch = 0;
+  int realign_count = -1;
+
+  function automatic void header_arrived();
+    logic [15:0] count_word;
+    logic [15:0] status;
+    int lost;
+    count_word = frame_words[1];
+    status = frame_words[3];
+    lost = int'(status[15:8]);
+    check("header_zero_bits", status[STATUS_SATURATION:STATUS_OVERRUN] == 2'b00, $sformatf("header status 0x%04h", status));
+    check("header_lost", lost <= 2 * link_resets_since_header,
+          $sformatf("header counts %0d lost frames after %0d link resets", lost, link_resets_since_header));
+    // a frame cut after its header is among the lost ones
+    if (previous_header_count >= 0 && !core_reset_since_header)
+      check("ensemble_count", count_word == 16'(previous_header_count + (header_frame_cut ? 0 : 1) + lost),
+            $sformatf("count %0d after %0d with %0d lost, previous frame cut %0d", count_word, previous_header_count, lost, header_frame_cut));
+
+    // A frame opened before a core reset can reach the cable after it, closed early, and the flagged frame
+    // can itself be lost on the link, so a missing flag is judged at the trailer or forgiven by a lost count.
+    restart_missing = 0;
+    if (status[STATUS_RESTART]) begin
+      check("restart_flag", restart_due || restart_lenient, "restart flag without a core reset");
+      check("restart_count", count_word == 16'h0000, $sformatf("count %0d in the first frame after a core reset", count_word));
+      restart_due = 0;
+      restart_lenient = 0;
+    end else if (restart_due && lost > 0) begin
+      restart_due = 0;
+      restart_lenient = 1;
+    end else if (restart_due) begin
+      restart_missing = 1;
+    end else begin
+      restart_lenient = 0;
+    end
+
+    if (realign_watch) begin
+      check("full_fifo_realign", lost == 1 && count_word == 16'(realign_count + 1),
+            $sformatf("first header after the full FIFO reset: count %0d, %0d lost, cut frame count %0d", count_word, lost, realign_count));
+      realign_watch = 0;
+    end
+
+    link_credit += lost;
+    header_frame_cut = 0;
+    link_resets_since_header = 0;
+    core_reset_since_header = 0;
+    previous_header_count = int'(count_word);
+  endfunction
 
   function automatic void accept_word(logic [15:0] word);
     if (frame_words.size() == 0 && word != SYNC_WORD) begin
@@ -925,6 +1005,7 @@ module tambourin_tb;
     end
     frame_words.push_back(word);
     if (frame_words.size() == 1) frame_start_time = $realtime;
+    if (frame_words.size() == 4) header_arrived();
     if (frame_words.size() == FRAME_WORDS) begin
       trailer_cclk = cclk_count;
       foreach (last_frame[w]) last_frame[w] = frame_words[w];
@@ -936,7 +1017,6 @@ module tambourin_tb;
   // frame checking
   bit vector_mode = 0;
   logic [15:0] vector_frame [FRAME_WORDS];
-  int previous_count = -1;
   logic [15:0] last_header_status;
   logic [15:0] last_final_status;
   int last_config_number;
@@ -1035,6 +1115,11 @@ module tambourin_tb;
   endfunction
 
   function automatic void process_frame();
+    judge_frame();
+    link_credit = 0;
+  endfunction
+
+  function automatic void judge_frame();
     logic [15:0] count_word;
     logic [15:0] config_word;
     logic [15:0] header_status;
@@ -1054,7 +1139,6 @@ module tambourin_tb;
     config_t best_config;
     record_t rec;
     bit strict_now;
-    bit core_reset_between;
 
     frames_seen++;
     check("frame_has_ensemble", frames_seen <= opened_ensembles,
@@ -1084,15 +1168,15 @@ module tambourin_tb;
     check("trailer_count", trailer[14:0] == count_word[14:0], $sformatf("trailer 0x%04h, count 0x%04h", trailer, count_word));
     if (!valid) frames_invalid++;
 
-    // ensemble count continuity, broken only by a core reset since the previous header
-    core_reset_between = last_core_reset_time >= previous_frame_start;
-    if (previous_count >= 0 && !core_reset_between)
-      check("ensemble_count", count_word == 16'(previous_count + 1 + int'(header_status[15:8])),
-            $sformatf("count %0d after %0d with %0d lost", count_word, previous_count, header_status[15:8]));
-    if (header_status[STATUS_RESTART] && frames_seen > 1)
-      check("restart_flag", core_reset_between, "restart flag without a core reset");
-    previous_count = int'(count_word);
-    previous_frame_start = frame_start_time;
+    if (restart_missing) check("restart_flag", !valid, $sformatf("valid frame %0d after a core reset without the restart flag", frames_seen));
+
+    // the final status repeats the header's lost count and flags, and a frame closed early ends with 0x0010
+    if (valid)
+      check("final_status", final_status[15:8] == header_status[15:8] && final_status[5:4] == header_status[5:4]
+            && (final_status[3:0] & header_status[3:0]) == header_status[3:0],
+            $sformatf("header status 0x%04h, final status 0x%04h", header_status, final_status));
+    else
+      check("final_status", final_status == 16'h0010, $sformatf("final status 0x%04h with an invalid trailer", final_status));
 
     // flags carried in the records and the final status
     // records of an incomplete beam are filtered from memory words never written, which are
@@ -1107,6 +1191,10 @@ module tambourin_tb;
     if (valid) begin
       check("status_overrun", final_status[STATUS_OVERRUN] == any_overrun, $sformatf("final status 0x%04h, records overrun %0d", final_status, any_overrun));
       check("status_saturation", final_status[STATUS_SATURATION] === any_saturated, $sformatf("final status 0x%04h, records saturated %0d", final_status, any_saturated));
+      // the restart run never holds the cable past the next ensemble's first firing for a frame it receives
+      if (explain_losses)
+        check("overrun_explained", !final_status[STATUS_OVERRUN] && !any_overrun,
+              $sformatf("frame %0d flagged overrun, final status 0x%04h", frames_seen, final_status));
     end
     if (vector_mode) return;
 
@@ -1816,10 +1904,105 @@ module tambourin_tb;
     domain_busy[domain] = 1;
   endtask
 
+  // The FIFO holds 1,024 entries of two words and a frame is 1,539 entries, so a frame of which at most
+  // 1,030 words have been taken cannot fit. Its trailer would be written within the throughput limit of
+  // its last firing's first sample if there were room, so at that limit the FIFO is full.
+  localparam int FILL_BURST = 64;
+  bit random_resets_done = 0;
+
+  task automatic full_fifo_reset(int target, int firings);
+    longint fill_cycle;
+    longint mark;
+    int delivered;
+    int cycles;
+    int wrong;
+    bit reset_in_flight;
+    bit sample_reset;
+    bit granted;
+    bit found;
+    config_t c;
+
+    // hold the cable early in the target's last firing
+    while (!ensemble_start_time.exists(target)) wait_edges(SAMPLE, 1);
+    wait (firing_in_ensemble == firings - 1 && sample_index_in_firing >= 256);
+    fill_cycle = last_firing_cclk;
+    cable_stall = 1;
+    wait_edges(LINK, 2);
+    delivered = frame_words.size();
+    reset_in_flight = 0;
+    sample_reset = 0;
+    foreach (reset_log[i])
+      if (reset_log[i].released < 0.0 || reset_log[i].released >= ensemble_start_time[target]) begin
+        if (reset_log[i].domain == CORE || reset_log[i].domain == LINK) reset_in_flight = 1;
+        if (reset_log[i].domain == SAMPLE) sample_reset = 1;
+      end
+    check("full_fifo_setup", random_resets_done && !reset_in_flight && delivered + FILL_BURST <= FRAME_WORDS - 2 * OUTPUT_FIFO_ENTRIES,
+          $sformatf("resets done %0d, core or link reset in ensemble %0d %0d, %0d words taken of the frame", random_resets_done, target,
+                    reset_in_flight, delivered));
+    wait (cclk_count >= fill_cycle + FIGURE_LIMIT);
+
+    // a short burst reads entries that a write past full would have overwritten
+    mark = words_taken;
+    cable_stall = 0;
+    wait (words_taken >= mark + FILL_BURST);
+    cable_stall = 1;
+    // the core is past its throughput limit and held only by the FIFO, so it fills the freed entries at once
+    wait_us(2.0);
+
+    // stop the link while full: the held word is taken, at most two words pass, then reset the link alone
+    claim_domain(LINK);
+    mark = words_taken;
+    drive_stop(LINK, 1);
+    wait_edges(LINK, 5);
+    cable_stall = 0;
+    cycles = 0;
+    while (stop_ack_level[LINK] !== 1'b1 && cycles < 100) begin
+      wait_edges(LINK, 1);
+      cycles++;
+    end
+    granted = stop_ack_level[LINK] === 1'b1;
+    cable_stall = 1;
+    wait_edges(LINK, 2);
+    check("full_fifo_stop", granted && words_taken - mark <= 2, $sformatf("stop granted %0d, %0d words taken", granted, words_taken - mark));
+    drive_stop(LINK, 0);
+    cut_words.delete();
+    pulse_reset(LINK);
+    $display("[%0t ns] link reset with the output FIFO full, %0d words of the frame taken", $realtime, cut_words.size());
+    realign_watch = 1;
+    realign_count = (cut_words.size() >= 4) ? int'(cut_words[1]) : -1;
+
+    // the words taken before the reset are the target's, in order
+    found = 0;
+    if (cut_words.size() >= 4) begin
+      for (int h = history.size() - 1; h >= -1 && !found; h--) begin
+        c = (h >= 0) ? history[h] : default_config();
+        if (c.number == cut_words[2][15:8]) found = 1;
+      end
+    end
+    if (found && !sample_reset) begin
+      compute_expected(target % SLOTS, c);
+      wrong = 0;
+      for (int w = 4; w < cut_words.size() && w < FRAME_WORDS - 2; w++) begin
+        record_t r;
+        r = expected[(w - 4) / 6];
+        if (cut_words[w] !== r[95 - 16 * ((w - 4) % 6) -: 16]) wrong++;
+      end
+      $display("cut frame compared over %0d record words", cut_words.size() - 4);
+      check("full_fifo_prefix", cut_words.size() >= delivered + FILL_BURST && wrong == 0,
+            $sformatf("%0d of the %0d record words of the cut frame differ from ensemble %0d", wrong, cut_words.size() - 4, target));
+    end else begin
+      check("full_fifo_prefix", found, $sformatf("cut frame of %0d words has no known configuration", cut_words.size()));
+    end
+    wait_edges(LINK, 2);
+    cable_stall = 0;
+    domain_busy[LINK] = 0;
+  endtask
+
   task automatic run_restart();
     int firings;
     int resets_before [4];
     int order [$];
+    int first_serial;
     longint start_cycle;
     real start_time;
     watchdog_us = 1000.0;
@@ -1832,19 +2015,21 @@ module tambourin_tb;
     explain_losses = 1;
     resets_alone = 1;
     foreach (resets_before[d]) resets_before[d] = reset_count[d];
-    for (int d = 0; d < 4; d++) repeat (5) order.push_back(d);
+    // the fifth link reset is the one with the output FIFO full
+    for (int d = 0; d < 4; d++) repeat ((d == LINK) ? 4 : 5) order.push_back(d);
     order.shuffle();
+    first_serial = ensemble_serial;
     start_cycle = cclk_count;
     start_time = $realtime;
 
-    // three ensembles back to back, the resets drawn over the first two
+    // three ensembles back to back, the drawn resets within the first, the full FIFO in the second
     fork
       for (int e = 0; e < 3; e++) send_ensemble(firings, -1);
       begin
         fork
           begin
             foreach (order[i]) begin
-              random_delay_us(2.0, 8.0);
+              random_delay_us(1.0, 3.0);
               claim_domain(order[i]);
               pulse_reset(order[i]);
               $display("[%0t ns] reset of domain %0d released", $realtime, order[i]);
@@ -1852,7 +2037,9 @@ module tambourin_tb;
               domain_busy[order[i]] = 0;
             end
             $display("resets done at %0.1f us", $realtime / 1000.0);
+            random_resets_done = 1;
           end
+          full_fifo_reset(first_serial + 1, firings);
           begin
             for (int d = 0; d < 4; d++) begin
               fork
