@@ -1971,6 +1971,11 @@ module tambourin_tb;
     realign_watch = 1;
     realign_count = (cut_words.size() >= 4) ? int'(cut_words[1]) : -1;
 
+    // the cut header carries no beam flag that a sample reset does not explain
+    if (cut_words.size() >= 4)
+      check("full_fifo_flags", sample_reset || cut_words[3][3:0] == 4'h0,
+            $sformatf("cut frame of ensemble %0d: header status 0x%04h with no sample reset in its flight", target, cut_words[3]));
+
     // the words taken before the reset are the target's, in order
     found = 0;
     if (cut_words.size() >= 4) begin
