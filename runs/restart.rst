@@ -8,12 +8,19 @@ Before this change the four domains drew their resets in four parallel loops, so
 Stimulus
 --------
 
-The twenty resets (five for each domain) are shuffled and drawn one at a time by a single process, 2 to 8 us apart, so they end within the first two ensembles. Each reset has the specification's minimum length, and a register reset is followed by a new commit of the same configuration. Stops stay in four parallel loops. Each loop places one stop at a random point of every 18 us of traffic, so the last frame on the cable meets stops too. A stop is held for 0.3 to 1.5 us, or 0.3 to 0.8 us in the sample domain, whose beam input is held during the stop. A stop and a reset of the same domain never meet, so each reset starts from a running domain. ``cable_ready`` is high 90% of the time and the beam input pauses at random until the last stop has ended.
+Nineteen resets (five for each domain but the link, which has four) are shuffled and drawn one at a time by a single process, 1 to 3 us apart, so that they end within the first ensemble. Each reset has the specification's minimum length, and a register reset is followed by a new commit of the same configuration. The fifth link reset is the one with the output FIFO full, in the second ensemble (below). Stops stay in four parallel loops. Each loop places one stop at a random point of every 18 us of traffic, so the last frame on the cable meets stops too. A stop is held for 0.3 to 1.5 us, or 0.3 to 0.8 us in the sample domain, whose beam input is held during the stop. A stop and a reset of the same domain never meet, so each reset starts from a running domain. ``cable_ready`` is high 90% of the time and the beam input pauses at random until the last stop has ended.
+
+Full output FIFO
+^^^^^^^^^^^^^^^^
+
+The output FIFO holds 1,024 entries of two cable words, and a frame is 1,539 entries (3,078 words). A frame of which at most 1,030 words have been taken at the cable therefore cannot fit. Its trailer would be written by the throughput limit (12,750 core cycles from the first sample of the ensemble's last firing) if the FIFO had room, so by that time the FIFO is full. The run holds ``cable_ready`` low from sample 256 of the second ensemble's last firing, when about 200 words of its frame have been taken, and waits for that limit. It then takes a burst of 64 words, which come from entries that a write past full would have overwritten, and holds the cable again for 2 us, in which the core refills the 32 freed entries, because it is past its limit and held only by the FIFO. The link is then stopped (the held word is taken and at most two words pass, so the FIFO is short of full by one entry at most) and reset alone with the stop released.
+
+The reset flushes the FIFO, drops the frame in flight and discards the rest of it as the core writes it. The third ensemble's frame cannot be opened before the second one's trailer is written, so the next header must count exactly one lost frame.
 
 Checks
 ------
 
-An ensemble is in flight in the sample domain from its first sample until its last one has been sent. It is in flight in the core and link domains from its first sample until its frame is taken at the cable or given up. Every reset is logged with its domain, start and release, and a reset meets an ensemble when the two intervals overlap. A register reset meets no ensemble, because the configuration copies in the other domains are kept.
+An ensemble is in flight in the sample domain from its first sample until its last one has been sent. It is in flight in the core from its first sample until its frame is taken at the cable or given up. Every reset is logged with its domain, start and release, and a sample or core reset meets an ensemble when the two intervals overlap. A register reset meets no ensemble, because the configuration copies in the other domains are kept. A link reset meets none either. It loses only the frames that the core had opened and the link had not finished, and the next header counts them, so each header's lost-frame count explains that many of the losses found at the next complete frame. The core opens a frame when it dispatches the ensemble's first gate, in its last firing, so a link reset earlier in an ensemble's flight cannot have lost it.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +32,23 @@ An ensemble is in flight in the sample domain from its first sample until its la
    * - ``reset_alone_five``
      - a domain is not reset exactly five times
    * - ``exact_unflagged``
-     - an ensemble that met no reset gives a frame that is flagged (invalid trailer, beam incomplete, configuration missing) or holds a record that cannot be checked (overrun)
+     - an ensemble that no sample or core reset met gives a frame that is flagged (invalid trailer, beam incomplete, configuration missing) or holds a record that cannot be checked (overrun)
    * - ``flag_explained``
-     - a flagged frame belongs to an ensemble that no reset met, or to one that missed the reset its flags need (beam incomplete needs a sample reset, an invalid trailer a core reset)
+     - a flagged frame belongs to an ensemble that no sample or core reset met, or to one that missed the reset its flags need (beam incomplete needs a sample reset, an invalid trailer a core reset)
    * - ``loss_explained``
-     - an ensemble gives no frame and no reset met it
+     - an ensemble gives no frame, no sample or core reset met it, and no header's lost-frame count is left for it
+   * - ``overrun_explained``
+     - a frame with a valid trailer carries an overrun flag, which the run never causes in a frame it receives
+   * - ``full_fifo_setup``
+     - a drawn reset is still to come, a core or link reset met the second ensemble, or more than 966 words of its frame were taken when the cable was held, so the FIFO cannot be known to fill
+   * - ``full_fifo_stop``
+     - the link stop is not granted or more than two words pass it
+   * - ``full_fifo_flags``
+     - the header of the cut frame carries a beam-incomplete bit and no sample reset met the ensemble
+   * - ``full_fifo_prefix``
+     - a word taken of the cut frame differs from the second ensemble's frame, or fewer words than the burst were taken
+   * - ``full_fifo_realign``
+     - the first header after the reset does not count exactly one lost frame or does not follow the cut frame's count
    * - ``clean_ensemble``
      - no ensemble came through without a reset, so ``exact_unflagged`` judged nothing
    * - ``restart_within_50000``
@@ -37,15 +56,51 @@ An ensemble is in flight in the sample domain from its first sample until its la
 
 A frame with checkable records is matched to its ensemble by content. A flagged frame without a checkable record is given to the newest pending ensemble that started before the frame's sync word, and the older pending ensembles are then lost.
 
+Every run also judges each header as its status word arrives, and each frame at its trailer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - ``header_zero_bits``
+     - header status bit 7 or 6 is set (overrun and saturation are known only at the final status)
+   * - ``header_lost``
+     - the lost-frame count exceeds two for each link reset since the previous header
+   * - ``ensemble_count``
+     - with no core reset since the previous header, the count is not the previous count plus the lost frames, plus one unless the previous frame was cut after its header
+   * - ``restart_flag``
+     - the restart flag is set with no core reset since the last flagged header, or a frame with a valid trailer lacks it after a core reset (a frame opened before the reset and closed early lacks it, and a lost-frame count forgives a missing flag once)
+   * - ``restart_count``
+     - a header with the restart flag has a count other than 0
+   * - ``final_status``
+     - a valid frame's final status differs from its header in the lost count or bits 5 and 4, or drops a beam-incomplete bit of the header, or a frame closed early does not end with 0x0010
+
 FIFO checks
 ^^^^^^^^^^^
 
-The sign-off bench may not reach inside the design, so the checks at the FIFOs are bound to the RTL modules in a file of their own (``tb/fifo_checks.sv``), which raises an error on a violation. It needs the RTL's hierarchy, so it runs in the four-state simulator only. Each FIFO has an order check that keeps the entries written and not yet read. A write must not land on an unread entry, and a read must take the oldest one. The input FIFO compares the data as well, and the output FIFO is watched at the macro enables and addresses. A side that adopts the far side's pointer after its reset gives up the entries that the specification says it gives up. The drop check fails when the sample path completes an entry while the input FIFO is full. The ``stall`` and ``reset_transfer`` runs fill the input FIFO on purpose, so the drop check judges the ``restart`` run alone.
+The three FIFO rules are checked in three places. In the four-state simulator, ``tb/fifo_checks.sv`` is bound to the RTL modules, as before: an order check for each FIFO, with the input FIFO's data compared, and a drop check that fails when the sample path completes an entry while the input FIFO is full, for the ``restart`` run alone, because the ``stall`` and ``reset_transfer`` runs fill the input FIFO on purpose. In the sign-off bench's RTL runs, two assertions in the output FIFO fail a run: a write with 1,024 entries unread (``write_within_depth``) and a fetch at or past the copy of the write pointer (``fetch_behind_write``). The drop rule has no RTL assertion, because the RTL cannot tell a drop that a run causes on purpose from a fault. On netlists and in the mutant runs, which hold no assertion, only the port checks of the ``restart`` run stand in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Internal check
+     - Consequence at the ports
+     - Port check in ``restart``
+   * - input FIFO drop
+     - a beam-incomplete flag with no sample reset, or a record filtered from a stale memory word
+     - ``flag_explained``, ``exact_unflagged``, ``full_fifo_flags``, and the record comparison of every matched frame
+   * - output FIFO write when full
+     - an overwritten entry, taken as a wrong or repeated pair of words
+     - ``full_fifo_prefix`` over the burst after the FIFO filled, ``frame_sync`` and the record comparison
+   * - output FIFO read when empty
+     - a stale entry taken ahead of its write, a wrong word or a count gap
+     - the record comparison, ``frame_sync``, ``ensemble_count``, ``header_lost``, ``loss_explained``
 
 Planted faults
 --------------
 
-Three faults are entries of the sign-off configuration, with their patches in ``tests/faults``, and the sign-off check of them passed (3 of 3 items, 736 s). Each one rebuilds the bench and reruns every run, about six minutes, so no more were added there. The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench, because the FIFO checks are not part of the sign-off bench.
+The faults below marked with a sign-off item fail that run of the sign-off bench at its seed, in a build made by hand with the sign-off command's Verilator line on a copy of the sources patched with ``patch -p1``. The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench.
 
 .. list-table::
    :header-rows: 1
@@ -53,37 +108,57 @@ Three faults are entries of the sign-off configuration, with their patches in ``
    * - Fault
      - Caught by
      - Output
-   * - Resets drawn in pairs (``overlapping_resets.patch``)
+   * - Resets drawn in pairs (``overlapping_resets.patch``, ``bench:run/test=restart``)
      - ``resets_alone``
-     - ``FAIL resets_alone: reset of domain 3 asserted with 1 other domains in reset``
-   * - A link stop request drops the next output FIFO entry (``link_stop_drops_entry.patch``)
+     - ``FAIL resets_alone: reset of domain 1 asserted with 1 other domains in reset``
+   * - A link stop request drops the next output FIFO entry (``link_stop_drops_entry.patch``, ``bench:run/test=restart``)
      - ``loss_explained``
-     - ``FAIL loss_explained: ensemble 2 (started at 241634.9 ns) has no frame, and no reset met it in flight``
-   * - Beam 0 of gate 100 flagged incomplete in every ensemble (``beam_flag_without_reset.patch``)
-     - ``exact_unflagged``, ``clean_ensemble``
-     - ``FAIL exact_unflagged: ensemble 1 met no reset: trailer 0x8000, status 0x0011/0x0011, 384 records checked``
+     - ``FAIL loss_explained: ensemble 2 (started at 237359.9 ns) has no frame, no core or sample reset met it, and no header counts it lost, though a link reset at 287438.0 ns fell in its flight``
+   * - Beam 0 of gate 100 flagged incomplete in every ensemble (``beam_flag_without_reset.patch``, ``bench:run/test=restart``)
+     - ``full_fifo_flags``, ``exact_unflagged``, ``clean_ensemble``
+     - ``FAIL exact_unflagged: ensemble 2 met no reset: trailer 0x8001, status 0x0101/0x0101, 384 records checked``
+   * - Output FIFO full only at 1,032 entries (``output_fifo_write_past_full.patch``, ``bench:run/test=restart``)
+     - ``write_within_depth`` in the sign-off bench, ``full_fifo_prefix`` without assertions
+     - ``%Error: output_fifo.sv:546: Assertion failed in tambourin_tb.dut.u_output_fifo.write_within_depth`` at 247.3 us, and ``FAIL full_fifo_prefix: 48 of the 212 record words of the cut frame differ from ensemble 1`` (four-state)
+   * - Link fetch one entry past the write pointer (``output_fifo_read_past_write.patch``, ``bench:run/test=restart``)
+     - ``fetch_behind_write`` in the sign-off bench, ``frame_sync`` and ``watchdog`` without assertions
+     - ``%Error: output_fifo.sv:547: Assertion failed in tambourin_tb.dut.u_output_fifo.fetch_behind_write`` at 0.6 us
+   * - A dropped input FIFO entry flags no beam (``sample_drop_unflagged.patch``, ``bench:run/test=stall``)
+     - the record comparison of the ``stall`` run, which fills the input FIFO; ``restart`` passes, because it drops nothing
+     - ``FAIL frame_records: frame 3 (configuration word 0x0110, status 0x0000, trailer 0x8002): 308 wrong records, first gate 10 beam 0 ...``
+   * - Input FIFO of one entry, with no core wake for a write (``input_fifo_one_entry.patch``)
+     - ``full_fifo_flags``, input FIFO drop check (four-state)
+     - ``FAIL full_fifo_flags: cut frame of ensemble 1: header status 0x001f with no sample reset in its flight``
+   * - A link reset during a frame drops the next frame the core opens, uncounted (``early_link_reset_drops_ensemble.patch``, ``bench:run/test=restart``)
+     - ``loss_explained``
+     - ``FAIL loss_explained: ensemble 2 (started at 237359.9 ns) has no frame, no core or sample reset met it, and no header counts it lost, though a link reset at 287438.0 ns fell in its flight``
+   * - Header status bit 6 set after a frame with a non-zero final status (metal-only trial ``previous_status``)
+     - ``header_zero_bits``
+     - ``FAIL header_zero_bits: header status 0x0140`` in ``restart``, and the same check fails eight other runs (every run with more than one frame). ``workload``, ``vectors`` and ``full_scale`` pass, because they see one frame.
+   * - The restart flag is never cleared (``restart_flag_kept.patch``)
+     - ``restart_flag``, ``restart_count``
+     - RESULT_FLAG
+   * - The final status leaves out the lost-frame count (``final_status_without_lost.patch``)
+     - ``final_status``
+     - RESULT_FINAL
+   * - Each frame lost on the link counted twice (``lost_count_doubled.patch``)
+     - ``ensemble_count``, ``full_fifo_realign``
+     - RESULT_LOST
    * - A tag matching the second basis bank is taken as missing
      - ``flag_explained``
      - ``FAIL flag_explained: flagged frame 2 of ensemble 2 needs resets of domains 0b0000, and met 0b0000``
    * - The link domain is reset four times
      - ``reset_alone_five``
      - ``FAIL reset_alone_five: domain 2 reset 4 times``
-   * - Input FIFO of one entry, with no core wake for a write
-     - input FIFO drop check
-     - ``input FIFO drop: an entry completed with the input FIFO full was dropped``
-   * - Output FIFO full only at 1,032 entries (``stall`` run)
-     - output FIFO order check
-     - ``output FIFO write when full: entry 4 written with 1024 entries unread``
-   * - Link fetch one entry ahead of the write pointer
-     - output FIFO order check
-     - ``output FIFO read when empty: entry 0 read with 0 entries unread``
 
-The one-entry input FIFO dropped entries at six of the seeds 1 to 7. Without the FIFO checks the run failed at four of them (``flag_explained`` on a frame flagged beam incomplete) and passed at seeds 2 and 4, where the drops fell in ensembles that a sample reset also met.
+The one-entry input FIFO drops entries at every seed, and the four-state drop check fails on it. In the sign-off build the ``restart`` run fails at seeds 2 to 5 and 7 to 10 on the header of the frame cut with the output FIFO full, and passes at seeds 1 and 6, where no drop fell in the second ensemble before its frame opened. The drops then lie in the first ensemble, which a sample reset met, or in the second after its header, where the cut hides them. It is therefore not an entry of the sign-off configuration, and a drop is caught at the ports only where it raises a flag or leaves a wrong record in a frame that is compared.
+
+In the old run the ensemble lost to the early link reset would have been forgiven, because a link reset was taken to meet an ensemble from its first sample. The reset at 287.4 us falls in the third ensemble's first firing, before its frame can open.
 
 Results
 -------
 
-The sign-off bench (``signoff run --only bench``) passes the ``restart`` run on the RTL of commit 9cc304c. The four-state run of every test (``make bench-assertions``) passes as well, and it still passes with ``tb/fifo_checks.sv`` added to its sources.
+On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off bench's own figures are in RESULT_SIGNOFF.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +166,28 @@ The sign-off bench (``signoff run --only bench``) passes the ``restart`` run on 
    * - Figure
      - Before
      - After
-   * - Core cycles, sign-off bench
-     - 47,967
+   * - Core cycles, sign-off build, seed 1
      - 46,270
-   * - Wall time, sign-off bench
-     - 1.55 s
-     - 1.58 s
-   * - Core cycles, four-state simulator, seeds 1 to 30
+     - 47,546
+   * - Core cycles, sign-off build, seeds 1 to 13
      - not recorded
-     - 45,587 to 46,997
-   * - Overlapping resets
-     - possible
-     - checked, none
-   * - Ensembles judged exactly
-     - the last one only
-     - every ensemble that met no reset
+     - 47,546 to 48,228
+   * - Core cycles, four-state simulator, seed 1
+     - not recorded
+     - 48,099
+   * - Output FIFO full in the run
+     - never
+     - once, before the fifth link reset
+   * - Words of the cut frame compared
+     - none
+     - 262 record words (seed 1)
+   * - Header bits judged
+     - 3 to 0, 4 (one way), 5, 15 to 8
+     - all, as the status word arrives
 
-In most seeds the first ensemble, and often the second, is lost to a core or link reset, and the third comes through exact. That is the cost of fitting 20 resets into two ensembles and keeping the run under 50,000 cycles.
+The run is about 1,300 core cycles longer, because the third ensemble's frame reaches the cable only after the link has discarded the rest of the second one. The link reset comes at the throughput limit of the second ensemble's last firing, 287.5 us at seed 1, which is shortly before the third ensemble's last firing starts.
+
+In the sign-off build at seed 1 the drawn resets end at 75.2 us, inside the first ensemble, which they lose. The second ensemble's frame is cut with the FIFO full, and the third comes through exact, so ``exact_unflagged`` judges one ensemble. The checks on the first two ensembles are the header model, the count, the flags, the loss explanation and the words taken before each cut.
 
 Failure at seed 11
 ^^^^^^^^^^^^^^^^^^
@@ -122,8 +202,8 @@ The core did not hold configuration 4 six microseconds after its reset. The comm
 Not checked
 -----------
 
-- The netlist runs (``gatesim``) need a layout and were not run with this testbench.
-- The FIFO checks do not run in the sign-off bench, in mutant runs or on netlists. ``make bench-assertions`` compiles ``tb/fifo_checks.sv`` with every run in the four-state simulator.
-- The output FIFO never fills in the ``restart`` run, so its write-when-full check is exercised by the ``stall`` run only.
-- A reset meets an ensemble in the core and link domains from its first sample, before the core opens its frame, so a loss that an early link reset cannot have caused is still forgiven.
-- Without the FIFO checks, a drop or a corrupted record in an ensemble that a reset also met is not seen, because the frames of such ensembles are not compared.
+- The netlist runs (``gatesim``) need a layout and were not run with this testbench, so the port checks were seen to stand in for the FIFO rules only on RTL, with the assertions either stopping the run (sign-off build) or reported beside it (four-state simulator).
+- The drop rule has no assertion in the RTL. A drop is seen at the ports only when it raises a beam flag or leaves a wrong record in a frame that is compared. The one-entry input FIFO is missed at seeds 1 and 6, and an unflagged drop is caught by ``stall`` but not by ``restart``, which drops nothing.
+- The frame cut with the FIFO full gives up the second ensemble after the words taken, so a fault that shows only late in that ensemble is not seen.
+- Without the FIFO checks, a drop or a corrupted record in an ensemble that a reset also met is not seen, because the frames of such ensembles are not compared beyond their headers.
+- The fullness of the output FIFO rests on the throughput limit, which the specification states for 16 firings and four bases and the run applies to two firings and one basis, as the ``stall`` run does.

@@ -999,7 +999,8 @@ module tambourin_tb;
   endfunction
 
   function automatic void accept_word(logic [15:0] word);
-    if (frame_words.size() == 0 && word != SYNC_WORD) begin
+    // compared in four states, so that an unknown word is never taken as a sync word
+    if (frame_words.size() == 0 && word !== SYNC_WORD) begin
       fail("frame_sync", $sformatf("word 0x%04h where a sync word was due", word));
       return;
     end

@@ -61,12 +61,12 @@ Open items:
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings. The drop was traced to the tree builder's choice of levels: with release 1.3's netlist the deepest root-gated registers sit one buffer higher (0.162 ns), and the spare cells took most registers one level higher again (0.056 ns), in layout runs `l12r`, `l16n` and `l16` (runs/eco.rst). None of the measures at the tree was built, so a later layout that moves placement may lose the margin again. The trunk is the measure to take then.
 - Setup at the slow corner rose from +0.3195 to +0.561 ns on the same path as in releases 1.1 and 1.2 (the dispatcher's staged beam select to its load register), whose slack moves with placement. Hold at the fast corner fell from +0.139 to +0.134 ns, on the write enable path of an ensemble SRAM, above release 1.0's +0.092 ns.
 - The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
-- The locked testbench does not read bits 7 and 6 of a frame header's status word, so it passed trial (b), which changes bit 6. The core domain unit bench reads them and fails on the trial's sources (`make eco-units-previous_status`), but it runs on RTL only, so the patched layout of such a fix is simulated only by the locked testbench.
+- Trial (b), which sets header status bit 6, passed the testbench of release 1.3, which did not read bits 7 and 6. The testbench now models every header bit and fails the trial's sources (runs/restart.rst), but the trial's patched layout has not been simulated with it.
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
 - The sign-off command times with the open flow platform's copy of the standard cells' Liberty (revision 0.1.3) by default, and the flow with the kit's own (revision 0.1.4), whose cells are slower. The flow's setup figure of +0.399 ns against sign-off's +0.561 ns is all this difference. Sign-off with the kit's Liberty (signoff/kit_liberty.toml) reads setup +0.400 ns and hold +0.128 ns, both above their bars, power 91.431 mW, and passes the electrical, clocks, power, drop, corners, SDC, constrained and exceptions checks (runs `kit_liberty17`, `kit_liberty17c`, `kit_liberty17p`; the last one's goals check erred for figures its selection did not measure), but the release is signed off on the default (runs/extraction.rst). The next release should sign off on the kit's Liberty.
-- The FIFO checks (input FIFO drop, output FIFO write when full and read when empty) run only in the four-state simulator, not in the sign-off bench, the mutant runs or on netlists, and the output FIFO never fills in the `restart` run. A core or link reset is taken to meet an ensemble from its first sample, which forgives a loss that an early link reset cannot have caused (runs/restart.rst).
+- The output FIFO's write-when-full and read-when-empty rules are assertions in the RTL, which the sign-off bench evaluates on RTL. On netlists and in the mutant runs only the port checks of the `restart` run stand in, and the input FIFO drop rule is judged at the ports alone (runs/restart.rst). The frame cut with the output FIFO full in `restart` hides what happened to its ensemble after the words taken, so a drop in that ensemble is seen only when it is flagged in its header.
 - The testbench runs took 66 s together in run `release15`, over the 40 s that the sign-off command advises for gate simulation and mutants. The mutant survivors are those of release 1.1; they change timing that the specification leaves free or a value that is never read while wrong (runs/signoff.rst).
 - Scan capture (`test_mode` 1, `scan_en` 0) is not timed in any mode. In capture the register clock gates follow their functional enables.
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, repeated testbench patterns, the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
