@@ -13,7 +13,7 @@ Nineteen resets (five for each domain but the link, which has four) are shuffled
 Full output FIFO
 ^^^^^^^^^^^^^^^^
 
-The output FIFO holds 1,024 entries of two cable words, and a frame is 1,539 entries (3,078 words). A frame of which at most 1,030 words have been taken at the cable therefore cannot fit. Its trailer would be written by the throughput limit (12,750 core cycles from the first sample of the ensemble's last firing) if the FIFO had room, so by that time the FIFO is full. The run holds ``cable_ready`` low from sample 256 of the second ensemble's last firing, when about 200 words of its frame have been taken, and waits for that limit. It then takes a burst of 64 words, which come from entries that a write past full would have overwritten, and holds the cable again for 2 us, in which the core refills the 32 freed entries, because it is past its limit and held only by the FIFO. The link is then stopped (the held word is taken and at most two words pass, so the FIFO is short of full by one entry at most) and reset alone with the stop released.
+The output FIFO holds 1,024 entries of two cable words, and a frame is 1,539 entries (3,078 words). A frame of which at most 1,030 words have been taken at the cable therefore cannot fit. The run holds ``cable_ready`` low from sample 256 of the second ensemble's last firing, when about 200 words of its frame have been taken (D words), and the FIFO is full once the core has written the header and the first R = (D + 2,044) / 6 records, rounded up. The three engines each start a gate every 64 cycles, whatever N and K, and the last firing readies four records every 16 samples (51 cycles), faster than the engines take them. Record R is therefore in the FIFO by 64 cycles for the first gate, 64 cycles for every three records and the 144-cycle latency after the last firing's first sample, about 8,200 cycles for D = 200, to which the run adds 1,000 cycles. It then takes a burst of 64 words, which come from entries that a write past full would have overwritten, and holds the cable again for 1 us, in which the core refills the 32 freed entries, because its next records are waiting. The link is then stopped (the held word is taken and at most two words pass, so the FIFO is short of full by one entry at most) and reset alone with the stop released.
 
 The reset flushes the FIFO, drops the frame in flight and discards the rest of it as the core writes it. The third ensemble's frame cannot be opened before the second one's trailer is written, so the next header must count exactly one lost frame.
 
@@ -100,7 +100,7 @@ The three FIFO rules are checked in three places. In the four-state simulator, `
 Planted faults
 --------------
 
-The faults below marked with a sign-off item fail that run of the sign-off bench at its seed, in a build made by hand with the sign-off command's Verilator line on a copy of the sources patched with ``patch -p1``. The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench.
+The faults below marked with a sign-off item fail that run of the sign-off bench at its seed, in a build made by hand with the sign-off command's Verilator line on a copy of the sources patched with ``patch -p1`` (for six of them with the generated C++ compiled at -O0 rather than -O1, to save time). The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +135,15 @@ The faults below marked with a sign-off item fail that run of the sign-off bench
    * - Header status bit 6 set after a frame with a non-zero final status (metal-only trial ``previous_status``)
      - ``header_zero_bits``
      - ``FAIL header_zero_bits: header status 0x0140`` in ``restart``, and the same check fails eight other runs (every run with more than one frame). ``workload``, ``vectors`` and ``full_scale`` pass, because they see one frame.
-   * - The restart flag is never cleared (``restart_flag_kept.patch``)
+   * - The restart flag is never cleared (``restart_flag_kept.patch``, ``bench:run/test=restart``)
      - ``restart_flag``, ``restart_count``
-     - RESULT_FLAG
-   * - The final status leaves out the lost-frame count (``final_status_without_lost.patch``)
+     - ``FAIL restart_flag: restart flag without a core reset`` and ``FAIL restart_count: count 1 in the first frame after a core reset``
+   * - The final status leaves out the lost-frame count (``final_status_without_lost.patch``, ``bench:run/test=restart``)
      - ``final_status``
-     - RESULT_FINAL
-   * - Each frame lost on the link counted twice (``lost_count_doubled.patch``)
+     - ``FAIL final_status: header status 0x0100, final status 0x0000``
+   * - Each frame lost on the link counted twice (``lost_count_doubled.patch``, ``bench:run/test=restart``)
      - ``ensemble_count``, ``full_fifo_realign``
-     - RESULT_LOST
+     - ``FAIL ensemble_count: count 1 after 0 with 2 lost, previous frame cut 1``
    * - A tag matching the second basis bank is taken as missing
      - ``flag_explained``
      - ``FAIL flag_explained: flagged frame 2 of ensemble 2 needs resets of domains 0b0000, and met 0b0000``
@@ -206,4 +206,4 @@ Not checked
 - The drop rule has no assertion in the RTL. A drop is seen at the ports only when it raises a beam flag or leaves a wrong record in a frame that is compared. The one-entry input FIFO is missed at seeds 1 and 6, and an unflagged drop is caught by ``stall`` but not by ``restart``, which drops nothing.
 - The frame cut with the FIFO full gives up the second ensemble after the words taken, so a fault that shows only late in that ensemble is not seen.
 - Without the FIFO checks, a drop or a corrupted record in an ensemble that a reset also met is not seen, because the frames of such ensembles are not compared beyond their headers.
-- The fullness of the output FIFO rests on the throughput limit, which the specification states for 16 firings and four bases and the run applies to two firings and one basis, as the ``stall`` run does.
+- The fullness of the output FIFO is inferred from the engines' rate and the latency, and is not seen at the ports. If the engines were slower with two firings and one basis than the specification states, the reset would meet a FIFO short of full and no check would fail.

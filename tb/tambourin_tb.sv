@@ -1906,15 +1906,18 @@ module tambourin_tb;
   endtask
 
   // The FIFO holds 1,024 entries of two words and a frame is 1,539 entries, so a frame of which at most
-  // 1,030 words have been taken cannot fit. Its trailer would be written within the throughput limit of
-  // its last firing's first sample if there were room, so at that limit the FIFO is full.
+  // 1,030 words have been taken cannot fit. The three engines start a gate every 64 cycles each, slower than
+  // the last firing readies gates, so the records that fill the FIFO are written by the bound below.
   localparam int FILL_BURST = 64;
+  localparam int FILL_ENGINES = 3;
+  localparam int FILL_MARGIN = 1000;
   bit random_resets_done = 0;
 
   task automatic full_fifo_reset(int target, int firings);
     longint fill_cycle;
     longint mark;
     int delivered;
+    int records;
     int cycles;
     int wrong;
     bit reset_in_flight;
@@ -1940,15 +1943,18 @@ module tambourin_tb;
     check("full_fifo_setup", random_resets_done && !reset_in_flight && delivered + FILL_BURST <= FRAME_WORDS - 2 * OUTPUT_FIFO_ENTRIES,
           $sformatf("resets done %0d, core or link reset in ensemble %0d %0d, %0d words taken of the frame", random_resets_done, target,
                     reset_in_flight, delivered));
-    wait (cclk_count >= fill_cycle + FIGURE_LIMIT);
+    // first gate after 16 samples (64 cycles), then the engines, then the 144-cycle latency
+    records = (delivered + 2 * OUTPUT_FIFO_ENTRIES - 4 + 5) / 6;
+    fill_cycle += 64 + 64 * ((records + FILL_ENGINES - 1) / FILL_ENGINES) + 144 + FILL_MARGIN;
+    wait (cclk_count >= fill_cycle);
 
     // a short burst reads entries that a write past full would have overwritten
     mark = words_taken;
     cable_stall = 0;
     wait (words_taken >= mark + FILL_BURST);
     cable_stall = 1;
-    // the core is past its throughput limit and held only by the FIFO, so it fills the freed entries at once
-    wait_us(2.0);
+    // the core has records waiting and is held only by the FIFO, so it fills the freed entries at once
+    wait_us(1.0);
 
     // stop the link while full: the held word is taken, at most two words pass, then reset the link alone
     claim_domain(LINK);
