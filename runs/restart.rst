@@ -13,7 +13,7 @@ Nineteen resets (five for each domain but the link, which has four) are shuffled
 Full output FIFO
 ^^^^^^^^^^^^^^^^
 
-The output FIFO holds 1,024 entries of two cable words, and a frame is 1,539 entries (3,078 words). A frame of which at most 1,030 words have been taken at the cable therefore cannot fit. The run holds ``cable_ready`` low from sample 256 of the second ensemble's last firing, when about 200 words of its frame have been taken (D words), and the FIFO is full once the core has written the header and the first R = (D + 2,044) / 6 records, rounded up. The three engines each start a gate every 64 cycles, whatever N and K, and the last firing readies four records every 16 samples (51 cycles), faster than the engines take them. Record R is therefore in the FIFO by 64 cycles for the first gate, 64 cycles for every three records and the 144-cycle latency after the last firing's first sample, about 8,200 cycles for D = 200, to which the run adds 1,000 cycles. It then takes a burst of 64 words, which come from entries that a write past full would have overwritten, and holds the cable again for 1 us, in which the core refills the 32 freed entries, because its next records are waiting. The link is then stopped (the held word is taken and at most two words pass, so the FIFO is short of full by one entry at most) and reset alone with the stop released.
+The output FIFO holds 1,024 entries of two cable words, and a frame is 1,539 entries (3,078 words). A frame of which at most 1,030 words have been taken at the cable therefore cannot fit. The run holds ``cable_ready`` low from sample 256 of the second ensemble's last firing, when about 200 words of its frame have been taken (D words), and the FIFO is full once the core has written the header and the first R = (D + 2,044) / 6 records, rounded up. The three engines each start a gate every 64 cycles, whatever N and K, and the last firing readies four records every 16 samples (51 cycles), faster than the engines take them. Record R is therefore in the FIFO by 64 cycles for the first gate, 64 cycles for every three records and the 144-cycle latency after the last firing's first sample, about 8,200 cycles for D = 200, to which the run adds 2,000 cycles. The bound alone is close: at seed 1 the FIFO reached 1,024 entries at 247.3 us (where the planted write past full first fails its assertion), about 0.6 us before the bound without the margin. It then takes a burst of 64 words, which come from entries that a write past full would have overwritten, and holds the cable again for 1 us, in which the core refills the 32 freed entries, because its next records are waiting. The link is then stopped (the held word is taken and at most two words pass, so the FIFO is short of full by one entry at most) and reset alone with the stop released.
 
 The reset flushes the FIFO, drops the frame in flight and discards the rest of it as the core writes it. The third ensemble's frame cannot be opened before the second one's trailer is written, so the next header must count exactly one lost frame.
 
@@ -131,7 +131,7 @@ The faults below marked with a sign-off item fail that run of the sign-off bench
      - ``FAIL full_fifo_flags: cut frame of ensemble 1: header status 0x001f with no sample reset in its flight``
    * - A link reset during a frame drops the next frame the core opens, uncounted (``early_link_reset_drops_ensemble.patch``, ``bench:run/test=restart``)
      - ``loss_explained``
-     - ``FAIL loss_explained: ensemble 2 (started at 237359.9 ns) has no frame, no core or sample reset met it, and no header counts it lost, though a link reset at 287438.0 ns fell in its flight``
+     - ``FAIL loss_explained: ensemble 2 (started at 237359.9 ns) has no frame, no core or sample reset met it, and no header counts it lost, though a link reset at 258598.0 ns fell in its flight``
    * - Header status bit 6 set after a frame with a non-zero final status (metal-only trial ``previous_status``)
      - ``header_zero_bits``
      - ``FAIL header_zero_bits: header status 0x0140`` in ``restart``, and the same check fails eight other runs (every run with more than one frame). ``workload``, ``vectors`` and ``full_scale`` pass, because they see one frame.
@@ -153,12 +153,12 @@ The faults below marked with a sign-off item fail that run of the sign-off bench
 
 The one-entry input FIFO drops entries at every seed, and the four-state drop check fails on it. In the sign-off build the ``restart`` run fails at seeds 2 to 5 and 7 to 10 on the header of the frame cut with the output FIFO full, and passes at seeds 1 and 6, where no drop fell in the second ensemble before its frame opened. The drops then lie in the first ensemble, which a sample reset met, or in the second after its header, where the cut hides them. It is therefore not an entry of the sign-off configuration, and a drop is caught at the ports only where it raises a flag or leaves a wrong record in a frame that is compared.
 
-In the old run the ensemble lost to the early link reset would have been forgiven, because a link reset was taken to meet an ensemble from its first sample. The reset at 287.4 us falls in the third ensemble's first firing, before its frame can open.
+In the old run the ensemble lost to the early link reset would have been forgiven, because a link reset was taken to meet an ensemble from its first sample. The reset at 258.6 us falls in the third ensemble's first firing, before its frame can open.
 
 Results
 -------
 
-On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off bench's own figures are in RESULT_SIGNOFF.
+On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off command's bench and coverage checks (``--only bench,coverage``, run ``bench_final2``) pass 18 of 18 and 3 of 3 items, with 99.0% of lines and 98.3% of branches covered, and the twelve runs took 61.4 s of wall time (59.3 s for the previous bench on the same machine, whose load varies).
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +168,10 @@ On the RTL with the output FIFO assertions, every run of the bench passes in a b
      - After
    * - Core cycles, sign-off build, seed 1
      - 46,270
-     - 47,546
-   * - Core cycles, sign-off build, seeds 1 to 13
+     - 45,729
+   * - Core cycles, sign-off build, seeds 1 to 10
      - not recorded
-     - 47,546 to 48,228
+     - 45,729 to 46,673
    * - Core cycles, four-state simulator, seed 1
      - not recorded
      - 48,099
@@ -185,7 +185,7 @@ On the RTL with the output FIFO assertions, every run of the bench passes in a b
      - 3 to 0, 4 (one way), 5, 15 to 8
      - all, as the status word arrives
 
-The run is about 1,300 core cycles longer, because the third ensemble's frame reaches the cable only after the link has discarded the rest of the second one. The link reset comes at the throughput limit of the second ensemble's last firing, 287.5 us at seed 1, which is shortly before the third ensemble's last firing starts.
+The link reset comes at 258.7 us at seed 1, in the third ensemble's first firing, so the engines finish the second ensemble's remaining gates before the third ensemble's are ready, and the run is not longer. An earlier version waited for the throughput limit (12,750 cycles) instead of the engines' bound. Its reset came just before the third ensemble's last firing, the run took 47,546 cycles at seed 1, and in the coverage build of the sign-off command, whose random sequence differs, it took 50,178 cycles and failed ``restart_within_50000``.
 
 In the sign-off build at seed 1 the drawn resets end at 75.2 us, inside the first ensemble, which they lose. The second ensemble's frame is cut with the FIFO full, and the third comes through exact, so ``exact_unflagged`` judges one ensemble. The checks on the first two ensembles are the header model, the count, the flags, the loss explanation and the words taken before each cut.
 

@@ -1910,7 +1910,7 @@ module tambourin_tb;
   // the last firing readies gates, so the records that fill the FIFO are written by the bound below.
   localparam int FILL_BURST = 64;
   localparam int FILL_ENGINES = 3;
-  localparam int FILL_MARGIN = 1000;
+  localparam int FILL_MARGIN = 2000;
   bit random_resets_done = 0;
 
   task automatic full_fifo_reset(int target, int firings);
