@@ -100,7 +100,7 @@ The three FIFO rules are checked in three places. In the four-state simulator, `
 Planted faults
 --------------
 
-The faults below marked with a sign-off item fail that run of the sign-off bench at its seed, in a build made by hand with the sign-off command's Verilator line on a copy of the sources patched with ``patch -p1`` (for six of them with the generated C++ compiled at -O0 rather than -O1, to save time). The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench.
+The faults below marked with a sign-off item fail that run of the sign-off bench at its seed, in a build made by hand with the sign-off command's Verilator line on a copy of the sources patched with ``patch -p1`` (for six of them with the generated C++ compiled at -O0 rather than -O1, to save time). The early link reset and both output FIFO faults were run on the testbench with 1,000 cycles of fill margin, the others on the earlier one that waited for the throughput limit, whose times are quoted; none was repeated on the final margin. The others were run by hand in the four-state simulator on a patched copy of the RTL or testbench.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ In the old run the ensemble lost to the early link reset would have been forgive
 Results
 -------
 
-On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off command's bench and coverage checks (``--only bench,coverage``, run ``bench_final2``) pass 18 of 18 and 3 of 3 items, with 99.0% of lines and 98.3% of branches covered, and the twelve runs took 61.4 s of wall time (59.3 s for the previous bench on the same machine, whose load varies).
+On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off command's bench check passes 18 of 18 items on the final testbench (run ``bench_final3``). Coverage was run one commit earlier, with 1,000 cycles of margin on the full FIFO bound (run ``bench_final2``), and passed 3 of 3 items with 99.0% of lines and 98.3% of branches. Wall times move with the machine's load (61.4 s in ``bench_final2``).
 
 .. list-table::
    :header-rows: 1
@@ -166,15 +166,18 @@ On the RTL with the output FIFO assertions, every run of the bench passes in a b
    * - Figure
      - Before
      - After
-   * - Core cycles, sign-off build, seed 1
+   * - Core cycles, sign-off bench, seed 1
      - 46,270
-     - 45,729
-   * - Core cycles, sign-off build, seeds 1 to 10
+     - 45,739
+   * - Core cycles, sign-off build, seeds 1 to 6
      - not recorded
-     - 45,729 to 46,673
+     - 45,739 to 46,491
+   * - Wall time of the twelve runs, sign-off bench
+     - 59.3 s (run ``bench22``)
+     - 48 s (run ``bench_final3``)
    * - Core cycles, four-state simulator, seed 1
      - not recorded
-     - 48,099
+     - 46,059
    * - Output FIFO full in the run
      - never
      - once, before the fifth link reset
@@ -185,7 +188,7 @@ On the RTL with the output FIFO assertions, every run of the bench passes in a b
      - 3 to 0, 4 (one way), 5, 15 to 8
      - all, as the status word arrives
 
-The link reset comes at 258.7 us at seed 1, in the third ensemble's first firing, so the engines finish the second ensemble's remaining gates before the third ensemble's are ready, and the run is not longer. An earlier version waited for the throughput limit (12,750 cycles) instead of the engines' bound. Its reset came just before the third ensemble's last firing, the run took 47,546 cycles at seed 1, and in the coverage build of the sign-off command, whose random sequence differs, it took 50,178 cycles and failed ``restart_within_50000``.
+The link reset comes at 266.4 us at seed 1, in the third ensemble's first firing, so the engines finish the second ensemble's remaining gates before the third ensemble's are ready, and the run is not longer. An earlier version waited for the throughput limit (12,750 cycles) instead of the engines' bound. Its reset came just before the third ensemble's last firing, the run took 47,546 cycles at seed 1, and in the coverage build of the sign-off command, whose random sequence differs, it took 50,178 cycles and failed ``restart_within_50000``.
 
 In the sign-off build at seed 1 the drawn resets end at 75.2 us, inside the first ensemble, which they lose. The second ensemble's frame is cut with the FIFO full, and the third comes through exact, so ``exact_unflagged`` judges one ensemble. The checks on the first two ensembles are the header model, the count, the flags, the loss explanation and the words taken before each cut.
 
