@@ -195,19 +195,19 @@ Later changes
      - A fix that sets header status bit 6 after a frame with a non-zero final status (the metal-only trial ``previous_status``) passed every testbench run, because the frame checks read header bits 3 to 0, 4, 5 and 15 to 8 only.
      - minor (testbench)
      - The testbench models every header word as it arrives. Bits 7 and 6 are zero, because overrun and saturation are known only at the final status. The restart flag is set exactly on the first frame opened after a core reset, whose count is 0, the lost-frame count needs a link reset and is at most two for each, the count follows the previous header, and the final status repeats the header's lost count and flags or is 0x0010 for a frame closed early.
-     - every run; the trial's sources fail ``restart`` and other runs on ``header_zero_bits``
+     - every run; the trial's sources fail ``restart`` and eight other runs on ``header_zero_bits`` (``header status 0x0140``)
    * - R3-11
      - An output FIFO write on an unread entry, a fetch past the written entries and an input FIFO drop were caught only by checks bound into the RTL in the four-state simulator. The sign-off bench, the netlist runs and the mutant runs, on RTL written back by synthesis without assertions, did not see them.
      - serious (testbench)
      - Assertions of the two output FIFO rules in the RTL, which the sign-off bench evaluates on RTL. At the ports, the ``restart`` run compares the words taken from a full FIFO before a link reset, every exact frame and every header, and fails on an incomplete or overrun flag, a loss or a count gap that no reset explains. The drop rule is left to these port checks, because other runs fill the input FIFO on purpose.
-     - ``restart`` (planted faults ``input_fifo_one_entry``, ``output_fifo_write_past_full``, ``output_fifo_read_past_write``)
+     - ``restart`` (planted faults ``output_fifo_write_past_full`` and ``output_fifo_read_past_write`` stop it on the assertions, and without them fail ``full_fifo_prefix`` and ``frame_sync``; ``input_fifo_one_entry`` fails ``full_fifo_flags`` at eight of the seeds 2 to 10 but not at seed 1), ``stall`` (``sample_drop_unflagged``)
    * - R3-12
      - The output FIFO never filled in the ``restart`` run, so a link reset with the FIFO full, which flushes 1,024 entries and must leave the host to realign on the next header, was not tested under traffic.
      - minor (testbench)
      - The run holds ``cable_ready`` low in the second ensemble until the FIFO must be full, takes a short burst, stops the link and resets it alone. The words taken before the reset must be that ensemble's, and the next header must count exactly that one frame lost.
-     - ``restart`` (``full_fifo_*`` checks)
+     - ``restart`` (``full_fifo_*`` checks; ``output_fifo_write_past_full`` fails ``full_fifo_prefix`` without the assertions)
    * - R3-13
      - The restart checker took a link reset to meet an ensemble from its first sample, so an ensemble lost after a link reset early in its flight, before its frame was opened, was forgiven although a link reset loses only the frames the next header counts.
      - minor (testbench)
      - A link reset no longer explains a loss or a flag by overlap. Each header's lost-frame count explains that many losses among the ensembles found without a frame at the next complete frame, and a loss that no core or sample reset met and no count covers fails.
-     - ``restart`` (planted fault ``early_link_reset_drops_ensemble``)
+     - ``restart`` (planted fault ``early_link_reset_drops_ensemble``, whose third ensemble is lost after the link reset in its first firing)
