@@ -183,3 +183,41 @@ fails = "bench:run/test=link_stop"
 [[fault]]
 patch = "tests/faults/core_number_top_bit.patch"
 fails = "bench:run/test=registers"
+
+# planted faults for the header model, the output FIFO rules and their port stand-ins, the link loss count
+# and the sample domain's restart
+[[fault]]
+patch = "tests/faults/header_previous_status.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/output_fifo_write_past_full.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/output_fifo_read_past_write.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/sample_drop_unflagged.patch"
+fails = "bench:run/test=stall"
+
+[[fault]]
+patch = "tests/faults/early_link_reset_drops_ensemble.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/restart_flag_kept.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/final_status_without_lost.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/lost_count_doubled.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/sample_restart_through_quiet.patch"
+fails = "bench:run/test=sample_stop"
