@@ -195,7 +195,7 @@ Later changes
      - A fix that sets header status bit 6 after a frame with a non-zero final status (the metal-only trial ``previous_status``) passed every testbench run, because the frame checks read header bits 3 to 0, 4, 5 and 15 to 8 only.
      - minor (testbench)
      - The testbench models every header word as it arrives. Bits 7 and 6 are zero, because overrun and saturation are known only at the final status. The restart flag is set exactly on the first frame opened after a core reset, whose count is 0, the lost-frame count needs a link reset and is at most two for each, the count follows the previous header, and the final status repeats the header's lost count and flags or is 0x0010 for a frame closed early.
-     - every run; the trial's sources fail ``restart`` and eight other runs on ``header_zero_bits`` (``header status 0x0140``)
+     - every run; the trial's sources fail ``restart`` and eight other runs on ``header_zero_bits`` (``header status 0x0140``), planted fault ``header_previous_status``
    * - R3-11
      - An output FIFO write on an unread entry, a fetch past the written entries and an input FIFO drop were caught only by checks bound into the RTL in the four-state simulator. The sign-off bench, the netlist runs and the mutant runs, on RTL written back by synthesis without assertions, did not see them.
      - serious (testbench)
@@ -211,3 +211,13 @@ Later changes
      - minor (testbench)
      - A link reset no longer explains a loss or a flag by overlap. Each header's lost-frame count explains that many losses among the ensembles found without a frame at the next complete frame, and a loss that no core or sample reset met and no count covers fails.
      - ``restart`` (planted fault ``early_link_reset_drops_ensemble``, whose third ensemble is lost after the link reset in its first firing)
+   * - R3-14
+     - The twelve testbench runs took 59 to 66 s together, over the 40 s that the sign-off command advises, because gate simulation and the mutant runs repeat them. 81% of the time went to the simulator's evaluation of 328 copies of the two drivers' wait expressions, one for each call site.
+     - minor (testbench)
+     - Every caller of the beam and register drivers waits on the change of the shared counter and tests its own ticket, so all share one expression. Simulated time and checks are unchanged.
+     - sign-off bench note (``the runs took N s in all``), runs/bench_speed.rst
+   * - R3-15
+     - Mutant 92 (the sample domain's stopped state restarts through its quiet window) survived, because no run dropped the stop request of a stopped, idle domain for a few cycles.
+     - minor (testbench)
+     - ``sample_stop`` ends with three short drops of ``stop_sclk_req``, after each of which the acknowledge must fall and rise again within 200 cycles.
+     - ``sample_stop`` (``stop_taken_again``; planted fault ``sample_restart_through_quiet``)
