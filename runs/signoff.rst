@@ -32,7 +32,8 @@ The project's own checks on the same build passed::
     sg13g2_inv_4            144 spares, farthest register   130.5 um (u_sample_domain.write_data[73]$_DFFE_PP_), median  68.2 um
     21988 scan flops in 8 chains: 3554 3554 3553 3553 2053 2053 325 3343
     144 spare flops (spare_*) are outside the chains
-    equivalence of the routed netlist with the RTL: equivalent
+
+The equivalence checker found the routed netlist equivalent to the RTL (``make equivalence``).
 
 Release run ``release14``
 -------------------------
