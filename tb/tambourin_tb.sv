@@ -1899,12 +1899,27 @@ module tambourin_tb;
   bit domain_busy [4];
 
   // a stop and a reset of one domain never meet, so that each reset starts from a running domain
+  // Each branch names its domain as a constant. With coverage the simulator keeps one copy of a task's
+  // arguments for concurrent callers, so an argument read after the wait can be another caller's.
   task automatic claim_domain(int domain);
-    forever begin
-      wait (!domain_busy[domain]);
-      if (!domain_busy[domain]) break;
-    end
-    domain_busy[domain] = 1;
+    case (domain)
+      CORE: begin
+        while (domain_busy[CORE]) @(domain_busy[CORE]);
+        domain_busy[CORE] = 1;
+      end
+      SAMPLE: begin
+        while (domain_busy[SAMPLE]) @(domain_busy[SAMPLE]);
+        domain_busy[SAMPLE] = 1;
+      end
+      LINK: begin
+        while (domain_busy[LINK]) @(domain_busy[LINK]);
+        domain_busy[LINK] = 1;
+      end
+      default: begin
+        while (domain_busy[REGISTER]) @(domain_busy[REGISTER]);
+        domain_busy[REGISTER] = 1;
+      end
+    endcase
   endtask
 
   // The FIFO holds 1,024 entries of two words and a frame is 1,539 entries, so a frame of which at most
