@@ -158,7 +158,7 @@ In the old run the ensemble lost to the early link reset would have been forgive
 Results
 -------
 
-On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off command's bench check passes 18 of 18 items on the final testbench (run ``bench_final3``). Coverage was run one commit earlier, with 1,000 cycles of margin on the full FIFO bound (run ``bench_final2``), and passed 3 of 3 items with 99.0% of lines and 98.3% of branches. Wall times move with the machine's load (61.4 s in ``bench_final2``).
+On the RTL with the output FIFO assertions, every run of the bench passes in a build with the sign-off command's Verilator line, and in the four-state simulator with ``tb/fifo_checks.sv`` (``make bench-assertions``, 13 of 13). The ``restart`` run also passes at seeds 2 to 13 in that build. The sign-off command's bench check passes 18 of 18 items on the final testbench (run ``bench_final3``). On the merged testbench the coverage check of run ``pre22`` failed: in the command's coverage build the ``restart`` run hung after its last frame and ended on the watchdog at 1,000 us, while every other run and the same run in the plain build passed. The link's stop loop waited in ``claim_domain`` for a domain that was never released. With coverage on, the simulator keeps one copy of that task's argument for all callers, so a caller that resumed after the wait read the domain of another caller, and the sample loop set the link's busy flag. The task now branches on its argument before the wait and names its domain as a constant after it. With that change coverage passed 3 of 3 items in run ``pre22b``, with 99.0% of lines and 98.3% of branches, and the twelve runs took 16.7 s together. Gate simulation (24 of 24), the mutant check (26 of 30, 18 of 20) and the faults check (14 of 14) passed in run ``pre22`` on the testbench before the change, which is the same in the plain build.
 
 .. list-table::
    :header-rows: 1
