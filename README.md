@@ -4,6 +4,8 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Routed layout](runs/layout.png)
 
+![Placement: SRAMs dark blue, rows pale blue, cells grey, spare clusters red, the sample region framed in blue, pins green](runs/placement.png)
+
 Release 1.4 is signed off. Its release run `@REL@` (commit @COMMIT@, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS** in all three modes (`func`, `shift` and `capture`): every check of the sign-off command passed, or had nothing to judge (@NA@, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. Release 1.4 keeps the base layers, layout and `ID` (0x7D01) of release 1.3, rebuilt byte for byte from this checkout, and signs it off with the standard cells' and SRAMs' Liberty of the installed kit, which synthesis and every layout stage read, with scan capture timed as a mode of its own and with the testbench's holes closed. The new checks found no fault in the design, so no metal fix was made. Release 1.3 holds 2,331 spare cells in 179 clusters over every domain's region (doc/floorplan.rst), the block's revision in metal straps, and a metal-only ECO stage qualified on two trial changes (runs/eco.rst).
 
 **The base layers of release 1.3, which release 1.4 keeps, take later functional fixes by metal only.** A fix is an RTL patch in `eco/` that `make eco-NAME` synthesizes, maps onto the spares and straps, and routes on the released database in Metal1 to Metal5, and `make eco-signoff-NAME` signs off with the base layers, pins and outline frozen against the release (runs/eco.rst).
@@ -84,7 +86,8 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make synth` | netlist `build/synth/tambourin.v` |
 | `make place` | floorplan, scan, power grid and placement in `build/layout/`, then the floorplan check |
 | `make route` | clock trees, routing, fill, extraction, GDS, the clock tree check and the routed layout check |
-| `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode (`make check_views` holds them together) |
+| `make placement_picture` | runs/placement.png from the detailed placement: macros, rows, cells, spare clusters, the sample region and the pins |
+| `make views` | hand-off views in `build/layout/views/`: GDS, LEF abstract, Liberty at the slow and fast corners, routed netlist and netlist with supplies, SPEF at both corners, SDC of each mode, capture included (`make check_views` holds them together) |
 | `make compare_spef` | the views' SPEF against the sign-off run's, within 1% of capacitance at both corners |
 | `make model-correlation` | timing of a test top through the views against the routed block, by port and corner |
 | `make grid-currents` | strap, rail and via stack currents and drops of the power grid derivation for a sign-off run (`SIGNOFF_RUN`) and its routed DEF (`DEF`) |
@@ -95,12 +98,13 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make signoff` | the release sign-off on the built layout, then the project's own checks |
 | `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours) |
-| `make liberty-probe` | worst slack of the built layout at each corner with the kit's standard-cell Liberty and with the copy that sign-off reads by default |
+| `make liberty-probe` | worst slack of the built layout at each corner with the kit's standard-cell Liberty, which every step reads, and with the open flow platform's older copy, which sign-off read by default up to release 1.3 |
 | `make clock-insertion` | the insertion delay of a clock (`INSERTION_CLOCK`, `cclk` by default) stage by stage, for its slowest, median and each branch's slowest register |
 | `make eco-NAME` | the metal-only ECO of `eco/NAME.patch` on the built layout (`ECO_BASE`): patched sources, synthesis, patch, spares, routing, timing and report in `build/eco/NAME/` |
 | `make eco-signoff-NAME` | the trial's sign-off with `signoff/eco_NAME.toml`, frozen against the base |
 | `make eco-units-NAME` | the unit testbenches on the patched sources of `eco/NAME.patch` |
 | `make eco-test` | the patch derivation on bad cases that it must refuse |
+| `make mutant-proofs` | equivalence proofs of surviving mutants on their units, each with a bad case that must be refuted |
 | `make bench-assertions` | every testbench run in the four-state simulator, with the RTL's assertions and the FIFO checks live |
 | `make power-profile` | cycle counts of the sign-off power workload on the RTL, by block, in `build/power/profile.txt` (`POWER_SIM=verilator` builds the bench as sign-off does) |
 | `make power-profile-test` | the profile's parser on bad logs, and the clock gate bench on a gate without its latch |
