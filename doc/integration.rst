@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is a whole run of the sign-off command on that layout. Release run ``release15`` of release 1.3, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``s16``. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is a whole run of the sign-off command on that layout. Release run ``release15`` of release 1.3, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``s16``. Release run ``release16`` of release 1.4 rebuilt the same layout byte for byte from its own files and signed it off with the kit's Liberty in three modes. Sign-off runs ``cap1`` and ``record22`` ran the timing and recorded figures on the same layout with the same configuration, and their figures equal those of ``release16``. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
 
 Clocks
 ------
@@ -536,7 +536,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``record22`` (measured, kit Liberty)
+.. list-table:: Supply, sign-off run ``release16`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
@@ -544,15 +544,15 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 91.4 mW (about 76 mA)
 
-.. list-table:: Static drop, sign-off run ``s16`` (measured)
+.. list-table:: Static drop, sign-off run ``release16`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.563 mV (0.047%)
+     - 0.567 mV (0.047%)
    * - static drop on ``VSS``
-     - 0.772 mV (0.064%)
+     - 0.779 mV (0.065%)
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +580,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did; none was run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16`` and again, unchanged, in release run ``release16`` of release 1.4, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did; none was run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

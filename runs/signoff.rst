@@ -1,11 +1,42 @@
 Sign-off runs
 =============
 
+``release16`` is the release run of record for release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 7cd98d7 with an empty build folder. It synthesized the RTL (114,300 cells, netlist equal to release 1.3's byte for byte), built the layout (its DEF equals that of release run ``release15`` and layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 8`` in three modes with the kit's standard-cell and SRAM Liberty, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
+
 ``release15`` is the release run of record for release 1.3: ``make signoff SIGNOFF_JOBS=6`` from a clean clone of commit d5492e6 with an empty build folder. It synthesized the RTL with the revision straps (114,300 cells), built the layout with the spare cells (its DEF and synthesized netlist equal those of layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 6``, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
 
 ``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release16``
+-------------------------
+
+Release 1.4 keeps the layout of release 1.3 and changes what sign-off judges: the kit's Liberty at every corner, the capture mode beside ``func`` and ``shift``, the testbench with the header model, the output FIFO assertions and port checks, the full output FIFO and the link loss count, and 14 planted faults. The run took 71 minutes in all, beside a CI trial on the same commit (21 passed, 0 failed, 51 minutes)::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1429e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5539e+06 wire_length_um=7.2321e+06 power_mw=91.431 period_ns=7.843 setup_slack_ns=0.39985 hold_slack_ns=0.12848 ...
+    PASS  slack        63 of 63 items passed, 1907 s
+    PASS  mutants      2 of 2 items passed, 2733 s
+    PASS  faults       14 of 14 items passed, 791 s
+    PASS  record       17 of 17 items passed, 0 s
+
+The record check compared the figures with runs/signoff.csv, which run ``record22`` (``--only bench,size,placement,grid,power,slack,routing,exceptions,sdc,constrained --record -j 4`` on the same layout and configuration) had written. Lock is not applicable in a clone, and ``signoff lock`` in the project home passed.
+
+Setup slack was +0.400 ns at the slow corner (functional mode, engine 2's basis product to ``fit[23]``) and hold +0.128 ns at the fast corner (the write enable of ``g_beam[2].g_macro[1]``'s SRAM), both above the bars of +0.30 and +0.092 ns. In capture mode setup was +4.389 ns at the slow corner, hold +0.128 ns at the fast corner, recovery +9.748 ns and removal +0.163 ns. Power was 91.431 mW against release 1.3's 90.528 mW on the command's older default Liberty, static drop 0.779 mV (0.065%) on ``VSS`` and 0.567 mV on ``VDD``, coverage 99.0% of lines and 98.3% of branches, and the mutant check caught 26 of 30 over all modules (one more proved equivalent by the command) and 18 of 20 in control logic. The twelve testbench runs took 13.7 s together (66 s in ``release15``), so no bench note was printed.
+
+The project's own checks on the same build passed::
+
+    pass func slow cclk insertion_delay 2.754 ns, limit 3.000 ns
+    utilization_pct 61.77
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    sg13g2_inv_4            144 spares, farthest register   130.5 um (u_sample_domain.write_data[73]$_DFFE_PP_), median  68.2 um
+    21988 scan flops in 8 chains: 3554 3554 3553 3553 2053 2053 325 3343
+    views check passed
+    13 passed, 0 failed
+
+The last line is the four-state simulator's run of every testbench run with the RTL's assertions and the bound FIFO checks (``make bench-assertions``). The equivalence checker found the routed netlist equivalent to the RTL (``make equivalence``).
 
 Release run ``release15``
 -------------------------

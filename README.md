@@ -6,7 +6,7 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Placement: SRAMs dark blue, rows pale blue, cells grey, spare clusters red, the sample region framed in blue, pins green](runs/placement.png)
 
-Release 1.4 is signed off. Its release run `@REL@` (commit @COMMIT@, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS** in all three modes (`func`, `shift` and `capture`): every check of the sign-off command passed, or had nothing to judge (@NA@, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. Release 1.4 keeps the base layers, layout and `ID` (0x7D01) of release 1.3, rebuilt byte for byte from this checkout, and signs it off with the standard cells' and SRAMs' Liberty of the installed kit, which synthesis and every layout stage read, with scan capture timed as a mode of its own and with the testbench's holes closed. The new checks found no fault in the design, so no metal fix was made. Release 1.3 holds 2,331 spare cells in 179 clusters over every domain's region (doc/floorplan.rst), the block's revision in metal straps, and a metal-only ECO stage qualified on two trial changes (runs/eco.rst).
+Release 1.4 is signed off. Its release run `release16` (commit 7cd98d7, `make signoff` from a clean checkout with an empty build folder) ended **SIGNOFF PASS** in all three modes (`func`, `shift` and `capture`): every check of the sign-off command passed, or had nothing to judge (lock, frozen, rebuilt and levels, with their reasons in runs/signoff.rst), and the project's own checks passed on the same build. Release 1.4 keeps the base layers, layout and `ID` (0x7D01) of release 1.3, rebuilt byte for byte from this checkout, and signs it off with the standard cells' and SRAMs' Liberty of the installed kit, which synthesis and every layout stage read, with scan capture timed as a mode of its own and with the testbench's holes closed. The new checks found no fault in the design, so no metal fix was made. Release 1.3 holds 2,331 spare cells in 179 clusters over every domain's region (doc/floorplan.rst), the block's revision in metal straps, and a metal-only ECO stage qualified on two trial changes (runs/eco.rst).
 
 **The base layers of release 1.3, which release 1.4 keeps, take later functional fixes by metal only.** A fix is an RTL patch in `eco/` that `make eco-NAME` synthesizes, maps onto the spares and straps, and routes on the released database in Metal1 to Metal5, and `make eco-signoff-NAME` signs off with the base layers, pins and outline frozen against the release (runs/eco.rst).
 
@@ -18,11 +18,11 @@ Release 1.4 is signed off. Its release run `@REL@` (commit @COMMIT@, `make signo
 | 1.1 | 593dc59 | `release12`, SIGNOFF PASS | scan chains balanced within their domains (load 4,106 to 3,554 cycles), hold repaired to 0.1 ns after routing, the views' asynchronous pins modelled and a netlist with supplies added, extraction as sign-off's, model correlation run; RTL unchanged |
 | 1.2 | 4a081ef | `release14`, SIGNOFF PASS | power 125.9 to 90.5 mW by 1,047 register clock gates inferred in synthesis (test enables on `scan_en`), the `beam_valid` buffer at its pin (model correlation within its acceptance on every port), footprint of release 1.1 held and checked; RTL unchanged |
 | 1.3 | d5492e6 | `release15`, SIGNOFF PASS | 2,331 spare cells (1.10% of the cell area) and a strap per revision bit (`ID` 0x7D01), a metal-only ECO stage qualified on two trials (runs/eco.rst), `cclk` insertion 2.754 ns against the 2.90 ns kept for metal fixes, extra-rule DRC on the new geometry; RTL unchanged but for the revision straps |
-| 1.4 | @COMMIT@ | `@REL@`, SIGNOFF PASS | layout of release 1.3 rebuilt byte for byte; sign-off on the kit's standard-cell and SRAM Liberty at every corner (setup +0.400 ns, hold +0.128 ns); scan capture timed as a third mode; the testbench models every header bit, checks the output FIFO rules in the RTL and at the ports, fills the output FIFO before a link reset, forgives a loss only through the next header's count, and runs in @BENCH_S@ s; one more control mutant caught and one survivor proved equivalent; no design fault found |
+| 1.4 | 7cd98d7 | `release16`, SIGNOFF PASS | layout of release 1.3 rebuilt byte for byte; sign-off on the kit's standard-cell and SRAM Liberty at every corner (setup +0.400 ns, hold +0.128 ns); scan capture timed as a third mode; the testbench models every header bit, checks the output FIFO rules in the RTL and at the ports, fills the output FIFO before a link reset, forgives a loss only through the next header's count, and runs in 13.7 s; one more control mutant caught and one survivor proved equivalent; no design fault found |
 
 ## Targets and measured results
 
-Every figure below comes from the release run `@REL@` of commit @COMMIT@: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (identical to layout run `l16` of release 1.3 in doc/integration.rst), ran the sign-off command with `--release` and then the project's own checks. It took @MIN@ minutes in all (runs/signoff.rst). Sign-off read the kit's standard-cell and SRAM Liberty at every corner. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin, through the register clock gates, on the views' parasitics, and utilization, root-gate and spare figures from the routed layout check (`make check_routed`).
+Every figure below comes from the release run `release16` of commit 7cd98d7: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (identical to layout run `l16` of release 1.3 in doc/integration.rst), ran the sign-off command with `--release` and then the project's own checks. It took 71 minutes in all (runs/signoff.rst). Sign-off read the kit's standard-cell and SRAM Liberty at every corner. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin, through the register clock gates, on the views' parasitics, and utilization, root-gate and spare figures from the routed layout check (`make check_routed`).
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -37,15 +37,15 @@ Every figure below comes from the release run `@REL@` of commit @COMMIT@: `make 
 | restart test | passes under 50,000 core cycles, each domain reset alone five times and stopped 20 times | passes, 45,739 core cycles, with the output FIFO filled and the link reset alone while it is full |
 | scan load length | eight chains, none crossing a domain | 3,554 shift cycles (4 core chains of 3,553 to 3,554 flops, 2 sample chains of 2,053, link 325, register 3,343), spare flops on no chain, every register clock gate open in shift |
 | hand-off views | usable at the chip top as they are | asynchronous pins without arcs, netlist with supplies, SPEF equal to sign-off's; model correlation within its acceptance on all 125 ports (runs/model_correlation.rst) |
-| static IR drop | 3% per rail | @DROP@ |
+| static IR drop | 3% per rail | 0.065% (0.779 mV) worst, on VSS, with the TopMetal1 pins held at the supply |
 | size | about 105,000 cells | 114,300 synthesized cells (synthesis report; the sign-off size check counts 114,290), plus 2,331 spare cells added in layout |
 | spare cells | about 1% of the cell area; every register within 150 um of each kind | 2,331 in 179 clusters, 28,074 um2 (1.10%); farthest register 130.5 um from its nearest `sg13g2_inv_4` |
 | utilization | 62% (61% to 62.5% with spares) | 61.77% routed, spares included |
 | outline and footprint | about 5:1, die at most 5,930,000 um2 (locked goal); pins and SRAMs of release 1.1 | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2); die, 155 pins and 10 SRAMs at release 1.1's places (footprint check) |
 | revision | `ID` reads 0x7D01, low byte set by metal straps | 0x7D01 (testbench `registers` run), eight straps (doc/integration.rst) |
 | metal-only ECO | a scripted stage, qualified on two trials | both trials passed frozen, equivalence with their RTL, DRC, LVS, antennas and timing in runs `eco_revision_02` and `eco_previous_status` of release 1.3; trial (b) passed the same checks again with the kit's Liberty and capture mode in run `eco_previous_status` of release 1.4 (setup +0.400 ns, hold +0.128 ns); the testbench now fails trial (b)'s sources in nine of twelve runs on the header bit that it sets; trial (a)'s failed the release 1.3 testbench only in the two runs that read `ID` and was not run with the new one (runs/eco.rst) |
-| coverage | 90% of lines and branches | @COV@ |
-| testbench run time | under the 40 s that the sign-off command advises | @BENCH_S@ s for the twelve runs (runs/bench_speed.rst) |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
+| testbench run time | under the 40 s that the sign-off command advises | 13.7 s for the twelve runs (runs/bench_speed.rst) |
 | timing libraries | the block as built | the kit's standard-cell and SRAM Liberty in synthesis, every layout stage, the views, the ECO stage and sign-off (runs/extraction.rst) |
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 18 of 20 in control logic (90%); survivor 8 proved equivalent (`make mutant-proofs`), the others change only timing that the specification leaves free (runs/mutants.rst) |
 | DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules passed with no marker on the release 1.3 geometry in run `drc_extra16`, runs/drc_extra_rules.rst) |
@@ -64,7 +64,7 @@ The checks added in release 1.4 found no fault in the design. Every new check wa
 
 Open items:
 
-- Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The tree builder's new choice of levels, traced in runs/eco.rst, moved them. The chip top must take the new table of doc/integration.rst.
+- Release 1.3 moves the mean clock arrivals that the chip balances against (`cclk` from 2.651 to 2.469 ns, `sclk` from 1.622 to 1.567 ns, `lclk` from 1.456 to 1.336 ns and `pclk` from 1.612 to 1.674 ns at the slow corner, sign-off run `s16`). The tree builder's new choice of levels, traced in runs/eco.rst, moved them. The chip top must take the new table of doc/integration.rst. On the kit's Liberty, which sign-off reads from release 1.4, each mean is 1 to 2 ps earlier than in that table's first version, and doc/integration.rst now gives the means of sign-off run `cap1`, equal to those of `release16`.
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings. The drop was traced to the tree builder's choice of levels: with release 1.3's netlist the deepest root-gated registers sit one buffer higher (0.162 ns), and the spare cells took most registers one level higher again (0.056 ns), in layout runs `l12r`, `l16n` and `l16` (runs/eco.rst). None of the measures at the tree was built, so a later layout that moves placement may lose the margin again. The trunk is the measure to take then.
 - On the kit's Liberty setup at the slow corner is +0.400 ns, on the engines' fit register, and hold at the fast corner +0.128 ns, on the write enable path of an ensemble SRAM, both above their bars of +0.30 and +0.092 ns. Release 1.3 read +0.561 and +0.134 ns on the command's older default Liberty.
 - The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
