@@ -298,4 +298,4 @@ Release 1.4
 
 The trial configurations now name the kit's standard-cell and SRAM Liberty at every corner and time the capture mode, and the stage's timing report (``reports/touched_slack.tsv``) times the touched nets in ``capture`` beside ``func`` and ``shift``. Trial (b) was run again on a rebuild of the base from release 1.4's files (layout ``layout_r22``, whose DEF equals release 1.3's) and signed off as run ``eco_previous_status`` with the testbench of that commit, which did not yet read header bits 7 and 6. All 19 checks passed in the three modes, with setup +0.400 ns at the slow corner and hold +0.128 ns at the fast corner, the base's figures on that Liberty. Its worst touched paths in capture mode were +32.360 ns of setup at the slow corner and +0.153 ns of hold at the fast corner, as in the other two modes for hold.
 
-The testbench of release 1.4 compares every header bit with its model, and on the trial's patched sources it fails nine of its twelve runs on ``header_zero_bits`` (``header status 0x0140``), so a fix of this kind is now seen by the testbench itself (doc/design_review.rst, case R3-10). Trial (a) was not run again.
+The testbench of release 1.4 compares every header bit with its model. The sign-off bench of each trial configuration was run with it on the trials' sources of release 1.4 (``--only bench``, runs ``eco_bench_b`` and ``eco_bench_a``). Trial (b) fails nine of the twelve runs on ``header_zero_bits`` (for example ``header status 0x0040`` in ``reset_each``), so a fix of this kind is now seen by the testbench itself (doc/design_review.rst, case R3-10). Trial (a) fails only ``reset_each`` and ``registers``, on ``register_reset_value`` (``read 0x7d02 ... expected 0x7d01``), the two runs that read ``ID``, as with the testbench of release 1.3. Only trial (b) was signed off again.

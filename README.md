@@ -43,7 +43,7 @@ Every figure below comes from the release run `release16` of commit 7cd98d7: `ma
 | utilization | 62% (61% to 62.5% with spares) | 61.77% routed, spares included |
 | outline and footprint | about 5:1, die at most 5,930,000 um2 (locked goal); pins and SRAMs of release 1.1 | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2); die, 155 pins and 10 SRAMs at release 1.1's places (footprint check) |
 | revision | `ID` reads 0x7D01, low byte set by metal straps | 0x7D01 (testbench `registers` run), eight straps (doc/integration.rst) |
-| metal-only ECO | a scripted stage, qualified on two trials | both trials passed frozen, equivalence with their RTL, DRC, LVS, antennas and timing in runs `eco_revision_02` and `eco_previous_status` of release 1.3; trial (b) passed the same checks again with the kit's Liberty and capture mode in run `eco_previous_status` of release 1.4 (setup +0.400 ns, hold +0.128 ns); the testbench now fails trial (b)'s sources in nine of twelve runs on the header bit that it sets; trial (a)'s failed the release 1.3 testbench only in the two runs that read `ID` and was not run with the new one (runs/eco.rst) |
+| metal-only ECO | a scripted stage, qualified on two trials | both trials passed frozen, equivalence with their RTL, DRC, LVS, antennas and timing in runs `eco_revision_02` and `eco_previous_status` of release 1.3; trial (b) passed the same checks again with the kit's Liberty and capture mode in run `eco_previous_status` of release 1.4 (setup +0.400 ns, hold +0.128 ns); the testbench now fails trial (b)'s sources in nine of twelve runs on the header bit that it sets, and trial (a)'s only in the two runs that read `ID` (runs `eco_bench_b` and `eco_bench_a`, runs/eco.rst) |
 | coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches |
 | testbench run time | under the 40 s that the sign-off command advises | 13.7 s for the twelve runs (runs/bench_speed.rst) |
 | timing libraries | the block as built | the kit's standard-cell and SRAM Liberty in synthesis, every layout stage, the views, the ECO stage and sign-off (runs/extraction.rst) |
@@ -68,7 +68,7 @@ Open items:
 - The core insertion delay fell from 2.972 to 2.754 ns without a change to the tree's settings. The drop was traced to the tree builder's choice of levels: with release 1.3's netlist the deepest root-gated registers sit one buffer higher (0.162 ns), and the spare cells took most registers one level higher again (0.056 ns), in layout runs `l12r`, `l16n` and `l16` (runs/eco.rst). None of the measures at the tree was built, so a later layout that moves placement may lose the margin again. The trunk is the measure to take then.
 - On the kit's Liberty setup at the slow corner is +0.400 ns, on the engines' fit register, and hold at the fast corner +0.128 ns, on the write enable path of an ensemble SRAM, both above their bars of +0.30 and +0.092 ns. Release 1.3 read +0.561 and +0.134 ns on the command's older default Liberty.
 - The ECO stage has been run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
-- Trial (b), which sets header status bit 6, passed the testbench of release 1.3, which did not read bits 7 and 6. The testbench now models every header bit and fails the trial's sources (runs/restart.rst), but the trial's patched layout has not been simulated with it.
+- Trial (b), which sets header status bit 6, passed the testbench of release 1.3, which did not read bits 7 and 6. The testbench now models every header bit and fails the trial's sources in nine of twelve runs (run `eco_bench_b`), but the trial's patched layout has not been simulated with it.
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
