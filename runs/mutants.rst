@@ -82,3 +82,35 @@ Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutan
      - 17
 
 Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although the proof above shows it equivalent. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 4, 95 and 99 were not proved, and the timing changes argued for mutants 0 and 26 were not traced at the cable.
+
+Port traces
+-----------
+
+``make mutant-traces SIGNOFF_RUN=FOLDER`` builds the mutant bench of a sign-off run again with a trace module bound into the testbench (``tests/mutants/port_trace.sv``), which prints every word taken at the cable, every register answer and every edge of a stop acknowledge with its time. Each of the twelve runs is repeated without a mutant and with each survivor, and the traces are compared value by value and in time. On the mutant bench of release run ``release16`` (commit 7cd98d7) every unmutated run passed, and the survivors gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs whose port trace differs
+     - Difference
+   * - 0
+     - none
+     - none
+   * - 4
+     - none
+     - none
+   * - 8
+     - none
+     - none
+   * - 26
+     - ``workload``, ``sample_stop``
+     - 288 cable words, the same values, each taken one ``lclk`` cycle (20 ns) later
+   * - 95
+     - none
+     - none
+   * - 99
+     - none
+     - none
+
+Mutant 26 moves only the time of words, as argued above. Mutants 0, 4, 95 and 99 leave every port of every run equal in value and in time, so no run reaches the state in which each shows: frames that overlap in the engines (0), a link controller that leaves reset apart from its domain while a stop can be taken (4), a frame close during the link's own discard (95), and a ``COMMIT`` in the cycle after the sample domain's number changes (99). A run that reaches them would see a change of timing alone, by the reasoning above. The comparison was seen to find differences: mutant 3, which every run catches, differs in the cable words of all twelve runs, and mutant 92 differs in the acknowledge edges of ``sample_stop`` alone, the run that catches it.

@@ -46,3 +46,13 @@ $(MUTANT_DIR)/length_bit_engine_bad.done: $(ENGINE_PROOF) tests/mutants/prove.sh
 	sh tests/mutants/prove.sh $(MUTANT_DIR) length_bit_engine_bad refuted \
 	  "--top length_bit_engine_proof -G FLIP_ALWAYS=1" $(ENGINE_PROOF)
 	touch $@
+
+# port traces of the survivors against the unmutated design, on the mutant bench of a sign-off run
+# (SIGNOFF_RUN names its folder); a mutant caught by a run shows as FAIL beside its trace difference
+MUTANT_TRACES ?= 0 4 8 26 95 99
+
+.PHONY: mutant-traces
+mutant-traces:
+	test -x "$(SIGNOFF_RUN)/mutants/bench0/obj/bench"
+	python3 tests/mutants/port_trace.py --mutants $(SIGNOFF_RUN)/mutants --out $(MUTANT_DIR)/port_trace \
+	  --jobs 4 $(MUTANT_TRACES)
