@@ -32,9 +32,9 @@ yosys -q -l "$out/$name.yosys.log" -p "
 
 prlimit --cpu=900 yosys-abc -c "read_aiger $out/$name.aig; print_stats; dprove" > "$out/$name.abc.log" 2>&1 || true
 grep -v '^$' "$out/$name.abc.log" | tail -4
-if grep -q "Networks are equivalent" "$out/$name.abc.log"; then
+if grep -qi "Networks are equivalent" "$out/$name.abc.log"; then
   verdict=proved
-elif grep -q "Networks are not equivalent" "$out/$name.abc.log"; then
+elif grep -qi "Networks are not equivalent" "$out/$name.abc.log"; then
   verdict=refuted
 else
   verdict=undecided
