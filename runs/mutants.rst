@@ -16,8 +16,8 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
      - none: the specification fixes no port behaviour that it changes, and a proof is not possible while frame timing moves
    * - 4 (all)
      - ``rtl/reset_sync.sv:22``, ``test_mode`` inverted at the synchronizer bypass of the link's stop controller
-     - The controller leaves reset two edges early (two late in ``test_mode``). Its acknowledge also needs the link idle, which after every link reset waits for the output FIFO realignment of 10 to 14 ``lclk`` edges, so ``stop_lclk_ack`` is unchanged.
-     - none: a proof needs both sides of the output FIFO on their two clocks and was not attempted
+     - The controller leaves reset two ``lclk`` edges before the link domain (two edges after it in ``test_mode``), so its hold count and its copy of the stop request run two edges ahead or behind. Its acknowledge and gate need the link idle, which after a link reset waits for the realignment with the core side of the output FIFO, and the cable reads stop pending only while an entry is offered. With resets of the specification's minimum length the ports are unchanged.
+     - proved equivalent (below)
    * - 8 (all)
      - ``rtl/basis_registers.sv:38``, bit 2 of bank 0's ensemble length inverted where it is read
      - The bit toggles in step with the bank's ring phase and is right at every odd phase. Engines read the length only when they start a gate, at phase 15.
@@ -60,6 +60,91 @@ Both parts were proved in under a second each, and each bad case was refuted: th
     length_bit_engine: proved, expected proved
     length_bit_engine_bad: refuted, expected refuted
 
+Proof for mutant 4
+------------------
+
+The mutant changes only the reset of the link's stop controller, so the proof runs the mutated controller beside the original one on the same inputs, inside one copy of the logic that the controller's timing can reach: the link and core stop controllers, the output FIFO with both sides and the cable interface, wired as in the top level. The mutated controller's acknowledge, gated clock and domain reset must equal the original's in every step, and its stop pending must equal the original's in every step in which the output FIFO offers an entry. The controller drives nothing else, and the cable reads stop pending only in its send enable, which counts only while an entry is offered. A block with the mutant therefore sees the same signals as the original block in every step and takes the same inputs, so every port is unchanged. Make rules check the top-level wiring that the proof repeats and the single reader of stop pending before the proof runs.
+
+Every other input of that logic is free in every step: the stop requests, ``cable_ready``, the core domain's writes into the output FIFO, the rest of the core's idle and the input FIFO's wake, and the read data of the two output FIFO macros, which are cut out of the FIFO. ``lclk`` and ``cclk`` are free inputs sampled in each step of the proof (Yosys ``clk2fflogic``), so either clock or both may rise in a step and either may stop, and the root clock gate is modelled from the kit cell's function (a latch open while the clock is low, ANDed with the clock). ABC's ``pdr`` proves each case, and ``bmc3`` runs after it when ``pdr`` has not decided within 60 s. The proof rests on these assumptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Reason
+   * - ``test_mode`` is constant over a trace.
+     - Each mode is proved on its own.
+   * - Both reset pins are low in the first step, with both clocks low. Registers without a reset start at any value.
+     - Power-up reset.
+   * - No reset pin changes in a step in which ``lclk`` or ``cclk`` rises.
+     - The order of a pin change and an edge at the same instant is left to the simulator, and the mutated controller takes its reset straight from the pin in ``func`` mode.
+   * - Every release of ``lclk_rst_n`` and ``cclk_rst_n`` follows at least four rising edges of both ``lclk`` and ``cclk`` while the pin was low.
+     - Minimum reset length (specification, section Reset): four periods of the slowest clock among the domain and its partners, with every clock running. Because no pin changes at an edge, each clock rises at least four times in that time.
+
+Both modes were proved, and every bad case was refuted. Without the reset length the mutant fails in ``test_mode``: the counterexample releases the link from reset pulses that see no clock edge while the core side still holds its answer to an earlier request, so the link adopts that answer and reports idle a few edges after the release. The original controller then acknowledges the stop while the mutated one, released two edges later, still counts its hold, and a comparison of the acknowledges alone fails as well. In ``func`` mode the mutant is equivalent without the reset length too. A controller that holds for one cycle instead of four fails in both modes, and so does a comparison of stop pending in every step, since it differs for two edges after each release while no entry is offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``test_mode``
+     - Edges in a reset
+     - Compared controller
+     - Prover's result
+   * - ``control_reset_func``
+     - 0
+     - 4
+     - mutant
+     - ``pdr``: proved in 0.91 s
+   * - ``control_reset_test``
+     - 1
+     - 4
+     - mutant
+     - ``pdr``: proved in 1.08 s
+   * - ``control_reset_func_any_length``
+     - 0
+     - any
+     - mutant
+     - ``pdr``: proved in 1.81 s
+   * - ``control_reset_test_any_length``
+     - 1
+     - any
+     - mutant
+     - ``pdr``: fails in frame 76, 2.30 s
+   * - ``control_reset_func_short_hold``
+     - 0
+     - 4
+     - mutant with a hold of one cycle
+     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 65, 35.18 s
+   * - ``control_reset_test_short_hold``
+     - 1
+     - 4
+     - mutant with a hold of one cycle
+     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 58, 32.96 s
+   * - ``control_reset_func_pending_always``
+     - 0
+     - 4
+     - mutant, stop pending in every step
+     - ``pdr``: fails in frame 13, 0.07 s
+   * - ``control_reset_test_pending_always``
+     - 1
+     - 4
+     - mutant, stop pending in every step
+     - ``pdr``: fails in frame 13, 0.06 s
+
+::
+
+    control_reset_func: proved, expected proved (1 s)
+    control_reset_test: proved, expected proved (2 s)
+    control_reset_func_any_length: proved, expected proved (3 s)
+    control_reset_test_any_length: refuted, expected refuted (3 s)
+    control_reset_func_short_hold: refuted, expected refuted (96 s)
+    control_reset_test_short_hold: refuted, expected refuted (94 s)
+    control_reset_func_pending_always: refuted, expected refuted (1 s)
+    control_reset_test_pending_always: refuted, expected refuted (1 s)
+
+``make mutant-proofs`` takes 3.5 minutes with these cases and those of mutant 8, one job at a time. A miter of two whole copies of the logic, original and mutated, which compared all of their outputs, was left undecided by ``pdr`` after 26 minutes in each mode, so the proof takes the form above. It is a proof on the RTL in zero-delay simulation semantics. It does not cover a change of ``test_mode`` within a trace, a scan shift, or metastability at the mutated controller's unsynchronized release. The flow's equivalence checker was not tried on this mutant.
+
 Results
 -------
 
@@ -81,4 +166,4 @@ Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutan
      - 18 of 20 (survivors 95, 99)
      - 17
 
-Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although the proof above shows it equivalent. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 4, 95 and 99 were not proved, and the timing changes argued for mutants 0 and 26 were not traced at the cable.
+Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although its proof above shows it equivalent. Mutant 4 also stays a survivor of the command, and its proof above holds under the specification's reset rules. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 95 and 99 were not proved, and the timing changes argued for mutants 0 and 26 were not traced at the cable.
