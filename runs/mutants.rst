@@ -95,55 +95,55 @@ Both modes were proved, and every bad case was refuted. Without the reset length
      - 0
      - 4
      - mutant
-     - ``pdr``: proved in 0.91 s
+     - ``pdr``: proved in 1.09 s
    * - ``control_reset_test``
      - 1
      - 4
      - mutant
-     - ``pdr``: proved in 1.08 s
+     - ``pdr``: proved in 1.48 s
    * - ``control_reset_func_any_length``
      - 0
      - any
      - mutant
-     - ``pdr``: proved in 1.81 s
+     - ``pdr``: proved in 2.10 s
    * - ``control_reset_test_any_length``
      - 1
      - any
      - mutant
-     - ``pdr``: fails in frame 76, 2.30 s
+     - ``pdr``: fails in frame 76, 2.57 s
    * - ``control_reset_func_short_hold``
      - 0
      - 4
      - mutant with a hold of one cycle
-     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 65, 35.18 s
+     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 65, 36.46 s
    * - ``control_reset_test_short_hold``
      - 1
      - 4
      - mutant with a hold of one cycle
-     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 58, 32.96 s
+     - ``pdr`` undecided at 60 s, ``bmc3``: fails in frame 58, 36.96 s
    * - ``control_reset_func_pending_always``
      - 0
      - 4
      - mutant, stop pending in every step
-     - ``pdr``: fails in frame 13, 0.07 s
+     - ``pdr``: fails in frame 13, 0.10 s
    * - ``control_reset_test_pending_always``
      - 1
      - 4
      - mutant, stop pending in every step
-     - ``pdr``: fails in frame 13, 0.06 s
+     - ``pdr``: fails in frame 13, 0.07 s
 
 ::
 
-    control_reset_func: proved, expected proved (1 s)
+    control_reset_func: proved, expected proved (2 s)
     control_reset_test: proved, expected proved (2 s)
     control_reset_func_any_length: proved, expected proved (3 s)
-    control_reset_test_any_length: refuted, expected refuted (3 s)
-    control_reset_func_short_hold: refuted, expected refuted (96 s)
-    control_reset_test_short_hold: refuted, expected refuted (94 s)
+    control_reset_test_any_length: refuted, expected refuted (4 s)
+    control_reset_func_short_hold: refuted, expected refuted (97 s)
+    control_reset_test_short_hold: refuted, expected refuted (98 s)
     control_reset_func_pending_always: refuted, expected refuted (1 s)
     control_reset_test_pending_always: refuted, expected refuted (1 s)
 
-``make mutant-proofs`` takes 3.5 minutes with these cases and those of mutant 8, one job at a time. A miter of two whole copies of the logic, original and mutated, which compared all of their outputs, was left undecided by ``pdr`` after 26 minutes in each mode, so the proof takes the form above. It is a proof on the RTL in zero-delay simulation semantics. It does not cover a change of ``test_mode`` within a trace, a scan shift, or metastability at the mutated controller's unsynchronized release. The flow's equivalence checker was not tried on this mutant.
+``make mutant-proofs`` on commit 28ed50d took 3 min 37 s with these cases and those of mutant 8, one job at a time. A miter of two whole copies of the logic, original and mutated, which compared all of their outputs, was left undecided by ``pdr`` after 26 minutes in each mode, so the proof takes the form above. It is a proof on the RTL in zero-delay simulation semantics. It does not cover a change of ``test_mode`` within a trace, a scan shift, or metastability at the mutated controller's unsynchronized release. The flow's equivalence checker was not tried on this mutant.
 
 Results
 -------
