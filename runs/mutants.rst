@@ -143,7 +143,7 @@ Both modes were proved, and every bad case was refuted. Without the reset length
     control_reset_func_pending_always: refuted, expected refuted (1 s)
     control_reset_test_pending_always: refuted, expected refuted (1 s)
 
-``make mutant-proofs`` on commit 28ed50d took 3 min 37 s with these cases and those of mutant 8, one job at a time. A miter of two whole copies of the logic, original and mutated, which compared all of their outputs, was left undecided by ``pdr`` after 26 minutes in each mode, so the proof takes the form above. It is a proof on the RTL in zero-delay simulation semantics. It does not cover a change of ``test_mode`` within a trace, a scan shift, or metastability at the mutated controller's unsynchronized release. The flow's equivalence checker was not tried on this mutant.
+``make mutant-proofs`` on commit 28ed50d took 3 min 37 s with these cases and those of mutant 8, one job at a time. A miter of two whole copies of the logic, original and mutated, which compared all of their outputs, was left undecided by ``pdr`` after 26 minutes in each mode, so the proof takes the form above. It is a proof on the RTL in zero-delay simulation semantics. It does not cover a change of ``test_mode`` within a trace, a scan shift, or metastability at the mutated controller's unsynchronized release. The flow's equivalence checker gave no answer on the same logic in ``func`` mode and cannot take the minimum reset length (Tools, section Mutant proofs), so Yosys and ABC make this proof.
 
 Results
 -------

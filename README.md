@@ -73,7 +73,7 @@ Open items:
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
 - The output FIFO's write-when-full and read-when-empty rules are assertions in the RTL, which the sign-off bench evaluates on RTL. On netlists and in the mutant runs only the port checks of the `restart` run stand in, and the input FIFO drop rule is judged at the ports alone (runs/restart.rst). The frame cut with the output FIFO full in `restart` hides what happened to its ensemble after the words taken, so a drop in that ensemble is seen only when it is flagged in its header. The port checks were seen to fail on the RTL with the assertions reported but not stopping the run, and not in gate simulation.
-- Four mutant survivors (0 and 26 over all modules, 95 and 99 in control logic) have neither a test nor a proof. Each changes only timing that the specification leaves free, and a proof on the ports is not possible while that timing moves (runs/mutants.rst). Survivor 8 is proved equivalent on its unit by the open tools, because the project's equivalence checker ended undecided on it. Survivor 4 is proved equivalent by the open tools on the link and core stop controllers, the output FIFO and the cable interface with both clocks free, under the specification's minimum reset length, and the project's equivalence checker was not tried on it. The sign-off count still takes both as survivors.
+- Four mutant survivors (0 and 26 over all modules, 95 and 99 in control logic) have neither a test nor a proof. Each changes only timing that the specification leaves free, and a proof on the ports is not possible while that timing moves (runs/mutants.rst). Survivor 8 is proved equivalent on its unit by the open tools, because the project's equivalence checker ended undecided on it. Survivor 4 is proved equivalent by the open tools on the link and core stop controllers, the output FIFO and the cable interface with both clocks free, under the specification's minimum reset length, because the project's equivalence checker gave no answer on that logic in func mode and cannot take the reset length. The sign-off count still takes both as survivors.
 - Testbench weaknesses: an input FIFO that holds one entry fewer (planted fault `input_fifo_one_entry`) fails `restart` at eight of the seeds 2 to 10 but passes at seed 1, which sign-off runs, because a drop is seen only through a flag or a wrong record. The output FIFO is known full in `restart` from the engines' rate in the specification, not observed. Only the third ensemble of `restart` is judged exactly, since the resets fall in the first and the second is cut at the full FIFO. The checks `header_lost`, `overrun_explained`, `full_fifo_stop`, the missing-flag direction of `restart_flag` and the 0x0010 branch of `final_status` have not been seen to fail. `restart_32_cycles` times only the acknowledge after a restart, and data moving within 32 cycles is checked for the link alone. Some runs drive an input in the time step of a clock edge (`stop_pclk_req` in `registers`), so the edge that takes it depends on the simulator's process order.
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, repeated testbench patterns, the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
 
