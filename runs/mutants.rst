@@ -81,7 +81,7 @@ Every other input of that logic is free in every step: the stop requests, ``cabl
    * - Every release of ``lclk_rst_n`` and ``cclk_rst_n`` follows at least four rising edges of both ``lclk`` and ``cclk`` while the pin was low.
      - Minimum reset length (specification, section Reset): four periods of the slowest clock among the domain and its partners, with every clock running. Because no pin changes at an edge, each clock rises at least four times in that time.
 
-Both modes were proved, and every bad case was refuted. Without the reset length the mutant fails in ``test_mode``: the counterexample releases the link from reset pulses that see no clock edge while the core side still holds its answer to an earlier request, so the link adopts that answer and reports idle a few edges after the release. The original controller then acknowledges the stop while the mutated one, released two edges later, still counts its hold, and a comparison of the acknowledges alone fails as well. In ``func`` mode the mutant is equivalent without the reset length too. A controller that holds for one cycle instead of four fails in both modes, and so does a comparison of stop pending in every step, since it differs for two edges after each release while no entry is offered.
+Both modes were proved, and every bad case was refuted. Without the reset length the mutant fails in ``test_mode``: the counterexample releases the link from reset pulses that see no clock edge while the core side still holds its answer to an earlier request, so the link adopts that answer and reports idle a few edges after the release. The original controller then acknowledges the stop while the mutated one, released two edges later, still counts its hold, and a comparison of the acknowledges alone fails as well. In ``func`` mode the mutant is equivalent without the reset length too. A controller that holds for one cycle instead of four fails in both modes, and so does a comparison of stop pending in every step, since it can differ for up to two edges after a release, while no entry is offered yet.
 
 .. list-table::
    :header-rows: 1
