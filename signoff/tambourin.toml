@@ -221,3 +221,8 @@ fails = "bench:run/test=restart"
 [[fault]]
 patch = "tests/faults/sample_restart_through_quiet.patch"
 fails = "bench:run/test=sample_stop"
+
+# planted fault for the dispatch of a new configuration's first gate
+[[fault]]
+patch = "tests/faults/new_config_without_drain.patch"
+fails = "bench:run/test=config_change"

@@ -896,6 +896,9 @@ module tambourin_tb;
   end
 
   longint words_taken = 0;
+  int idle_after_header = 0;
+  int idle_before_record = -1;
+  real first_record_time = 0.0;
 
   function automatic void link_sample();
     stop_observe(LINK, stop_lclk_ack);
@@ -928,6 +931,7 @@ module tambourin_tb;
         link_restart_watch = 0;
       end
     end
+    if (cable_ready && cable_valid !== 1'b1 && frame_words.size() == 4) idle_after_header++;
     if (cable_valid === 1'b1 && cable_ready) begin
       hold_pending = 0;
       words_taken++;
@@ -1008,7 +1012,14 @@ module tambourin_tb;
     end
     frame_words.push_back(word);
     if (frame_words.size() == 1) frame_start_time = $realtime;
-    if (frame_words.size() == 4) header_arrived();
+    if (frame_words.size() == 4) begin
+      idle_after_header = 0;
+      header_arrived();
+    end
+    if (frame_words.size() == 5) begin
+      idle_before_record = idle_after_header;
+      first_record_time = $realtime;
+    end
     if (frame_words.size() == FRAME_WORDS) begin
       trailer_cclk = cclk_count;
       foreach (last_frame[w]) last_frame[w] = frame_words[w];
@@ -2140,7 +2151,11 @@ module tambourin_tb;
     watchdog_us = 2400.0;
     start_up();
     strict = 0;
-    for (int i = 1; i < 6; i++) c[i] = make_config(random_range(2, 3), random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    // fewer bases than firings, since K = N leaves only rounding in the residual and every record zero
+    for (int i = 1; i < 6; i++) begin
+      firings = random_range(2, 3);
+      c[i] = make_config(firings, random_range(0, firings - 1), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    end
     configure(c[1]);
     numbers[1] = commit_number;
 
@@ -2228,7 +2243,8 @@ module tambourin_tb;
     // register reset, then sample reset, with a transferred commit that no ensemble has activated: the
     // register domain keeps that set, offers it to the sample domain again, and holds the next commit
     // until an ensemble has activated it
-    c[8] = make_config(random_range(2, 3), random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    firings = random_range(2, 3);
+    c[8] = make_config(firings, random_range(0, firings - 1), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
     configure(c[8]);
     numbers[8] = commit_number;
     pulse_reset(REGISTER);
@@ -2237,7 +2253,7 @@ module tambourin_tb;
     wait_us(1.0);
 
     firings = firings_of(c[8]);
-    c[9] = make_config(firings, random_range(1, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    c[9] = make_config(firings, random_range(1, firings - 1), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
     configure(c[9], 0);
     numbers[9] = commit_number;
     wait_us(1.0);
@@ -2258,8 +2274,8 @@ module tambourin_tb;
                     frames_matched - matched, last_matched_serial, last_config_number, numbers[9]));
 
     // an ensemble start while a commit is being transferred, five sclk cycles after its acknowledge
-    c[10] = make_config(firings, random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
-    c[11] = make_config(firings, random_range(0, 2), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    c[10] = make_config(firings, random_range(0, firings - 1), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    c[11] = make_config(firings, random_range(0, firings - 1), random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
     matched = frames_matched;
     fork
       begin
@@ -2287,6 +2303,64 @@ module tambourin_tb;
       check("commit_after_activation", data[0] && last_config_number == numbers[9],
             $sformatf("STATUS 0x%04h after a commit with configuration %0d not yet activated, frame configuration %0d",
                       data, numbers[10], last_config_number));
+
+    // A new configuration whose first gate is ready while gates of the previous one are in the engines.
+    drain_change(firings);
+  endtask
+
+  // The engines fall behind during the older ensemble's last firing, so that its last gates are still queued
+  // when the new configuration's first gate is ready, 32 samples into the next ensemble. The link sends a
+  // record's six words in 120 ns, faster than the engines give records, so the output FIFO stays nearly
+  // empty. The new gate is dispatched only once the last older gate has left its engine, and then needs its
+  // 10-cycle load and four rounds of 16 cycles (580 ns with a basis) before its record is written. The link
+  // sends the last older record, the final status, the trailer and the new header, 12 words, in 240 ns, so
+  // the cable must idle ahead of the first new record. Five idle cycles (100 ns) leave 240 ns for the older
+  // record's write and crossing.
+  task automatic drain_change(int firings);
+    config_t next;
+    int frames;
+    real ready_time;
+    real old_trailer_time;
+    strict = 0;
+    ready_percent = 100;
+    frames = frames_seen;
+    fork
+      send_ensemble(firings, -1);
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        next = make_config(2, 1, random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+        configure(next, 0);
+      end
+    join
+
+    // a short ensemble of the new configuration, whose last firing writes gate 0 after 32 samples
+    @(posedge sclk);
+    #1;
+    ensemble_starts++;
+    for (int f = 0; f < 2; f++) begin
+      for (int s = 0; s < (f == 0 ? 16 : 64); s++) begin
+        beam_rf = 56'({$urandom, $urandom});
+        beam_valid = 1;
+        beam_firing_start = (s == 0);
+        beam_ensemble_start = (s == 0 && f == 0);
+        @(posedge sclk);
+        if (f == 1 && s == 15) ready_time = $realtime;
+        #1;
+      end
+    end
+    drive_idle_sample();
+
+    wait (frames_seen == frames + 1);
+    old_trailer_time = $realtime;
+    wait (frame_words.size() >= 5 || $realtime - old_trailer_time > 20000.0);
+    check("drain_overlap", old_trailer_time > ready_time + 5000.0 && last_config_number != int'(frame_words[2][15:8]),
+          $sformatf("older frame ended %0.1f ns after the new gate was ready, configurations %0d and %0d",
+                    old_trailer_time - ready_time, last_config_number, frame_words[2][15:8]));
+    $display("[%0t ns] configuration %0d after %0d: older frame ended %0.1f ns after the new gate was ready, %0d idle cable cycles ahead of the first record",
+             $realtime, frame_words[2][15:8], last_config_number, old_trailer_time - ready_time, idle_before_record);
+    check("drain_before_change", frame_words.size() >= 5 && idle_before_record >= 5,
+          $sformatf("%0d idle cable cycles between the header of configuration %0d and its first record", idle_before_record,
+                    frame_words[2][15:8]));
   endtask
 
   task automatic run_stall();
