@@ -221,3 +221,25 @@ fails = "bench:run/test=restart"
 [[fault]]
 patch = "tests/faults/sample_restart_through_quiet.patch"
 fails = "bench:run/test=sample_stop"
+
+# planted faults for the lost count bound, the overrun in the restart run, the link stop with the output FIFO
+# full, the missing restart flag and the final status of a frame closed early
+[[fault]]
+patch = "tests/faults/lost_report_held.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/overrun_tag_held.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/link_idle_needs_empty_fifo.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+patch = "tests/faults/restart_flag_lost.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/closed_status_without_restart.patch"
+fails = "bench:run/test=reset_each"
