@@ -155,6 +155,39 @@ The one-entry input FIFO drops entries at every seed, and the four-state drop ch
 
 In the old run the ensemble lost to the early link reset would have been forgiven, because a link reset was taken to meet an ensemble from its first sample. The reset at 258.6 us falls in the third ensemble's first firing, before its frame can open.
 
+Checks seen to fail later
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Five checks had passed in every run without ever failing: the bound on the lost count (``header_lost``), the overrun rule of the ``restart`` run (``overrun_explained``), the link stop with the output FIFO full (``full_fifo_stop``), a valid frame after a core reset without the restart flag (``restart_flag``) and the final status 0x0010 of a frame closed early (``final_status``). Each now has a planted fault in the RTL that fails it first in the sign-off run named below, at the default seed. The faults were run in all twelve runs of a build made with the sign-off command's Verilator line (at -O1) on a patched copy of the sources, and the unpatched copy passed all twelve in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - Output
+   * - The lost-frame report held for the whole realignment answer, so the packer adds the count on every cycle of it (``lost_report_held.patch``, ``bench:run/test=restart``)
+     - ``header_lost``, then ``ensemble_count`` and ``full_fifo_realign`` on the same header, and ``header_lost`` in ``reset_each`` and ``reset_transfer``
+     - ``FAIL header_lost: header counts 13 lost frames after 1 link resets`` at 293.6 us
+   * - The overrun tag bit held once set (``overrun_tag_held.patch``, ``bench:run/test=restart``)
+     - ``overrun_explained``, then ``flag_explained`` and ``clean_ensemble``
+     - ``FAIL overrun_explained: frame 1 flagged overrun, final status 0x0140`` at 379.7 us
+   * - The link idle only when no output FIFO entry waits (``link_idle_needs_empty_fifo.patch``, ``bench:run/test=restart``)
+     - ``full_fifo_stop`` alone, and no other run fails
+     - ``FAIL full_fifo_stop: stop granted 0, 1 words taken`` at 269.2 us
+   * - The restart flag reset to 0 (``restart_flag_lost.patch``, ``bench:run/test=workload``)
+     - ``restart_flag`` alone, and eleven runs fail (``restart`` passes)
+     - ``FAIL restart_flag: valid frame 1 after a core reset without the restart flag`` at 881.2 us
+   * - A frame closed early ends with final status 0x0000 (``closed_status_without_restart.patch``, ``bench:run/test=reset_each``)
+     - ``final_status`` alone, and the same check in ``reset_transfer`` and ``stall``
+     - ``FAIL final_status: final status 0x0000 with an invalid trailer`` at 647.5 us
+
+The held overrun bit shows in the ``restart`` run because the second ensemble's last gates, held back by the full output FIFO, are overrun by the third ensemble's first firing. Their records go with the cut frame, and the bit then marks every record of the third ensemble, whose frame is the one the run receives.
+
+The ``restart`` run does not see a missing restart flag. Its only complete frame follows the link reset with the FIFO full, so its header counts a loss, and the testbench forgives the flag because the flagged frame may have been the lost one. Nor does a frame closed early reach it whole, so the closed status is judged in ``reset_each``, ``reset_transfer`` and ``stall`` only.
+
+A sixth fault, a lost count that no header clears (``lost_count_kept.patch``), passes all twelve runs and is not an entry of the sign-off configuration. In ``reset_each`` and ``restart`` the header that counts a loss is the run's last, in ``reset_transfer`` a core reset clears the count before the next header, and the drawn link resets of the ``restart`` run leave the carried count within two frames a reset. A frame opened after such a header with no core reset in between, for example one more ensemble at the end of ``reset_each``, would fail ``header_lost`` and ``ensemble_count``.
+
 Results
 -------
 
@@ -208,5 +241,6 @@ Not checked
 - The netlist runs (``gatesim``) need a layout and were not run with this testbench, so the port checks were seen to stand in for the FIFO rules only on RTL, with the assertions either stopping the run (sign-off build) or reported beside it (four-state simulator).
 - The drop rule has no assertion in the RTL. A drop is seen at the ports only when it raises a beam flag or leaves a wrong record in a frame that is compared. The one-entry input FIFO is missed at seeds 1 and 6, and an unflagged drop is caught by ``stall`` but not by ``restart``, which drops nothing.
 - The frame cut with the FIFO full gives up the second ensemble after the words taken, so a fault that shows only late in that ensemble is not seen.
+- A lost count carried past the header that reports it is not seen (``lost_count_kept.patch``), because no run opens a frame after such a header without a core reset in between.
 - Without the FIFO checks, a drop or a corrupted record in an ensemble that a reset also met is not seen, because the frames of such ensembles are not compared beyond their headers.
 - The fullness of the output FIFO is inferred from the engines' rate and the latency, and is not seen at the ports. If the engines were slower with two firings and one basis than the specification states, the reset would meet a FIFO short of full and no check would fail.
