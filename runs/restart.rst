@@ -182,6 +182,8 @@ Five checks had passed in every run without ever failing: the bound on the lost 
      - ``final_status`` alone, and the same check in ``reset_transfer`` and ``stall``
      - ``FAIL final_status: final status 0x0000 with an invalid trailer`` at 647.5 us
 
+With the five entries added to the sign-off configuration, the faults check of the sign-off command passed 19 of 19 items in run ``faults5`` (2,661 s at four jobs), and its report quotes the same failing line for each of the five faults as the table.
+
 The held overrun bit shows in the ``restart`` run because the second ensemble's last gates, held back by the full output FIFO, are overrun by the third ensemble's first firing. Their records go with the cut frame, and the bit then marks every record of the third ensemble, whose frame is the one the run receives.
 
 The ``restart`` run does not see a missing restart flag. Its only complete frame follows the link reset with the FIFO full, so its header counts a loss, and the testbench forgives the flag because the flagged frame may have been the lost one. Nor does a frame closed early reach it whole, so the closed status is judged in ``reset_each``, ``reset_transfer`` and ``stall`` only.
