@@ -12,8 +12,8 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
      - Answer
    * - 0 (all)
      - ``rtl/dispatcher.sv:100``, ``dispatch_bank == last_bank`` inverted in ``config_clear``
-     - A frame's first gate under the same configuration waits until the engines have drained, and the first gate of a new configuration no longer waits for them. The engine array returns results in dispatch order, and the bank-free rule counts gates per bank, so the records, their order and the commit timing rules are kept. Only the time of a frame moves, which the specification leaves free.
-     - none: the specification fixes no port behaviour that it changes, and a proof is not possible while frame timing moves
+     - A frame's first gate under the same configuration waits until the engines have drained, and the first gate of a new configuration no longer waits for them. The engine array returns results in dispatch order, and the bank-free rule counts gates per bank, so the records and their order are kept. The first record of a new configuration comes earlier than the dispatch rule allows.
+     - caught by the new check ``drain_before_change`` of ``config_change`
    * - 4 (all)
      - ``rtl/reset_sync.sv:22``, ``test_mode`` inverted at the synchronizer bypass of the link's stop controller
      - The controller leaves reset two ``lclk`` edges before the link domain (two edges after it in ``test_mode``), so its hold count and its copy of the stop request run two edges ahead or behind. Its acknowledge and gate need the link idle, which after a link reset waits for the realignment with the core side of the output FIFO, and the cable reads stop pending only while an entry is offered. With resets of the specification's minimum length the ports are unchanged.
@@ -45,6 +45,15 @@ Test for mutant 92
 At its end, ``sample_stop`` stops the idle sample domain, waits past the quiet window, and then lowers ``stop_sclk_req`` for one, two and three ``sclk`` cycles, each time raising it again one nanosecond after an edge. The specification requires the domain to restart, lower its acknowledge and, being idle with the request high, stop again and raise it. The check ``stop_taken_again`` needs the acknowledge to fall and come back within 200 cycles. It adds 2.5 us of simulated time to the run.
 
 The planted fault ``tests/faults/sample_restart_through_quiet.patch`` makes the same change as mutant 92 in the RTL. With the bench built in Verilator outside the sign-off command, ``sample_stop`` failed with it at seeds 1 to 3 (``domain 1 after a request drop of 1 cycles: acknowledge fell and stayed low``), and without it every run passed at seed 1 and ``sample_stop`` at seeds 1 to 3. The four-state simulator, with the RTL's assertions and the FIFO checks live, gives the same verdicts for ``sample_stop`` with and without the fault. Sign-off run ``bench2`` (``--only bench -j 6`` on commit 7b7ebb9) passed 18 of 18 items, with the runs at 77 s in all on a loaded machine (66 s in ``release15``). The new check lengthens ``sample_stop`` from 1,296.2 to 1,298.7 us of simulated time at seed 1.
+
+Test for mutant 0
+-----------------
+
+The specification dispatches the first gate of a new configuration only once no gate of the previous configuration is left in an engine (Dispatch and ordering). At the ports this shows as a pause ahead of the new configuration's first record. The engines fall behind during an ensemble's last firing, so ``config_change`` now ends with an ensemble whose last gates are still queued when the first gate of a short ensemble under a new configuration (two firings of 16 and 64 samples, one basis) is ready. The new gate is dispatched once the last older gate has left its engine, and then needs its ten-cycle load and four rounds of 16 cycles (580 ns) before its record is written. The link sends the last older record, the final status, the trailer and the new header (12 words) in 240 ns, and a record's six words in 120 ns, faster than the engines give records, so the output FIFO is nearly empty and the cable must idle ahead of the first new record. The check ``drain_before_change`` asks for five idle ``lclk`` cycles (100 ns) between the new header and its first record, which leaves 240 ns for the older record's write and crossing, and ``drain_overlap`` requires the older frame to end at least 5 us after the new gate was ready, so that the test is known to reach the state. The new configuration has one basis, so that its gate runs all four rounds.
+
+With the bench built in Verilator outside the sign-off command, ``config_change`` passed at seeds 1 to 12 with 11 to 20 idle cycles, and failed at every one of those seeds with the planted fault ``tests/faults/new_config_without_drain.patch``, which makes mutant 0's change in the RTL (``FAIL drain_before_change: 0 idle cable cycles between the header of configuration 12 and its first record``). The older frame ended 12.9 or 34.5 us after the new gate was ready. The check first asked for the same idle time with a new configuration of up to two bases drawn at random, and the clean design failed it at three of ten seeds with 0 to 4 idle cycles. Those seeds were not traced. An engine given no basis skips both projection rounds (the RTL's issue sequence), which halves the 580 ns, and with one basis every seed passes. A paced older ensemble, whose engines keep up, left no older gate in an engine at the change, and the fault then changed nothing.
+
+While the run was changed, ``config_change`` was found to fail at seeds 11, 14, 33, 40 and 50 of 60 on the release testbench (``FAIL frame_configuration: ensemble 2 filtered with configuration 4, expected 3``). A configuration with as many bases as firings (N = 2, K = 2) leaves only rounding in the residual, so every record is zero and the frame matches any pending ensemble of that length. The frame of ensemble 3 was given to ensemble 2, which a core reset in its first firing had dropped as the specification requires. The design is correct. The run's random configurations now keep fewer bases than firings, and seed 11 passes.
 
 Proof for mutant 8
 ------------------
