@@ -221,3 +221,18 @@ Later changes
      - minor (testbench)
      - ``sample_stop`` ends with three short drops of ``stop_sclk_req``, after each of which the acknowledge must fall and rise again within 200 cycles.
      - ``sample_stop`` (``stop_taken_again``; planted fault ``sample_restart_through_quiet``)
+   * - R3-16
+     - Mutant 0 (the first gate of a new configuration dispatched with older gates still in the engines) survived. The only run that changed configuration with older gates in the engines held the cable, so the earlier dispatch was hidden behind the full output FIFO.
+     - minor (testbench)
+     - ``config_change`` ends with a new configuration whose first gate is ready while the older frame's last gates are queued, with the cable running, and requires five idle ``lclk`` cycles between the new header and its first record, which the dispatch rule and the engine's four rounds give.
+     - ``config_change`` (``drain_before_change``; planted fault ``new_config_without_drain``)
+   * - R3-17
+     - A configuration with as many bases as firings leaves only rounding in the residual, so every record of its frames is zero and matches any pending ensemble of the same length. At seeds 11, 14, 33, 40 and 50 of ``config_change`` the frame of the ensemble after a core reset was given to the ensemble that the reset had dropped, and ``frame_configuration`` failed. The design behaved as specified.
+     - minor (testbench)
+     - The random configurations of ``config_change`` keep fewer bases than firings. ``register_alias`` in ``registers`` and the configuration sweep of ``reset_transfer`` still draw some configurations with as many bases as firings, whose frames check only their headers.
+     - ``config_change`` at seeds 1 to 12
+   * - R3-18
+     - Mutant 4 (the reset bypass of the link stop controller inverted) survived. It changes the controller's release by two edges, which no port shows while every reset is as long as the specification requires.
+     - none
+     - Proved equivalent at the ports in both modes under the minimum reset length, with the two clocks free (``make mutant-proofs``). Without that assumption test mode is refuted, so the minimum reset length is needed by the design.
+     - ``make mutant-proofs`` (``control_reset_func``, ``control_reset_test`` and their bad cases)
