@@ -234,5 +234,5 @@ Later changes
    * - R3-18
      - Mutant 4 (the reset bypass of the link stop controller inverted) survived. It changes the controller's release by two edges, which no port shows while every reset is as long as the specification requires.
      - none
-     - Proved equivalent at the ports in both modes under the minimum reset length, with the two clocks free (``make mutant-proofs``). Without that assumption test mode is refuted, so the minimum reset length is needed by the design.
+     - Proved equivalent at the ports in both modes under the minimum reset length, with the two clocks free (``make mutant-proofs``). Without that assumption test mode is refuted, so the proof rests on the minimum reset length.
      - ``make mutant-proofs`` (``control_reset_func``, ``control_reset_test`` and their bad cases)
