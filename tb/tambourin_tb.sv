@@ -1636,7 +1636,7 @@ module tambourin_tb;
     int edges;
     logic [15:0] data;
     bit error;
-    watchdog_us = 1000.0;
+    watchdog_us = 1200.0;
     traffic_setup();
     firings = firings_of(short_config);
     strict = 0;
@@ -1758,6 +1758,10 @@ module tambourin_tb;
     check("link_lost_count", last_header_status[15:8] >= 1, $sformatf("header status 0x%04h after a link reset", last_header_status));
     check("config_kept_after_register_reset", last_config_number == int'(history[history.size() - 1].number),
           $sformatf("frame configuration %0d", last_config_number));
+
+    // header after the counted loss
+    send_ensemble(firings, history[history.size() - 1].number);
+    wait_matched(frames_matched + 1, 150.0);
   endtask
 
   task automatic run_reset_all();
