@@ -248,3 +248,8 @@ fails = "bench:run/test=reset_each"
 [[fault]]
 patch = "tests/faults/new_config_without_drain.patch"
 fails = "bench:run/test=config_change"
+
+# planted fault for the header after a counted loss
+[[fault]]
+patch = "tests/faults/lost_count_kept.patch"
+fails = "bench:run/test=reset_each"
