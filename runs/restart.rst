@@ -188,7 +188,12 @@ The held overrun bit shows in the ``restart`` run because the second ensemble's 
 
 The ``restart`` run does not see a missing restart flag. Its only complete frame follows the link reset with the FIFO full, so its header counts a loss, and the testbench forgives the flag because the flagged frame may have been the lost one. Nor does a frame closed early reach it whole, so the closed status is judged in ``reset_each``, ``reset_transfer`` and ``stall`` only.
 
-A sixth fault, a lost count that no header clears (``lost_count_kept.patch``), passes all twelve runs and is not an entry of the sign-off configuration. In ``reset_each`` and ``restart`` the header that counts a loss is the run's last, in ``reset_transfer`` a core reset clears the count before the next header, and the drawn link resets of the ``restart`` run leave the carried count within two frames a reset. A frame opened after such a header with no core reset in between, for example one more ensemble at the end of ``reset_each``, would fail ``header_lost`` and ``ensemble_count``.
+A sixth fault, a lost count that no header clears (``lost_count_kept.patch``), passed all twelve runs of the earlier testbench. In ``reset_each`` and ``restart`` the header that counted a loss was the run's last, in ``reset_transfer`` a core reset clears the count before the next header, and the drawn link resets of the ``restart`` run leave the carried count within two frames a reset. ``reset_each`` now sends one more ensemble after the frame whose header counts the link reset's loss, and that ensemble's header must count none. With the fault the run fails on that header, and the other eleven runs pass::
+
+    [972156974 ns] FAIL header_lost: header counts 1 lost frames after 0 link resets
+    [972156974 ns] FAIL ensemble_count: count 2 after 1 with 1 lost, previous frame cut 0
+
+The fault is the entry ``bench:run/test=reset_each`` of the sign-off configuration. It fails the run at seeds 1 to 5 on the same check, and the unpatched design passes them. The extra frame lengthens the run from 920.3 to 1,059.9 us at seed 1, so its watchdog was raised from 1,000 to 1,200 us. The sign-off bench check then passed 18 of 18 items in run ``bench_lost2``, with 14.2 s for the twelve runs.
 
 Results
 -------
@@ -243,6 +248,6 @@ Not checked
 - The netlist runs (``gatesim``) need a layout and were not run with this testbench, so the port checks were seen to stand in for the FIFO rules only on RTL, with the assertions either stopping the run (sign-off build) or reported beside it (four-state simulator).
 - The drop rule has no assertion in the RTL. A drop is seen at the ports only when it raises a beam flag or leaves a wrong record in a frame that is compared. The one-entry input FIFO is missed at seeds 1 and 6, and an unflagged drop is caught by ``stall`` but not by ``restart``, which drops nothing.
 - The frame cut with the FIFO full gives up the second ensemble after the words taken, so a fault that shows only late in that ensemble is not seen.
-- A lost count carried past the header that reports it is not seen (``lost_count_kept.patch``), because no run opens a frame after such a header without a core reset in between.
+- A lost count carried past the header that reports it (``lost_count_kept.patch``) is seen only in ``reset_each``, whose last ensemble follows the header that counts the link reset's loss. No other run opens a frame after such a header without a core reset in between. The faults check of the sign-off command has not been run with this entry, whose failure was seen in a build with the command's Verilator line on a patched copy of the sources.
 - Without the FIFO checks, a drop or a corrupted record in an ensemble that a reset also met is not seen, because the frames of such ensembles are not compared beyond their headers.
 - The fullness of the output FIFO is inferred from the engines' rate and the latency, and is not seen at the ports. If the engines were slower with two firings and one basis than the specification states, the reset would meet a FIFO short of full and no check would fail.
