@@ -142,6 +142,7 @@ module tambourin_tb;
   longint sclk_count = 0;
   longint lclk_count = 0;
   longint pclk_count = 0;
+  real rise_time [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
 
   initial begin
     #(random_range(0, 7000) / 1000.0);
@@ -149,6 +150,7 @@ module tambourin_tb;
       #(cclk_period / 2.0);
       cclk_count++;
       core_sample();
+      rise_time[CORE] = $realtime;
       cclk = 1;
       #(cclk_period / 2.0);
       cclk = 0;
@@ -161,6 +163,7 @@ module tambourin_tb;
       #12.5;
       sclk_count++;
       sample_sample();
+      rise_time[SAMPLE] = $realtime;
       sclk = 1;
       #12.5;
       sclk = 0;
@@ -173,6 +176,7 @@ module tambourin_tb;
       #10.0;
       lclk_count++;
       link_sample();
+      rise_time[LINK] = $realtime;
       lclk = 1;
       #10.0;
       lclk = 0;
@@ -185,6 +189,7 @@ module tambourin_tb;
       #25.0;
       pclk_count++;
       register_sample();
+      rise_time[REGISTER] = $realtime;
       pclk = 1;
       #25.0;
       pclk = 0;
@@ -204,6 +209,36 @@ module tambourin_tb;
 
   task automatic wait_us(real us);
     #(us * 1000.0);
+  endtask
+
+  function automatic real period_of(int domain);
+    case (domain)
+      CORE: return cclk_period;
+      SAMPLE: return 25.0;
+      LINK: return 20.0;
+      default: return 50.0;
+    endcase
+  endfunction
+
+  // true in the time step of a rising edge, whether or not the clock process has run yet in it
+  function automatic bit at_rise(int domain);
+    real since;
+    since = $realtime - rise_time[domain];
+    return since < 0.005 || (since > period_of(domain) - 0.005 && since < period_of(domain) + 0.005);
+  endfunction
+
+  // An input that changes in the time step of an edge that samples it is taken at that edge or the next,
+  // as the simulator orders its processes, so the change waits a quarter of that clock's period.
+  task automatic keep_off_edges(bit [3:0] clocks);
+    bit moved;
+    do begin
+      moved = 0;
+      for (int d = 0; d < 4 && !moved; d++)
+        if (clocks[d] && at_rise(d)) begin
+          #(period_of(d) / 4.0);
+          moved = 1;
+        end
+    end while (moved);
   endtask
 
   // resets
@@ -272,24 +307,30 @@ module tambourin_tb;
     end
   endfunction
 
-  // assert after an own edge, hold for the given length, release at exactly that time
+  // the release is synchronized in the domain and in its partners, so it keeps off every clock's edge
+  task automatic release_reset(int domain);
+    keep_off_edges(4'b1111);
+    drive_reset(domain, 1);
+  endtask
+
+  // assert after an own edge, hold for the given length, release then or just off a clock edge
   task automatic pulse_reset(int domain, real length_ns = 0.0);
     if (length_ns == 0.0) length_ns = RESET_MIN[domain];
     wait_edges(domain, 1);
     #1;
     drive_reset(domain, 0);
     #(length_ns);
-    drive_reset(domain, 1);
+    release_reset(domain);
   endtask
 
   task automatic start_up();
     cable_ready = 0;
     #300;
     fork
-      begin #(random_range(0, 100)); drive_reset(CORE, 1); end
-      begin #(random_range(0, 100)); drive_reset(SAMPLE, 1); end
-      begin #(random_range(0, 100)); drive_reset(LINK, 1); end
-      begin #(random_range(0, 100)); drive_reset(REGISTER, 1); end
+      begin #(random_range(0, 100)); release_reset(CORE); end
+      begin #(random_range(0, 100)); release_reset(SAMPLE); end
+      begin #(random_range(0, 100)); release_reset(LINK); end
+      begin #(random_range(0, 100)); release_reset(REGISTER); end
     join
     wait_edges(REGISTER, 8);
     startup_done = 1;
@@ -334,14 +375,16 @@ module tambourin_tb;
     else stop_ack_run[domain] = 0;
   endfunction
 
-  function automatic void drive_stop(int domain, logic level);
+  // a stop request is synchronized on its own domain's clock alone
+  task automatic drive_stop(int domain, logic level);
+    keep_off_edges(4'b0001 << domain);
     case (domain)
       CORE: stop_cclk_req = level;
       SAMPLE: stop_sclk_req = level;
       LINK: stop_lclk_req = level;
       default: stop_pclk_req = level;
     endcase
-  endfunction
+  endtask
 
   // request a stop, hold it, release it, and time the restart in own cycles
   bit link_hold_watch = 0;
@@ -1388,7 +1431,6 @@ module tambourin_tb;
     foreach (vector_words[i]) vector_frame[i] = vector_words[i][15:0];
 
     start_up();
-    cable_ready = 1;
     configure(c);
     slot = allocate_slot(firings, commit_number);
     for (int f = 0; f < firings; f++)
@@ -1575,7 +1617,7 @@ module tambourin_tb;
         #1;
         drive_reset(REGISTER, 0);
         #(RESET_MIN[REGISTER]);
-        drive_reset(REGISTER, 1);
+        release_reset(REGISTER);
       end
     join
     check("access_lost_in_reset", !acked, "an access cut by reset was acknowledged");
@@ -1588,7 +1630,7 @@ module tambourin_tb;
     reg_addr = ADDR_ENSEMBLE;
     reg_outstanding = 1;
     #(RESET_MIN[REGISTER]);
-    drive_reset(REGISTER, 1);
+    release_reset(REGISTER);
     edges = 0;
     while (!reg_ack_seen && edges < 50) begin
       @(posedge pclk);
