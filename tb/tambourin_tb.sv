@@ -388,13 +388,28 @@ module tambourin_tb;
 
   // request a stop, hold it, release it, and time the restart in own cycles
   bit link_hold_watch = 0;
+  bit register_probe = 0;
+  int register_probes = 0;
+
+  // a read sent to the stopped register domain, which must complete once the stop is released
+  task automatic probe_register();
+    logic [15:0] data;
+    bit error;
+    register_read(ADDR_ID, data, error);
+    check("access_after_stop", !error && data == ID_VALUE, $sformatf("ID read 0x%04h error %0d across a stop", data, error));
+    register_probes++;
+  endtask
 
   task automatic stop_and_restart(int domain, real hold_us, output bit granted);
     int cycles;
     longint words_pending;
     real end_time;
+    bit probing;
+    int probes_before;
     drive_stop(domain, 1);
     granted = 0;
+    probing = 0;
+    probes_before = register_probes;
     cycles = 0;
     end_time = $realtime + hold_us * 1000.0;
     while ($realtime < end_time) begin
@@ -402,6 +417,12 @@ module tambourin_tb;
       cycles++;
       if (cycles == 5) words_pending = words_taken;
       if (stop_ack_level[domain] === 1'b1) granted = 1;
+      if (domain == REGISTER && register_probe && granted && !probing) begin
+        probing = 1;
+        fork
+          probe_register();
+        join_none
+      end
     end
     // the request needs two synchronizer stages and the pending flag, so allow the words already on their way
     if (domain == LINK && link_hold_watch && cycles > 5)
@@ -417,6 +438,7 @@ module tambourin_tb;
       link_restart_watch = 1;
       link_restart_cycles = cycles;
     end
+    if (probing) while (register_probes == probes_before) @(register_probes);
   endtask
 
   // beam driver
@@ -762,9 +784,15 @@ module tambourin_tb;
   bit reg_timing_exact = 1;
   int reg_ack_edges = 0;
 
+  // first own edge after the register stop request fell
+  longint register_restart_edge = 0;
+  bit stop_pclk_prior = 0;
+
   function automatic void register_sample();
     stop_observe(REGISTER, stop_pclk_ack);
     control_known(REGISTER);
+    if (stop_pclk_prior && !stop_pclk_req) register_restart_edge = pclk_count;
+    stop_pclk_prior = stop_pclk_req;
     if (!startup_done) return;
     reg_ack_seen = (reg_ack === 1'b1);
     reg_rdata_seen = reg_rdata;
@@ -808,6 +836,8 @@ module tambourin_tb;
     int edges;
     int resets;
     bit exact;
+    bit held;
+    longint drive_edge;
     bit write;
     logic [7:0] address;
     logic [15:0] data;
@@ -827,11 +857,14 @@ module tambourin_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_outstanding = 1;
+    held = stop_pclk_req;
+    drive_edge = pclk_count;
     edges = 0;
     acked = 0;
     while (!acked && edges < 2000 && reset_count[REGISTER] == resets) begin
       @(posedge pclk);
       edges++;
+      if (stop_pclk_req) held = 1;
       acked = reg_ack_seen;
     end
     if (stop_pclk_req) exact = 0;
@@ -847,6 +880,10 @@ module tambourin_tb;
       // the request is sampled at the first edge and reg_ack rises at the second edge after it
       if (exact) check("reg_ack_timing", edges == 4, $sformatf("reg_ack seen %0d edges after the request was driven, expected 4", edges));
       if (write || error) check("reg_rdata_zero", rdata == 16'h0000, $sformatf("reg_rdata 0x%04h on a write or refused access", rdata));
+      // an access held by a register stop moves within 32 cycles of the request's fall, the acknowledge edge included
+      if (held && register_restart_edge > drive_edge)
+        check("register_moves_32_cycles", pclk_count - register_restart_edge + 1 <= 32,
+              $sformatf("reg_ack %0d cycles after the stop request fell", pclk_count - register_restart_edge + 1));
     end
     #2;
     reg_req = 0;
@@ -2085,6 +2122,7 @@ module tambourin_tb;
     abort_on_sample_reset = 0;
     explain_losses = 1;
     resets_alone = 1;
+    register_probe = 1;
     foreach (resets_before[d]) resets_before[d] = reset_count[d];
     // the fifth link reset is the one with the output FIFO full
     for (int d = 0; d < 4; d++) repeat ((d == LINK) ? 4 : 5) order.push_back(d);
@@ -2144,6 +2182,7 @@ module tambourin_tb;
       end
     join
     resets_alone = 0;
+    register_probe = 0;
     for (int d = 0; d < 4; d++)
       check("reset_alone_five", reset_count[d] - resets_before[d] == 5, $sformatf("domain %0d reset %0d times", d, reset_count[d] - resets_before[d]));
 
