@@ -184,6 +184,15 @@ fails = "bench:run/test=link_stop"
 patch = "tests/faults/core_number_top_bit.patch"
 fails = "bench:run/test=registers"
 
+# planted faults for the input FIFO depth at a core stop and the register domain's restart
+[[fault]]
+patch = "tests/faults/input_fifo_one_entry.patch"
+fails = "bench:run/test=stall"
+
+[[fault]]
+patch = "tests/faults/register_restart_late.patch"
+fails = "bench:run/test=registers"
+
 # planted faults for the header model, the output FIFO rules and their port stand-ins, the link loss count
 # and the sample domain's restart
 [[fault]]

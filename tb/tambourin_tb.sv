@@ -11,6 +11,7 @@ module tambourin_tb;
   localparam int REGISTER = 3;
   localparam int FIGURE_LIMIT = 12750;
   localparam int OUTPUT_FIFO_ENTRIES = 1024;
+  localparam int INPUT_FIFO_ENTRIES = 8;
 
   // minimum reset lengths (ns), in domain order
   localparam real RESET_MIN [4] = '{200.0, 200.0, 80.0, 200.0};
@@ -2375,7 +2376,7 @@ module tambourin_tb;
     int matched_before;
     int seen_before;
     int serial;
-    watchdog_us = 1200.0;
+    watchdog_us = 1400.0;
     traffic_setup(2, 0);
     firings = firings_of(short_config);
     strict = 0;
@@ -2479,6 +2480,55 @@ module tambourin_tb;
     send_ensemble(firings, commit_number);
     wait_matched(matched_before + 1, 150.0);
     check("core_restart_flag", last_header_status[STATUS_RESTART], $sformatf("header status 0x%04h after a core reset", last_header_status));
+
+    input_fifo_at_stop(firings);
+  endtask
+
+  // Eight entries, the input FIFO's depth, are sent to a stopped core at the full sample rate, and the beam
+  // input then pauses. Every write wakes the core, and a core that stayed stopped would still find all eight
+  // held when its request falls, so the frame must be exact and unflagged either way.
+  task automatic input_fifo_at_stop(int firings);
+    int cycles;
+    int awake_cycles;
+    int matched_before;
+    int serial;
+    bit burst_sent;
+    drive_stop(CORE, 1);
+    cycles = 0;
+    while (stop_ack_level[CORE] !== 1'b1 && cycles < 400) begin
+      wait_edges(CORE, 1);
+      cycles++;
+    end
+    check("core_stopped_idle", stop_ack_level[CORE] === 1'b1, "core did not stop while idle");
+
+    strict = 1;
+    strict_serial = ensemble_serial;
+    serial = ensemble_serial;
+    matched_before = frames_matched;
+    awake_cycles = 0;
+    burst_sent = 0;
+    fork
+      send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == 0 && sample_index_in_firing == 16 * INPUT_FIFO_ENTRIES - 1);
+        hold_sending = 1;
+        wait_us(2.0);
+        burst_sent = 1;
+        check("core_stopped_after_entries", stop_ack_level[CORE] === 1'b1, "core not stopped again 2 us after the last entry");
+        drive_stop(CORE, 0);
+        hold_sending = 0;
+      end
+      while (!burst_sent) begin
+        wait_edges(CORE, 1);
+        if (stop_ack_level[CORE] !== 1'b1) awake_cycles++;
+      end
+    join
+    $display("core awake for %0d cycles while %0d input FIFO entries were sent with its stop requested", awake_cycles, INPUT_FIFO_ENTRIES);
+    wait_matched(matched_before + 1, 150.0);
+    check("input_fifo_depth", frames_matched == matched_before + 1 && last_matched_serial == serial
+          && last_header_status[3:0] == 4'h0 && last_final_status[3:0] == 4'h0,
+          $sformatf("%0d input FIFO entries sent to a stopped core: %0d frames matched, status 0x%04h/0x%04h",
+                    INPUT_FIFO_ENTRIES, frames_matched - matched_before, last_header_status, last_final_status));
   endtask
 
   // A stopped domain whose request falls for a few of its own cycles and rises again restarts, lowers
