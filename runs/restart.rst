@@ -151,7 +151,7 @@ The faults below marked with a sign-off item fail that run of the sign-off bench
      - ``reset_alone_five``
      - ``FAIL reset_alone_five: domain 2 reset 4 times``
 
-The one-entry input FIFO drops entries at every seed, and the four-state drop check fails on it. In the sign-off build the ``restart`` run fails at seeds 2 to 5 and 7 to 10 on the header of the frame cut with the output FIFO full, and passes at seeds 1 and 6, where no drop fell in the second ensemble before its frame opened. The drops then lie in the first ensemble, which a sample reset met, or in the second after its header, where the cut hides them. It is therefore not an entry of the sign-off configuration, and a drop is caught at the ports only where it raises a flag or leaves a wrong record in a frame that is compared.
+The one-entry input FIFO drops entries at every seed, and the four-state drop check fails on it. In the sign-off build the ``restart`` run fails at seeds 2 to 5 and 7 to 10 on the header of the frame cut with the output FIFO full, and passes at seeds 1 and 6, where no drop fell in the second ensemble before its frame opened. The drops then lie in the first ensemble, which a sample reset met, or in the second after its header, where the cut hides them. It was therefore not an entry of the sign-off configuration until ``stall`` checked the input FIFO depth at a core stop (runs/testbench.rst), and in ``restart`` a drop is caught at the ports only where it raises a flag or leaves a wrong record in a frame that is compared.
 
 In the old run the ensemble lost to the early link reset would have been forgiven, because a link reset was taken to meet an ensemble from its first sample. The reset at 258.6 us falls in the third ensemble's first firing, before its frame can open.
 

@@ -74,7 +74,7 @@ Open items:
 - The sample root gate stands 36.8 um from its pin (25.5 um in release 1.1), within the routed check's 60 um reach.
 - The output FIFO's write-when-full and read-when-empty rules are assertions in the RTL, which the sign-off bench evaluates on RTL. On netlists and in the mutant runs only the port checks of the `restart` run stand in, and the input FIFO drop rule is judged at the ports alone (runs/restart.rst). The frame cut with the output FIFO full in `restart` hides what happened to its ensemble after the words taken, so a drop in that ensemble is seen only when it is flagged in its header. The port checks were seen to fail on the RTL with the assertions reported but not stopping the run, and not in gate simulation.
 - Five mutant survivors (0, 4 and 26 over all modules, 95 and 99 in control logic) have neither a test nor a proof. Each changes only timing that the specification leaves free, and a proof on the ports is not possible while that timing moves (runs/mutants.rst). Survivor 8 is proved equivalent on its unit by the open tools, because the project's equivalence checker ended undecided on it, and the sign-off count still takes it as a survivor.
-- Testbench weaknesses: an input FIFO that holds one entry fewer (planted fault `input_fifo_one_entry`) fails `restart` at eight of the seeds 2 to 10 but passes at seed 1, which sign-off runs, because a drop is seen only through a flag or a wrong record. The output FIFO is known full in `restart` from the engines' rate in the specification, not observed. Only the third ensemble of `restart` is judged exactly, since the resets fall in the first and the second is cut at the full FIFO. The checks `header_lost`, `overrun_explained`, `full_fifo_stop`, the missing-flag direction of `restart_flag` and the 0x0010 branch of `final_status` have not been seen to fail. `restart_32_cycles` times only the acknowledge after a restart, and data moving within 32 cycles is checked for the link alone. Some runs drive an input in the time step of a clock edge (`stop_pclk_req` in `registers`), so the edge that takes it depends on the simulator's process order.
+- Testbench weaknesses: the output FIFO is known full in `restart` from the engines' rate in the specification, not observed. Only the third ensemble of `restart` is judged exactly, since the resets fall in the first and the second is cut at the full FIFO. The checks `header_lost`, `overrun_explained`, `full_fifo_stop`, the missing-flag direction of `restart_flag` and the 0x0010 branch of `final_status` have not been seen to fail. The input FIFO depth is checked in `stall` only together with the core's wake and to within the sample domain's holding stage, so a seven-entry input FIFO without the wake passes (planted fault `input_fifo_seven_entries`), while the one-entry FIFO now fails `stall` at seed 1. Data moving within 32 cycles of a restart is checked for the link and register domains, and is not observable at the ports for the sample and core domains. Stop requests and reset releases no longer change in the time step of a clock edge that samples them (runs/testbench.rst).
 - The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, repeated testbench patterns, the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
 
 ## Building
