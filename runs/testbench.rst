@@ -114,7 +114,7 @@ Results
      - 26 of 30, 18 of 20
      - 26 of 30, 18 of 20
 
-Sign-off run ``tb_final`` (``--only bench,coverage -j 4``) passed the bench with 18 of 18 items and coverage with 3 of 3, at 99.02% of lines and 98.34% of branches. The twelve runs took 14.6 s together (``rtl_simulation_s`` 14.634), while the coverage build compiled beside them. Run ``bench1``, on the earlier testbench with nothing beside it, gave 10.5 s, and a scratch build of the changed testbench ran the twelve runs in 11.2 s, four at a time with nothing beside them. Most of the difference is the 120 us that ``stall`` now simulates. ``restart`` took 46,338 core cycles in the bench and 46,399 in the coverage build. Run ``tb_mutants`` (``--only mutants -j 4``) caught 26 of 30 over all modules and 18 of 20 in control logic, with the six survivors of release 1.4 (0, 4, 8 and 26 over all modules, 95 and 99 in control). Run ``faults_tb`` (``--only faults -j 4``) passed 16 of 16 items, the fourteen earlier faults and the two new entries, ``input_fifo_one_entry`` failing ``stall`` and ``register_restart_late`` failing ``registers`` in its own build.
+Sign-off run ``tb_final`` (``--only bench,coverage -j 4``) passed the bench with 18 of 18 items and coverage with 3 of 3, at 99.02% of lines and 98.34% of branches. The twelve runs took 14.6 s together (``rtl_simulation_s`` 14.634), while the coverage build compiled beside them. Run ``bench1``, on the earlier testbench with nothing beside it, gave 10.5 s, and a scratch build of the changed testbench ran the twelve runs in 11.2 s, four at a time with nothing beside them. Most of the difference is the 120 us that ``stall`` now simulates. ``restart`` took 46,338 core cycles in the bench and 46,399 in the coverage build. Run ``tb_mutants`` (``--only mutants -j 4``) caught 26 of 30 over all modules and 18 of 20 in control logic, with the six survivors of release 1.4 (0, 4, 8 and 26 over all modules, 95 and 99 in control). Run ``faults_tb`` (``--only faults -j 4``) passed 16 of 16 items, the fourteen earlier faults and the two new entries, ``input_fifo_one_entry`` failing ``stall`` and ``register_restart_late`` failing ``registers`` in its own build. In the four-state simulator, with the RTL's assertions and the FIFO checks bound as ``make bench-assertions`` binds them, the twelve runs passed at seed 1, each started alone with that target's command line.
 
 Not checked
 -----------
@@ -122,5 +122,5 @@ Not checked
 - The time in which a restarted sample or core domain moves data is not checked, for the reasons in the table above.
 - The input FIFO depth is resolved only together with the wake, and only to within the sample domain's holding stage, so a seven-entry FIFO passes.
 - No case sends an entry past the depth, because the specification does not say what becomes of it.
-- The four-state simulator (``make bench-assertions``) was not run on this testbench.
+- Gate simulation needs a layout and was not run with this testbench. ``make bench-assertions`` was not run as a target, so its check that an inverted wrapper assertion fails was not repeated.
 - The other testbench weaknesses of release 1.4 are unchanged: the output FIFO is known full in ``restart`` from the engines' rate rather than observed, only the third ensemble of ``restart`` is judged exactly, and ``header_lost``, ``overrun_explained``, ``full_fifo_stop``, the missing-flag direction of ``restart_flag`` and the 0x0010 branch of ``final_status`` have not been seen to fail.
