@@ -11,6 +11,7 @@ module tambourin_tb;
   localparam int REGISTER = 3;
   localparam int FIGURE_LIMIT = 12750;
   localparam int OUTPUT_FIFO_ENTRIES = 1024;
+  localparam int INPUT_FIFO_ENTRIES = 8;
 
   // minimum reset lengths (ns), in domain order
   localparam real RESET_MIN [4] = '{200.0, 200.0, 80.0, 200.0};
@@ -142,6 +143,7 @@ module tambourin_tb;
   longint sclk_count = 0;
   longint lclk_count = 0;
   longint pclk_count = 0;
+  real rise_time [4] = '{-1000.0, -1000.0, -1000.0, -1000.0};
 
   initial begin
     #(random_range(0, 7000) / 1000.0);
@@ -149,6 +151,7 @@ module tambourin_tb;
       #(cclk_period / 2.0);
       cclk_count++;
       core_sample();
+      rise_time[CORE] = $realtime;
       cclk = 1;
       #(cclk_period / 2.0);
       cclk = 0;
@@ -161,6 +164,7 @@ module tambourin_tb;
       #12.5;
       sclk_count++;
       sample_sample();
+      rise_time[SAMPLE] = $realtime;
       sclk = 1;
       #12.5;
       sclk = 0;
@@ -173,6 +177,7 @@ module tambourin_tb;
       #10.0;
       lclk_count++;
       link_sample();
+      rise_time[LINK] = $realtime;
       lclk = 1;
       #10.0;
       lclk = 0;
@@ -185,6 +190,7 @@ module tambourin_tb;
       #25.0;
       pclk_count++;
       register_sample();
+      rise_time[REGISTER] = $realtime;
       pclk = 1;
       #25.0;
       pclk = 0;
@@ -204,6 +210,36 @@ module tambourin_tb;
 
   task automatic wait_us(real us);
     #(us * 1000.0);
+  endtask
+
+  function automatic real period_of(int domain);
+    case (domain)
+      CORE: return cclk_period;
+      SAMPLE: return 25.0;
+      LINK: return 20.0;
+      default: return 50.0;
+    endcase
+  endfunction
+
+  // true in the time step of a rising edge, whether or not the clock process has run yet in it
+  function automatic bit at_rise(int domain);
+    real since;
+    since = $realtime - rise_time[domain];
+    return since < 0.005 || (since > period_of(domain) - 0.005 && since < period_of(domain) + 0.005);
+  endfunction
+
+  // An input that changes in the time step of an edge that samples it is taken at that edge or the next,
+  // as the simulator orders its processes, so the change waits a quarter of that clock's period.
+  task automatic keep_off_edges(bit [3:0] clocks);
+    bit moved;
+    do begin
+      moved = 0;
+      for (int d = 0; d < 4 && !moved; d++)
+        if (clocks[d] && at_rise(d)) begin
+          #(period_of(d) / 4.0);
+          moved = 1;
+        end
+    end while (moved);
   endtask
 
   // resets
@@ -272,24 +308,30 @@ module tambourin_tb;
     end
   endfunction
 
-  // assert after an own edge, hold for the given length, release at exactly that time
+  // the release is synchronized in the domain and in its partners, so it keeps off every clock's edge
+  task automatic release_reset(int domain);
+    keep_off_edges(4'b1111);
+    drive_reset(domain, 1);
+  endtask
+
+  // assert after an own edge, hold for the given length, release then or just off a clock edge
   task automatic pulse_reset(int domain, real length_ns = 0.0);
     if (length_ns == 0.0) length_ns = RESET_MIN[domain];
     wait_edges(domain, 1);
     #1;
     drive_reset(domain, 0);
     #(length_ns);
-    drive_reset(domain, 1);
+    release_reset(domain);
   endtask
 
   task automatic start_up();
     cable_ready = 0;
     #300;
     fork
-      begin #(random_range(0, 100)); drive_reset(CORE, 1); end
-      begin #(random_range(0, 100)); drive_reset(SAMPLE, 1); end
-      begin #(random_range(0, 100)); drive_reset(LINK, 1); end
-      begin #(random_range(0, 100)); drive_reset(REGISTER, 1); end
+      begin #(random_range(0, 100)); release_reset(CORE); end
+      begin #(random_range(0, 100)); release_reset(SAMPLE); end
+      begin #(random_range(0, 100)); release_reset(LINK); end
+      begin #(random_range(0, 100)); release_reset(REGISTER); end
     join
     wait_edges(REGISTER, 8);
     startup_done = 1;
@@ -334,24 +376,41 @@ module tambourin_tb;
     else stop_ack_run[domain] = 0;
   endfunction
 
-  function automatic void drive_stop(int domain, logic level);
+  // a stop request is synchronized on its own domain's clock alone
+  task automatic drive_stop(int domain, logic level);
+    keep_off_edges(4'b0001 << domain);
     case (domain)
       CORE: stop_cclk_req = level;
       SAMPLE: stop_sclk_req = level;
       LINK: stop_lclk_req = level;
       default: stop_pclk_req = level;
     endcase
-  endfunction
+  endtask
 
   // request a stop, hold it, release it, and time the restart in own cycles
   bit link_hold_watch = 0;
+  bit register_probe = 0;
+  int register_probes = 0;
+
+  // a read sent to the stopped register domain, which must complete once the stop is released
+  task automatic probe_register();
+    logic [15:0] data;
+    bit error;
+    register_read(ADDR_ID, data, error);
+    check("access_after_stop", !error && data == ID_VALUE, $sformatf("ID read 0x%04h error %0d across a stop", data, error));
+    register_probes++;
+  endtask
 
   task automatic stop_and_restart(int domain, real hold_us, output bit granted);
     int cycles;
     longint words_pending;
     real end_time;
+    bit probing;
+    int probes_before;
     drive_stop(domain, 1);
     granted = 0;
+    probing = 0;
+    probes_before = register_probes;
     cycles = 0;
     end_time = $realtime + hold_us * 1000.0;
     while ($realtime < end_time) begin
@@ -359,6 +418,12 @@ module tambourin_tb;
       cycles++;
       if (cycles == 5) words_pending = words_taken;
       if (stop_ack_level[domain] === 1'b1) granted = 1;
+      if (domain == REGISTER && register_probe && granted && !probing) begin
+        probing = 1;
+        fork
+          probe_register();
+        join_none
+      end
     end
     // the request needs two synchronizer stages and the pending flag, so allow the words already on their way
     if (domain == LINK && link_hold_watch && cycles > 5)
@@ -374,6 +439,7 @@ module tambourin_tb;
       link_restart_watch = 1;
       link_restart_cycles = cycles;
     end
+    if (probing) while (register_probes == probes_before) @(register_probes);
   endtask
 
   // beam driver
@@ -719,9 +785,15 @@ module tambourin_tb;
   bit reg_timing_exact = 1;
   int reg_ack_edges = 0;
 
+  // first own edge after the register stop request fell
+  longint register_restart_edge = 0;
+  bit stop_pclk_prior = 0;
+
   function automatic void register_sample();
     stop_observe(REGISTER, stop_pclk_ack);
     control_known(REGISTER);
+    if (stop_pclk_prior && !stop_pclk_req) register_restart_edge = pclk_count;
+    stop_pclk_prior = stop_pclk_req;
     if (!startup_done) return;
     reg_ack_seen = (reg_ack === 1'b1);
     reg_rdata_seen = reg_rdata;
@@ -765,6 +837,8 @@ module tambourin_tb;
     int edges;
     int resets;
     bit exact;
+    bit held;
+    longint drive_edge;
     bit write;
     logic [7:0] address;
     logic [15:0] data;
@@ -784,11 +858,14 @@ module tambourin_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_outstanding = 1;
+    held = stop_pclk_req;
+    drive_edge = pclk_count;
     edges = 0;
     acked = 0;
     while (!acked && edges < 2000 && reset_count[REGISTER] == resets) begin
       @(posedge pclk);
       edges++;
+      if (stop_pclk_req) held = 1;
       acked = reg_ack_seen;
     end
     if (stop_pclk_req) exact = 0;
@@ -804,6 +881,10 @@ module tambourin_tb;
       // the request is sampled at the first edge and reg_ack rises at the second edge after it
       if (exact) check("reg_ack_timing", edges == 4, $sformatf("reg_ack seen %0d edges after the request was driven, expected 4", edges));
       if (write || error) check("reg_rdata_zero", rdata == 16'h0000, $sformatf("reg_rdata 0x%04h on a write or refused access", rdata));
+      // an access held by a register stop moves within 32 cycles of the request's fall, the acknowledge edge included
+      if (held && register_restart_edge > drive_edge)
+        check("register_moves_32_cycles", pclk_count - register_restart_edge + 1 <= 32,
+              $sformatf("reg_ack %0d cycles after the stop request fell", pclk_count - register_restart_edge + 1));
     end
     #2;
     reg_req = 0;
@@ -1399,7 +1480,6 @@ module tambourin_tb;
     foreach (vector_words[i]) vector_frame[i] = vector_words[i][15:0];
 
     start_up();
-    cable_ready = 1;
     configure(c);
     slot = allocate_slot(firings, commit_number);
     for (int f = 0; f < firings; f++)
@@ -1586,7 +1666,7 @@ module tambourin_tb;
         #1;
         drive_reset(REGISTER, 0);
         #(RESET_MIN[REGISTER]);
-        drive_reset(REGISTER, 1);
+        release_reset(REGISTER);
       end
     join
     check("access_lost_in_reset", !acked, "an access cut by reset was acknowledged");
@@ -1599,7 +1679,7 @@ module tambourin_tb;
     reg_addr = ADDR_ENSEMBLE;
     reg_outstanding = 1;
     #(RESET_MIN[REGISTER]);
-    drive_reset(REGISTER, 1);
+    release_reset(REGISTER);
     edges = 0;
     while (!reg_ack_seen && edges < 50) begin
       @(posedge pclk);
@@ -2058,6 +2138,7 @@ module tambourin_tb;
     abort_on_sample_reset = 0;
     explain_losses = 1;
     resets_alone = 1;
+    register_probe = 1;
     foreach (resets_before[d]) resets_before[d] = reset_count[d];
     // the fifth link reset is the one with the output FIFO full
     for (int d = 0; d < 4; d++) repeat ((d == LINK) ? 4 : 5) order.push_back(d);
@@ -2117,6 +2198,7 @@ module tambourin_tb;
       end
     join
     resets_alone = 0;
+    register_probe = 0;
     for (int d = 0; d < 4; d++)
       check("reset_alone_five", reset_count[d] - resets_before[d] == 5, $sformatf("domain %0d reset %0d times", d, reset_count[d] - resets_before[d]));
 
@@ -2372,7 +2454,7 @@ module tambourin_tb;
     int matched_before;
     int seen_before;
     int serial;
-    watchdog_us = 1200.0;
+    watchdog_us = 1400.0;
     traffic_setup(2, 0);
     firings = firings_of(short_config);
     strict = 0;
@@ -2476,6 +2558,55 @@ module tambourin_tb;
     send_ensemble(firings, commit_number);
     wait_matched(matched_before + 1, 150.0);
     check("core_restart_flag", last_header_status[STATUS_RESTART], $sformatf("header status 0x%04h after a core reset", last_header_status));
+
+    input_fifo_at_stop(firings);
+  endtask
+
+  // Eight entries, the input FIFO's depth, are sent to a stopped core at the full sample rate, and the beam
+  // input then pauses. Every write wakes the core, and a core that stayed stopped would still find all eight
+  // held when its request falls, so the frame must be exact and unflagged either way.
+  task automatic input_fifo_at_stop(int firings);
+    int cycles;
+    int awake_cycles;
+    int matched_before;
+    int serial;
+    bit burst_sent;
+    drive_stop(CORE, 1);
+    cycles = 0;
+    while (stop_ack_level[CORE] !== 1'b1 && cycles < 400) begin
+      wait_edges(CORE, 1);
+      cycles++;
+    end
+    check("core_stopped_idle", stop_ack_level[CORE] === 1'b1, "core did not stop while idle");
+
+    strict = 1;
+    strict_serial = ensemble_serial;
+    serial = ensemble_serial;
+    matched_before = frames_matched;
+    awake_cycles = 0;
+    burst_sent = 0;
+    fork
+      send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == 0 && sample_index_in_firing == 16 * INPUT_FIFO_ENTRIES - 1);
+        hold_sending = 1;
+        wait_us(2.0);
+        burst_sent = 1;
+        check("core_stopped_after_entries", stop_ack_level[CORE] === 1'b1, "core not stopped again 2 us after the last entry");
+        drive_stop(CORE, 0);
+        hold_sending = 0;
+      end
+      while (!burst_sent) begin
+        wait_edges(CORE, 1);
+        if (stop_ack_level[CORE] !== 1'b1) awake_cycles++;
+      end
+    join
+    $display("core awake for %0d cycles while %0d input FIFO entries were sent with its stop requested", awake_cycles, INPUT_FIFO_ENTRIES);
+    wait_matched(matched_before + 1, 150.0);
+    check("input_fifo_depth", frames_matched == matched_before + 1 && last_matched_serial == serial
+          && last_header_status[3:0] == 4'h0 && last_final_status[3:0] == 4'h0,
+          $sformatf("%0d input FIFO entries sent to a stopped core: %0d frames matched, status 0x%04h/0x%04h",
+                    INPUT_FIFO_ENTRIES, frames_matched - matched_before, last_header_status, last_final_status));
   endtask
 
   // A stopped domain whose request falls for a few of its own cycles and rises again restarts, lowers
