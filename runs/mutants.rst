@@ -51,7 +51,7 @@ Test for mutant 0
 
 The specification dispatches the first gate of a new configuration only once no gate of the previous configuration is left in an engine (Dispatch and ordering). At the ports this shows as a pause ahead of the new configuration's first record. The engines fall behind during an ensemble's last firing, so ``config_change`` now ends with an ensemble whose last gates are still queued when the first gate of a short ensemble under a new configuration (two firings of 16 and 64 samples, one basis) is ready. The new gate is dispatched once the last older gate has left its engine, and then needs its ten-cycle load and four rounds of 16 cycles (580 ns) before its record is written. The link sends the last older record, the final status, the trailer and the new header (12 words) in 240 ns, and a record's six words in 120 ns, faster than the engines give records, so the output FIFO is nearly empty and the cable must idle ahead of the first new record. The check ``drain_before_change`` asks for five idle ``lclk`` cycles (100 ns) between the new header and its first record, which leaves 240 ns for the older record's write and crossing, and ``drain_overlap`` requires the older frame to end at least 5 us after the new gate was ready, so that the test is known to reach the state. The new configuration has one basis, so that its gate runs all four rounds.
 
-With the bench built in Verilator outside the sign-off command, ``config_change`` passed at seeds 1 to 12 with 11 to 20 idle cycles, and failed at every one of those seeds with the planted fault ``tests/faults/new_config_without_drain.patch``, which makes mutant 0's change in the RTL (``FAIL drain_before_change: 0 idle cable cycles between the header of configuration 12 and its first record``). The older frame ended 12.9 or 34.5 us after the new gate was ready. The check first asked for the same idle time with a new configuration of up to two bases drawn at random, and the clean design failed it at three of ten seeds with 0 to 4 idle cycles. Those seeds were not traced. An engine given no basis skips both projection rounds (the RTL's issue sequence), which halves the 580 ns, and with one basis every seed passes. A paced older ensemble, whose engines keep up, left no older gate in an engine at the change, and the fault then changed nothing.
+With the bench built in Verilator outside the sign-off command, ``config_change`` passed at seeds 1 to 12 with 11 to 20 idle cycles, and failed at every one of those seeds with the planted fault ``tests/faults/new_config_without_drain.patch``, which makes mutant 0's change in the RTL (``FAIL drain_before_change: 0 idle cable cycles between the header of configuration 12 and its first record``). The older frame ended 12.9 or 34.5 us after the new gate was ready. The check first asked for the same idle time with a new configuration of up to two bases drawn at random, and the clean design failed it at three of ten seeds with 0 to 4 idle cycles. Those seeds were not traced. An engine given no basis skips both projection rounds (the RTL's issue sequence), which halves the 580 ns, and with one basis every seed passes. A paced older ensemble, whose engines keep up, left no older gate in an engine at the change, and the fault then changed nothing. That pacing is kept as the bad input of ``drain_overlap`` (``tests/faults/drain_paced_ensemble.patch``, a change to the testbench and so not a ``[[fault]]`` entry), with which ``config_change`` fails at seeds 1 to 3 (``FAIL drain_overlap: older frame ended 1201.0 ns after the new gate was ready, configurations 11 and 12``).
 
 While the run was changed, ``config_change`` was found to fail at seeds 11, 14, 33, 40 and 50 of 60 on the release testbench (``FAIL frame_configuration: ensemble 2 filtered with configuration 4, expected 3``). A configuration with as many bases as firings (N = 2, K = 2) leaves only rounding in the residual, so every record is zero and the frame matches any pending ensemble of that length. The frame of ensemble 3 was given to ensemble 2, which a core reset in its first firing had dropped as the specification requires. The design is correct. The run's random configurations now keep fewer bases than firings, and seed 11 passes.
 
