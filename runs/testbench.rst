@@ -123,4 +123,4 @@ Not checked
 - The input FIFO depth is resolved only together with the wake, and only to within the sample domain's holding stage, so a seven-entry FIFO passes.
 - No case sends an entry past the depth, because the specification does not say what becomes of it.
 - Gate simulation needs a layout and was not run with this testbench. ``make bench-assertions`` was not run as a target, so its check that an inverted wrapper assertion fails was not repeated.
-- The other testbench weaknesses of release 1.4 are unchanged: the output FIFO is known full in ``restart`` from the engines' rate rather than observed, only the third ensemble of ``restart`` is judged exactly, and ``header_lost``, ``overrun_explained``, ``full_fifo_stop``, the missing-flag direction of ``restart_flag`` and the 0x0010 branch of ``final_status`` have not been seen to fail.
+- The other testbench weaknesses of release 1.4 are unchanged: the output FIFO is known full in ``restart`` from the engines' rate rather than observed, and only the third ensemble of ``restart`` is judged exactly. The checks ``header_lost``, ``overrun_explained``, ``full_fifo_stop``, the missing-flag direction of ``restart_flag`` and the 0x0010 branch of ``final_status``, which had not been seen to fail, now fail on planted faults of their own (runs/restart.rst).
