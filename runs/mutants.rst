@@ -157,7 +157,7 @@ Both modes were proved, and every bad case was refuted. Without the reset length
 Results
 -------
 
-Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutant 92, in 904 s.
+Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutant 92, in 904 s. Release run ``release17`` (commit dd568d4), with the test for mutant 0, ran it again in 2,731 s beside the other checks. The RTL did not change, so the draw is the same.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +165,20 @@ Run ``mut2`` repeated the check on commit 2bc6968, which adds the test for mutan
    * - Draw
      - ``mut1``
      - ``mut2``
+     - ``release17``
      - Release 1.3
    * - all modules
      - 26 of 30 (survivors 0, 4, 8, 26)
      - 26 of 30 (survivors 0, 4, 8, 26)
+     - 27 of 30 (survivors 4, 8, 26)
      - 26
    * - control logic
      - 17 of 20 (survivors 92, 95, 99)
      - 18 of 20 (survivors 95, 99)
+     - 18 of 20 (survivors 95, 99)
      - 17
 
-Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although its proof above shows it equivalent. Mutant 4 also stays a survivor of the command, and its proof above holds under the specification's reset rules. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 95 and 99 were not proved.
+Mutant 0 is caught by ``config_change`` in ``release17``. Mutant 8 stays a survivor of the command, whose own proof on the whole block did not settle it, although its proof above shows it equivalent. Mutant 4 also stays a survivor of the command, and its proof above holds under the specification's reset rules. The workload run gave ``FIGURE ensemble_cycles 11124`` with each of mutants 0, 4, 26, 95 and 99 and without them (the ``mut1`` bench, ``+signoff_mutant``), so none of them moves the throughput figure. Mutants 95 and 99 were not proved.
 
 Port traces
 -----------

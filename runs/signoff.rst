@@ -1,13 +1,44 @@
 Sign-off runs
 =============
 
-``release16`` is the release run of record for release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 7cd98d7 with an empty build folder. It synthesized the RTL (114,300 cells, netlist equal to release 1.3's byte for byte), built the layout (its DEF equals that of release run ``release15`` and layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 8`` in three modes with the kit's standard-cell and SRAM Liberty, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
+``release17`` is the release run of record for release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit dd568d4 with an empty build folder. It repeats ``release16`` with the testbench of that commit and 23 planted faults, and built the same netlist and layout byte for byte.
+
+``release16`` was the first release run of release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 7cd98d7 with an empty build folder. It synthesized the RTL (114,300 cells, netlist equal to release 1.3's byte for byte), built the layout (its DEF equals that of release run ``release15`` and layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 8`` in three modes with the kit's standard-cell and SRAM Liberty, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
 
 ``release15`` is the release run of record for release 1.3: ``make signoff SIGNOFF_JOBS=6`` from a clean clone of commit d5492e6 with an empty build folder. It synthesized the RTL with the revision straps (114,300 cells), built the layout with the spare cells (its DEF and synthesized netlist equal those of layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 6``, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
 
 ``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release17``
+-------------------------
+
+Release run ``release17`` keeps the layout and configuration of ``release16`` and signs off the testbench of commit dd568d4. That testbench adds the dispatch test of ``config_change`` (``drain_before_change``), which catches mutant 0, the input FIFO depth in ``stall``, the register domain's data after a restart, one more ensemble in ``reset_each``, stop requests and resets kept off the clock edges that take them, and nine more planted faults, 23 in all. The synthesized netlist (md5 9c5c901be3ee3d7fc9c65ce4e076ed41) and the DEF (md5 8794654fa12ec0ef8dea5b9f9af0d27d) equal those of ``release16`` byte for byte::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1429e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5539e+06 wire_length_um=7.2321e+06 power_mw=91.431 period_ns=7.843 setup_slack_ns=0.39985 hold_slack_ns=0.12848 ...
+    PASS  bench        18 of 18 items passed, 1575 s
+    PASS  coverage     3 of 3 items passed, 2192 s
+    PASS  gatesim      24 of 24 items passed, 2475 s
+    PASS  mutants      2 of 2 items passed, 2731 s
+    PASS  faults       23 of 23 items passed, 1501 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Timing, power and drop equal those of ``release16`` (setup +0.39985 ns, hold +0.12848 ns, capture setup +4.389 ns, power 91.431 mW, drop 0.779 mV), because the layout and the workload's activity are unchanged. The twelve testbench runs took 15.8 s together, the ``restart`` run 46,338 core cycles, and coverage stayed at 99.0% of lines and 98.3% of branches. The mutant check caught 27 of 30 over all modules (survivors 4, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 95 and 99). A CI trial of ``.ci/run`` on a clean clone of commit 73be692, which already held the dispatch test, passed 21 of 21 steps in 56 minutes.
+
+The run took 85 minutes in all. The project's own checks on the same build passed::
+
+    pass func slow cclk insertion_delay 2.754 ns, limit 3.000 ns
+    utilization_pct 61.77
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    sg13g2_inv_4            144 spares, farthest register   130.5 um (u_sample_domain.write_data[73]$_DFFE_PP_), median  68.2 um
+    21988 scan flops in 8 chains: 3554 3554 3553 3553 2053 2053 325 3343
+    views check passed
+    13 passed, 0 failed
+
+The equivalence checker found the routed netlist equivalent to the RTL (``make equivalence``), and make ended with exit 0.
 
 Release run ``release16``
 -------------------------

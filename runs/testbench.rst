@@ -80,8 +80,11 @@ Each fault was run on a copy of the sources patched with ``patch -p1``, in a ben
    * - The core idle only between ensembles, so that a core woken in the middle of one stays running (``core_idle_between_ensembles.patch``)
      - ``stall`` at seeds 1 and 2, run by hand
      - ``FAIL core_stopped_after_entries: core not stopped again 2 us after the last entry``
+   * - The core never idle, so that no stop is acknowledged (``core_never_idle.patch``)
+     - ``stall`` at seeds 1 and 2, run by hand
+     - ``FAIL core_stopped_idle: core did not stop while idle``, then ``core_stopped_after_entries``
 
-The seven-entry FIFO is missed. The sample domain holds a completed entry while the FIFO is full and writes it once there is room, so it takes nine entries, not eight, to drop one. That holding stage is not in the specification, and the check was not moved to nine entries, because its count must come from the stated depth. The patch is kept as a planted fault that the check misses and is not in the sign-off configuration. The register fault acknowledges 47 cycles after the fall, so the RTL acknowledges after about 7. The last fault was added after release run ``release17`` had started, to see ``core_stopped_after_entries`` fail once, and is not an entry of the sign-off configuration, so the faults check of that run did not judge it.
+The seven-entry FIFO is missed. The sample domain holds a completed entry while the FIFO is full and writes it once there is room, so it takes nine entries, not eight, to drop one. That holding stage is not in the specification, and the check was not moved to nine entries, because its count must come from the stated depth. The patch is kept as a planted fault that the check misses and is not in the sign-off configuration. The register fault acknowledges 47 cycles after the fall, so the RTL acknowledges after about 7. The last two faults were written after release run ``release17`` had started, to see ``core_stopped_after_entries`` and ``core_stopped_idle`` fail once, and are not entries of the sign-off configuration, so the faults check of that run did not judge them.
 
 Results
 -------
