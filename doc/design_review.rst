@@ -159,7 +159,7 @@ Later changes
    * - R3-3
      - An engine with eight 21 by 16 multipliers took about 32,000 cells, and the block about 169,000 cells against the planned 105,000.
      - serious
-     - Four shared multipliers run four 16-cycle rounds and the autocorrelator uses squarers, at 64 cycles a gate. The block is about 127,000 cells with three engines, still over the plan (open).
+     - Four shared multipliers run four 16-cycle rounds and the autocorrelator uses squarers, at 64 cycles a gate. With three engines and the register clock gates the block synthesizes to about 114,000 cells, 9% over the planned 105,000 and within the size check's bar of 157,500 (closed).
      - ``workload`` figure; synthesis cell count
    * - R3-4
      - A commit transferred to both domains, then a register reset and a sample reset before any ensemble start, leave no copy to offer again. The core waits for an entry of the loaded number that never comes, so every later commit is held.

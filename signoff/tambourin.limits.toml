@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000
+cells = 105000
 
 [limits]
 ir_drop_pct = 3

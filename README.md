@@ -38,7 +38,7 @@ Every figure below comes from the release run `release17` of commit dd568d4: `ma
 | scan load length | eight chains, none crossing a domain | 3,554 shift cycles (4 core chains of 3,553 to 3,554 flops, 2 sample chains of 2,053, link 325, register 3,343), spare flops on no chain, every register clock gate open in shift |
 | hand-off views | usable at the chip top as they are | asynchronous pins without arcs, netlist with supplies, SPEF equal to sign-off's; model correlation within its acceptance on all 125 ports (runs/model_correlation.rst) |
 | static IR drop | 3% per rail | 0.065% (0.779 mV) worst, on VSS, with the TopMetal1 pins held at the supply |
-| size | about 105,000 cells | 114,300 synthesized cells (synthesis report; the sign-off size check counts 114,290), plus 2,331 spare cells added in layout |
+| size | about 105,000 cells, at most 157,500 synthesized (size check, 1.5 times the plan) | 114,300 synthesized cells (synthesis report; the sign-off size check counts 114,290), plus 2,331 spare cells added in layout |
 | spare cells | about 1% of the cell area; every register within 150 um of each kind | 2,331 in 179 clusters, 28,074 um2 (1.10%); farthest register 130.5 um from its nearest `sg13g2_inv_4` |
 | utilization | 62% (61% to 62.5% with spares) | 61.77% routed, spares included |
 | outline and footprint | about 5:1, die at most 5,930,000 um2 (locked goal); pins and SRAMs of release 1.1 | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2); die, 155 pins and 10 SRAMs at release 1.1's places (footprint check) |
@@ -52,7 +52,7 @@ Every figure below comes from the release run `release17` of commit dd568d4: `ma
 
 ## Size
 
-The `cells` entry of the locked limits (210,000) is a ceiling, twice the level's estimate, because synthesis settings alone move a count by half. The planned size is the measured one, about 127,000 cells with three filter engines before release 1.2 and 114,000 with the register clock gates, which replace the enable multiplexers. The 2,331 spare cells of release 1.3 are added in layout and are not in the synthesized count. The outline is derived from the earlier count in doc/floorplan.rst and kept, so that the block drops into the chip as before.
+The planned size is about 105,000 cells, the `cells` entry of the locked limits, and the sign-off size check fails a synthesized netlist of more than 1.5 times that, 157,500 cells. The netlist has 114,300 cells, 9% over the plan, with three filter engines and the register clock gates, which replace the enable multiplexers. The 2,331 spare cells of release 1.3 are added in layout and are not in the synthesized count. The outline is derived from the measured cell area in doc/floorplan.rst and kept, so that the block drops into the chip as before.
 
 ## Status
 
