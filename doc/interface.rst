@@ -201,14 +201,14 @@ A word is transferred on each rising edge of ``lclk`` at which ``cable_valid`` a
 Register port
 -------------
 
-An access starts when ``reg_req`` is high at a rising edge of ``pclk`` with no access in progress. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled at that edge. ``reg_ack`` is high for exactly one cycle, on the second edge after the request is sampled, with ``reg_rdata`` (reads) and ``reg_error``. The host holds ``reg_req`` until it sees ``reg_ack`` and lowers it in the next cycle. A new access starts only after ``reg_req`` has been seen low. ``reg_rdata`` is 0 on a write and on a refused access.
+An access starts when ``reg_req`` is high at a rising edge of ``pclk`` with no access in progress. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled at that edge. ``reg_ack`` rises at the second rising edge after the one that samples the request, so the host sees it at the third. It is high for exactly one cycle, with ``reg_rdata`` (reads) and ``reg_error``. The host holds ``reg_req`` until it sees ``reg_ack`` and lowers it in the next cycle. A new access starts only after ``reg_req`` has been seen low. ``reg_rdata`` is 0 on a write and on a refused access.
 
 While the register domain is in reset, or in the first cycle after its release, no access starts. An access that is in progress when ``pclk_rst_n`` falls is lost, with no acknowledge. A request held through the end of a reset starts in the second cycle after release.
 
 Registers
 ---------
 
-Addresses not listed and writes to read-only registers are refused with ``reg_error``, and change nothing.
+Addresses not listed and writes to read-only registers are refused with ``reg_error``, and change nothing. A read of ``COMMIT`` is refused with ``reg_error``.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ Addresses not listed and writes to read-only registers are refused with ``reg_er
      - see below
      - coefficient ``b_k[n]`` at 0x40 + 16k + n, signed 16-bit
 
-Writes to the configuration registers (0x02 to 0x04 and ``BASIS``) take effect only at the next ``COMMIT``. A read returns the value written, not the active value.
+Writes to the configuration registers (0x02 to 0x04 and ``BASIS``) take effect only at the next ``COMMIT``. A read returns the value written to the register's fields, not the active value, and bits outside the fields read 0.
 
 The default bases, loaded by a register reset and used by the core bank of number 0, are basis 0 = 8,192 at every n (the orthonormal constant for N = 16) and bases 1 to 3 = 0. ``ENSEMBLE`` resets to N = 16 and K = 0, so the default configuration passes the ensemble unfiltered.
 

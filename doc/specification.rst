@@ -86,7 +86,7 @@ A sample is valid in the cycle where ``beam_valid`` is high. Gaps in ``beam_vali
 Ensemble
 ^^^^^^^^
 
-An ensemble is N firings (``ENSEMBLE.length``, 2 to 16) of 128 gates on each of four beams. ``beam_ensemble_start`` is given together with ``beam_firing_start`` on sample 0 of firing 0. Firings are counted f = 0 to N - 1 from the ensemble start, and a firing start after the Nth firing of an ensemble is ignored until the next ensemble start (its beams are flagged incomplete). A firing that ends (a new firing start arrives) before its 2,048th sample leaves its missing gates unwritten, and its beams are flagged incomplete in the frame.
+An ensemble is N firings (``ENSEMBLE.length``, 2 to 16) of 128 gates on each of four beams. ``beam_ensemble_start`` is given together with ``beam_firing_start`` on sample 0 of firing 0. Firings are counted f = 0 to N - 1 from the ensemble start, and a firing start after the Nth firing of an ensemble is ignored until the next ensemble start (its beams are flagged incomplete). A firing that ends (a new firing start arrives) before its 2,048th sample leaves its missing gates unwritten, and its beams are flagged incomplete in the frame. An ensemble start before the Nth firing, or after a short last firing, ends the ensemble: its missing samples stay unwritten and its beams are flagged incomplete. A firing start after the frame's final status has been written flags nothing.
 
 The decimated samples x[f] of gate g and beam b form one complex ensemble x[0] to x[N-1], with 16-bit I and Q.
 
@@ -136,6 +136,8 @@ The core writes each input FIFO entry (one sample of each beam for one firing an
 
 Overrun: firing 0 of the next ensemble writes gate g before gate g's load into an engine is complete (for any beam). The gate is then still filtered from what the memory holds, and its record is marked overrun.
 
+When an ensemble starts while the two before it still have gates waiting for an engine, the core takes no input until one of them has loaded its last gate. The input FIFO then drops entries, and every ensemble that loses an entry is flagged incomplete.
+
 Filter engine
 ^^^^^^^^^^^^^
 
@@ -160,7 +162,7 @@ The link sends one frame for each ensemble, as 3,078 16-bit words.
    * - 0
      - sync word 0xD5E3
    * - 1
-     - ensemble count (16 bits, counts every frame the core opens, wraps)
+     - ensemble count (16 bits, counts every frame the core opens, wraps), 0 in the first frame after power-up and after each core reset
    * - 2
      - configuration number (bits 15 to 8), N - 1 (bits 7 to 4), K (bits 3 to 0)
    * - 3
@@ -186,13 +188,15 @@ Status word:
    * - 4
      - core restart: the first frame after a core reset, power-on included
    * - 5
-     - configuration missing: the ensemble's configuration tag was not held by the core, and the newest loaded bank was used
+     - configuration missing: the ensemble's configuration tag was not held by the core, and the newest loaded bank was used. Word 2 then gives the number of the bank used
    * - 6
      - overrun in some gate of the frame
    * - 7
      - saturation in some gate of the frame
    * - 15 to 8
-     - frames lost on the link since the previous header, saturating at 255
+     - frames that the link did not send whole since the previous header whose status word reached the cable, that header's own frame included if it was cut, saturating at 255
+
+In the status at the frame's start, bits 7 and 6 are 0. The final status repeats bits 15 to 8, 5 and 4 of the start status.
 
 A frame is an even number of words and the header is four words, so a record never splits a 32-bit output FIFO entry. A frame that the core closes early (on a core reset, see below) is still 3,078 words long on the cable. The link fills the rest of the frame with zero words and ends it with final status 0x0010 and an invalid trailer whose count equals the header's. A record that the reset cuts keeps the output FIFO entries written before the reset, so it can begin with one or two exact entries ahead of the zero fill.
 
@@ -211,11 +215,11 @@ Configuration
 
 Configuration lives in the register domain. A write to ``COMMIT`` numbers the configuration (8 bits, 1 to 255 and then 1 again, since 0 is the number of the defaults) and transfers it with a request/acknowledge handshake on held data into a pending copy in the sample and core domains. The sample domain moves its pending copy to active on the sample that carries ``beam_ensemble_start``, and tags each FIFO entry of that ensemble with the configuration number. The core keeps two basis banks, each with its number, and selects the bank for a gate by matching the gate's tag. A new configuration is loaded into the bank that is not in use by the newest tag the core has received.
 
-A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use.
+A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use. The defaults count as activated and received, so the first commit after power-up goes at once.
 
 After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number, the committed configuration is taken as unknown, and no offer follows until the host commits again.
 
-The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. The register domain reads the two numbers in its first four cycles after a reset, and a ``COMMIT`` waits at the port until then.
+The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. The register domain reads the two numbers continuously from its fourth cycle after a reset, and a ``COMMIT`` waits at the port until then. The first commit is numbered from the numbers held when it is written. A commit that waits when the register domain is reset is lost, and its number can be given again.
 
 Until a configuration is loaded the sample domain uses the defaults (number 0). After a sample reset the core waits for the entry of its last loaded number until that tag arrives or an ensemble on the defaults (tag 0) shows that the sample domain no longer has the number. A sample domain that is offered the number again activates it at its next ensemble, and the wait keeps a later commit from overwriting that bank first. A tag that matches no core bank selects the newest loaded bank and sets the configuration-missing status bit. After a core reset both banks hold the defaults under number 0.
 
@@ -260,11 +264,11 @@ A reset on one side of a FIFO never clears the other side's pointer. The Gray po
    * - Domain reset alone
      - Effect
    * - sample
-     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold).
+     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write.
    * - core
-     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. The output FIFO keeps every entry written before the reset: the link delivers them, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, and gives the core its frozen copy of the write pointer to continue from. The next frame carries the core-restart flag.
+     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset: the link delivers them, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, and gives the core its frozen copy of the write pointer to continue from. The next frame carries the core-restart flag.
    * - link
-     - The output FIFO is flushed (the link adopts the core's write pointer), the frame in flight is dropped, the link discards words up to the next frame boundary, and the next header counts every frame that the core had opened and the link had not finished sending.
+     - The output FIFO is flushed (the link adopts the core's write pointer), the frame in flight is dropped, the link discards words up to the next frame boundary, and the next header that reaches the cable counts them.
    * - register
      - Registers return to their defaults, and the active and pending copies in the other domains are kept.
 
