@@ -80,7 +80,8 @@
     "top": "tambourin_tb",
     "files": [
       "tb/tambourin_ref_pkg.sv",
-      "tb/tambourin_tb.sv"
+      "tb/tambourin_tb.sv",
+      "tb/split_capture.sv"
     ],
     "inc": [],
     "data": [
@@ -99,7 +100,8 @@
       "+test=stall",
       "+test=sample_stop",
       "+test=link_stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_races"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2916,6 +2916,168 @@ module tambourin_tb;
     wait_commit_done();
   endtask
 
+  // resets that meet a partner's handshake or a stopped domain's clock edge
+  int split_probes = 0;
+  int split_domain = -1;
+  int split_register = 0;
+  bit split_hold = 0;
+  string controller_registers [4] = '{"state", "gate_enable", "stop_ack", "hold_count"};
+
+  task automatic wait_stop_ack(int domain, logic level, int limit, output int cycles);
+    cycles = 0;
+    while (!(level ? stop_ack_run[domain] >= 4 : stop_ack_level[domain] !== 1'b1) && cycles < limit) begin
+      wait_edges(domain, 1);
+      cycles++;
+    end
+  endtask
+
+  // A partner reset asserted 1 ns before an edge of a domain's clock must not reach that domain's clock
+  // controller at that edge. One register of the controller keeps its old value over the edge, as it can
+  // where the reset meets the edge's setup window, and the domain must still stop and restart.
+  task automatic split_capture(int domain, int partner, int register_index, bit stopped);
+    int cycles;
+    string name;
+    name = $sformatf("domain %0d %s, reset of domain %0d, %s held", domain, stopped ? "stopped" : "running", partner,
+                     controller_registers[register_index]);
+    if (stopped) begin
+      drive_stop(domain, 1);
+      wait_stop_ack(domain, 1, 400, cycles);
+      check("split_capture_setup", stop_ack_run[domain] >= 4, $sformatf("%s: not stopped before the reset", name));
+    end
+    wait_edges(domain, 1);
+    #(period_of(domain) - 1.0);
+    split_domain = domain;
+    split_register = register_index;
+    split_hold = 1;
+    drive_reset(partner, 0);
+    #2.0;
+    split_hold = 0;
+    #(RESET_MIN[partner] - 2.0);
+    release_reset(partner);
+
+    // woken by the partner reset, the domain stops again once the partner has realigned
+    if (!stopped) begin
+      wait_us(2.0);
+      drive_stop(domain, 1);
+    end
+    wait_stop_ack(domain, 1, int'(20000.0 / period_of(domain)), cycles);
+    check("split_capture_stops", stop_ack_run[domain] >= 4,
+          $sformatf("%s: stop_d_ack low 20 us after the reset with the request high", name));
+    drive_stop(domain, 0);
+    wait_stop_ack(domain, 0, 200, cycles);
+    check("split_capture_restarts", cycles <= 32, $sformatf("%s: acknowledge fell %0d cycles after the request", name, cycles));
+    $display("[%0t ns] %s: acknowledge fell %0d cycles after the request", $realtime, name, cycles);
+    wait_us(1.0);
+  endtask
+
+  // A sample reset that meets the core's realignment of the input FIFO, with spacing_ns from the core reset's
+  // release to the sample reset. Both FIFO sides must realign.
+  task automatic realignment_pair(real spacing_ns);
+    real released;
+    wait_edges(CORE, 1);
+    #1;
+    drive_reset(CORE, 0);
+    #(RESET_MIN[CORE]);
+    release_reset(CORE);
+    released = $realtime;
+    #(spacing_ns);
+    drive_reset(SAMPLE, 0);
+    #(RESET_MIN[SAMPLE]);
+    release_reset(SAMPLE);
+    $display("[%0t ns] sample reset %0.1f ns after the core reset's release", $realtime, $realtime - released - RESET_MIN[SAMPLE]);
+  endtask
+
+  // the idle sample domain must stop once both sides have realigned
+  task automatic realignment_idle(real spacing_ns);
+    int cycles;
+    realignment_pair(spacing_ns);
+    wait_us(3.0);
+    drive_stop(SAMPLE, 1);
+    wait_stop_ack(SAMPLE, 1, 400, cycles);
+    check("realign_sample_stops", stop_ack_run[SAMPLE] >= 4,
+          $sformatf("sample domain idle and not stopped after a sample reset %0.1f ns after a core reset's release", spacing_ns));
+    drive_stop(SAMPLE, 0);
+    wait_stop_ack(SAMPLE, 0, 200, cycles);
+  endtask
+
+  // A register reset just after a sample or core reset's release, edges pclk edges after it, must not lose the
+  // offer of the committed configuration.
+  task automatic reoffer_race(int partner, int edges, int firings, int number);
+    wait_edges(partner, 1);
+    #1;
+    drive_reset(partner, 0);
+    #(RESET_MIN[partner]);
+    release_reset(partner);
+    wait_edges(REGISTER, edges);
+    #(real'(random_range(1, 45)));
+    drive_reset(REGISTER, 0);
+    #(RESET_MIN[REGISTER]);
+    release_reset(REGISTER);
+    wait_us(5.0);
+    strict = 1;
+    strict_serial = ensemble_serial;
+    send_ensemble(firings, number);
+    wait_matched(frames_matched + 1, 150.0);
+    check("reoffer_after_register_reset", last_config_number == number,
+          $sformatf("reset of domain %0d, register reset after pclk edge %0d: frame on configuration %0d, expected %0d", partner, edges,
+                    last_config_number, number));
+    strict = 0;
+  endtask
+
+  task automatic run_reset_races();
+    int firings;
+    int number;
+    int cut_sample;
+    real spacing;
+    watchdog_us = 2000.0;
+    traffic_setup();
+    firings = firings_of(short_config);
+    number = commit_number;
+    strict = 0;
+    resets_alone = 1;
+
+    // a stopped domain, then a running one, meets a partner reset at its clock edge, each controller register held in turn
+    if (split_probes != 4) $display("note: %0d clock controller probes bound, so no register is held", split_probes);
+    split_capture(CORE, LINK, (seed + 0) % 4, 1);
+    split_capture(LINK, CORE, (seed + 1) % 4, 1);
+    split_capture(SAMPLE, CORE, (seed + 2) % 4, 1);
+    split_capture(REGISTER, (seed % 2 == 0) ? SAMPLE : CORE, (seed + 3) % 4, 1);
+    split_capture(CORE, LINK, (seed + 1) % 4, 0);
+    split_capture(LINK, CORE, (seed + 2) % 4, 0);
+    split_capture(SAMPLE, CORE, (seed + 3) % 4, 0);
+    split_capture(REGISTER, (seed % 2 == 0) ? CORE : SAMPLE, (seed + 0) % 4, 0);
+
+    // sample resets swept over the core's realignment of the input FIFO
+    for (int step = 0; step < 20; step++) realignment_idle(60.0 + 4.0 * real'(step) + real'(random_range(0, 3)));
+
+    // the same in an ensemble's last firing, then a whole ensemble must give its frame
+    cut_sample = random_range(200, 1800);
+    spacing = 60.0 + real'(random_range(0, 50));
+    fork
+      send_ensemble(firings, -1);
+      begin
+        wait (sending && firing_in_ensemble == firings - 1 && sample_index_in_firing == cut_sample);
+        realignment_pair(spacing);
+      end
+    join
+    wait_us(5.0);
+    strict = 1;
+    strict_serial = ensemble_serial;
+    send_ensemble(firings, number);
+    wait_matched(frames_matched + 1, 150.0);
+    check("frame_after_realignment_resets", last_matched_serial == ensemble_serial - 1,
+          $sformatf("no frame for the ensemble after a sample reset %0.1f ns after a core reset's release", spacing));
+    strict = 0;
+
+    // register resets near the re-offer that follows a core or sample reset
+    for (int edges = 2; edges <= 3; edges++) begin
+      reoffer_race(CORE, edges, firings, number);
+      reoffer_race(SAMPLE, edges, firings, number);
+    end
+    resets_alone = 0;
+    expect_no_pending();
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2931,6 +3093,7 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
+      "reset_races": run_reset_races();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     wait_us(1.0);
