@@ -178,10 +178,21 @@ module input_fifo #(
     end
   end
 
+  // A sample reset can clear the answer after the read side has adopted it and before its request is seen to
+  // fall, so the read side's aligned level also marks the copy live.
+  logic read_aligned_seen;
+
+  sync_cell u_read_aligned_sync (
+    .clk   (write_free_clk),
+    .rst_n (write_rst_n),
+    .d     (read_aligned),
+    .q     (read_aligned_seen)
+  );
+
   always_ff @(posedge write_free_clk or negedge read_reset_flag_n) begin
     if (!read_reset_flag_n) begin
       read_copy_live <= 1'b0;
-    end else if (write_answer_ready && !read_request_seen) begin
+    end else if ((write_answer_ready && !read_request_seen) || read_aligned_seen) begin
       read_copy_live <= 1'b1;
     end
   end

@@ -26,13 +26,14 @@ module realign_requester (
   );
 
   assign adopt = (state == ASKING) & answer_seen;
-  assign aligned = state == OPEN;
 
   // the request falls one cycle after the adopted pointer is registered, so the far side sees the new pointer first
+  // aligned is a register of its own, because the far side synchronizes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= START;
       request <= 1'b0;
+      aligned <= 1'b0;
     end else begin
       case (state)
         START: begin
@@ -51,10 +52,12 @@ module realign_requester (
         CLOSING: begin
           if (!answer_seen) begin
             state <= OPEN;
+            aligned <= 1'b1;
           end
         end
         default: begin
           state <= OPEN;
+          aligned <= 1'b1;
         end
       endcase
     end
