@@ -74,6 +74,10 @@ module register_file (
   logic core_reoffer;
   logic sample_reoffer_start;
   logic core_reoffer_start;
+  logic sample_reoffer_sent;
+  logic core_reoffer_sent;
+  logic sample_reoffer_taken;
+  logic core_reoffer_taken;
 
   reset_sync u_sample_reset_flag (
     .clk       (free_clk),
@@ -89,10 +93,12 @@ module register_file (
     .rst_n     (core_reset_n)
   );
 
+  // A flag is cleared only when the partner acknowledges the offer, so that a register reset during the
+  // transfer leaves it to be offered again.
   always_ff @(posedge free_clk or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
       sample_reoffer <= 1'b1;
-    end else if (sample_reoffer_start || (!committed_known && numbers_settled)) begin
+    end else if (sample_reoffer_taken || (!committed_known && numbers_settled)) begin
       sample_reoffer <= 1'b0;
     end
   end
@@ -100,7 +106,7 @@ module register_file (
   always_ff @(posedge free_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_reoffer <= 1'b1;
-    end else if (core_reoffer_start || (!committed_known && numbers_settled)) begin
+    end else if (core_reoffer_taken || (!committed_known && numbers_settled)) begin
       core_reoffer <= 1'b0;
     end
   end
@@ -157,6 +163,8 @@ module register_file (
   assign sample_reoffer_start = sample_reoffer & sample_reset_n & committed_known & sample_handshake_idle;
   assign core_reoffer_start = core_reoffer & core_reset_n & committed_known & core_handshake_idle;
   assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer & ~core_reoffer;
+  assign sample_reoffer_taken = sample_reoffer_sent & sample_ack_seen;
+  assign core_reoffer_taken = core_reoffer_sent & core_ack_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,6 +172,8 @@ module register_file (
       core_start <= 1'b0;
       sample_config_req <= 1'b0;
       core_config_req <= 1'b0;
+      sample_reoffer_sent <= 1'b0;
+      core_reoffer_sent <= 1'b0;
     end else begin
       sample_start <= commit_start | sample_reoffer_start;
       core_start <= commit_start | core_reoffer_start;
@@ -176,6 +186,16 @@ module register_file (
         core_config_req <= 1'b1;
       end else if (core_ack_seen) begin
         core_config_req <= 1'b0;
+      end
+      if (sample_reoffer_start) begin
+        sample_reoffer_sent <= 1'b1;
+      end else if (sample_ack_seen) begin
+        sample_reoffer_sent <= 1'b0;
+      end
+      if (core_reoffer_start) begin
+        core_reoffer_sent <= 1'b1;
+      end else if (core_ack_seen) begin
+        core_reoffer_sent <= 1'b0;
       end
     end
   end
