@@ -96,6 +96,7 @@ module input_fifo #(
   logic [3:0] read_gray_seen;
   logic [3:0] read_copy;
   logic       read_copy_live;
+  logic       read_copy_live_seen;
   logic       full;
   logic       write_accept;
 
@@ -111,7 +112,7 @@ module input_fifo #(
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       read_copy <= 4'd0;
-    end else if (read_copy_live) begin
+    end else if (read_copy_live_seen) begin
       read_copy <= read_gray_seen;
     end
   end
@@ -197,13 +198,22 @@ module input_fifo #(
     end
   end
 
-  assign write_wake = read_request_seen | ~read_copy_live;
+  // The flag falls at once on a core reset, so it is synchronized before the clock controller and the
+  // write side read it.
+  sync_cell u_read_copy_live_sync (
+    .clk   (write_free_clk),
+    .rst_n (write_rst_n),
+    .d     (read_copy_live),
+    .q     (read_copy_live_seen)
+  );
+
+  assign write_wake = read_request_seen | ~read_copy_live_seen;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_idle <= 1'b0;
     end else begin
-      write_idle <= write_aligned & ~write_answer_ready & ~read_request_seen & read_copy_live;
+      write_idle <= write_aligned & ~write_answer_ready & ~read_request_seen & read_copy_live_seen;
     end
   end
 

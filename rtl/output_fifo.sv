@@ -79,6 +79,7 @@ module output_fifo (
   // core side: link reset flag
   logic link_reset_n;
   logic link_reset_pending;
+  logic link_reset_pending_seen;
   logic link_aligned_seen;
   logic link_aligned_last;
   logic read_freeze;
@@ -106,7 +107,15 @@ module output_fifo (
     .q     (link_aligned_seen)
   );
 
-  assign write_wake = link_reset_pending;
+  // the flag rises at once on a link reset, so the clock controller reads it through a synchronizer
+  sync_cell u_link_reset_pending_sync (
+    .clk   (write_free_clk),
+    .rst_n (write_rst_n),
+    .d     (link_reset_pending),
+    .q     (link_reset_pending_seen)
+  );
+
+  assign write_wake = link_reset_pending_seen;
 
   // core side: read pointer copy
   logic [10:0] read_gray_seen;
@@ -279,7 +288,7 @@ module output_fifo (
     end
   end
 
-  assign write_idle = core_aligned & ~link_reset_pending & ~core_answer & ~link_request_seen;
+  assign write_idle = core_aligned & ~link_reset_pending_seen & ~core_answer & ~link_request_seen;
 
   // link side: core reset flag
   logic core_reset_n;
@@ -313,15 +322,17 @@ module output_fifo (
 
   // Inverted so that the copy is frozen from a link reset until the flag is seen
   // low. The core's published pointer is not valid before its first realignment.
+  // The flag rises at once on a core reset, so the clock controller and the link
+  // read it only through this synchronizer, which runs on the ungated clock.
   sync_cell u_write_freeze_sync (
-    .clk   (read_clk),
+    .clk   (read_free_clk),
     .rst_n (read_rst_n),
     .d     (~core_reset_pending),
     .q     (write_freeze_clear)
   );
 
   assign write_freeze = ~write_freeze_clear;
-  assign read_wake = core_reset_pending;
+  assign read_wake = ~write_freeze_clear;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -540,7 +551,7 @@ module output_fifo (
     end
   end
 
-  assign read_idle = link_aligned & ~core_reset_pending & ~link_closing & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
+  assign read_idle = link_aligned & write_freeze_clear & ~link_closing & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
 
   // no write lands on an unread entry, and no fetch passes the written entries
   write_within_depth: assert property (@(posedge write_clk) disable iff (!write_rst_n) write_fire |-> ((write_binary - read_copy_binary) < 11'd1024));

@@ -72,6 +72,8 @@ module register_file (
   logic core_reset_n;
   logic sample_reoffer;
   logic core_reoffer;
+  logic sample_reoffer_seen;
+  logic core_reoffer_seen;
   logic sample_reoffer_start;
   logic core_reoffer_start;
   logic sample_reoffer_sent;
@@ -111,7 +113,23 @@ module register_file (
     end
   end
 
-  assign wake = sample_reoffer | core_reoffer;
+  // The flags rise at once on a partner reset, so the clock controller and the transfer control read
+  // them only through these synchronizers.
+  sync_cell u_sample_reoffer_sync (
+    .clk   (free_clk),
+    .rst_n (rst_n),
+    .d     (sample_reoffer),
+    .q     (sample_reoffer_seen)
+  );
+
+  sync_cell u_core_reoffer_sync (
+    .clk   (free_clk),
+    .rst_n (rst_n),
+    .d     (core_reoffer),
+    .q     (core_reoffer_seen)
+  );
+
+  assign wake = sample_reoffer_seen | core_reoffer_seen;
 
   // handshake inputs
   logic sample_ack_seen;
@@ -160,9 +178,10 @@ module register_file (
   assign transfer_busy = ~sample_handshake_idle | ~core_handshake_idle;
 
   // re-offers after a partner reset skip the wait rule and go ahead of a waiting commit
-  assign sample_reoffer_start = sample_reoffer & sample_reset_n & committed_known & sample_handshake_idle;
-  assign core_reoffer_start = core_reoffer & core_reset_n & committed_known & core_handshake_idle;
-  assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer & ~core_reoffer;
+  // A re-offer may start while the partner is still in reset, whose receiver then takes it after its release.
+  assign sample_reoffer_start = sample_reoffer_seen & committed_known & sample_handshake_idle;
+  assign core_reoffer_start = core_reoffer_seen & committed_known & core_handshake_idle;
+  assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer_seen & ~core_reoffer_seen;
   assign sample_reoffer_taken = sample_reoffer_sent & sample_ack_seen;
   assign core_reoffer_taken = core_reoffer_sent & core_ack_seen;
 
@@ -483,6 +502,6 @@ module register_file (
     end
   end
 
-  assign idle = ~access_valid & ~result_valid & ~reg_ack & ~sample_start & ~core_start & ~sample_reoffer & ~core_reoffer;
+  assign idle = ~access_valid & ~result_valid & ~reg_ack & ~sample_start & ~core_start & ~sample_reoffer_seen & ~core_reoffer_seen;
 
 endmodule
