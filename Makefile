@@ -4,7 +4,7 @@ SHIFT_SDC := $(wildcard constraints/shift/*.sdc)
 CAPTURE_SDC := $(wildcard constraints/capture/*.sdc)
 SIGNOFF_CONFIG := signoff/tambourin.toml
 
-.PHONY: all synth early validate signoff units function ci check-macro-inputs drc-extra
+.PHONY: all synth early validate signoff units function ci check-macro-inputs check-reset-flags drc-extra
 
 all: synth
 
@@ -66,3 +66,9 @@ ci:
 check-macro-inputs: $(EQ_NETLIST)
 	python3 flow/check_macro_inputs.py $(EQ_NETLIST)
 	python3 flow/check_macro_inputs.py --expect-fail tests/cases/macro_inputs_bad.v
+
+# a register that another domain's reset sets or clears feeds one synchronizer only, and the check must catch one that does not
+check-reset-flags:
+	python3 flow/check_reset_flags.py --top reset_flags_bad --expect-fail tests/cases/reset_flags_bad.expected \
+	  tests/cases/reset_flags_bad.sv rtl/reset_sync.sv rtl/sync_cell.sv
+	python3 flow/check_reset_flags.py

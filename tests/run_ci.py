@@ -22,6 +22,7 @@ STEPS = [
     ("early", "make early-placed", 1800),
     ("floorplan", "make check-floorplan check_floorplan_test", 600),
     ("macro_inputs", "make check-macro-inputs", 600),
+    ("reset_flags", "make check-reset-flags", 300),
     ("scan_shift", "make scan-shift", 900),
     ("x_after_reset", "make x-after-reset", 600),
     ("assertions", "make bench-assertions", 1200),
