@@ -114,6 +114,7 @@ scheme = "synchroniser"
 from = [
   "u_input_fifo.u_write_requester.request", "u_input_fifo.u_read_requester.request",
   "u_input_fifo.write_answer_ready", "u_input_fifo.read_answer_ready", "u_input_fifo.write_toggle",
+  "u_input_fifo.u_read_requester.aligned",
   "u_output_fifo.core_request", "u_output_fifo.core_answer", "u_output_fifo.core_aligned",
   "u_output_fifo.link_request", "u_output_fifo.link_answer", "u_output_fifo.link_aligned",
 ]
@@ -154,7 +155,7 @@ reason = "committed configuration is held from the request until the acknowledge
 scheme = "reset"
 from = ["cclk_rst_n", "sclk_rst_n", "lclk_rst_n", "pclk_rst_n"]
 modes = ["func"]
-reason = "each reset pin clears its own domain's synchronizer and the partners' reset-flag synchronizers"
+reason = "each reset pin clears its own domain's synchronizers and the partners' reset-flag synchronizers, and each flag that a partner's reset sets or clears is read only through a two-stage synchronizer on the consuming clock (make check-reset-flags)"
 
 [[crossing]]
 scheme = "other"
