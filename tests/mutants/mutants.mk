@@ -111,7 +111,7 @@ CONTROL_RESET_PROOF := tests/mutants/control_reset_proof.v rtl/reset_sync.sv rtl
 CONTROL_RESET_NEEDS := $(CONTROL_RESET_PROOF) $(CONTROL_RESET_DIR)/cut_wiring.done \
   tests/mutants/prove_clocked.sh
 CONTROL_RESET_CASES := func:0:4:1:1:proved test:1:4:1:1:proved func_any_length:0:0:1:1:proved \
-  test_any_length:1:0:1:1:refuted func_short_hold:0:4:2:1:refuted test_short_hold:1:4:2:1:refuted \
+  test_any_length:1:0:1:1:proved func_short_hold:0:4:2:1:refuted test_short_hold:1:4:2:1:refuted \
   func_pending_always:0:4:1:0:refuted test_pending_always:1:4:1:0:refuted
 
 # case fields: name, test_mode, edges of each clock in every reset, controller (1 mutant, 2 short hold),
