@@ -72,8 +72,14 @@ module register_file (
   logic core_reset_n;
   logic sample_reoffer;
   logic core_reoffer;
+  logic sample_reoffer_seen;
+  logic core_reoffer_seen;
   logic sample_reoffer_start;
   logic core_reoffer_start;
+  logic sample_reoffer_sent;
+  logic core_reoffer_sent;
+  logic sample_reoffer_taken;
+  logic core_reoffer_taken;
 
   reset_sync u_sample_reset_flag (
     .clk       (free_clk),
@@ -89,10 +95,12 @@ module register_file (
     .rst_n     (core_reset_n)
   );
 
+  // A flag is cleared only when the partner acknowledges the offer, so that a register reset during the
+  // transfer leaves it to be offered again.
   always_ff @(posedge free_clk or negedge sample_reset_n) begin
     if (!sample_reset_n) begin
       sample_reoffer <= 1'b1;
-    end else if (sample_reoffer_start || (!committed_known && numbers_settled)) begin
+    end else if (sample_reoffer_taken || (!committed_known && numbers_settled)) begin
       sample_reoffer <= 1'b0;
     end
   end
@@ -100,12 +108,28 @@ module register_file (
   always_ff @(posedge free_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_reoffer <= 1'b1;
-    end else if (core_reoffer_start || (!committed_known && numbers_settled)) begin
+    end else if (core_reoffer_taken || (!committed_known && numbers_settled)) begin
       core_reoffer <= 1'b0;
     end
   end
 
-  assign wake = sample_reoffer | core_reoffer;
+  // The flags rise at once on a partner reset, so the clock controller and the transfer control read
+  // them only through these synchronizers.
+  sync_cell u_sample_reoffer_sync (
+    .clk   (free_clk),
+    .rst_n (rst_n),
+    .d     (sample_reoffer),
+    .q     (sample_reoffer_seen)
+  );
+
+  sync_cell u_core_reoffer_sync (
+    .clk   (free_clk),
+    .rst_n (rst_n),
+    .d     (core_reoffer),
+    .q     (core_reoffer_seen)
+  );
+
+  assign wake = sample_reoffer_seen | core_reoffer_seen;
 
   // handshake inputs
   logic sample_ack_seen;
@@ -154,9 +178,12 @@ module register_file (
   assign transfer_busy = ~sample_handshake_idle | ~core_handshake_idle;
 
   // re-offers after a partner reset skip the wait rule and go ahead of a waiting commit
-  assign sample_reoffer_start = sample_reoffer & sample_reset_n & committed_known & sample_handshake_idle;
-  assign core_reoffer_start = core_reoffer & core_reset_n & committed_known & core_handshake_idle;
-  assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer & ~core_reoffer;
+  // A re-offer may start while the partner is still in reset, whose receiver then takes it after its release.
+  assign sample_reoffer_start = sample_reoffer_seen & committed_known & sample_handshake_idle;
+  assign core_reoffer_start = core_reoffer_seen & committed_known & core_handshake_idle;
+  assign commit_start = commit_waiting & sample_empty_seen & core_free_seen & ~transfer_busy & ~sample_reoffer_seen & ~core_reoffer_seen;
+  assign sample_reoffer_taken = sample_reoffer_sent & sample_ack_seen;
+  assign core_reoffer_taken = core_reoffer_sent & core_ack_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,6 +191,8 @@ module register_file (
       core_start <= 1'b0;
       sample_config_req <= 1'b0;
       core_config_req <= 1'b0;
+      sample_reoffer_sent <= 1'b0;
+      core_reoffer_sent <= 1'b0;
     end else begin
       sample_start <= commit_start | sample_reoffer_start;
       core_start <= commit_start | core_reoffer_start;
@@ -176,6 +205,16 @@ module register_file (
         core_config_req <= 1'b1;
       end else if (core_ack_seen) begin
         core_config_req <= 1'b0;
+      end
+      if (sample_reoffer_start) begin
+        sample_reoffer_sent <= 1'b1;
+      end else if (sample_ack_seen) begin
+        sample_reoffer_sent <= 1'b0;
+      end
+      if (core_reoffer_start) begin
+        core_reoffer_sent <= 1'b1;
+      end else if (core_ack_seen) begin
+        core_reoffer_sent <= 1'b0;
       end
     end
   end
@@ -463,6 +502,6 @@ module register_file (
     end
   end
 
-  assign idle = ~access_valid & ~result_valid & ~reg_ack & ~sample_start & ~core_start & ~sample_reoffer & ~core_reoffer;
+  assign idle = ~access_valid & ~result_valid & ~reg_ack & ~sample_start & ~core_start & ~sample_reoffer_seen & ~core_reoffer_seen;
 
 endmodule
