@@ -454,7 +454,6 @@ module tambourin_tb;
   bit obey_stop_rule = 1;
   int pause_percent = 0;
   bit gate_gaps = 0;
-  int opened_ensembles = 0;
   int inter_firing_gap = 24;
   int signal_level = 3000;
   longint last_firing_cclk = 0;
@@ -656,7 +655,6 @@ module tambourin_tb;
         beam_ensemble_start = (s == 0 && f == 0);
         @(posedge sclk);
         if (s == 0 && f == firings - 1) last_firing_cclk = cclk_count;
-        if (s == 15 && f == 0) opened_ensembles++;
         #1;
       end
       drive_idle_sample();
@@ -702,7 +700,6 @@ module tambourin_tb;
       beam_firing_start = (s == 0);
       beam_ensemble_start = (s == 0);
       @(posedge sclk);
-      if (s == 15) opened_ensembles++;
       #1;
     end
     drive_idle_sample();
@@ -1236,8 +1233,8 @@ module tambourin_tb;
     bit strict_now;
 
     frames_seen++;
-    check("frame_has_ensemble", frames_seen <= opened_ensembles,
-          $sformatf("frame %0d seen, but only %0d ensembles reached a first gate", frames_seen, opened_ensembles));
+    check("frame_has_ensemble", frames_seen <= ensemble_starts,
+          $sformatf("frame %0d seen, but only %0d ensembles started", frames_seen, ensemble_starts));
     count_word = frame_words[1];
     config_word = frame_words[2];
     header_status = frame_words[3];
@@ -2916,6 +2913,194 @@ module tambourin_tb;
     wait_commit_done();
   endtask
 
+  // Ensembles whose first gate never reaches the core, and firing starts after an ensemble's last firing.
+  // Flagged frames match no ensemble, so the statuses of every frame are noted as it arrives.
+  typedef struct {
+    logic [15:0] count;
+    logic [15:0] header_status;
+    logic [15:0] final_status;
+    bit          valid;
+  } frame_note_t;
+
+  frame_note_t frame_notes [$];
+
+  initial forever begin
+    @(frames_seen);
+    frame_notes.push_back('{last_frame[1], last_header_status, last_final_status, last_frame[FRAME_WORDS - 1][15]});
+  end
+
+  // samples from one firing start, outside the ensemble sender
+  task automatic drive_firing(bit ensemble_start, int samples);
+    @(posedge sclk);
+    #1;
+    if (ensemble_start) ensemble_starts++;
+    for (int s = 0; s < samples; s++) begin
+      beam_rf = 56'({$urandom, $urandom});
+      beam_valid = 1;
+      beam_firing_start = (s == 0);
+      beam_ensemble_start = ensemble_start && (s == 0);
+      @(posedge sclk);
+      #1;
+    end
+    drive_idle_sample();
+  endtask
+
+  // the frames from a mark on: one for each ensemble, counted without a gap, flagged as the mask says
+  function automatic void check_frames(string name, int mark, int ensembles, bit [7:0] incomplete);
+    string notes;
+    bit ok;
+    ok = frame_notes.size() == mark + ensembles;
+    notes = "";
+    for (int i = mark; i < frame_notes.size(); i++) begin
+      notes = {notes, $sformatf(" count %0d status 0x%04h/0x%04h trailer %0d;", frame_notes[i].count,
+                                frame_notes[i].header_status, frame_notes[i].final_status, frame_notes[i].valid)};
+      if (i - mark >= ensembles) continue;
+      if (!frame_notes[i].valid) ok = 0;
+      if (incomplete[i - mark] && frame_notes[i].final_status[3:0] != 4'hF) ok = 0;
+      if (!incomplete[i - mark] && (frame_notes[i].final_status[3:0] != 4'h0 || frame_notes[i].header_status[3:0] != 4'h0)) ok = 0;
+      if (i > mark && frame_notes[i].count != frame_notes[i - 1].count + 16'd1) ok = 0;
+    end
+    check(name, ok, $sformatf("%0d ensembles gave %0d frames:%s", ensembles, frame_notes.size() - mark, notes));
+  endfunction
+
+  // firing 0 shorter than a gate, then the rest of the ensemble and a whole one
+  task automatic short_first_firing(int firings);
+    int mark;
+    int serial;
+    int seen;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    drive_firing(1, random_range(1, 15));
+    for (int f = 1; f < firings; f++) drive_firing(0, FIRING_SAMPLES);
+    send_ensemble(firings, commit_number);
+    wait_frames(seen + 2, 200.0);
+    wait_us(1.0);
+    check_frames("short_first_firing", mark, 2, 8'b01);
+    check("short_first_firing_next", last_matched_serial == serial, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial));
+  endtask
+
+  // a sample reset in the first gate of firing 0, then a whole ensemble
+  task automatic first_gate_sample_reset(int firings);
+    int mark;
+    int serial;
+    int seen;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    drive_firing(1, random_range(4, 15));
+    pulse_reset(SAMPLE);
+    wait_us(2.0);
+    send_ensemble(firings, commit_number);
+    wait_frames(seen + 2, 200.0);
+    wait_us(1.0);
+    check_frames("first_gate_sample_reset", mark, 2, 8'b01);
+    check("first_gate_sample_reset_next", last_matched_serial == serial, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial));
+  endtask
+
+  // The cable stalls from the last firing of a whole ensemble, a short ensemble takes the second slot and a
+  // third waits for a slot while the input FIFO fills. Every entry of the fourth, which is short, and the
+  // first gate of the fifth are then dropped. The sixth is sent once the backlog has cleared, and is exact.
+  task automatic first_gate_dropped(int firings);
+    int mark;
+    int serial;
+    int seen;
+    real backlog_start;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    fork
+      begin
+        send_ensemble(firings, commit_number);
+        drive_firing(1, 64);
+        drive_firing(1, 400);
+        drive_firing(1, 64);
+        send_ensemble(firings, commit_number);
+        backlog_start = $realtime;
+        // the last ensemble waits for the backlog, so that it loses no entry
+        while (frames_seen < seen + 4 && $realtime - backlog_start < 400000.0) #(1000.0);
+        send_ensemble(firings, commit_number);
+      end
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        cable_stall = 1;
+        wait (ensemble_serial == serial + 2 && sending && firing_in_ensemble == 0 && sample_index_in_firing > 100);
+        cable_stall = 0;
+      end
+    join
+    wait_frames(seen + 6, 400.0);
+    wait_us(1.0);
+    check_frames("first_gate_dropped", mark, 6, 8'b011110);
+    check("first_gate_dropped_next", last_matched_serial == serial + 2, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial + 2));
+  endtask
+
+  // A firing start after the last firing, with the cable held from the ensemble's last firing until 20 us
+  // after it, so that the frame's final status is not yet written. The hold begins either with the last
+  // firing, or once the link has taken 1,020 words of the frame, which leaves the output FIFO room for all
+  // but the last records. The extra firing then waits 60 us for the engines to load the last gate.
+  task automatic extra_firing_before_final(int firings, bit late);
+    int mark;
+    int serial;
+    int seen;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    fork
+      begin
+        send_ensemble(firings, commit_number);
+        if (late) wait_us(60.0);
+        drive_firing(0, random_range(16, 256));
+      end
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        if (late) wait (frame_words.size() >= 1020);
+        cable_stall = 1;
+        wait (!sending);
+        if (late) wait_us(60.0);
+        wait_us(20.0);
+        cable_stall = 0;
+      end
+    join
+    send_ensemble(firings, commit_number);
+    wait_frames(seen + 2, 300.0);
+    wait_us(1.0);
+    check_frames(late ? "extra_firing_last_gate_loaded" : "extra_firing_flagged", mark, 2, 8'b01);
+    check("extra_firing_next", last_matched_serial == serial + 1, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial + 1));
+  endtask
+
+  // a firing start after the frame's final status has been sent flags nothing
+  task automatic extra_firing_after_final(int firings);
+    int mark;
+    int serial;
+    int seen;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    send_ensemble(firings, commit_number);
+    wait_frames(seen + 1, 200.0);
+    drive_firing(0, random_range(16, 256));
+    send_ensemble(firings, commit_number);
+    wait_frames(seen + 2, 200.0);
+    wait_us(1.0);
+    check_frames("extra_firing_after_final", mark, 2, 8'b00);
+    check("extra_firing_after_final_next", last_matched_serial == serial + 1,
+          $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial + 1));
+  endtask
+
+  task automatic run_ensemble_loss();
+    int firings;
+    watchdog_us = 3500.0;
+    traffic_setup(2, 1);
+    firings = firings_of(short_config);
+    strict = 0;
+    short_first_firing(firings);
+    first_gate_sample_reset(firings);
+    first_gate_dropped(firings);
+    extra_firing_before_final(firings, 0);
+    extra_firing_after_final(firings);
+    extra_firing_before_final(firings, 1);
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2931,6 +3116,7 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
+      "ensemble_loss": run_ensemble_loss();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     wait_us(1.0);
