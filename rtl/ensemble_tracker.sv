@@ -71,6 +71,7 @@ module ensemble_tracker #(
   logic [3:0]   entry_firing;
   logic [7:0]   entry_tag;
   logic         entry_ensemble_start;
+  logic         entry_marker;
   logic [3:0]   entry_flags;
   logic [3:0]   entry_last_firing;
 
@@ -79,6 +80,7 @@ module ensemble_tracker #(
   assign entry_firing = entry[138:135];
   assign entry_tag = entry[146:139];
   assign entry_ensemble_start = entry[147];
+  assign entry_marker = entry[148];
   assign entry_flags = entry[152:149];
   assign entry_last_firing = entry[156:153];
 
@@ -89,11 +91,13 @@ module ensemble_tracker #(
   logic       write_open;
   logic       macro_free;
   logic [7:0] gate_limit;
+  logic       take;
 
+  // a marker carries an ensemble start and no samples
   assign next_slot = !write_slot;
   assign write_open = slot_active[write_slot] & (slot_ready_limit[write_slot] != 8'd128);
   assign macro_free = !read_busy[entry_firing[3]];
-  assign gate_limit = {1'b0, entry_gate} + 8'd1;
+  assign gate_limit = entry_marker ? 8'd0 : {1'b0, entry_gate} + 8'd1;
 
   // an ensemble start waits for a free slot, other entries outside an open ensemble are dropped
   always_comb begin
@@ -108,7 +112,8 @@ module ensemble_tracker #(
 
   assign write_pending_macro = entry_firing[3];
   assign consume = entry_valid & (write_pending ? macro_free : !entry_ensemble_start);
-  assign write = consume & write_pending;
+  assign take = consume & write_pending;
+  assign write = take & !entry_marker;
   assign write_firing = entry_firing;
   assign write_gate = entry_gate;
   assign write_samples = entry_samples;
@@ -118,7 +123,7 @@ module ensemble_tracker #(
   logic close_now;
   logic open_now;
 
-  assign open_now = write & entry_ensemble_start;
+  assign open_now = take & entry_ensemble_start;
   assign close_now = open_now | (close_pending & !input_valid & !entry_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +161,7 @@ module ensemble_tracker #(
     logic this_open;
     logic this_close;
 
-    assign this_write = write & !entry_ensemble_start & (write_slot == s[0]);
+    assign this_write = take & !entry_ensemble_start & (write_slot == s[0]);
     assign this_open = open_now & (next_slot == s[0]);
     assign this_close = close_now & (write_slot == s[0]) & slot_active[s] & (slot_ready_limit[s] != 8'd128);
 

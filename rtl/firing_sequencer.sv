@@ -9,6 +9,9 @@ module firing_sequencer (
   input  logic [27:0] config_data,
   output logic        pending_empty,
   output logic [15:0] increment,
+  output logic [7:0]  active_number,
+  output logic [3:0]  active_length,
+  output logic        activate,
   output logic        sample_valid,
   output logic        restart,
   output logic        decimate,
@@ -18,8 +21,6 @@ module firing_sequencer (
   output logic [3:0]  entry_firing,
   output logic [7:0]  entry_tag,
   output logic [3:0]  entry_length,
-  output logic        entry_ensemble_start,
-  output logic        entry_firing_start,
   output logic        entry_incomplete
 );
 
@@ -30,10 +31,7 @@ module firing_sequencer (
   logic [7:0]  pending_number;
   logic [3:0]  pending_length;
   logic [15:0] pending_increment;
-  logic [7:0]  active_number;
-  logic [3:0]  active_length;
   logic [3:0]  received_length;
-  logic        activate;
 
   // an ensemble of one firing does not exist, so N - 1 = 0 is taken as N = 2
   assign received_length = (config_data[11:8] == 4'd0) ? 4'd1 : config_data[11:8];
@@ -147,8 +145,6 @@ module firing_sequencer (
       entry_firing <= firing;
       entry_tag <= active_number;
       entry_length <= active_length;
-      entry_ensemble_start <= (firing == 4'd0) && (position[10:4] == 7'd0);
-      entry_firing_start <= position[10:4] == 7'd0;
       entry_incomplete <= incomplete;
     end
   end

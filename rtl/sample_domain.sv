@@ -37,6 +37,9 @@ module sample_domain (
 
   // firing and ensemble sequencing
   logic [15:0] increment;
+  logic [7:0]  active_number;
+  logic [3:0]  active_length;
+  logic        activate;
   logic        sequenced_valid;
   logic        sequenced_restart;
   logic        sequenced_decimate;
@@ -46,8 +49,6 @@ module sample_domain (
   logic [3:0]  entry_firing;
   logic [7:0]  entry_tag;
   logic [3:0]  entry_length;
-  logic        entry_ensemble_start;
-  logic        entry_firing_start;
   logic        entry_incomplete;
 
   firing_sequencer u_sequencer (
@@ -61,6 +62,9 @@ module sample_domain (
     .config_data          (config_data),
     .pending_empty        (pending_empty),
     .increment            (increment),
+    .active_number        (active_number),
+    .active_length        (active_length),
+    .activate             (activate),
     .sample_valid         (sequenced_valid),
     .restart              (sequenced_restart),
     .decimate             (sequenced_decimate),
@@ -70,8 +74,6 @@ module sample_domain (
     .entry_firing         (entry_firing),
     .entry_tag            (entry_tag),
     .entry_length         (entry_length),
-    .entry_ensemble_start (entry_ensemble_start),
-    .entry_firing_start   (entry_firing_start),
     .entry_incomplete     (entry_incomplete)
   );
 
@@ -146,39 +148,77 @@ module sample_domain (
 
   // FIFO write, one entry held while the FIFO is full
   logic [156:0] entry;
+  logic [28:0]  entry_head;
   logic         entry_complete;
-  logic         dropped;
+  logic         holding_free;
   logic         take_entry;
+  logic         load_entry;
+  logic         load_marker;
   logic [3:0]   entry_flags;
+  logic [3:0]   marker_flags;
 
-  assign entry_flags = {4{entry_incomplete | (dropped & ~entry_ensemble_start)}};
-
-  assign entry = {entry_length, entry_flags, entry_firing_start, entry_ensemble_start, entry_tag, entry_firing, entry_gate,
-                  beam_i[3], beam_q[3], beam_i[2], beam_q[2], beam_i[1], beam_q[1], beam_i[0], beam_q[0]};
+  // An ensemble start is written as a marker entry with no samples, or on the first entry of the ensemble
+  // that the FIFO takes, so the core opens the ensemble whatever becomes of its first gate. Up to three
+  // starts wait while the FIFO is full. A start waits for an entry of the previous firing that is still in
+  // the filters, because that entry belongs to the older ensemble.
+  logic [1:0]   starts;
+  logic         entry_ahead;
+  logic         in_flight;
+  logic         behind;
+  logic         carrier;
+  logic         start_taken;
+  logic         start_effective;
+  logic         dropped;
 
   assign entry_complete = &beam_out_valid;
-  assign take_entry = ~write_valid | write_ready;
+  assign entry_ahead = (in_flight | (sequenced_valid & sequenced_decimate)) & ~entry_complete;
+  assign carrier = ~behind & (starts != 2'd0);
+  assign holding_free = ~write_valid | write_ready;
+  assign take_entry = holding_free & (starts[1] == 1'b0);
+  assign load_entry = entry_complete & take_entry;
+  assign load_marker = carrier & holding_free & ~load_entry;
+  assign start_taken = load_marker | (load_entry & carrier);
+  assign start_effective = (activate & ~entry_ahead) | (behind & entry_complete);
+
+  assign entry_flags = {4{entry_incomplete | dropped}};
+  assign marker_flags = {4{dropped}};
+  assign entry_head = load_entry ? {entry_length, entry_flags, 1'b0, carrier, entry_tag, entry_firing, entry_gate}
+                                 : {active_length, marker_flags, 1'b1, load_marker, active_number, 4'd0, 7'd0};
+
+  assign entry = {entry_head, beam_i[3], beam_q[3], beam_i[2], beam_q[2], beam_i[1], beam_q[1], beam_i[0], beam_q[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      starts <= 2'd0;
+      in_flight <= 1'b0;
+      behind <= 1'b0;
       dropped <= 1'b0;
     end else begin
-      if (entry_complete) begin
-        if (take_entry) begin
-          write_valid <= 1'b1;
-          dropped <= dropped & ~entry_ensemble_start;
-        end else begin
-          dropped <= 1'b1;
-        end
+      if (load_entry | load_marker) begin
+        write_valid <= 1'b1;
       end else if (write_ready) begin
         write_valid <= 1'b0;
+      end
+
+      if (activate & ~start_taken & (starts != 2'd3)) begin
+        starts <= starts + 2'd1;
+      end else if (~activate & start_taken) begin
+        starts <= starts - 2'd1;
+      end
+      in_flight <= entry_ahead;
+      behind <= (behind | (activate & entry_ahead)) & ~entry_complete;
+
+      if (start_effective) begin
+        dropped <= 1'b0;
+      end else if (entry_complete & ~take_entry) begin
+        dropped <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_complete && take_entry) begin
+    if (load_entry | load_marker) begin
       write_data <= entry;
     end
   end

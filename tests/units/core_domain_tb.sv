@@ -114,7 +114,7 @@ module core_domain_tb;
     e[138:135] = 4'(f);
     e[146:139] = tag;
     e[147] = start;
-    e[148] = (g == 0);
+    e[148] = 1'b0;
     e[152:149] = flags;
     e[156:153] = last_firing;
     entries.push_back(e);

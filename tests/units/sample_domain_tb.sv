@@ -81,14 +81,23 @@ module sample_domain_tb;
     int gate;
     int tag;
     int length;
-    bit ensemble_start;
-    bit firing_start;
     bit incomplete;
     int i_value [4];
     int q_value [4];
   } entry_t;
 
   entry_t expected [$];
+
+  // ensemble start markers, written after every entry of the firings before them
+  typedef struct {
+    bit start;
+    int tag;
+    int length;
+    int entries_before;
+  } marker_t;
+
+  marker_t markers [$];
+  int entries_seen = 0;
 
   // samples of the firing being sent
   int firing_samples [4][$];
@@ -102,8 +111,6 @@ module sample_domain_tb;
       e.gate = g;
       e.tag = active_number;
       e.length = active_length;
-      e.ensemble_start = (firing == 0) && (g == 0);
-      e.firing_start = g == 0;
       e.incomplete = incomplete;
       expected.push_back(e);
     end
@@ -185,6 +192,7 @@ module sample_domain_tb;
   // one firing of the given length; accepted says whether the DUT should take it
   task automatic send_firing(bit ensemble_start, int length, bit accepted);
     if (ensemble_start) begin
+      marker_t m;
       if (pending) begin
         active_number = pending_number;
         active_length = pending_length;
@@ -193,6 +201,11 @@ module sample_domain_tb;
       end
       firing_index = 0;
       ensemble_incomplete = 1'b0;
+      m.start = 1'b1;
+      m.tag = active_number;
+      m.length = active_length;
+      m.entries_before = entries_seen + expected.size();
+      markers.push_back(m);
     end
     if (accepted) begin
       for (int n = 0; n < length && n < 2048; n++) begin
@@ -221,7 +234,26 @@ module sample_domain_tb;
 
   // scoreboard
   always @(posedge clk) begin
-    if (rst_n && write_valid && write_ready) begin
+    if (rst_n && write_valid && write_ready && write_data[148]) begin
+      marker_t m;
+      if (markers.size() == 0 && ignore_unexpected) begin
+        checked++;
+      end else if (markers.size() == 0) begin
+        $display("unexpected marker %b at %t", write_data[147], $time);
+        errors++;
+      end else begin
+        m = markers.pop_front();
+        if (m.start) dropped_seen = 1'b0;
+        if (write_data[147] != m.start || (m.start && (int'(write_data[146:139]) != m.tag || int'(write_data[156:153]) != m.length
+            || entries_seen != m.entries_before || write_data[152:149] != 4'h0)) || (!m.start && write_data[152:149] != 4'hf)) begin
+          $display("marker: got start %b tag %0d length %0d flags %h after %0d entries, expected %b %0d %0d after %0d",
+                   write_data[147], write_data[146:139], write_data[156:153], write_data[152:149], entries_seen,
+                   m.start, m.tag, m.length, m.entries_before);
+          errors++;
+        end
+        checked++;
+      end
+    end else if (rst_n && write_valid && write_ready) begin
       entry_t e;
       int gate;
       int firing;
@@ -229,6 +261,7 @@ module sample_domain_tb;
       firing = int'(write_data[138:135]);
       while (allow_drops && expected.size() > 0 && (expected[0].firing != firing || expected[0].gate != gate)) begin
         void'(expected.pop_front());
+        entries_seen++;
         dropped_seen = 1'b1;
       end
       if (expected.size() == 0 && ignore_unexpected) begin
@@ -238,13 +271,13 @@ module sample_domain_tb;
         errors++;
       end else begin
         e = expected.pop_front();
-        if (dropped_seen && !e.ensemble_start) e.incomplete = 1'b1;
-        if (e.ensemble_start) dropped_seen = 1'b0;
+        entries_seen++;
+        if (dropped_seen) e.incomplete = 1'b1;
         if (gate != e.gate || firing != e.firing || int'(write_data[146:139]) != e.tag || int'(write_data[156:153]) != e.length
-            || write_data[147] != e.ensemble_start || write_data[148] != e.firing_start || write_data[152:149] != {4{e.incomplete}}) begin
-          $display("entry fields: got firing %0d gate %0d tag %0d length %0d flags %b %b %h, expected %0d %0d %0d %0d %b %b %b",
-                   firing, gate, write_data[146:139], write_data[156:153], write_data[147], write_data[148], write_data[152:149],
-                   e.firing, e.gate, e.tag, e.length, e.ensemble_start, e.firing_start, e.incomplete);
+            || write_data[147] != 1'b0 || write_data[152:149] != {4{e.incomplete}}) begin
+          $display("entry fields: got firing %0d gate %0d tag %0d length %0d flags %b %h, expected %0d %0d %0d %0d %b",
+                   firing, gate, write_data[146:139], write_data[156:153], write_data[147], write_data[152:149],
+                   e.firing, e.gate, e.tag, e.length, e.incomplete);
           errors++;
         end
         for (int b = 0; b < 4; b++) begin
@@ -285,10 +318,11 @@ module sample_domain_tb;
 
   task automatic drain();
     idle_cycles(40);
-    if (expected.size() != 0) begin
-      $display("%0d entries missing", expected.size());
+    if (expected.size() != 0 || markers.size() != 0) begin
+      $display("%0d entries and %0d markers missing", expected.size(), markers.size());
       errors++;
       expected.delete();
+      markers.delete();
     end
   endtask
 
@@ -359,6 +393,7 @@ module sample_domain_tb;
     send_firing(1'b1, 2048, 1'b0);
     ignore_unexpected = 1'b0;
     expected.delete();
+    markers.delete();
     active_number = 0;
     active_length = 15;
     active_increment = 'h1000;
