@@ -47,6 +47,8 @@ module core_domain #(
   logic [7:0]   write_limit;
   logic         slot_release;
   logic         slot_release_index;
+  logic         dispatch_slot;
+  logic         late_incomplete;
   logic [7:0]   bank_number [2];
   logic [3:0]   bank_last_firing [2];
   logic [2:0]   bank_bases [2];
@@ -87,6 +89,8 @@ module core_domain #(
     .write_limit         (write_limit),
     .slot_release        (slot_release),
     .slot_release_index  (slot_release_index),
+    .dispatch_slot       (dispatch_slot),
+    .late_incomplete     (late_incomplete),
     .bank_number         (bank_number),
     .bank_last_firing    (bank_last_firing),
     .bank_bases          (bank_bases),
@@ -155,6 +159,7 @@ module core_domain #(
     .write_limit         (write_limit),
     .slot_release        (slot_release),
     .slot_release_index  (slot_release_index),
+    .dispatch_slot       (dispatch_slot),
     .bank_number         (bank_number),
     .bank_last_firing    (bank_last_firing),
     .bank_bases          (bank_bases),
@@ -221,6 +226,7 @@ module core_domain #(
     .open_bases       (open_bases),
     .open_flags       (open_flags),
     .open_missing     (open_missing),
+    .late_incomplete  (late_incomplete),
     .result_valid     (result_valid),
     .result_ready     (result_ready),
     .result_r0        (result_r0),

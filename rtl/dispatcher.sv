@@ -14,6 +14,7 @@ module dispatcher #(
   input  logic [7:0]           write_limit,
   output logic                 slot_release,
   output logic                 slot_release_index,
+  output logic                 dispatch_slot,
 
   input  logic [7:0]           bank_number [2],
   input  logic [3:0]           bank_last_firing [2],
@@ -49,7 +50,6 @@ module dispatcher #(
 );
 
   // dispatch pointer, (gate, beam) in order through one slot, then the other
-  logic       dispatch_slot;
   logic [6:0] dispatch_gate;
   logic [1:0] dispatch_beam;
   logic       dispatch_bank;

@@ -32,6 +32,8 @@ module ensemble_tracker #(
   output logic [7:0]             write_limit,
   input  logic                   slot_release,
   input  logic                   slot_release_index,
+  input  logic                   dispatch_slot,
+  output logic                   late_incomplete,
 
   output logic [7:0]             bank_number [2],
   output logic [3:0]             bank_last_firing [2],
@@ -91,11 +93,15 @@ module ensemble_tracker #(
   logic       write_open;
   logic       macro_free;
   logic [7:0] gate_limit;
+  logic       last_dispatched;
   logic       take;
 
-  // a marker carries an ensemble start and no samples
+  // A marker carries no samples. With an ensemble start it opens the ensemble, and without one it flags the
+  // open ensemble's beams incomplete. Once that ensemble's last gate has been dispatched, the flags in its
+  // tag may already be in an engine, so the flag goes to the packer's final status instead.
   assign next_slot = !write_slot;
-  assign write_open = slot_active[write_slot] & (slot_ready_limit[write_slot] != 8'd128);
+  assign last_dispatched = (dispatch_slot != write_slot) & !slot_active[dispatch_slot];
+  assign write_open = slot_active[write_slot] & (entry_marker ? !last_dispatched : (slot_ready_limit[write_slot] != 8'd128));
   assign macro_free = !read_busy[entry_firing[3]];
   assign gate_limit = entry_marker ? 8'd0 : {1'b0, entry_gate} + 8'd1;
 
@@ -114,6 +120,7 @@ module ensemble_tracker #(
   assign consume = entry_valid & (write_pending ? macro_free : !entry_ensemble_start);
   assign take = consume & write_pending;
   assign write = take & !entry_marker;
+  assign late_incomplete = consume & entry_marker & !entry_ensemble_start & !write_pending;
   assign write_firing = entry_firing;
   assign write_gate = entry_gate;
   assign write_samples = entry_samples;

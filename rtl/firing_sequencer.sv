@@ -12,6 +12,7 @@ module firing_sequencer (
   output logic [7:0]  active_number,
   output logic [3:0]  active_length,
   output logic        activate,
+  output logic        firing_extra,
   output logic        sample_valid,
   output logic        restart,
   output logic        decimate,
@@ -84,6 +85,7 @@ module firing_sequencer (
   assign cut_short = next_firing & firing_open & (count != FIRING_SAMPLES);
   assign past_end = next_firing & (firing == active_length);
   assign position = firing_start ? 11'd0 : count[10:0];
+  assign firing_extra = past_end & firing_open;
 
   always_comb begin
     if (ensemble_start) begin

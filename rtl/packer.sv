@@ -11,6 +11,7 @@ module packer #(
   input  logic [2:0]           open_bases,
   input  logic [3:0]           open_flags,
   input  logic                 open_missing,
+  input  logic                 late_incomplete,
 
   input  logic                 result_valid,
   output logic                 result_ready,
@@ -105,10 +106,12 @@ module packer #(
       record_count <= record_count + 10'd1;
       overrun_seen <= overrun_seen | result_tag[0];
       saturation_seen <= saturation_seen | result_saturated;
-      final_flags <= result_tag[5:2];
+      final_flags <= final_flags | result_tag[5:2] | {4{late_incomplete}};
     end else if (load_trailer) begin
       in_frame <= 1'b0;
       frame_count <= frame_count + 16'd1;
+    end else if (late_incomplete) begin
+      final_flags <= 4'hf;
     end
   end
 

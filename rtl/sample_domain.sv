@@ -40,6 +40,7 @@ module sample_domain (
   logic [7:0]  active_number;
   logic [3:0]  active_length;
   logic        activate;
+  logic        firing_extra;
   logic        sequenced_valid;
   logic        sequenced_restart;
   logic        sequenced_decimate;
@@ -65,6 +66,7 @@ module sample_domain (
     .active_number        (active_number),
     .active_length        (active_length),
     .activate             (activate),
+    .firing_extra         (firing_extra),
     .sample_valid         (sequenced_valid),
     .restart              (sequenced_restart),
     .decimate             (sequenced_decimate),
@@ -153,6 +155,7 @@ module sample_domain (
   logic         holding_free;
   logic         take_entry;
   logic         load_entry;
+  logic         load_flag;
   logic         load_marker;
   logic [3:0]   entry_flags;
   logic [3:0]   marker_flags;
@@ -168,20 +171,22 @@ module sample_domain (
   logic         carrier;
   logic         start_taken;
   logic         start_effective;
+  logic         flag_pending;
   logic         dropped;
 
   assign entry_complete = &beam_out_valid;
   assign entry_ahead = (in_flight | (sequenced_valid & sequenced_decimate)) & ~entry_complete;
   assign carrier = ~behind & (starts != 2'd0);
   assign holding_free = ~write_valid | write_ready;
-  assign take_entry = holding_free & (starts[1] == 1'b0);
+  assign take_entry = holding_free & ((starts == 2'd0) | ((starts == 2'd1) & (behind | ~flag_pending)));
   assign load_entry = entry_complete & take_entry;
-  assign load_marker = carrier & holding_free & ~load_entry;
+  assign load_flag = flag_pending & holding_free & ~load_entry;
+  assign load_marker = carrier & holding_free & ~load_entry & ~flag_pending;
   assign start_taken = load_marker | (load_entry & carrier);
   assign start_effective = (activate & ~entry_ahead) | (behind & entry_complete);
 
   assign entry_flags = {4{entry_incomplete | dropped}};
-  assign marker_flags = {4{dropped}};
+  assign marker_flags = load_flag ? 4'hf : {4{dropped}};
   assign entry_head = load_entry ? {entry_length, entry_flags, 1'b0, carrier, entry_tag, entry_firing, entry_gate}
                                  : {active_length, marker_flags, 1'b1, load_marker, active_number, 4'd0, 7'd0};
 
@@ -193,9 +198,10 @@ module sample_domain (
       starts <= 2'd0;
       in_flight <= 1'b0;
       behind <= 1'b0;
+      flag_pending <= 1'b0;
       dropped <= 1'b0;
     end else begin
-      if (load_entry | load_marker) begin
+      if (load_entry | load_flag | load_marker) begin
         write_valid <= 1'b1;
       end else if (write_ready) begin
         write_valid <= 1'b0;
@@ -209,6 +215,13 @@ module sample_domain (
       in_flight <= entry_ahead;
       behind <= (behind | (activate & entry_ahead)) & ~entry_complete;
 
+      // a firing start after the last firing flags the ensemble once its own start has been written
+      if (firing_extra & (starts == 2'd0)) begin
+        flag_pending <= 1'b1;
+      end else if (load_flag) begin
+        flag_pending <= 1'b0;
+      end
+
       if (start_effective) begin
         dropped <= 1'b0;
       end else if (entry_complete & ~take_entry) begin
@@ -218,7 +231,7 @@ module sample_domain (
   end
 
   always_ff @(posedge clk) begin
-    if (load_entry | load_marker) begin
+    if (load_entry | load_flag | load_marker) begin
       write_data <= entry;
     end
   end

@@ -88,7 +88,7 @@ module sample_domain_tb;
 
   entry_t expected [$];
 
-  // ensemble start markers, written after every entry of the firings before them
+  // markers: an ensemble start, written after every entry of the firings before it, or a flag entry
   typedef struct {
     bit start;
     int tag;
@@ -98,6 +98,8 @@ module sample_domain_tb;
 
   marker_t markers [$];
   int entries_seen = 0;
+  bit synced = 1'b0;
+  bit flag_due = 1'b0;
 
   // samples of the firing being sent
   int firing_samples [4][$];
@@ -206,6 +208,14 @@ module sample_domain_tb;
       m.length = active_length;
       m.entries_before = entries_seen + expected.size();
       markers.push_back(m);
+      synced = 1'b1;
+      flag_due = 1'b1;
+    end else if (!accepted && synced && flag_due) begin
+      // the first firing start after the last firing
+      marker_t m;
+      m.start = 1'b0;
+      markers.push_back(m);
+      flag_due = 1'b0;
     end
     if (accepted) begin
       for (int n = 0; n < length && n < 2048; n++) begin
@@ -394,6 +404,7 @@ module sample_domain_tb;
     ignore_unexpected = 1'b0;
     expected.delete();
     markers.delete();
+    synced = 1'b0;
     active_number = 0;
     active_length = 15;
     active_increment = 'h1000;
