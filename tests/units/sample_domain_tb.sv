@@ -98,6 +98,10 @@ module sample_domain_tb;
 
   marker_t markers [$];
   int entries_seen = 0;
+
+  // writes taken aside from the scoreboard
+  bit capturing = 1'b0;
+  logic [156:0] captured [$];
   bit synced = 1'b0;
   bit flag_due = 1'b0;
 
@@ -244,7 +248,9 @@ module sample_domain_tb;
 
   // scoreboard
   always @(posedge clk) begin
-    if (rst_n && write_valid && write_ready && write_data[148]) begin
+    if (rst_n && write_valid && write_ready && capturing) begin
+      captured.push_back(write_data);
+    end else if (rst_n && write_valid && write_ready && write_data[148]) begin
       marker_t m;
       if (markers.size() == 0 && ignore_unexpected) begin
         checked++;
@@ -336,6 +342,68 @@ module sample_domain_tb;
     end
   endtask
 
+  // raise write_ready in the cycle in which the given count of entries has completed
+  task automatic release_at_entry(int count);
+    int seen = 0;
+    while (seen < count) begin
+      @(negedge clk);
+      if (dut.entry_complete) seen++;
+    end
+    write_ready = 1'b1;
+  endtask
+
+  function automatic bit marker_is(logic [156:0] data, bit start, int tag);
+    return data[148] && data[147] == start && int'(data[146:139]) == tag;
+  endfunction
+
+  // With an older entry held, the first entry of a new ensemble that the FIFO takes carries its start
+  // and the incomplete flags of the entries dropped before it. With two starts waiting, each is written
+  // as a marker, in order.
+  task automatic starts_held();
+    bit ok;
+    capturing = 1'b1;
+    captured.delete();
+    for (int n = 0; n < 32; n++) send_sample(n == 0, n == 0, n);
+    idle_cycles(20);
+    write_ready = 1'b0;
+    for (int n = 32; n < 48; n++) send_sample(1'b0, 1'b0, n);
+    // the held entry and the new ensemble's first two gates complete ahead of the one that is taken
+    fork
+      for (int n = 0; n < 48; n++) send_sample(n == 0, n == 0, n);
+      release_at_entry(4);
+    join
+    idle_cycles(20);
+    ok = captured.size() == 5 && marker_is(captured[0], 1'b1, active_number) && captured[3][138:128] == {4'd0, 7'd2}
+         && !captured[3][148] && !captured[3][147] && captured[4][138:128] == {4'd0, 7'd2} && !captured[4][148]
+         && captured[4][147] && captured[4][152:149] == 4'hf;
+    if (!ok) begin
+      $display("start carried by an entry: %0d writes", captured.size());
+      foreach (captured[i]) $display("  marker %b start %b firing %0d gate %0d flags %h", captured[i][148], captured[i][147],
+                                     captured[i][138:135], captured[i][134:128], captured[i][152:149]);
+      errors++;
+    end
+
+    captured.delete();
+    write_ready = 1'b0;
+    for (int n = 0; n < 16; n++) send_sample(n == 0, n == 0, n);
+    for (int n = 0; n < 20; n++) send_sample(n == 0, n == 0, n);
+    for (int n = 0; n < 20; n++) send_sample(n == 0, n == 0, n);
+    idle_cycles(30);
+    write_ready = 1'b1;
+    idle_cycles(20);
+    ok = captured.size() == 3 && marker_is(captured[0], 1'b1, active_number) && marker_is(captured[1], 1'b1, active_number)
+         && marker_is(captured[2], 1'b1, active_number) && captured[2][152:149] == 4'hf;
+    if (!ok) begin
+      $display("two starts waiting: %0d writes", captured.size());
+      foreach (captured[i]) $display("  marker %b start %b firing %0d gate %0d flags %h", captured[i][148], captured[i][147],
+                                     captured[i][138:135], captured[i][134:128], captured[i][152:149]);
+      errors++;
+    end
+    checked += 8;
+    capturing = 1'b0;
+    dropped_seen = 1'b0;
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -395,6 +463,11 @@ module sample_domain_tb;
       $display("the long stall dropped nothing");
       errors++;
     end
+
+    // ensemble starts behind a full FIFO
+    gap_percent = 0;
+    starts_held();
+    gap_percent = 20;
 
     // reset mid-firing drops data until the next ensemble start
     // entries written before the reset are not checked here
