@@ -1,27 +1,34 @@
 // a write must not land on an unread entry, and a read must take the oldest one
+// Positions may carry the pointers' wrap bit above the entry index (POINTER_BITS one more than
+// POSITION_BITS), which tells a full FIFO from an empty one when a side adopts a pointer.
 module fifo_order_check #(
   parameter string NAME = "fifo",
   parameter int POSITION_BITS = 3,
+  parameter int POINTER_BITS = POSITION_BITS,
   parameter int WIDTH = 1,
   parameter bit COMPARE = 1
 ) (
-  input logic                     write_clk,
-  input logic                     write_rst_n,
-  input logic                     write,
-  input logic [POSITION_BITS-1:0] write_position,
-  input logic [WIDTH-1:0]         write_data,
-  input logic                     write_adopt,
-  input logic [POSITION_BITS-1:0] write_adopt_position,
-  input logic                     read_clk,
-  input logic                     read_rst_n,
-  input logic                     read,
-  input logic [POSITION_BITS-1:0] read_position,
-  input logic [WIDTH-1:0]         read_data,
-  input logic                     read_adopt,
-  input logic [POSITION_BITS-1:0] read_adopt_position
+  input logic                    write_clk,
+  input logic                    write_rst_n,
+  input logic                    write,
+  input logic [POINTER_BITS-1:0] write_position,
+  input logic [WIDTH-1:0]        write_data,
+  input logic                    write_adopt,
+  input logic [POINTER_BITS-1:0] write_adopt_position,
+  input logic                    read_clk,
+  input logic                    read_rst_n,
+  input logic                    read,
+  input logic [POINTER_BITS-1:0] read_position,
+  input logic [WIDTH-1:0]        read_data,
+  input logic                    read_adopt,
+  input logic [POINTER_BITS-1:0] read_adopt_position
 );
 
   localparam int DEPTH = 1 << POSITION_BITS;
+
+  function automatic int index(logic [POINTER_BITS-1:0] position);
+    return int'(position) % DEPTH;
+  endfunction
 
   int positions [$];
   logic [WIDTH-1:0] contents [$];
@@ -39,20 +46,20 @@ module fifo_order_check #(
     if (armed) begin
       if (write === 1'b1) begin
         writes++;
-        if (unread[write_position] || positions.size() >= DEPTH) begin
+        if (unread[index(write_position)] || positions.size() >= DEPTH) begin
           errors++;
           $error("%s write when full: entry %0d written with %0d entries unread", NAME, write_position, positions.size());
         end
-        unread[write_position] = 1;
+        unread[index(write_position)] = 1;
         positions.push_back(int'(write_position));
         contents.push_back(write_data);
       end
-      if (write_adopt === 1'b1 && unread[write_adopt_position]) begin
+      if (write_adopt === 1'b1 && int'(write_adopt_position) inside {positions}) begin
         while (positions.size() > 0 && positions[positions.size() - 1] != int'(write_adopt_position)) begin
-          unread[positions.pop_back()] = 0;
+          unread[index(positions.pop_back())] = 0;
           void'(contents.pop_back());
         end
-        unread[positions.pop_back()] = 0;
+        unread[index(positions.pop_back())] = 0;
         void'(contents.pop_back());
       end
     end
@@ -71,13 +78,13 @@ module fifo_order_check #(
             errors++;
             $error("%s entry %0d read as %h, written as %h", NAME, read_position, read_data, contents[0]);
           end
-          unread[positions.pop_front()] = 0;
+          unread[index(positions.pop_front())] = 0;
           void'(contents.pop_front());
         end
       end
       if (read_adopt === 1'b1) begin
         while (positions.size() > 0 && positions[0] != int'(read_adopt_position)) begin
-          unread[positions.pop_front()] = 0;
+          unread[index(positions.pop_front())] = 0;
           void'(contents.pop_front());
         end
       end
@@ -129,21 +136,21 @@ bind sample_domain input_drop_check u_input_drop_check (
   .take_entry     (take_entry)
 );
 
-bind input_fifo fifo_order_check #(.NAME("input FIFO"), .POSITION_BITS(3), .WIDTH(157), .COMPARE(1)) u_order_check (
+bind input_fifo fifo_order_check #(.NAME("input FIFO"), .POSITION_BITS(3), .POINTER_BITS(4), .WIDTH(157), .COMPARE(1)) u_order_check (
   .write_clk            (write_clk),
   .write_rst_n          (write_rst_n),
   .write                (write_accept),
-  .write_position       (write_pointer[2:0]),
+  .write_position       (write_pointer),
   .write_data           (write_data),
   .write_adopt          (write_adopt),
-  .write_adopt_position (read_answer[2:0]),
+  .write_adopt_position (read_answer),
   .read_clk             (read_clk),
   .read_rst_n           (read_rst_n),
   .read                 (read_accept),
-  .read_position        (read_pointer[2:0]),
+  .read_position        (read_pointer),
   .read_data            (read_data),
   .read_adopt           (read_adopt),
-  .read_adopt_position  (write_answer[2:0])
+  .read_adopt_position  (write_answer)
 );
 
 // entry e lies in macro e[0] at word e[9:1], and the enables are the macros' own pins
