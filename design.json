@@ -101,7 +101,8 @@
       "+test=sample_stop",
       "+test=link_stop",
       "+test=registers",
-      "+test=reset_races"
+      "+test=reset_races",
+      "+test=ensemble_loss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,6 +32,8 @@ module ensemble_tracker #(
   output logic [7:0]             write_limit,
   input  logic                   slot_release,
   input  logic                   slot_release_index,
+  input  logic                   dispatch_slot,
+  output logic                   late_incomplete,
 
   output logic [7:0]             bank_number [2],
   output logic [3:0]             bank_last_firing [2],
@@ -71,6 +73,7 @@ module ensemble_tracker #(
   logic [3:0]   entry_firing;
   logic [7:0]   entry_tag;
   logic         entry_ensemble_start;
+  logic         entry_marker;
   logic [3:0]   entry_flags;
   logic [3:0]   entry_last_firing;
 
@@ -79,6 +82,7 @@ module ensemble_tracker #(
   assign entry_firing = entry[138:135];
   assign entry_tag = entry[146:139];
   assign entry_ensemble_start = entry[147];
+  assign entry_marker = entry[148];
   assign entry_flags = entry[152:149];
   assign entry_last_firing = entry[156:153];
 
@@ -89,11 +93,17 @@ module ensemble_tracker #(
   logic       write_open;
   logic       macro_free;
   logic [7:0] gate_limit;
+  logic       last_dispatched;
+  logic       take;
 
+  // A marker carries no samples. With an ensemble start it opens the ensemble, and without one it flags the
+  // open ensemble's beams incomplete. Once that ensemble's last gate has been dispatched, the flags in its
+  // tag may already be in an engine, so the flag goes to the packer's final status instead.
   assign next_slot = !write_slot;
-  assign write_open = slot_active[write_slot] & (slot_ready_limit[write_slot] != 8'd128);
+  assign last_dispatched = (dispatch_slot != write_slot) & !slot_active[dispatch_slot];
+  assign write_open = slot_active[write_slot] & (entry_marker ? !last_dispatched : (slot_ready_limit[write_slot] != 8'd128));
   assign macro_free = !read_busy[entry_firing[3]];
-  assign gate_limit = {1'b0, entry_gate} + 8'd1;
+  assign gate_limit = entry_marker ? 8'd0 : {1'b0, entry_gate} + 8'd1;
 
   // an ensemble start waits for a free slot, other entries outside an open ensemble are dropped
   always_comb begin
@@ -108,7 +118,9 @@ module ensemble_tracker #(
 
   assign write_pending_macro = entry_firing[3];
   assign consume = entry_valid & (write_pending ? macro_free : !entry_ensemble_start);
-  assign write = consume & write_pending;
+  assign take = consume & write_pending;
+  assign write = take & !entry_marker;
+  assign late_incomplete = consume & entry_marker & !entry_ensemble_start & !write_pending;
   assign write_firing = entry_firing;
   assign write_gate = entry_gate;
   assign write_samples = entry_samples;
@@ -118,7 +130,7 @@ module ensemble_tracker #(
   logic close_now;
   logic open_now;
 
-  assign open_now = write & entry_ensemble_start;
+  assign open_now = take & entry_ensemble_start;
   assign close_now = open_now | (close_pending & !input_valid & !entry_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +168,7 @@ module ensemble_tracker #(
     logic this_open;
     logic this_close;
 
-    assign this_write = write & !entry_ensemble_start & (write_slot == s[0]);
+    assign this_write = take & !entry_ensemble_start & (write_slot == s[0]);
     assign this_open = open_now & (next_slot == s[0]);
     assign this_close = close_now & (write_slot == s[0]) & slot_active[s] & (slot_ready_limit[s] != 8'd128);
 

@@ -81,14 +81,29 @@ module sample_domain_tb;
     int gate;
     int tag;
     int length;
-    bit ensemble_start;
-    bit firing_start;
     bit incomplete;
     int i_value [4];
     int q_value [4];
   } entry_t;
 
   entry_t expected [$];
+
+  // markers: an ensemble start, written after every entry of the firings before it, or a flag entry
+  typedef struct {
+    bit start;
+    int tag;
+    int length;
+    int entries_before;
+  } marker_t;
+
+  marker_t markers [$];
+  int entries_seen = 0;
+
+  // writes taken aside from the scoreboard
+  bit capturing = 1'b0;
+  logic [156:0] captured [$];
+  bit synced = 1'b0;
+  bit flag_due = 1'b0;
 
   // samples of the firing being sent
   int firing_samples [4][$];
@@ -102,8 +117,6 @@ module sample_domain_tb;
       e.gate = g;
       e.tag = active_number;
       e.length = active_length;
-      e.ensemble_start = (firing == 0) && (g == 0);
-      e.firing_start = g == 0;
       e.incomplete = incomplete;
       expected.push_back(e);
     end
@@ -185,6 +198,7 @@ module sample_domain_tb;
   // one firing of the given length; accepted says whether the DUT should take it
   task automatic send_firing(bit ensemble_start, int length, bit accepted);
     if (ensemble_start) begin
+      marker_t m;
       if (pending) begin
         active_number = pending_number;
         active_length = pending_length;
@@ -193,6 +207,19 @@ module sample_domain_tb;
       end
       firing_index = 0;
       ensemble_incomplete = 1'b0;
+      m.start = 1'b1;
+      m.tag = active_number;
+      m.length = active_length;
+      m.entries_before = entries_seen + expected.size();
+      markers.push_back(m);
+      synced = 1'b1;
+      flag_due = 1'b1;
+    end else if (!accepted && synced && flag_due) begin
+      // the first firing start after the last firing
+      marker_t m;
+      m.start = 1'b0;
+      markers.push_back(m);
+      flag_due = 1'b0;
     end
     if (accepted) begin
       for (int n = 0; n < length && n < 2048; n++) begin
@@ -221,7 +248,28 @@ module sample_domain_tb;
 
   // scoreboard
   always @(posedge clk) begin
-    if (rst_n && write_valid && write_ready) begin
+    if (rst_n && write_valid && write_ready && capturing) begin
+      captured.push_back(write_data);
+    end else if (rst_n && write_valid && write_ready && write_data[148]) begin
+      marker_t m;
+      if (markers.size() == 0 && ignore_unexpected) begin
+        checked++;
+      end else if (markers.size() == 0) begin
+        $display("unexpected marker %b at %t", write_data[147], $time);
+        errors++;
+      end else begin
+        m = markers.pop_front();
+        if (m.start) dropped_seen = 1'b0;
+        if (write_data[147] != m.start || (m.start && (int'(write_data[146:139]) != m.tag || int'(write_data[156:153]) != m.length
+            || entries_seen != m.entries_before || write_data[152:149] != 4'h0)) || (!m.start && write_data[152:149] != 4'hf)) begin
+          $display("marker: got start %b tag %0d length %0d flags %h after %0d entries, expected %b %0d %0d after %0d",
+                   write_data[147], write_data[146:139], write_data[156:153], write_data[152:149], entries_seen,
+                   m.start, m.tag, m.length, m.entries_before);
+          errors++;
+        end
+        checked++;
+      end
+    end else if (rst_n && write_valid && write_ready) begin
       entry_t e;
       int gate;
       int firing;
@@ -229,6 +277,7 @@ module sample_domain_tb;
       firing = int'(write_data[138:135]);
       while (allow_drops && expected.size() > 0 && (expected[0].firing != firing || expected[0].gate != gate)) begin
         void'(expected.pop_front());
+        entries_seen++;
         dropped_seen = 1'b1;
       end
       if (expected.size() == 0 && ignore_unexpected) begin
@@ -238,13 +287,13 @@ module sample_domain_tb;
         errors++;
       end else begin
         e = expected.pop_front();
-        if (dropped_seen && !e.ensemble_start) e.incomplete = 1'b1;
-        if (e.ensemble_start) dropped_seen = 1'b0;
+        entries_seen++;
+        if (dropped_seen) e.incomplete = 1'b1;
         if (gate != e.gate || firing != e.firing || int'(write_data[146:139]) != e.tag || int'(write_data[156:153]) != e.length
-            || write_data[147] != e.ensemble_start || write_data[148] != e.firing_start || write_data[152:149] != {4{e.incomplete}}) begin
-          $display("entry fields: got firing %0d gate %0d tag %0d length %0d flags %b %b %h, expected %0d %0d %0d %0d %b %b %b",
-                   firing, gate, write_data[146:139], write_data[156:153], write_data[147], write_data[148], write_data[152:149],
-                   e.firing, e.gate, e.tag, e.length, e.ensemble_start, e.firing_start, e.incomplete);
+            || write_data[147] != 1'b0 || write_data[152:149] != {4{e.incomplete}}) begin
+          $display("entry fields: got firing %0d gate %0d tag %0d length %0d flags %b %h, expected %0d %0d %0d %0d %b",
+                   firing, gate, write_data[146:139], write_data[156:153], write_data[147], write_data[152:149],
+                   e.firing, e.gate, e.tag, e.length, e.incomplete);
           errors++;
         end
         for (int b = 0; b < 4; b++) begin
@@ -285,11 +334,74 @@ module sample_domain_tb;
 
   task automatic drain();
     idle_cycles(40);
-    if (expected.size() != 0) begin
-      $display("%0d entries missing", expected.size());
+    if (expected.size() != 0 || markers.size() != 0) begin
+      $display("%0d entries and %0d markers missing", expected.size(), markers.size());
       errors++;
       expected.delete();
+      markers.delete();
     end
+  endtask
+
+  // raise write_ready in the cycle in which the given count of entries has completed
+  task automatic release_at_entry(int count);
+    int seen = 0;
+    while (seen < count) begin
+      @(negedge clk);
+      if (dut.entry_complete) seen++;
+    end
+    write_ready = 1'b1;
+  endtask
+
+  function automatic bit marker_is(logic [156:0] data, bit start, int tag);
+    return data[148] && data[147] == start && int'(data[146:139]) == tag;
+  endfunction
+
+  // With an older entry held, the first entry of a new ensemble that the FIFO takes carries its start
+  // and the incomplete flags of the entries dropped before it. With two starts waiting, each is written
+  // as a marker, in order.
+  task automatic starts_held();
+    bit ok;
+    capturing = 1'b1;
+    captured.delete();
+    for (int n = 0; n < 32; n++) send_sample(n == 0, n == 0, n);
+    idle_cycles(20);
+    write_ready = 1'b0;
+    for (int n = 32; n < 48; n++) send_sample(1'b0, 1'b0, n);
+    // the held entry and the new ensemble's first two gates complete ahead of the one that is taken
+    fork
+      for (int n = 0; n < 48; n++) send_sample(n == 0, n == 0, n);
+      release_at_entry(4);
+    join
+    idle_cycles(20);
+    ok = captured.size() == 5 && marker_is(captured[0], 1'b1, active_number) && captured[3][138:128] == {4'd0, 7'd2}
+         && !captured[3][148] && !captured[3][147] && captured[4][138:128] == {4'd0, 7'd2} && !captured[4][148]
+         && captured[4][147] && captured[4][152:149] == 4'hf;
+    if (!ok) begin
+      $display("start carried by an entry: %0d writes", captured.size());
+      foreach (captured[i]) $display("  marker %b start %b firing %0d gate %0d flags %h", captured[i][148], captured[i][147],
+                                     captured[i][138:135], captured[i][134:128], captured[i][152:149]);
+      errors++;
+    end
+
+    captured.delete();
+    write_ready = 1'b0;
+    for (int n = 0; n < 16; n++) send_sample(n == 0, n == 0, n);
+    for (int n = 0; n < 20; n++) send_sample(n == 0, n == 0, n);
+    for (int n = 0; n < 20; n++) send_sample(n == 0, n == 0, n);
+    idle_cycles(30);
+    write_ready = 1'b1;
+    idle_cycles(20);
+    ok = captured.size() == 3 && marker_is(captured[0], 1'b1, active_number) && marker_is(captured[1], 1'b1, active_number)
+         && marker_is(captured[2], 1'b1, active_number) && captured[2][152:149] == 4'hf;
+    if (!ok) begin
+      $display("two starts waiting: %0d writes", captured.size());
+      foreach (captured[i]) $display("  marker %b start %b firing %0d gate %0d flags %h", captured[i][148], captured[i][147],
+                                     captured[i][138:135], captured[i][134:128], captured[i][152:149]);
+      errors++;
+    end
+    checked += 8;
+    capturing = 1'b0;
+    dropped_seen = 1'b0;
   endtask
 
   initial begin
@@ -352,6 +464,11 @@ module sample_domain_tb;
       errors++;
     end
 
+    // ensemble starts behind a full FIFO
+    gap_percent = 0;
+    starts_held();
+    gap_percent = 20;
+
     // reset mid-firing drops data until the next ensemble start
     // entries written before the reset are not checked here
     ignore_unexpected = 1'b1;
@@ -359,6 +476,8 @@ module sample_domain_tb;
     send_firing(1'b1, 2048, 1'b0);
     ignore_unexpected = 1'b0;
     expected.delete();
+    markers.delete();
+    synced = 1'b0;
     active_number = 0;
     active_length = 15;
     active_increment = 'h1000;
