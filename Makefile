@@ -37,7 +37,7 @@ SIGNOFF_JOBS ?= 8
 signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed views check_views \
-	  check_views_test compare_spef compare_spef_test model-correlation-test check-macro-inputs scan-shift \
+	  check_views_test compare_spef compare_spef_test model-correlation-test check-macro-inputs check-reset-flags scan-shift \
 	  x-after-reset bench-assertions equivalence
 
 # DRC with the kit's extra rules on the built layout, which a release of this size leaves out; the

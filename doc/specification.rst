@@ -136,7 +136,7 @@ The core writes each input FIFO entry (one sample of each beam for one firing an
 
 Overrun: firing 0 of the next ensemble writes gate g before gate g's load into an engine is complete (for any beam). The gate is then still filtered from what the memory holds, and its record is marked overrun.
 
-When an ensemble starts while the two before it still have gates waiting for an engine, the core takes no input until one of them has loaded its last gate. The input FIFO then drops entries, and every ensemble that loses an entry is flagged incomplete.
+When an ensemble starts while the two before it still have gates waiting for an engine, the core takes no input until one of them has loaded its last gate. The input FIFO then drops entries, and every ensemble that loses an entry is flagged incomplete. Up to 255 ensemble starts wait for room in the input FIFO, and each gives a frame.
 
 Filter engine
 ^^^^^^^^^^^^^
@@ -208,7 +208,7 @@ The output FIFO has 1,024 entries of 32 bits in two ``RM_IHPSG13_2P_512x32_c2_bm
 Input FIFO
 ^^^^^^^^^^
 
-The input FIFO is a flop FIFO of 8 entries. An entry holds the four beams' I/Q samples (128 bits), the gate (7 bits), the firing (4 bits), the configuration tag (8 bits) and the flags ensemble start, first gate of firing and beam incomplete (4 bits). Its pointers are 4-bit Gray counts.
+The input FIFO is a flop FIFO of 8 entries. An entry holds the four beams' I/Q samples (128 bits), the gate (7 bits), the firing (4 bits), the configuration tag (8 bits), the ensemble length and the flags ensemble start, marker and beam incomplete (4 bits). Its pointers are 4-bit Gray counts. A marker entry holds no samples. The sample domain writes one at each ensemble start, unless the ensemble's first entry that the FIFO takes carries the start, and one with every beam flagged when a firing start follows the Nth firing.
 
 Configuration
 -------------
@@ -217,7 +217,7 @@ Configuration lives in the register domain. A write to ``COMMIT`` numbers the co
 
 A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use. The defaults count as activated and received, so the first commit after power-up goes at once.
 
-After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number, the committed configuration is taken as unknown, and no offer follows until the host commits again.
+After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. The partner takes the offer within 3 ``pclk`` cycles of its release. An ensemble that starts before then may be filtered with the newest loaded bank and flagged configuration missing. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number, the committed configuration is taken as unknown, and no offer follows until the host commits again.
 
 The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. The register domain reads the two numbers continuously from its fourth cycle after a reset, and a ``COMMIT`` waits at the port until then. The first commit is numbered from the numbers held when it is written. A commit that waits when the register domain is reset is lost, and its number can be given again.
 
@@ -264,7 +264,7 @@ A reset on one side of a FIFO never clears the other side's pointer. The Gray po
    * - Domain reset alone
      - Effect
    * - sample
-     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write.
+     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write. A reset within 13 ``sclk`` cycles of the ensemble start, or while the start waits for room in a full input FIFO, leaves no trace of the ensemble, which then gives no frame.
    * - core
      - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset: the link delivers them, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, and gives the core its frozen copy of the write pointer to continue from. The next frame carries the core-restart flag.
    * - link

@@ -3107,7 +3107,7 @@ module tambourin_tb;
   endtask
 
   // the frames from a mark on: one for each ensemble, counted without a gap, flagged as the mask says
-  function automatic void check_frames(string name, int mark, int ensembles, bit [7:0] incomplete);
+  function automatic void check_frames(string name, int mark, int ensembles, bit [15:0] incomplete);
     string notes;
     bit ok;
     ok = frame_notes.size() == mark + ensembles;
@@ -3195,6 +3195,44 @@ module tambourin_tb;
     check("first_gate_dropped_next", last_matched_serial == serial + 2, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial + 2));
   endtask
 
+  // The cable stalls from the last firing of a whole ensemble and a short ensemble takes the second slot.
+  // Eight lone ensemble starts then wait at the full input FIFO, more than the three that the first marker
+  // logic held, and each must still give a frame. The last ensemble is sent once the backlog has cleared.
+  task automatic starts_waiting(int firings);
+    int mark;
+    int serial;
+    int seen;
+    bit sent;
+    real backlog_start;
+    mark = frame_notes.size();
+    serial = ensemble_serial;
+    seen = frames_seen;
+    sent = 0;
+    fork
+      begin
+        send_ensemble(firings, commit_number);
+        drive_firing(1, 400);
+        for (int i = 0; i < 8; i++) drive_firing(1, 64);
+        sent = 1;
+        wait (!cable_stall);
+        backlog_start = $realtime;
+        while (frames_seen < seen + 10 && $realtime - backlog_start < 800000.0) #(1000.0);
+        send_ensemble(firings, commit_number);
+      end
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        cable_stall = 1;
+        wait (sent);
+        wait_us(5.0);
+        cable_stall = 0;
+      end
+    join
+    wait_frames(seen + 11, 300.0);
+    wait_us(1.0);
+    check_frames("starts_waiting", mark, 11, 16'b0111_1111_110);
+    check("starts_waiting_next", last_matched_serial == serial + 1, $sformatf("last matched ensemble %0d, expected %0d", last_matched_serial, serial + 1));
+  endtask
+
   // A firing start after the last firing, with the cable held from the ensemble's last firing until 20 us
   // after it, so that the frame's final status is not yet written. The hold begins either with the last
   // firing, or once the link has taken 1,020 words of the frame, which leaves the output FIFO room for all
@@ -3250,13 +3288,14 @@ module tambourin_tb;
 
   task automatic run_ensemble_loss();
     int firings;
-    watchdog_us = 3500.0;
+    watchdog_us = 5000.0;
     traffic_setup(2, 1);
     firings = firings_of(short_config);
     strict = 0;
     short_first_firing(firings);
     first_gate_sample_reset(firings);
     first_gate_dropped(firings);
+    starts_waiting(firings);
     extra_firing_before_final(firings, 0);
     extra_firing_after_final(firings);
     extra_firing_before_final(firings, 1);

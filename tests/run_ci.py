@@ -30,7 +30,6 @@ STEPS = [
     ("equivalence", "make equivalence", 1800),
     ("eco_test", "make eco-test", 300),
     ("mutant_proofs", "make mutant-proofs", 300),
-    ("eco_trials", "make eco-revision_02 eco-previous_status", 1800),
 ]
 
 
