@@ -99,7 +99,8 @@
       "+test=stall",
       "+test=sample_stop",
       "+test=link_stop",
-      "+test=registers"
+      "+test=registers",
+      "+test=link_losses"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1039,21 +1039,37 @@ module tambourin_tb;
   int previous_header_count = -1;
   bit realign_watch = 0;
   int realign_count = -1;
+  int headers_arrived = 0;
+  logic [15:0] header_count_seen;
+  int header_lost_seen;
 
   function automatic void header_arrived();
     logic [15:0] count_word;
     logic [15:0] status;
     int lost;
+    int missing;
     count_word = frame_words[1];
     status = frame_words[3];
     lost = int'(status[15:8]);
     check("header_zero_bits", status[STATUS_SATURATION:STATUS_OVERRUN] == 2'b00, $sformatf("header status 0x%04h", status));
-    check("header_lost", lost <= 2 * link_resets_since_header,
-          $sformatf("header counts %0d lost frames after %0d link resets", lost, link_resets_since_header));
-    // a frame cut after its header is among the lost ones
-    if (previous_header_count >= 0 && !core_reset_since_header)
-      check("ensemble_count", count_word == 16'(previous_header_count + (header_frame_cut ? 0 : 1) + lost),
-            $sformatf("count %0d after %0d with %0d lost, previous frame cut %0d", count_word, previous_header_count, lost, header_frame_cut));
+
+    // The count is of the frames that the link did not send whole since the previous header whose status
+    // word reached the cable, that header's own frame included if a link reset cut it. The core counts
+    // every frame it opens, so the frames missing between the two counts are the lost ones. A core reset
+    // restarts both counts, and only the frame that it closed can be counted from before it.
+    if (!core_reset_since_header) begin
+      if (previous_header_count >= 0) missing = int'(16'(count_word - 16'(previous_header_count) - 16'd1)) + int'(header_frame_cut);
+      else missing = int'(count_word);
+      check("header_lost", lost == ((missing > 255) ? 255 : missing),
+            $sformatf("header of count %0d counts %0d lost frames, expected %0d (previous header count %0d, its frame cut %0d, %0d link resets)",
+                      count_word, lost, (missing > 255) ? 255 : missing, previous_header_count, header_frame_cut, link_resets_since_header));
+    end else begin
+      check("header_lost", lost <= int'(count_word) + 1,
+            $sformatf("header of count %0d counts %0d lost frames after a core reset", count_word, lost));
+    end
+    headers_arrived++;
+    header_count_seen = count_word;
+    header_lost_seen = lost;
 
     // A frame opened before a core reset can reach the cable after it, closed early, and the flagged frame
     // can itself be lost on the link, so a missing flag is judged at the trailer or forgiven by a lost count.
@@ -2916,6 +2932,178 @@ module tambourin_tb;
     wait_commit_done();
   endtask
 
+  // frames lost on the link and a core reset met by a link stop
+  // The core opens every frame from its memories once the next ensemble starts, so firings of one gate
+  // give whole frames at the engines' rate with little sample traffic.
+  task automatic send_short_ensemble(int firings, int samples);
+    @(posedge sclk);
+    #1;
+    ensemble_starts++;
+    for (int f = 0; f < firings; f++) begin
+      for (int s = 0; s < samples; s++) begin
+        beam_rf = 56'({$urandom, $urandom});
+        beam_valid = 1;
+        beam_firing_start = (s == 0);
+        beam_ensemble_start = (s == 0 && f == 0);
+        @(posedge sclk);
+        if (s == 15 && f == 0) opened_ensembles++;
+        #1;
+      end
+      drive_idle_sample();
+      repeat (inter_firing_gap) @(posedge sclk);
+      #1;
+    end
+  endtask
+
+  task automatic wait_header(int headers, real timeout_us);
+    real start;
+    start = $realtime;
+    while (headers_arrived <= headers && $realtime - start < timeout_us * 1000.0) #(1000.0);
+    check("frames_arrive", headers_arrived > headers, $sformatf("no header within %0.0f us", timeout_us));
+  endtask
+
+  // Frames lost with the cable held and the link reset every 15 to 25 us, the last header taken before.
+  // Ensembles of two one-gate firings without bases are sent a little slower than the engines fill a
+  // frame (8,192 core cycles), so a count past 255 takes over 16 ms.
+  task automatic lost_with_cable_held(int ensembles);
+    int previous;
+    int headers;
+    int gap;
+    bit stalling;
+    real spacing_ns;
+    config_t c;
+    spacing_ns = 1.05 * 8192.0 * cclk_period;
+    c = make_config(2, 0, short_config.result_shift, short_config.phase_inc);
+    configure(c);
+    wait_us(5.0);
+    previous = previous_header_count;
+    headers = headers_arrived;
+    cable_stall = 1;
+    stalling = 1;
+    fork
+      begin
+        for (int e = 0; e < ensembles; e++) begin
+          real next;
+          next = $realtime + spacing_ns;
+          send_short_ensemble(2, 16);
+          if (next > $realtime) #(next - $realtime);
+        end
+        stalling = 0;
+      end
+      while (stalling) begin
+        random_delay_us(15.0, 25.0);
+        if (stalling) pulse_reset(LINK);
+      end
+    join
+
+    // one more ensemble ends the last, so that a frame opens after the last link reset and its header is taken
+    send_short_ensemble(2, 16);
+    cable_stall = 0;
+    wait_header(headers, 200.0);
+    gap = int'(16'(header_count_seen - 16'(previous))) - 1;
+    check("held_cable_lost_count", gap >= ensembles - 2 && header_lost_seen == ((gap > 255) ? 255 : gap),
+          $sformatf("header of count %0d counts %0d lost frames after the header of count %0d", header_count_seen, header_lost_seen, previous));
+  endtask
+
+  task automatic run_link_losses();
+    int firings;
+    int headers;
+    int cut_words;
+    int cut_count;
+    int previous;
+    longint mark;
+    int cycles;
+    watchdog_us = 4000.0;
+    traffic_setup(2, 1);
+    firings = firings_of(short_config);
+    strict = 0;
+
+    fork
+      repeat (5) send_ensemble(firings, commit_number);
+      begin
+        // a frame whose header has reached the cable is cut, and a second reset, held long, comes while the
+        // core still writes that frame: the next header counts it once
+        cut_words = random_range(300, 500);
+        wait (frame_words.size() >= cut_words && frame_words[1] == 16'd1);
+        cut_count = int'(frame_words[1]);
+        pulse_reset(LINK);
+        random_delay_us(15.0, 25.0);
+        headers = headers_arrived;
+        pulse_reset(LINK, 19000.0);
+        wait_header(headers, 200.0);
+        check("open_frame_lost_once", header_lost_seen == 1 && int'(header_count_seen) == cut_count + 1,
+              $sformatf("header of count %0d counts %0d lost frames after two resets met frame %0d", header_count_seen, header_lost_seen, cut_count));
+
+        // that frame is cut late, the cable is held, and a second reset flushes the next header before it
+        // is taken: the header after counts both frames
+        cut_words = random_range(2150, 2250);
+        wait (frame_words.size() >= cut_words);
+        cut_count = int'(frame_words[1]);
+        pulse_reset(LINK);
+        cable_stall = 1;
+        wait (cable_valid === 1'b1 && cable_data === SYNC_WORD);
+        wait_us(1.0);
+        headers = headers_arrived;
+        pulse_reset(LINK);
+        wait_us(1.0);
+        cable_stall = 0;
+        wait_header(headers, 200.0);
+        check("flushed_header_counted", header_lost_seen == 2 && int'(header_count_seen) == cut_count + 2,
+              $sformatf("header of count %0d counts %0d lost frames after frame %0d was cut and the next header flushed",
+                        header_count_seen, header_lost_seen, cut_count));
+      end
+    join
+    wait_frames(frames_seen + 1, 200.0);
+
+    // a core reset with the link stopped in mid-frame: the link answers the core and stops again, and the
+    // rest of the frame and its fill go when the request falls
+    fork
+      send_ensemble(firings, commit_number);
+      begin
+        cut_words = random_range(200, 240);
+        wait (frame_words.size() >= cut_words);
+        drive_stop(LINK, 1);
+        wait_edges(LINK, 5);
+        mark = words_taken;
+        cycles = 0;
+        while (stop_ack_level[LINK] !== 1'b1 && cycles < 100) begin
+          wait_edges(LINK, 1);
+          cycles++;
+        end
+        check("link_stop_granted", stop_ack_level[LINK] === 1'b1, "link stop not granted in mid-frame");
+        wait_us(1.0);
+        previous = frames_seen;
+        pulse_reset(CORE);
+        random_delay_us(10.0, 20.0);
+        check("link_stop_holds_words", words_taken - mark <= 2,
+              $sformatf("%0d words taken after a core reset with the link stop pending", words_taken - mark));
+        check("stopped_link_stops_again", stop_ack_level[LINK] === 1'b1 && frames_seen == previous,
+              "link acknowledge low at the end of the request after a core reset");
+        drive_stop(LINK, 0);
+      end
+    join
+    wait_frames(previous + 1, 200.0);
+    check("core_reset_frame_closed", !last_frame[FRAME_WORDS - 1][15] && last_frame[FRAME_WORDS - 2] == 16'h0010,
+          $sformatf("trailer 0x%04h, final status 0x%04h of the frame open at the core reset", last_frame[FRAME_WORDS - 1], last_frame[FRAME_WORDS - 2]));
+    strict = 1;
+    strict_serial = ensemble_serial;
+    send_ensemble(firings, commit_number);
+    wait_matched(frames_matched + 1, 200.0);
+    strict = 0;
+
+    lost_with_cable_held(20);
+  endtask
+
+  // the run of the first kind that saturates the count, too long for the regular set
+  task automatic run_lost_saturation();
+    watchdog_us = 25000.0;
+    traffic_setup(2, 1);
+    strict = 0;
+    send_ensemble(2, commit_number);
+    wait_matched(1, 200.0);
+    lost_with_cable_held(262);
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -2931,6 +3119,8 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
+      "link_losses": run_link_losses();
+      "lost_saturation": run_lost_saturation();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     wait_us(1.0);
