@@ -4,6 +4,7 @@ module cable_interface (
   input  logic        stop_pending,
   input  logic        read_valid,
   output logic        read_ready,
+  output logic        read_taken,
   input  logic [31:0] read_data,
   input  logic        close_frame,
   output logic        close_done,
@@ -22,6 +23,7 @@ module cable_interface (
   logic        load_entry_word;
   logic        load_pad_word;
   logic        low_half;
+  logic        entry_end;
   logic [11:0] word_position;
   logic [14:0] ensemble_low;
   logic [15:0] entry_word;
@@ -36,6 +38,7 @@ module cable_interface (
   assign load_entry_word = slot_free & send_enable & read_valid;
   assign load_pad_word = slot_free & close_frame & ~read_valid & (word_position != 12'd0);
   assign read_ready = load_entry_word & low_half;
+  assign read_taken = cable_valid & cable_ready & entry_end;
   assign close_done = close_frame & ~read_valid & ((word_position == 12'd0) | (slot_free & (word_position == LAST_WORD)));
 
   assign entry_word = low_half ? read_data[15:0] : read_data[31:16];
@@ -50,19 +53,23 @@ module cable_interface (
     end
   end
 
-  // output word
+  // output word, and whether it ends an output FIFO entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cable_valid <= 1'b0;
       cable_data <= 16'd0;
+      entry_end <= 1'b0;
     end else if (load_entry_word) begin
       cable_valid <= 1'b1;
       cable_data <= entry_word;
+      entry_end <= low_half;
     end else if (load_pad_word) begin
       cable_valid <= 1'b1;
       cable_data <= pad_word;
+      entry_end <= 1'b0;
     end else if (cable_ready) begin
       cable_valid <= 1'b0;
+      entry_end <= 1'b0;
     end
   end
 

@@ -20,7 +20,6 @@ module core_domain #(
   output logic [31:0]             output_data,
   output logic                    output_first,
   input  logic [7:0]              link_lost_frames,
-  input  logic                    link_lost_valid,
 
   output logic                    idle
 );
@@ -233,7 +232,6 @@ module core_domain #(
     .output_data      (output_data),
     .output_first     (output_first),
     .link_lost_frames (link_lost_frames),
-    .link_lost_valid  (link_lost_valid),
     .record_done      (record_done),
     .record_bank      (record_bank),
     .idle             (packer_idle)

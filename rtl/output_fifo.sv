@@ -11,7 +11,6 @@ module output_fifo (
   output logic        write_idle,
   output logic        write_wake,
   output logic [7:0]  lost_frames,
-  output logic        lost_valid,
 
   input  logic        read_clk,
   input  logic        read_rst_n,
@@ -19,6 +18,7 @@ module output_fifo (
   input  logic        read_rst_pin_n,
   output logic        read_valid,
   input  logic        read_ready,
+  input  logic        read_taken,
   output logic [31:0] read_data,
   output logic        close_frame,
   input  logic        close_done,
@@ -152,7 +152,6 @@ module output_fifo (
   logic [10:0] frame_position;
   logic [10:0] frame_position_next;
   logic [10:0] outstanding;
-  logic [7:0]  lost_count;
   logic        write_full;
   logic        write_fire;
   logic        adopt_write;
@@ -191,9 +190,6 @@ module output_fifo (
     if (!write_rst_n) begin
       read_copy_gray <= 11'd0;
       read_copy_binary <= 11'd0;
-    end else if (adopt_write) begin
-      read_copy_gray <= to_gray(link_answer_pointer);
-      read_copy_binary <= link_answer_pointer;
     end else begin
       if (!read_freeze) begin
         read_copy_gray <= read_gray_seen;
@@ -240,40 +236,80 @@ module output_fifo (
   end
 
   // core side: answer to the link after a link reset
-  assign outstanding = write_binary - read_copy_binary;
+  logic answer_start;
 
-  always_comb begin
-    lost_count = 8'd0;
-    if (core_aligned) begin
-      if (frame_position != 11'd0) begin
-        lost_count = lost_count + 8'd1;
-      end
-      if (outstanding > frame_position) begin
-        lost_count = lost_count + 8'd1;
-      end
-    end
-  end
+  assign answer_start = link_request_seen & ~core_answer;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       core_answer <= 1'b0;
-      lost_valid <= 1'b0;
+    end else if (answer_start) begin
+      core_answer <= 1'b1;
+    end else if (!link_request_seen) begin
+      core_answer <= 1'b0;
+    end
+  end
+
+  // core side: frames lost on the link
+  // The link releases an entry once the cable has taken its second word, so the entries between the read
+  // copy and the write pointer are the ones that a link reset loses. A frame is counted once, when the
+  // first answer finds it cut, and the count restarts once the status word of the newest header has been
+  // released.
+  logic       frame_open;
+  logic       status_sent;
+  logic       status_pending;
+  logic       newest_counted;
+  logic       older_counted;
+  logic       newest_cut;
+  logic       older_cut;
+  logic [7:0] lost_base;
+  logic [8:0] lost_sum;
+
+  assign outstanding = write_binary - read_copy_binary;
+  assign frame_open = frame_position != 11'd0;
+  assign status_sent = ~frame_open | ({1'b0, outstanding} + 12'd2 <= {1'b0, frame_position});
+  assign newest_cut = core_adopted & ~newest_counted & (frame_open | (outstanding != 11'd0));
+  assign older_cut = core_adopted & ~older_counted & frame_open & (outstanding > frame_position);
+  assign lost_base = (status_pending & status_sent) ? 8'd0 : lost_frames;
+  assign lost_sum = {1'b0, lost_base} + {8'd0, newest_cut} + {8'd0, older_cut};
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       lost_frames <= 8'd0;
+      status_pending <= 1'b0;
+      newest_counted <= 1'b0;
+      older_counted <= 1'b0;
     end else begin
-      lost_valid <= 1'b0;
-      if (link_request_seen && !core_answer) begin
-        core_answer <= 1'b1;
-        lost_valid <= 1'b1;
-        lost_frames <= lost_count;
-      end else if (!link_request_seen && core_answer) begin
-        core_answer <= 1'b0;
+      if (answer_start) begin
+        lost_frames <= lost_sum[8] ? 8'hff : lost_sum[7:0];
+        status_pending <= 1'b0;
+      end else if (status_pending && status_sent) begin
+        lost_frames <= 8'd0;
+        status_pending <= 1'b0;
+      end
+
+      // a new header makes the newest frame the older one
+      if (write_fire && write_first) begin
+        older_counted <= newest_counted | (answer_start & newest_cut);
+        newest_counted <= 1'b0;
+      end else begin
+        if (answer_start && newest_cut) begin
+          newest_counted <= 1'b1;
+        end
+        if (answer_start && older_cut) begin
+          older_counted <= 1'b1;
+        end
+      end
+      // the link drops a counted frame from the answer point on, so its status word never reaches the cable
+      if (write_fire && !write_first && frame_position == 11'd1) begin
+        status_pending <= ~newest_counted & ~(answer_start & newest_cut);
       end
     end
   end
 
   // answer data is held while core_answer is high, and a reset must not change it under the reader
   always_ff @(posedge write_clk) begin
-    if (link_request_seen && !core_answer) begin
+    if (answer_start) begin
       core_answer_pointer <= write_binary;
       core_answer_position <= frame_position;
     end
@@ -378,6 +414,7 @@ module output_fifo (
   // link side: fetch pipeline and queue
   logic [10:0] fetch_address;
   logic [10:0] release_binary;
+  logic [10:0] release_next;
   logic [10:0] drop_count;
   logic        fetch_valid;
   logic        fetch_select;
@@ -411,7 +448,7 @@ module output_fifo (
       queue_data[queue_tail] <= macro_read_data[capture_select];
     end
     if (link_aligned || link_adopted) begin
-      read_published <= to_gray(release_binary);
+      read_published <= to_gray(release_next);
     end
   end
 
@@ -475,6 +512,10 @@ module output_fifo (
   end
 
   // link side: pointers
+  // An entry is released when the cable takes its second word or when it is dropped, never both in one
+  // cycle. The release is published in the same cycle, so that a link reset right after it still shows it.
+  assign release_next = release_binary + {10'd0, read_taken | drop_entry};
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       fetch_address <= 11'd0;
@@ -492,9 +533,7 @@ module output_fifo (
       if (fetch_start) begin
         fetch_address <= fetch_address + 11'd1;
       end
-      if (queue_pop) begin
-        release_binary <= release_binary + 11'd1;
-      end
+      release_binary <= release_next;
       if (link_closing && close_done) begin
         drop_count <= 11'd0;
       end else if (drop_entry) begin

@@ -26,7 +26,6 @@ module packer #(
   output logic                 output_first,
 
   input  logic [7:0]           link_lost_frames,
-  input  logic                 link_lost_valid,
 
   output logic                 record_done,
   output logic                 record_bank,
@@ -40,13 +39,15 @@ module packer #(
   logic [31:0] words [3];
   logic [2:0]  word_end;
   logic [2:0]  word_bank;
+  logic [1:0]  word_status;
   logic [1:0]  word_count;
   logic        first_pending;
   logic        can_load;
   logic        shift;
 
   assign output_valid = word_count != 2'd0;
-  assign output_data = words[0];
+  // the frames lost on the link are filled in as the header's status leaves for the output FIFO
+  assign output_data = word_status[0] ? {words[0][31:16], link_lost_frames, words[0][7:0]} : words[0];
   assign output_first = first_pending;
   assign shift = output_valid & output_ready;
   assign can_load = (word_count == 2'd0) | ((word_count == 2'd1) & output_ready);
@@ -58,7 +59,7 @@ module packer #(
   logic [9:0]  record_count;
   logic [15:0] frame_count;
   logic        restart_pending;
-  logic [7:0]  lost_count;
+  logic [7:0]  header_lost;
   logic [15:0] header_status;
   logic        overrun_seen;
   logic        saturation_seen;
@@ -79,9 +80,9 @@ module packer #(
   logic [15:0] config_word;
   logic [15:0] final_status;
 
-  assign start_status = {lost_count, 2'b00, open_missing, restart_pending, open_flags};
+  assign start_status = {8'd0, 2'b00, open_missing, restart_pending, open_flags};
   assign config_word = {open_number, open_last_firing, 1'b0, open_bases};
-  assign final_status = {header_status[15:8], saturation_seen, overrun_seen, header_status[5:4], final_flags};
+  assign final_status = {header_lost, saturation_seen, overrun_seen, header_status[5:4], final_flags};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,18 +113,11 @@ module packer #(
     end
   end
 
-  // frames lost on the link, added into the next header
-  logic [8:0] lost_sum;
-
-  assign lost_sum = {1'b0, lost_count} + {1'b0, link_lost_frames};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lost_count <= '0;
-    end else if (load_header) begin
-      lost_count <= link_lost_valid ? link_lost_frames : 8'd0;
-    end else if (link_lost_valid) begin
-      lost_count <= lost_sum[8] ? 8'hff : lost_sum[7:0];
+      header_lost <= '0;
+    end else if (shift && word_status[0]) begin
+      header_lost <= link_lost_frames;
     end
   end
 
@@ -133,26 +127,31 @@ module packer #(
       word_count <= '0;
       word_end <= '0;
       word_bank <= '0;
+      word_status <= '0;
       first_pending <= 1'b0;
     end else if (load_header) begin
       word_count <= 2'd2;
       word_end <= 3'b000;
       word_bank <= 3'b000;
+      word_status <= 2'b10;
       first_pending <= 1'b1;
     end else if (load_record) begin
       word_count <= 2'd3;
       word_end <= 3'b100;
       word_bank <= {3{result_tag[1]}};
+      word_status <= 2'b00;
       first_pending <= 1'b0;
     end else if (load_trailer) begin
       word_count <= 2'd1;
       word_end <= 3'b000;
       word_bank <= 3'b000;
+      word_status <= 2'b00;
       first_pending <= 1'b0;
     end else if (shift) begin
       word_count <= word_count - 2'd1;
       word_end <= {1'b0, word_end[2:1]};
       word_bank <= {1'b0, word_bank[2:1]};
+      word_status <= {1'b0, word_status[1]};
       first_pending <= 1'b0;
     end
   end

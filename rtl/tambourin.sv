@@ -256,7 +256,6 @@ module tambourin #(
   logic        output_write_first;
   logic        output_fifo_write_idle;
   logic [7:0]  link_lost_frames;
-  logic        link_lost_valid;
   logic        core_path_idle;
   logic        output_fifo_core_wake;
 
@@ -275,7 +274,6 @@ module tambourin #(
     .output_data        (output_write_data),
     .output_first       (output_write_first),
     .link_lost_frames   (link_lost_frames),
-    .link_lost_valid    (link_lost_valid),
     .idle               (core_path_idle)
   );
 
@@ -284,6 +282,7 @@ module tambourin #(
 
   logic        link_read_valid;
   logic        link_read_ready;
+  logic        link_read_taken;
   logic [31:0] link_read_data;
   logic        link_close_frame;
   logic        link_close_done;
@@ -303,13 +302,13 @@ module tambourin #(
     .write_idle       (output_fifo_write_idle),
     .write_wake       (output_fifo_core_wake),
     .lost_frames      (link_lost_frames),
-    .lost_valid       (link_lost_valid),
     .read_clk         (link_clk),
     .read_rst_n       (link_rst_n),
     .read_free_clk    (lclk),
     .read_rst_pin_n   (lclk_rst_n),
     .read_valid       (link_read_valid),
     .read_ready       (link_read_ready),
+    .read_taken       (link_read_taken),
     .read_data        (link_read_data),
     .close_frame      (link_close_frame),
     .close_done       (link_close_done),
@@ -323,6 +322,7 @@ module tambourin #(
     .stop_pending (link_stop_pending),
     .read_valid   (link_read_valid),
     .read_ready   (link_read_ready),
+    .read_taken   (link_read_taken),
     .read_data    (link_read_data),
     .close_frame  (link_close_frame),
     .close_done   (link_close_done),

@@ -32,13 +32,13 @@ module control_reset_cut (
   wire        write_idle;
   wire        write_wake;
   wire [7:0]  lost_frames;
-  wire        lost_valid;
   wire [1:0]  macro_write_enable;
   wire [8:0]  macro_write_address;
   wire [31:0] macro_write_data;
   wire [1:0]  macro_read_enable;
   wire [8:0]  macro_read_address;
   wire        read_ready;
+  wire        read_taken;
   wire [31:0] read_data;
   wire        close_frame;
   wire        close_done;
@@ -99,13 +99,13 @@ module control_reset_cut (
     .write_idle          (write_idle),
     .write_wake          (write_wake),
     .lost_frames         (lost_frames),
-    .lost_valid          (lost_valid),
     .read_clk            (link_clk),
     .read_rst_n          (link_rst_n),
     .read_free_clk       (lclk),
     .read_rst_pin_n      (lclk_rst_n),
     .read_valid          (read_valid),
     .read_ready          (read_ready),
+    .read_taken          (read_taken),
     .read_data           (read_data),
     .close_frame         (close_frame),
     .close_done          (close_done),
@@ -119,6 +119,7 @@ module control_reset_cut (
     .stop_pending (link_stop_pending),
     .read_valid   (read_valid),
     .read_ready   (read_ready),
+    .read_taken   (read_taken),
     .read_data    (read_data),
     .close_frame  (close_frame),
     .close_done   (close_done),

@@ -22,7 +22,6 @@ module core_domain_tb;
   logic [31:0]             output_data;
   logic                    output_first;
   logic [7:0]              link_lost_frames;
-  logic                    link_lost_valid;
   logic                    idle;
 
   core_domain #(.ENGINES(ENGINES), .ENTRY_WIDTH(ENTRY_WIDTH), .CONFIG_WIDTH(CONFIG_WIDTH)) dut (.*);
@@ -392,23 +391,18 @@ module core_domain_tb;
     spacing = 1;
     @(negedge clk);
     link_lost_frames = 8'd3;
-    link_lost_valid = 1'b1;
-    @(negedge clk);
-    link_lost_valid = 1'b0;
     send_ensemble(8'd0, 4'd15, 128, 1, 4'h0, 1'b0, 1);
     expected[0].lost = 8'd3;
+    // the count moves after the header's status has left, and the final status keeps the header's
+    wait (frame_fill > 2 || frames_seen > 0);
+    @(negedge clk);
+    link_lost_frames = 8'd255;
     wait (frames_seen > 0 || expected.size() == 0);
-    @(negedge clk);
-    link_lost_frames = 8'd200;
-    link_lost_valid = 1'b1;
-    @(negedge clk);
-    link_lost_frames = 8'd100;
-    @(negedge clk);
-    link_lost_valid = 1'b0;
     spacing = 1;
     send_ensemble(8'd0, 4'd15, 128, 2, 4'h2, 1'b0, 1);
     expected[$].lost = 8'd255;
     drain(40000);
+    link_lost_frames = 8'd0;
     verify_memories();
   endtask
 
@@ -521,7 +515,6 @@ module core_domain_tb;
     config_data = '0;
     sample_reset_seen = 1'b0;
     link_lost_frames = '0;
-    link_lost_valid = 1'b0;
     output_ready_percent = 100;
     spacing = 1;
     image_next = 1;

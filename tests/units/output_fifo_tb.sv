@@ -45,12 +45,14 @@ module output_fifo_tb;
   logic        write_ready;
   logic [31:0] write_data = '0;
   logic        write_first = 1'b0;
+  logic        write_status = 1'b0;
+  logic [31:0] write_word;
   logic        write_idle;
   logic        write_wake;
   logic [7:0]  lost_frames;
-  logic        lost_valid;
   logic        read_valid;
   logic        read_ready;
+  logic        read_taken;
   logic [31:0] read_data;
   logic        close_frame;
   logic        close_done;
@@ -69,18 +71,18 @@ module output_fifo_tb;
     .write_rst_pin_n (core_pin_n),
     .write_valid     (write_valid),
     .write_ready     (write_ready),
-    .write_data      (write_data),
+    .write_data      (write_word),
     .write_first     (write_first),
     .write_idle      (write_idle),
     .write_wake      (write_wake),
     .lost_frames     (lost_frames),
-    .lost_valid      (lost_valid),
     .read_clk        (lclk),
     .read_rst_n      (link_rst_n),
     .read_free_clk   (lclk),
     .read_rst_pin_n  (link_pin_n),
     .read_valid      (read_valid),
     .read_ready      (read_ready),
+    .read_taken      (read_taken),
     .read_data       (read_data),
     .close_frame     (close_frame),
     .close_done      (close_done),
@@ -94,6 +96,7 @@ module output_fifo_tb;
     .stop_pending (stop_pending),
     .read_valid   (read_valid),
     .read_ready   (read_ready),
+    .read_taken   (read_taken),
     .read_data    (read_data),
     .close_frame  (close_frame),
     .close_done   (close_done),
@@ -123,7 +126,9 @@ module output_fifo_tb;
     return (word % 2 == 0) ? entry[31:16] : entry[15:0];
   endfunction
 
-  // packer stand-in
+  // packer stand-in, which fills the lost count into the header's status word as the packer does
+  assign write_word = write_status ? {write_data[31:16], lost_frames, write_data[7:0]} : write_data;
+
   int frames_to_send = 4;
   int frame_count = 1;
   int entry_index = 0;
@@ -153,21 +158,33 @@ module output_fifo_tb;
         write_valid <= 1'b1;
         write_data <= entry_value(frame_count, entry_index);
         write_first <= (entry_index == 0);
+        write_status <= (entry_index == 1);
       end else begin
         write_valid <= 1'b0;
       end
     end
   end
 
-  // lost frame reports
+  // lost frame counts: the frames missing since the last header whose status word was taken, that
+  // frame included if a link reset cut it; a core reset restarts the count
   int lost_reported = 0;
+  int header_previous = 0;
+  bit header_cut = 1'b0;
+  bit core_reset_seen = 1'b0;
 
-  always @(posedge cclk) begin
-    if (lost_valid) begin
-      lost_reported += int'(lost_frames);
-      $display("%0t: lost frames reported %0d", $time, lost_frames);
-    end
-  end
+  always @(negedge core_pin_n) core_reset_seen = 1'b1;
+
+  task automatic header_lost(input int frame, input int lost);
+    int missing;
+    missing = frame - header_previous - 1 + int'(header_cut);
+    if (missing > 255) missing = 255;
+    if (core_reset_seen ? (lost > missing) : (lost != missing)) fail($sformatf("header of frame %0d counts %0d lost frames, expected %0d", frame, lost, missing));
+    if (lost != 0) $display("%0t: header of frame %0d counts %0d lost frames", $time, frame, lost);
+    lost_reported += lost;
+    header_previous = frame;
+    header_cut = 1'b0;
+    core_reset_seen = 1'b0;
+  endtask
 
   // cable sink and checks
   int ready_percent = 60;
@@ -189,6 +206,7 @@ module output_fifo_tb;
   always @(posedge lclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       if (word_position != 0) $display("%0t: link reset drops frame %0d at word %0d", $time, receive_frame, word_position);
+      if (word_position >= 4) header_cut = 1'b1;
       word_position = 0;
       padding = 1'b0;
       held_valid <= 1'b0;
@@ -205,6 +223,9 @@ module output_fifo_tb;
         end else if (word_position == 1) begin
           receive_frame = int'(cable_data);
           if (receive_frame <= last_frame) fail($sformatf("frame %0d after frame %0d", receive_frame, last_frame));
+        end else if (word_position == 3 && !padding) begin
+          if (cable_data[7:0] != 8'd1) fail($sformatf("frame %0d status word %h", receive_frame, cable_data));
+          header_lost(receive_frame, int'(cable_data[15:8]));
         end else if (padding) begin
           if (word_position < FRAME_WORDS - 2 && cable_data != 16'd0) fail("padding word is not zero");
           if (word_position == FRAME_WORDS - 2 && cable_data != 16'h0010) fail($sformatf("closed frame status %h", cable_data));
@@ -342,10 +363,10 @@ module output_fifo_tb;
     wait_quiet();
 
     $display("opened %0d received %0d padded %0d lost reported %0d", frames_opened, frames_received, frames_padded, lost_reported);
-    // a reset of both sides clears the FIFO without a count
+    // a reset of both sides clears the FIFO without a count, and a core reset can drop a count not yet sent
     if (test_name == "both_reset") begin
       if (frames_received < frames_to_send - 2) fail("frames after the reset of both sides missing");
-    end else if (frames_opened != frames_received + lost_reported) begin
+    end else if (test_name == "mixed" ? (frames_opened < frames_received + lost_reported) : (frames_opened != frames_received + lost_reported)) begin
       fail("opened frames differ from received plus lost");
     end
     if (test_name == "core_reset" && frames_padded != 1) fail("interrupted frame was not closed");
