@@ -32,14 +32,13 @@ module cable_interface (
   // a word already offered stays until taken
   assign slot_free = ~cable_valid | cable_ready;
 
-  // a realignment close goes on during a stop request, because the link is not idle until it ends
-  assign send_enable = close_frame | ~stop_pending;
+  assign send_enable = ~stop_pending;
 
   assign load_entry_word = slot_free & send_enable & read_valid;
-  assign load_pad_word = slot_free & close_frame & ~read_valid & (word_position != 12'd0);
+  assign load_pad_word = slot_free & send_enable & close_frame & ~read_valid & (word_position != 12'd0);
   assign read_ready = load_entry_word & low_half;
   assign read_taken = cable_valid & cable_ready & entry_end;
-  assign close_done = close_frame & ~read_valid & ((word_position == 12'd0) | (slot_free & (word_position == LAST_WORD)));
+  assign close_done = close_frame & ~read_valid & ((word_position == 12'd0) | (load_pad_word & (word_position == LAST_WORD)));
 
   assign entry_word = low_half ? read_data[15:0] : read_data[31:16];
 
@@ -96,6 +95,6 @@ module cable_interface (
     end
   end
 
-  assign idle = ~cable_valid & ~close_frame;
+  assign idle = ~cable_valid;
 
 endmodule

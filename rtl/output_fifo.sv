@@ -429,14 +429,18 @@ module output_fifo (
   logic        drop_entry;
   logic        fetch_start;
   logic        drained;
+  logic        link_closing;
+  logic [10:0] fetch_limit;
 
+  // a frame left open by a core reset ends at the answered pointer, and its fill goes before later entries
+  assign fetch_limit = link_closing ? link_answer_pointer : write_copy_binary;
   assign queue_claimed = queue_count + {2'd0, fetch_valid} + {2'd0, capture_valid};
-  assign fetch_start = link_aligned & (fetch_address != write_copy_binary) & (queue_claimed < 3'(QUEUE_DEPTH));
+  assign fetch_start = link_aligned & (fetch_address != fetch_limit) & (queue_claimed < 3'(QUEUE_DEPTH));
   assign read_valid = (queue_count != 3'd0) & (drop_count == 11'd0);
   assign read_data = queue_data[queue_head];
   assign drop_entry = (queue_count != 3'd0) & (drop_count != 11'd0);
   assign queue_pop = (read_valid & read_ready) | drop_entry;
-  assign drained = (queue_count == 3'd0) & ~fetch_valid & ~capture_valid & (fetch_address == write_copy_binary);
+  assign drained = (queue_count == 3'd0) & ~fetch_valid & ~capture_valid & (fetch_address == fetch_limit);
 
   always_ff @(posedge read_clk) begin
     macro_read_enable[0] <= fetch_start & ~fetch_address[0];
@@ -483,8 +487,11 @@ module output_fifo (
   end
 
   // link side: answer to the core after a core reset
-  logic link_closing;
+  // The core is answered with the frozen pointer at once, so a stopped link needs its clock only for the
+  // exchange. The close waits for the entries before that pointer and, like any word, for the stop.
+  logic answer_core;
 
+  assign answer_core = ~link_answer & ~link_closing & core_request_seen & link_aligned;
   assign close_frame = link_closing & (read_valid | drained);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -492,12 +499,12 @@ module output_fifo (
       link_closing <= 1'b0;
       link_answer <= 1'b0;
     end else begin
-      if (!link_closing && !link_answer && core_request_seen && link_aligned) begin
+      if (answer_core) begin
         link_closing <= 1'b1;
+        link_answer <= 1'b1;
       end
       if (link_closing && close_done) begin
         link_closing <= 1'b0;
-        link_answer <= 1'b1;
       end
       if (link_answer && !core_request_seen) begin
         link_answer <= 1'b0;
@@ -506,7 +513,7 @@ module output_fifo (
   end
 
   always_ff @(posedge read_clk) begin
-    if (link_closing && close_done) begin
+    if (answer_core) begin
       link_answer_pointer <= write_copy_binary;
     end
   end
@@ -579,7 +586,7 @@ module output_fifo (
     end
   end
 
-  assign read_idle = link_aligned & ~core_reset_pending & ~link_closing & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
+  assign read_idle = link_aligned & ~core_reset_pending & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
 
   // no write lands on an unread entry, and no fetch passes the written entries
   write_within_depth: assert property (@(posedge write_clk) disable iff (!write_rst_n) write_fire |-> ((write_binary - read_copy_binary) < 11'd1024));

@@ -19,7 +19,9 @@ module control_reset_cut (
   output        link_stop_pending,
   output        link_idle,
   output        link_wake,
-  output        read_valid
+  output        read_valid,
+  output        close_frame,
+  output        cable_valid
 );
 
   wire        core_clk;
@@ -40,12 +42,10 @@ module control_reset_cut (
   wire        read_ready;
   wire        read_taken;
   wire [31:0] read_data;
-  wire        close_frame;
   wire        close_done;
   wire        read_idle;
   wire        cable_idle;
   wire [15:0] cable_data;
-  wire        cable_valid;
 
   // stop controllers
   clock_control u_link_clock (
@@ -163,6 +163,8 @@ module control_reset_proof #(
   wire link_idle;
   wire link_wake;
   wire read_valid;
+  wire close_frame;
+  wire cable_valid;
 
   control_reset_cut u_cut (
     .test_mode         (TEST_MODE != 0),
@@ -185,7 +187,9 @@ module control_reset_proof #(
     .link_stop_pending (link_stop_pending),
     .link_idle         (link_idle),
     .link_wake         (link_wake),
-    .read_valid        (read_valid)
+    .read_valid        (read_valid),
+    .close_frame       (close_frame),
+    .cable_valid       (cable_valid)
   );
 
   // The mutated controller runs beside the original one on the same inputs. Where its outputs agree
@@ -294,12 +298,21 @@ module control_reset_proof #(
     violated <= violated | violation;
   end
 
-  // the cable reads stop pending only while the output FIFO offers an entry (at any time without
-  // PENDING_WHILE_READ, which must fail)
+  // The cable reads stop pending only while the output FIFO offers an entry, or a frame's close once a
+  // word has gone out since the link's reset (at any time without PENDING_WHILE_READ, which must fail).
+  reg  sent_since_reset = 1'b0;
   wire differ;
 
+  always @($global_clock) begin
+    if (!link_rst_n) begin
+      sent_since_reset <= 1'b0;
+    end else if (cable_valid) begin
+      sent_since_reset <= 1'b1;
+    end
+  end
+
   assign differ = (mutant_ack != stop_lclk_ack) | (mutant_clk != link_clk) | (mutant_rst_n != link_rst_n)
-                | ((read_valid | (PENDING_WHILE_READ == 0)) & (mutant_stop_pending != link_stop_pending));
+                | ((read_valid | (close_frame & sent_since_reset) | (PENDING_WHILE_READ == 0)) & (mutant_stop_pending != link_stop_pending));
   assign bad = ~violated & ~violation & differ;
 
 endmodule

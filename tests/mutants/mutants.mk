@@ -87,7 +87,7 @@ $(CONTROL_RESET_DIR)/output_fifo_probe.sv: rtl/output_fifo.sv
 	test "$$(grep -c 'probe_' $@)" = 13
 
 # The wrapper repeats the block's wiring of the cut, and the link's stop pending must reach nothing but
-# the cable's send enable, which counts only with an entry offered.
+# the cable's send enable, which counts only with an entry offered or with a frame's fill to send.
 $(CONTROL_RESET_DIR)/cut_wiring.done: rtl/tambourin.sv rtl/cable_interface.sv
 	@mkdir -p $(@D)
 	grep -q '^  clock_control #(.QUIET_CYCLES(0)) u_core_clock ($$' rtl/tambourin.sv
@@ -99,9 +99,10 @@ $(CONTROL_RESET_DIR)/cut_wiring.done: rtl/tambourin.sv rtl/cable_interface.sv
 	test "$$(grep -c 'link_stop_pending' rtl/tambourin.sv)" = 3
 	grep -q '^    .stop_pending (link_stop_pending),$$' rtl/tambourin.sv
 	test "$$(grep -c 'stop_pending' rtl/cable_interface.sv)" = 2
-	grep -q '^  assign send_enable = close_frame | ~stop_pending;$$' rtl/cable_interface.sv
-	test "$$(grep -c 'send_enable' rtl/cable_interface.sv)" = 3
+	grep -q '^  assign send_enable = ~stop_pending;$$' rtl/cable_interface.sv
+	test "$$(grep -c 'send_enable' rtl/cable_interface.sv)" = 4
 	grep -q '^  assign load_entry_word = slot_free & send_enable & read_valid;$$' rtl/cable_interface.sv
+	grep -q '^  assign load_pad_word = slot_free & send_enable & close_frame & ' rtl/cable_interface.sv
 	touch $@
 
 CONTROL_RESET_PROOF := tests/mutants/control_reset_proof.v rtl/reset_sync.sv rtl/sync_cell.sv rtl/clock_gate.sv \

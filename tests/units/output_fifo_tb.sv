@@ -197,7 +197,6 @@ module output_fifo_tb;
   logic [15:0] held_data;
   logic held_valid = 1'b0;
   logic stop_seen = 1'b0;
-  logic close_seen = 1'b0;
 
   always @(posedge lclk) begin
     cable_ready <= ($urandom_range(0, 99) < ready_percent);
@@ -216,7 +215,7 @@ module output_fifo_tb;
       held_valid <= cable_valid & ~cable_ready;
       held_data <= cable_data;
       // stop pending holds back new words
-      if (stop_seen && !held_valid && cable_valid && !close_seen) fail("new word offered while stop was pending");
+      if (stop_seen && !held_valid && cable_valid) fail("new word offered while stop was pending");
       if (cable_valid && cable_ready) begin
         if (word_position == 0) begin
           if (cable_data != 16'hD5E3) fail($sformatf("frame does not start with the sync word (%h)", cable_data));
@@ -248,7 +247,6 @@ module output_fifo_tb;
         end
       end
       stop_seen <= stop_pending;
-      close_seen <= close_frame;
     end
   end
 
