@@ -102,7 +102,8 @@
       "+test=link_stop",
       "+test=registers",
       "+test=reset_races",
-      "+test=ensemble_loss"
+      "+test=ensemble_loss",
+      "+test=link_losses"
     ],
     "timescale": "1ns/1ps"
   },
