@@ -64,6 +64,20 @@ def free(sites, x, y):
     return not any(inside(box, x, y) for box in sites["blockage"] + sites["lane"])
 
 
+def nearest_free(sites, x, y):
+    # a register placed over a macro halo or the pin lane takes its cluster to the nearest free edge of it
+    if free(sites, x, y):
+        return x, y
+    candidates = []
+    for box in sites["blockage"] + sites["lane"]:
+        if inside(box, x, y):
+            candidates += [(box[0] - 1.0, y), (box[2] + 1.0, y), (x, box[1] - 1.0), (x, box[3] + 1.0)]
+    candidates = [point for point in candidates if free(sites, *point)]
+    if not candidates:
+        sys.exit("no free site near a register at %.1f %.1f" % (x, y))
+    return min(candidates, key=lambda point: math.hypot(point[0] - x, point[1] - y))
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[int(share * (len(ordered) - 1))]
@@ -102,17 +116,22 @@ def plan(sites, registers):
                         not any(c["x"] == x and c["y"] == y for c in clusters):
                     clusters.append({"x": x, "y": y, "kind": "gates", "source": unit})
 
-    # full clusters where a register is still out of reach, at the register itself
+    # Full clusters where a register is still out of reach, at the register itself or at the nearest free
+    # site. A register that global placement left over a macro keeps its cluster at the macro's halo edge.
     full = [c for c in clusters if c["kind"] == "full"]
+    served = set()
     while True:
         worst, worst_distance = None, 0.0
         for register in registers:
+            if register[0] in served:
+                continue
             distance = min(math.hypot(register[2] - c["x"], register[3] - c["y"]) for c in full)
             if distance > worst_distance:
                 worst, worst_distance = register, distance
         if worst_distance <= FILL_REACH:
             break
-        x, y = worst[2], worst[3]
+        served.add(worst[0])
+        x, y = nearest_free(sites, worst[2], worst[3])
         cluster = {"x": x, "y": y, "kind": "full", "source": "fill"}
         clusters.append(cluster)
         full.append(cluster)
