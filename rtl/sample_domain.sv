@@ -161,10 +161,10 @@ module sample_domain (
   logic [3:0]   marker_flags;
 
   // An ensemble start is written as a marker entry with no samples, or on the first entry of the ensemble
-  // that the FIFO takes, so the core opens the ensemble whatever becomes of its first gate. Up to three
+  // that the FIFO takes, so the core opens the ensemble whatever becomes of its first gate. Up to 255
   // starts wait while the FIFO is full. A start waits for an entry of the previous firing that is still in
   // the filters, because that entry belongs to the older ensemble.
-  logic [1:0]   starts;
+  logic [7:0]   starts;
   logic         entry_ahead;
   logic         in_flight;
   logic         behind;
@@ -176,9 +176,9 @@ module sample_domain (
 
   assign entry_complete = &beam_out_valid;
   assign entry_ahead = (in_flight | (sequenced_valid & sequenced_decimate)) & ~entry_complete;
-  assign carrier = ~behind & (starts != 2'd0);
+  assign carrier = ~behind & (starts != 8'd0);
   assign holding_free = ~write_valid | write_ready;
-  assign take_entry = holding_free & ((starts == 2'd0) | ((starts == 2'd1) & (behind | ~flag_pending)));
+  assign take_entry = holding_free & ((starts == 8'd0) | ((starts == 8'd1) & (behind | ~flag_pending)));
   assign load_entry = entry_complete & take_entry;
   assign load_flag = flag_pending & holding_free & ~load_entry;
   assign load_marker = carrier & holding_free & ~load_entry & ~flag_pending;
@@ -195,7 +195,7 @@ module sample_domain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      starts <= 2'd0;
+      starts <= 8'd0;
       in_flight <= 1'b0;
       behind <= 1'b0;
       flag_pending <= 1'b0;
@@ -207,16 +207,16 @@ module sample_domain (
         write_valid <= 1'b0;
       end
 
-      if (activate & ~start_taken & (starts != 2'd3)) begin
-        starts <= starts + 2'd1;
+      if (activate & ~start_taken & (starts != 8'd255)) begin
+        starts <= starts + 8'd1;
       end else if (~activate & start_taken) begin
-        starts <= starts - 2'd1;
+        starts <= starts - 8'd1;
       end
       in_flight <= entry_ahead;
       behind <= (behind | (activate & entry_ahead)) & ~entry_complete;
 
       // a firing start after the last firing flags the ensemble once its own start has been written
-      if (firing_extra & (starts == 2'd0)) begin
+      if (firing_extra & (starts == 8'd0)) begin
         flag_pending <= 1'b1;
       end else if (load_flag) begin
         flag_pending <= 1'b0;
