@@ -38,7 +38,7 @@ signoff: $(SYNTH_NETLIST) build/layout/final.def build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check_clocks check_clocks_test check-floorplan check_floorplan_test check_routed views check_views \
 	  check_views_test compare_spef compare_spef_test model-correlation-test check-macro-inputs check-reset-flags scan-shift \
-	  x-after-reset bench-assertions equivalence
+	  x-after-reset bench-assertions equivalence bench-saturation SATURATION_BENCH=build/signoff/tambourin/bench/obj/bench
 
 # DRC with the kit's extra rules on the built layout, which a release of this size leaves out; the
 # configuration is the sign-off one with the extra rules switched on, written into the build folder

@@ -3332,7 +3332,6 @@ module tambourin_tb;
         beam_firing_start = (s == 0);
         beam_ensemble_start = (s == 0 && f == 0);
         @(posedge sclk);
-        if (s == 15 && f == 0) opened_ensembles++;
         #1;
       end
       drive_idle_sample();

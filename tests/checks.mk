@@ -68,3 +68,18 @@ x-after-reset: $(CHECK_NETLIST)
 .PHONY: bench-assertions
 bench-assertions:
 	GATE_SIM="$(GATE_SIM)" python3 tests/run_assertions.py --out $(CHECK_DIR)/assertions
+
+# The lost count's saturation at 255 needs 262 frames, about 17 s, too long for the sign-off set of runs.
+# It runs on the bench that the sign-off command built in `make function` or in the release run.
+SATURATION_BENCH ?= build/signoff/function/bench/obj/bench
+.PHONY: bench-saturation
+bench-saturation:
+	@test -x $(SATURATION_BENCH) || { echo "no bench at $(SATURATION_BENCH)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/saturation
+	@prlimit --stack=1000000000 $(SATURATION_BENCH) +test=lost_saturation +period_ns=7.843 \
+	  > $(CHECK_DIR)/saturation/run.log 2>&1; status=$$?; \
+	  grep 'FAIL' $(CHECK_DIR)/saturation/run.log | head -5; tail -2 $(CHECK_DIR)/saturation/run.log; \
+	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECK_DIR)/saturation/run.log \
+	    || [ "$$(tail -1 $(CHECK_DIR)/saturation/run.log)" != "BENCH PASS" ]; then \
+	    echo "lost_saturation did not pass, log $(CHECK_DIR)/saturation/run.log"; exit 1; fi; \
+	  echo "lost_saturation passed (exit $$status)"

@@ -12,6 +12,7 @@ STEPS = [
     ("model", "python3 -m pytest -q -p no:cacheprovider tests/model", 300),
     ("units", "make units", 900),
     ("function", "make function", 2400),
+    ("saturation", "make bench-saturation", 300),
     ("synthesis", "make synth", 1800),
     ("layout", "make place route check_clocks_test", 4800),
     ("views", "make views check_views check_views_test compare_spef_test", 900),
