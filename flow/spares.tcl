@@ -158,6 +158,7 @@ puts "spares: $spare_count cells, [format %.1f [expr {$spare_area / pow([$block 
 # The used cell keeps its place from global placement, its partner goes beside it, and both are held.
 set straps [open $layout_dir/reports/straps.tsv w]
 puts $straps "bit\tvalue\tnet\thigh\tlow\tx_um\ty_um"
+set strap_spans {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set high [$block findInst u_register_file.u_revision_bit$bit.u_high]
   set low [$block findInst u_register_file.u_revision_bit$bit.u_low]
@@ -175,6 +176,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set net [expr {$high_loads > 0 ? $high_net : $low_net}]
   lassign [$used getLocation] x y
   set x [legal_x $x]
+  set y [legal_y $y]
+
+  # a pair that would overlap one placed before moves east past it
+  set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $strap_spans {
+      lassign $span span_y span_left span_right
+      if {$span_y == $y && $x < $span_right && $x + $width > $span_left} {
+        set x $span_right
+        set moved 1
+      }
+    }
+  }
+  lappend strap_spans [list $y $x [expr {$x + $width}]]
+
   foreach inst [list $high $low] {
     if {[$inst getGroup] ne "NULL"} {
       [$inst getGroup] removeInst $inst
