@@ -65,7 +65,7 @@ def free(sites, x, y):
 
 
 def nearest_free(sites, x, y):
-    # a register placed over a macro halo or the pin lane takes its cluster to the nearest free edge of it
+    # the nearest point just outside the macro halos or the pin lane that hold a point, if any is free
     if free(sites, x, y):
         return x, y
     candidates = []
@@ -74,7 +74,7 @@ def nearest_free(sites, x, y):
             candidates += [(box[0] - 1.0, y), (box[2] + 1.0, y), (x, box[1] - 1.0), (x, box[3] + 1.0)]
     candidates = [point for point in candidates if free(sites, *point)]
     if not candidates:
-        sys.exit("no free site near a register at %.1f %.1f" % (x, y))
+        return None
     return min(candidates, key=lambda point: math.hypot(point[0] - x, point[1] - y))
 
 
@@ -87,7 +87,8 @@ def plan(sites, registers):
     core = sites["core"]
     clusters = []
 
-    # base grid over the whole core
+    # Base grid over the whole core. A point that falls just inside a macro halo moves to the halo's edge,
+    # so that the registers along the macro keep a cluster near them.
     columns = int(math.ceil((core[2] - core[0]) / PITCH_X))
     rows = int(math.ceil((core[3] - core[1]) / PITCH_Y))
     step_x = (core[2] - core[0]) / columns
@@ -96,8 +97,9 @@ def plan(sites, registers):
         for column in range(columns):
             x = core[0] + (column + 0.5) * step_x
             y = core[1] + (row + 0.5) * step_y
-            if free(sites, x, y):
-                clusters.append({"x": x, "y": y, "kind": "full", "source": "grid"})
+            edge = nearest_free(sites, x, y)
+            if edge and math.hypot(edge[0] - x, edge[1] - y) <= min(step_x, step_y) / 4:
+                clusters.append({"x": edge[0], "y": edge[1], "kind": "full", "source": "grid"})
 
     # gate clusters between the grid points over each control unit
     for unit, prefixes in CONTROL_UNITS.items():
@@ -131,7 +133,10 @@ def plan(sites, registers):
         if worst_distance <= FILL_REACH:
             break
         served.add(worst[0])
-        x, y = nearest_free(sites, worst[2], worst[3])
+        edge = nearest_free(sites, worst[2], worst[3])
+        if not edge:
+            sys.exit("no free site near register %s" % worst[0])
+        x, y = edge
         cluster = {"x": x, "y": y, "kind": "full", "source": "fill"}
         clusters.append(cluster)
         full.append(cluster)
