@@ -80,8 +80,7 @@
     "top": "tambourin_tb",
     "files": [
       "tb/tambourin_ref_pkg.sv",
-      "tb/tambourin_tb.sv",
-      "tb/split_capture.sv"
+      "tb/tambourin_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -91,7 +90,6 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=full_scale",
       "+test=reset_each",
       "+test=reset_all",
       "+test=reset_transfer",
@@ -101,9 +99,7 @@
       "+test=sample_stop",
       "+test=link_stop",
       "+test=registers",
-      "+test=reset_races",
-      "+test=ensemble_loss",
-      "+test=link_losses"
+      "+test=corner_cases"
     ],
     "timescale": "1ns/1ps"
   },

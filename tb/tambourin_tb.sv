@@ -325,6 +325,7 @@ module tambourin_tb;
   endtask
 
   task automatic start_up();
+    if (startup_done) return;
     cable_ready = 0;
     #300;
     fork
@@ -1471,6 +1472,7 @@ module tambourin_tb;
     int lines;
     int firings;
     int slot;
+    int seen;
     bit present;
     foreach (vector_config[i]) vector_config[i] = 17'h10000;
     foreach (vector_rf[i]) vector_rf[i] = 57'h100000000000000;
@@ -1517,8 +1519,9 @@ module tambourin_tb;
     // the filters hold their state through gaps, so the frame must not change
     vector_mode = 1;
     gate_gaps = 1;
+    seen = frames_seen;
     send_slot(slot);
-    wait_frames(1, 300.0);
+    wait_frames(seen + 1, 300.0);
   endtask
 
   // throughput: 16 firings, four bases, cable always ready
@@ -2927,6 +2930,25 @@ module tambourin_tb;
           $sformatf("COMMIT numbered %0d after %0d", commit_number, held));
     send_ensemble_opening(16);
     wait_commit_done();
+
+    // The register domain is reset while the sample domain is held in reset, so the core alone holds the
+    // newest number, above 127. The committed set stays known and is offered to the sample domain once it
+    // is released, and the next commit is numbered after it. A core reset first ends the open ensembles,
+    // which then give no frame.
+    pulse_reset(CORE);
+    wait_us(2.0);
+    held = commit_number;
+    drive_reset(SAMPLE, 0);
+    wait_us(0.5);
+    pulse_reset(REGISTER);
+    wait_us(1.0);
+    release_reset(SAMPLE);
+    wait_us(2.0);
+    commit(refused);
+    check("number_with_core_number", !refused && commit_number == number_after(held),
+          $sformatf("COMMIT numbered %0d after %0d, with the register domain reset inside a sample reset", commit_number, held));
+    send_ensemble_opening(16);
+    wait_commit_done();
   endtask
 
   // resets that meet a partner's handshake or a stopped domain's clock edge
@@ -3042,7 +3064,7 @@ module tambourin_tb;
     int number;
     int cut_sample;
     real spacing;
-    watchdog_us = 2000.0;
+    watchdog_us = $realtime / 1000.0 + 2000.0;
     traffic_setup();
     firings = firings_of(short_config);
     number = commit_number;
@@ -3305,7 +3327,7 @@ module tambourin_tb;
 
   task automatic run_ensemble_loss();
     int firings;
-    watchdog_us = 5000.0;
+    watchdog_us = $realtime / 1000.0 + 5000.0;
     traffic_setup(2, 1);
     firings = firings_of(short_config);
     strict = 0;
@@ -3398,10 +3420,12 @@ module tambourin_tb;
     int previous;
     longint mark;
     int cycles;
-    watchdog_us = 4000.0;
+    int first_frame;
+    watchdog_us = $realtime / 1000.0 + 4000.0;
     traffic_setup(2, 1);
     firings = firings_of(short_config);
     strict = 0;
+    first_frame = frames_seen;
 
     fork
       repeat (5) send_ensemble(firings, commit_number);
@@ -3409,7 +3433,7 @@ module tambourin_tb;
         // a frame whose header has reached the cable is cut, and a second reset, held long, comes while the
         // core still writes that frame: the next header counts it once
         cut_words = random_range(300, 500);
-        wait (frame_words.size() >= cut_words && frame_words[1] == 16'd1);
+        wait (frame_words.size() >= cut_words && frames_seen == first_frame + 1);
         cut_count = int'(frame_words[1]);
         pulse_reset(LINK);
         random_delay_us(15.0, 25.0);
@@ -3493,8 +3517,18 @@ module tambourin_tb;
     #1;
     case (test_name)
       "workload": run_workload();
-      "vectors": run_vectors("model_small");
-      "full_scale": run_vectors("model_full");
+      "vectors": begin
+        run_vectors("model_small");
+        // every domain reset together, so that the second frame is again the first after power-up
+        fork
+          pulse_reset(CORE, 300.0);
+          pulse_reset(SAMPLE, 300.0);
+          pulse_reset(LINK, 300.0);
+          pulse_reset(REGISTER, 300.0);
+        join
+        wait_us(2.0);
+        run_vectors("model_full");
+      end
       "reset_each": run_reset_each();
       "reset_all": run_reset_all();
       "reset_transfer": run_reset_transfer();
@@ -3504,9 +3538,11 @@ module tambourin_tb;
       "sample_stop": run_sample_stop();
       "link_stop": run_link_stop();
       "registers": run_registers();
-      "reset_races": run_reset_races();
-      "ensemble_loss": run_ensemble_loss();
-      "link_losses": run_link_losses();
+      "corner_cases": begin
+        run_reset_races();
+        run_ensemble_loss();
+        run_link_losses();
+      end
       "lost_saturation": run_lost_saturation();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase

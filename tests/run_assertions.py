@@ -32,7 +32,7 @@ def simulate(simulator, rtl, plusargs, log):
     command = shlex.split(simulator) + ["--top", bench["top"]] + [str(path) for path in rtl]
     command += [str(ROOT / name) for name in bench["files"]]
     # checks bound inside the design, which the sign-off bench may not hold
-    command += [str(ROOT / "tb" / "fifo_checks.sv")]
+    command += [str(ROOT / "tb" / "fifo_checks.sv"), str(ROOT / "tb" / "split_capture.sv")]
     for model in MODELS:
         command += ["-v", str(KIT / model)]
     command += plusargs.split() + [f"+period_ns={period}"]
