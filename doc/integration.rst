@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l16`` is the routed layout of release 1.3. It holds the design of release 1.2 with 2,331 spare cells and eight revision straps added (see Spare cells and Revision straps), synthesized from the RTL of commit ac4a913 and laid out again from the netlist. Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``s16`` is a whole run of the sign-off command on that layout. Release run ``release15`` of release 1.3, built from a clean checkout, gave the same layout byte for byte, and its whole sign-off run gave the same figures as ``s16``. Release run ``release16`` of release 1.4 rebuilt the same layout byte for byte from its own files and signed it off with the kit's Liberty in three modes. Sign-off runs ``cap1`` and ``record22`` ran the timing and recorded figures on the same layout with the same configuration, and their figures equal those of ``release16``. Layout run ``cg3`` and sign-off runs ``record13`` and ``release14`` are those of release 1.2, layout run ``release12`` and sign-off run ``release12`` those of release 1.1, and layout run ``release`` and sign-off run ``release2`` those of release 1.0.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l18`` is the routed layout of release 1.5, synthesized from the RTL of commit 3b54c56 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec18`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout. Release run ``release18`` of release 1.5 will rebuild the same layout byte for byte. Releases 1.0 to 1.4 were laid out in runs ``release``, ``release12``, ``cg3`` and ``l16``, the last of which release run ``release16`` rebuilt for release 1.4.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``l16`` (measured)
+.. list-table:: Root clock gates, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (57.12, 1,050.84)
-     - 36.8
+     - (57.12, 1,054.62)
+     - 33.0
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -85,9 +85,9 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l16`` has 1,047 of them, which drive three to six flops each and 6,072 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l18`` has 1,047 of them, which drive three to six flops each and 6,062 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
 
-Each gate is placed near the flops it drives. In layout run ``l16`` the farthest load of a gate lies 14.8 um from it at median and 102.2 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.732 ns, at ``clockgate$_348`` from the engines' ``order_read[0]``, in the final timing of the layout.
+Each gate is placed near the flops it drives. In layout run ``l18`` the farthest load of a gate lies 14.7 um from it at median and 126.5 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.097 ns, at ``clockgate$_360`` from the engines' ``order_read[2]``, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -96,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``l16`` (measured)
+.. list-table:: Clock trees, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -108,31 +108,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.754
-     - 0.351
-     - 1.241
-     - 0.155
+     - 2.782
+     - 0.350
+     - 1.246
+     - 0.132
      - 3.0 and 0.6
    * - ``sclk``
-     - 4,106
-     - 1.736
-     - 0.106
-     - 0.754
-     - 0.046
+     - 4,130
+     - 1.787
+     - 0.074
+     - 0.792
+     - 0.036
      - 2.7 and 0.8
    * - ``lclk``
-     - 327
-     - 1.431
-     - 0.144
-     - 0.645
-     - 0.071
+     - 328
+     - 1.514
+     - 0.165
+     - 0.675
+     - 0.070
      - 2.7 and 0.8
    * - ``pclk``
-     - 3,343
-     - 1.811
-     - 0.058
-     - 0.800
-     - 0.057
+     - 3,349
+     - 1.821
+     - 0.049
+     - 0.802
+     - 0.054
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -178,7 +178,7 @@ Resets
 
 Every reset pin is active low. Assertion is asynchronous and clears the domain at once. Release passes a two-stage synchronizer on the domain's gated clock, and a second one on the ungated clock for the clock controller, so the domain leaves reset on the second rising edge of its clock after the pin rises. A reset also reopens the domain's clock gate and lowers its stop acknowledge. While a domain is in reset, and in the first cycle after its release, its ports accept nothing.
 
-In functional use a reset pin clears nothing but reset synchronizers. It clears both stages of its own domain's two synchronizers and, for the core, sample and link pins, both stages of the reset flags in their partner domains, which are built the same way. The test bypass at each synchronizer's output is closed while ``test_mode`` is 0, so no functional register is cleared from the pin directly. A first stage takes a constant 1 and the second stage takes the first, so a release is resolved inside the synchronizers whatever its phase against any clock. The chip can therefore release a reset at any time and has no recovery or removal to meet at the pin. The block's constraints bound only the wire from the pin, inside the block. Because partner flags are cleared directly, every reset pin must be free of glitches. A reset must be held for four periods of the slowest clock among its own domain and its partners, with every clock running, so that every synchronizer on the far side of each crossing sees it.
+In functional use a reset pin clears nothing but reset synchronizers. It clears both stages of its own domain's two synchronizers and, for the core, sample and link pins, both stages of the reset flags in their partner domains, which are built the same way. Every flag that a partner's reset sets or clears is read in its own domain only through a further two-stage synchronizer on that domain's clock, which ``make check-reset-flags`` checks. A domain that is stopped when a partner's reset arrives wakes at the third edge of its clock. The test bypass at each synchronizer's output is closed while ``test_mode`` is 0, so no functional register is cleared from the pin directly. A first stage takes a constant 1 and the second stage takes the first, so a release is resolved inside the synchronizers whatever its phase against any clock. The chip can therefore release a reset at any time and has no recovery or removal to meet at the pin. The block's constraints bound only the wire from the pin, inside the block. Because partner flags are cleared directly, every reset pin must be free of glitches. A reset must be held for four periods of the slowest clock among its own domain and its partners, with every clock running, so that every synchronizer on the far side of each crossing sees it.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``l16`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -293,7 +293,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``l16`` (measured)
+.. list-table:: Scan chains, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -319,21 +319,21 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[4]`` to ``scan_out[4]``
      - sample
      - ``sclk``
-     - 2,053
+     - 2,065
    * - ``scan_in[5]`` to ``scan_out[5]``
      - sample
      - ``sclk``
-     - 2,053
+     - 2,065
    * - ``scan_in[6]`` to ``scan_out[6]``
      - link
      - ``lclk``
-     - 325
+     - 326
    * - ``scan_in[7]`` to ``scan_out[7]``
      - register
      - ``pclk``
-     - 3,343
+     - 3,349
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 21,988 registers of the design. The 144 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 22,019 registers of the design. The 149 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture
 ^^^^^^^
@@ -509,7 +509,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``l16`` (measured)
+.. list-table:: Supply pins, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -615,21 +615,21 @@ The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run `
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``l16`` (measured)
+.. list-table:: Netlist with supplies, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
    * - logic cells, spare cells and revision straps included
-     - 141,506
+     - 140,426
    * - fill cells
-     - 154,267
+     - 152,231
    * - antenna diodes
-     - 8
+     - 5
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 295,791
+     - 292,672
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -670,23 +670,23 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l16`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.6 ps pessimistic (``reg_write``, fast corner), and they are at most 1.3 ps optimistic for hold (``beam_rf[19]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 26 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs, and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l18`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.7 ps pessimistic (``reg_write``, slow corner), and they are at most 1.2 ps optimistic for hold (``beam_rf[21]`` and ``reg_wdata[15]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 28 um away, so the pin presents 4.9 fF in the slow view and 4.7 fF in the fast view, a little below the other beam inputs (5.6 to 7.4 fF in the slow view), and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). On layout run ``l16`` they differ from those of sign-off run ``s16`` only in their date lines (``make compare_spef``). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). On layout run ``l18`` they differ from those of sign-off run ``rec18`` only in their date lines (``make compare_spef``). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
 
 Spare cells
 -----------
 
-The base layers of the block hold 2,331 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
+The base layers of the block hold 2,338 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
 
-The spares stand in 179 clusters. Of the 144 full clusters, 130 are on a grid over the core and 14 at registers that the grid leaves far from a cluster, and 35 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+The spares stand in 177 clusters. Of the 149 full clusters, 133 are on a grid over the core and 16 at registers that the grid leaves far from a cluster, and 28 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
 
-.. list-table:: Spare cells by kind and region, layout run ``l16`` (measured)
+.. list-table:: Spare cells by kind and region, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Cells
@@ -696,29 +696,29 @@ The spares stand in 179 clusters. Of the 144 full clusters, 130 are on a grid ov
      - Register
      - All regions
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, each
-     - 111
-     - 31
-     - 4
-     - 33
-     - 179
+     - 107
+     - 30
+     - 3
+     - 37
+     - 177
    * - ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dfrbpq_1``, each
      - 92
-     - 27
-     - 4
-     - 21
-     - 144
+     - 30
+     - 3
+     - 24
+     - 149
    * - ``sg13g2_tielo``
-     - 314
-     - 89
-     - 12
-     - 87
-     - 502
+     - 306
+     - 90
+     - 9
+     - 98
+     - 503
    * - all spare cells
-     - 1,459
-     - 414
-     - 56
-     - 402
-     - 2,331
+     - 1,423
+     - 420
+     - 42
+     - 453
+     - 2,338
 
 The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
 
@@ -727,9 +727,9 @@ A metal change at the chip top may touch no spare and no revision strap. Both ar
 Revision straps
 ---------------
 
-The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D01 in release 1.3 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
+The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D02 in release 1.5 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
 
-.. list-table:: Revision straps, layout run ``l16`` (measured)
+.. list-table:: Revision straps, layout run ``l18`` (measured)
    :header-rows: 1
 
    * - Bit
@@ -738,44 +738,44 @@ The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D01 in relea
      - ``u_high`` origin (die, um)
      - ``u_low`` origin (die, um)
    * - 0
-     - 1
-     - ``u_high``
-     - (891.36, 551.88)
-     - (893.28, 551.88)
-   * - 1
      - 0
      - ``u_low``
-     - (892.32, 555.66)
-     - (894.24, 555.66)
+     - (774.24, 582.12)
+     - (776.16, 582.12)
+   * - 1
+     - 1
+     - ``u_high``
+     - (838.08, 574.56)
+     - (840.00, 574.56)
    * - 2
      - 0
      - ``u_low``
-     - (885.60, 536.76)
-     - (887.52, 536.76)
+     - (1,223.04, 570.78)
+     - (1,224.96, 570.78)
    * - 3
      - 0
      - ``u_low``
-     - (886.08, 532.98)
-     - (888.00, 532.98)
+     - (948.00, 582.12)
+     - (949.92, 582.12)
    * - 4
      - 0
      - ``u_low``
-     - (771.36, 446.04)
-     - (773.28, 446.04)
+     - (770.40, 585.90)
+     - (772.32, 585.90)
    * - 5
      - 0
      - ``u_low``
-     - (788.16, 419.58)
-     - (790.08, 419.58)
+     - (751.68, 593.46)
+     - (753.60, 593.46)
    * - 6
      - 0
      - ``u_low``
-     - (779.52, 415.80)
-     - (781.44, 415.80)
+     - (739.68, 589.68)
+     - (741.60, 589.68)
    * - 7
      - 0
      - ``u_low``
-     - (788.16, 412.02)
-     - (790.08, 412.02)
+     - (743.52, 589.68)
+     - (745.44, 589.68)
 
 The spares stage writes the same table, with the net of each bit and the origin of ``u_high``, to ``build/layout/reports/straps.tsv``.
