@@ -55,10 +55,10 @@ At 62% the routed 2.545 mm2 of cells need 4.105 mm2 of free core. The macros tak
      - 5,443.20 by 1,088.64 um (5.926 mm2)
    * - free core (core less macros)
      - 4.134 mm2
-   * - utilization after detailed placement (run ``route_gate_pin``)
-     - 58.8%
-   * - utilization after routing (run ``route_gate_pin``)
-     - 61.6%
+   * - utilization after detailed placement (layout ``l18``)
+     - 58.0%
+   * - utilization after routing (layout ``l18``)
+     - 61.8%
 
 The requirements estimated 4.8 mm2 with 1.9 mm2 of cells. The netlist has 2.04 mm2 of cells before scan, and scan alone adds 0.32 mm2, so the die is 23% larger than that estimate. The floorplan check fails when the placed utilization leaves the range 57% to 60%, which keeps the final figure near 62% for a tree and repair of the measured size, and the routed layout check fails outside 61% to 62.5%. A netlist that grows or shrinks by more than about 2% needs a new outline.
 
@@ -105,7 +105,7 @@ The rows are right-aligned. The east macro ends 20 um (one halo) from the core e
      - 673.98 between the halos of the output FIFO and the south row
      - cable interface, output FIFO read side
 
-The placer works on about 3.90 mm2 of rows outside the halos, at 62.3% after detailed placement.
+The placer works on about 3.89 mm2 of rows outside the halos, at 61.6% after detailed placement in layout ``l18``.
 
 Sample region
 -------------
@@ -119,16 +119,16 @@ The region's cells are found by query once the scan flops are in: every register
 
    * - Item
      - Value
-   * - synthesized area of the sample registers and the logic that feeds them
-     - 0.405 mm2
+   * - synthesized area of the sample registers and the logic that feeds them (layout ``l18``)
+     - 0.408 mm2
    * - region (die coordinates)
      - x from 20.16 to 2,125.12 um, y from 680.40 to 1,065.96 um (102 rows)
    * - region area
      - 0.812 mm2
-   * - region cells after global placement, with scan flops and repair buffers
-     - 30,274 cells, 0.497 mm2 (61.2%)
+   * - region cells after global placement, with scan flops and repair buffers (layout ``l18``)
+     - 30,462 cells, 0.500 mm2 (61.6%)
 
-The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 51% of the region. With the register clock gates that area is 0.406 mm2, which fills 50.0%. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
+The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 51% of the region. In layout ``l18`` that area fills 50.3% of the region. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
 
 The placer keeps every cell that is not in a region's group out of that region, and the tree builder's buffers join no group. With the region kept through the tree stage, the sample tree's buffers were legalized outside it and its wire doubled. The region is therefore removed at the end of detailed placement, once its cells are legal, and the tree and later repair place their cells freely.
 
@@ -210,7 +210,7 @@ The base layers hold spare gates and flops, so that a later functional fix can b
      - 3
      - 2
 
-The spares stage runs after global placement (``flow/spares.tcl``, with the plan in ``flow/spare_plan.py``). Full clusters stand on a regular grid over the whole core, 29 columns by 6 rows at a pitch of 186.3 by 173.9 um, so that the farthest point of a grid cell is 127 um from its nearest cluster. Grid points inside a macro or its halo are dropped. Between the grid points, gate clusters are added over the control logic, where most fixes land: the dispatcher, the ensemble tracker, the packer, the register file and the control of both FIFOs, each taken as the box of the central 80% of its registers. The input FIFO's storage does not count as control. A register that is still more than 125 um from a full cluster gets one at its own place. Each cluster's region is the clock domain of most registers within 150 um, and clusters inside the sample region join its group, so that legalization keeps them there.
+The spares stage runs after global placement (``flow/spares.tcl``, with the plan in ``flow/spare_plan.py``). Full clusters stand on a regular grid over the whole core, 29 columns by 6 rows at a pitch of 186.3 by 173.9 um, so that the farthest point of a grid cell is 127 um from its nearest cluster. A grid point that falls within a quarter pitch inside a macro halo moves to the halo's edge, so that the registers along the macro keep a cluster near them, and other grid points inside a macro or its halo are dropped. Between the grid points, gate clusters are added over the control logic, where most fixes land: the dispatcher, the ensemble tracker, the packer, the register file and the control of both FIFOs, each taken as the box of the central 80% of its registers. The input FIFO's storage does not count as control. A register that is still more than 125 um from a full cluster gets one at its own place, or at the nearest free site where global placement left it over a macro or its halo. Each cluster's region is the clock domain of most registers within 150 um, and clusters inside the sample region join its group, so that legalization keeps them there.
 
 The beam pins stand on the north edge above the sample region, and their wires drop to the input registers within about 40 um of the core edge. The strip of 45 um along that edge, over the pins' span and 10 um beyond, carries no spares, so that the beam data keeps its straight path from the pins. The memory channels carry none either, because they lie inside the macro halos.
 
@@ -220,19 +220,19 @@ Spare gates and tie cells are held by dont_touch. Spare flops are left free, bec
    :header-rows: 1
 
    * - Item
-     - Value (layout ``l16``)
+     - Value (layout ``l18``)
    * - clusters: grid, gate clusters over control logic, added at a register
-     - 130, 35 (register file 16, dispatcher 7, tracker 5, input FIFO control 4, output FIFO control 2, packer 1), 14
+     - 133, 28 (register file 16, tracker 7, dispatcher 5), 16
    * - clusters by region: core, sample, link, register
-     - 111, 31, 4, 33
+     - 107, 30, 3, 37
    * - spare cells, tie cells included
-     - 2,331 (1,829 gates and flops, 502 tie cells)
+     - 2,338 (1,835 gates and flops, 503 tie cells)
    * - spare area
-     - 28,074 um2, 1.10% of the routed standard-cell area
+     - 28,408 um2, 1.11% of the routed standard-cell area
    * - farthest register from a spare of each kind, routed
-     - 130.5 um (``sg13g2_inv_4``), against 150 um
+     - 129.0 um (``sg13g2_dfrbpq_1``), against 150 um
    * - median distance, full-cluster kinds and gate kinds
-     - 68.2 um, 60.3 um
+     - 66.5 to 67.0 um, 61.1 to 61.2 um
 
 The stage writes ``reports/spares.tsv`` with the name, cell, place, region and cluster of every spare, which the ECO stage reads. The routed layout check fails a register more than 150 um from a spare of any kind.
 
