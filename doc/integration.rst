@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``cap1`` (measured, kit Liberty)
+.. list-table:: Mean clock arrival, sign-off run ``rec18`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Clock
@@ -151,27 +151,27 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.468
-     - 1.109
+     - 2.497
+     - 1.128
      - 8
-     - 0.049
+     - 0.041
    * - ``sclk``
-     - 1.566
-     - 0.687
+     - 1.649
+     - 0.728
      - 73
-     - 0.075
+     - 0.040
    * - ``lclk``
-     - 1.335
-     - 0.595
-     - 86
-     - 0.010
+     - 1.410
+     - 0.625
+     - 85
+     - 0.011
    * - ``pclk``
-     - 1.673
-     - 0.736
+     - 1.692
+     - 0.740
      - 47
-     - 0.015
+     - 0.009
 
-The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in every mode. On the open flow platform's older Liberty, which sign-off read up to release 1.3 (run ``s16``), each mean was 1 to 2 ps later. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
+The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in every mode. On layout ``l16`` the open flow platform's older Liberty, which sign-off read up to release 1.3 (run ``s16``), gave each mean 1 to 2 ps later. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
 Resets
 ------
@@ -364,7 +364,7 @@ One capture cycle pulses one domain's clock. A path from another domain was laun
 
 Capture is a timed mode of the sign-off constraints (``constraints/capture``), at 50 ns with 1.5 ns of setup uncertainty and 50 ps of hold uncertainty and the 5% on-chip variation of the other modes. The crossings keep their functional bounds and the ensemble SRAM read is a single-cycle path, because shifting leaves the wrapper's read enable at any value.
 
-.. list-table:: Capture mode, worst slack on layout run ``l16`` (sign-off run ``cap1``, kit Liberty)
+.. list-table:: Capture mode, worst slack on layout run ``l18`` (sign-off run ``rec18``, kit Liberty)
    :header-rows: 1
 
    * - Check
@@ -372,29 +372,29 @@ Capture is a timed mode of the sign-off constraints (``constraints/capture``), a
      - Fast corner (ns)
      - Worst endpoint
    * - setup
-     - 4.389
-     - 6.643
-     - ``u_core_domain.u_tracker.entry[140]`` from the input FIFO
+     - 3.403
+     - 6.177
+     - first stage of ``u_output_fifo.g_read_pointer_sync[5]`` from ``u_output_fifo.read_published[5]``
    * - hold
-     - 0.335
-     - 0.128
-     - ensemble SRAM mask and write enable pins
+     - 0.326
+     - 0.131
+     - an ensemble SRAM mask pin (slow), the scan input of ``u_core_config.config_data[419]`` (fast)
    * - recovery
-     - 9.748
-     - 12.705
+     - 10.038
+     - 12.860
      - ``u_input_fifo.read_copy_live`` from ``cclk_rst_n``
    * - removal
-     - 0.445
-     - 0.163
-     - register and sample clock controllers' reset synchronizers
+     - 0.516
+     - 0.164
+     - register clock controller's reset synchronizer
    * - output setup
-     - 6.705
-     - 7.431
-     - ``stop_pclk_ack``
+     - 6.616
+     - 7.373
+     - ``stop_sclk_ack``
    * - output hold
-     - 0.544
-     - 0.191
-     - ``reg_rdata[3]``
+     - 0.594
+     - 0.215
+     - ``reg_rdata[2]``
 
 Every check is met at both corners, and the shift figures are the same within 1 ps, because the functional data inputs of the scan flops are timed in shift mode too.
 
@@ -454,7 +454,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``record22`` (measured, kit Liberty)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``rec18`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Ports
@@ -463,44 +463,44 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.258
-     - 0.164
+     - 11.306
+     - 0.179
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.166
-     - 0.310
+     - 7.982
+     - 0.327
    * - ``cable_ready``
      - func
-     - 6.456
-     - 0.285
+     - 5.942
+     - 0.296
    * - register port inputs
      - func
-     - 17.650
-     - 0.140
+     - 17.431
+     - 0.151
    * - register port outputs
      - func
-     - 20.041
-     - 0.191
+     - 20.101
+     - 0.215
    * - ``scan_in``
      - func
-     - 3.018
-     - 0.170
+     - 3.100
+     - 0.167
    * - ``scan_out``
      - func
-     - 2.870
-     - 0.232
+     - 3.754
+     - 0.312
    * - reset pins
      - shift and capture
-     - 9.748
-     - 0.163
+     - 10.038
+     - 0.164
    * - ``scan_in``
      - shift and capture
-     - 34.818
-     - 0.170
+     - 33.873
+     - 0.167
    * - ``scan_out``
      - shift and capture
-     - 34.938
-     - 0.232
+     - 35.018
+     - 0.312
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -536,15 +536,15 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``release16`` (measured, kit Liberty)
+.. list-table:: Supply, sign-off run ``rec18`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 91.4 mW (about 76 mA)
+     - 91.5 mW (about 76 mA)
 
-.. list-table:: Static drop, sign-off run ``release16`` (measured, kit Liberty)
+.. list-table:: Static drop, layout run ``l16`` (sign-off run ``release16``, kit Liberty)
    :header-rows: 1
 
    * - Figure
@@ -553,6 +553,8 @@ The block's static drop was measured with every strap of both nets held at the s
      - 0.567 mV (0.047%)
    * - static drop on ``VSS``
      - 0.779 mV (0.065%)
+
+Sign-off run ``rec18`` leaves the drop check out, so layout ``l18`` has no reading yet.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +582,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.3 passed the kit's main DRC rules and LVS in sign-off run ``s16`` and again, unchanged, in release run ``release16`` of release 1.4, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did; none was run on release 1.2. The SRAM macros are the kit's black boxes and are not checked inside.
+DRC and LVS have not been run on the GDS of release 1.5, because sign-off run ``rec18`` leaves both out. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +645,7 @@ Timing views
 
 The views describe the functional mode. ``test_mode`` and ``scan_en`` are held at 0 there and carry no arcs. They are written from the functional constraints without ``set_driving_cell``, so that no driving buffer on the clock pins is counted into the arcs. Each corner is written in a session of its own, because with both corners loaded the fast view took the slow corner's minimum period. The clock pins carry the tree delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-The views are characterized with the standard cells' and SRAMs' Liberty of the installed kit (revision 0.1.4 of the cells), as are the flow's timing, the clock figures above and, from release 1.4, every sign-off figure in these notes. Up to release 1.3 the sign-off command read the open flow platform's older copy (revision 0.1.3) by default, whose cells are faster. The block's setup slack read +0.561 ns there against +0.400 ns with the kit's, and hold +0.134 against +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
+The views are characterized with the standard cells' and SRAMs' Liberty of the installed kit (revision 0.1.4 of the cells), as are the flow's timing, the clock figures above and, from release 1.4, every sign-off figure in these notes. Up to release 1.3 the sign-off command read the open flow platform's older copy (revision 0.1.3) by default, whose cells are faster. On layout ``l16`` the block's setup slack read +0.561 ns there against +0.400 ns with the kit's, and hold +0.134 against +0.128 ns (runs/extraction.rst). A chip top timed with the kit's Liberty sees the views as they are.
 
 The views give each pin what the chip must meet at it in functional mode.
 
