@@ -236,3 +236,38 @@ Later changes
      - none
      - Proved equivalent at the ports in both modes under the minimum reset length, with the two clocks free (``make mutant-proofs``). Without that assumption test mode is refuted, so the proof rests on the minimum reset length.
      - ``make mutant-proofs`` (``control_reset_func``, ``control_reset_test`` and their bad cases)
+   * - R3-19
+     - A sample reset that met the core's realignment of the input FIFO cleared the write side's answer between the core's adoption and the fall of its request, and the write side never marked its copy of the read pointer live again. The FIFO read full after eight entries and no frame came until the next core reset.
+     - serious
+     - The write side also marks its copy live from the read side's aligned level, taken through a two-stage synchronizer on the sample clock. The output FIFO's flags clear on the partner's aligned level, which a reset of either side finds again.
+     - ``corner_cases`` (``realign_sample_stops``, ``frame_after_realignment_resets``)
+   * - R3-20
+     - An ensemble whose first gate never reached the core (firing 0 shorter than a gate, a sample reset in its first 16 samples, or the entry dropped at a full input FIFO) gave no frame and no count, because only that entry carried the ensemble start.
+     - serious
+     - The sample domain writes each ensemble start as a marker entry, or on the ensemble's first entry that the FIFO takes, and up to 255 starts wait while the FIFO is full. The core opens an ensemble on any entry that carries a start.
+     - ``corner_cases`` (``short_first_firing``, ``first_gate_sample_reset``, ``first_gate_dropped``, ``starts_waiting``)
+   * - R3-21
+     - The lost-frame count counted a frame still open in the core at every link reset that met it, started afresh at a header that a later link reset flushed, and did not saturate at 255 after many resets.
+     - minor
+     - The output FIFO's write side counts each frame once, up to the header whose status word the cable has taken, and the packer puts the count into the status word as it is written.
+     - ``corner_cases`` (``open_frame_lost_once``, ``flushed_header_counted``, ``held_cable_lost_count``), ``header_lost`` in every run, ``make bench-saturation``
+   * - R3-22
+     - A register reset just after a core or sample reset's release cancelled the re-offer of the committed configuration, because the flag was cleared when the transfer started. Later frames ran on the defaults, flagged configuration missing.
+     - serious
+     - Each re-offer flag is cleared only when the partner's acknowledge of that offer is seen.
+     - ``corner_cases`` (``reoffer_after_register_reset``)
+   * - R3-23
+     - With ``stop_lclk_req`` high and acknowledged, a core reset made the link wake and send the rest of the frame and its fill, hundreds of words, with the stop pending.
+     - minor
+     - The link answers the core with its frozen pointer at once and sends the close and its fill only while no stop is pending, so it stops again.
+     - ``corner_cases`` (``link_stop_holds_words``, ``stopped_link_stops_again``)
+   * - R3-24
+     - A firing start after the Nth firing set the incomplete flag of a firing that had closed, so no entry carried it, and the frame's final status stayed clear.
+     - minor
+     - The sample domain writes a marker with every beam flagged, which the core adds to the open ensemble or, once its last gate is dispatched, to the frame's final status until that is written.
+     - ``corner_cases`` (``extra_firing_flagged``, ``extra_firing_last_gate_loaded``, ``extra_firing_after_final``)
+   * - R3-25
+     - Flags that a partner's reset sets asynchronously fed the next state of four clock controllers and the commit start directly. A reset inside the setup window of an edge could leave a stopped domain gated with its acknowledge low, or load part of a committed set.
+     - serious
+     - Every such flag reaches its readers only through a two-stage synchronizer on the consuming clock.
+     - ``make check-reset-flags`` (with a bad case), the split-capture probe of ``corner_cases`` in ``make bench-assertions``

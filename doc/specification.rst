@@ -147,7 +147,7 @@ At N = 16 and K = 4 an engine starts a new gate every 64 core cycles, so three e
 
 Every multiplier has registered operands and a registered product with no mux or adder in its cycle, and is split into two stages that the schedule counts. The projection accumulator closes in one cycle behind its registered product.
 
-Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free.
+Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset.
 
 Frame format
 ------------
@@ -196,7 +196,7 @@ Status word:
    * - 15 to 8
      - frames that the link did not send whole since the previous header whose status word reached the cable, that header's own frame included if it was cut, saturating at 255
 
-In the status at the frame's start, bits 7 and 6 are 0. The final status repeats bits 15 to 8, 5 and 4 of the start status.
+In the status at the frame's start, bits 7 and 6 are 0. The final status of a frame that the core completes repeats bits 15 to 8, 5 and 4 of the start status.
 
 A frame is an even number of words and the header is four words, so a record never splits a 32-bit output FIFO entry. A frame that the core closes early (on a core reset, see below) is still 3,078 words long on the cable. The link fills the rest of the frame with zero words and ends it with final status 0x0010 and an invalid trailer whose count equals the header's. A record that the reset cuts keeps the output FIFO entries written before the reset, so it can begin with one or two exact entries ahead of the zero fill.
 
@@ -266,7 +266,7 @@ A reset on one side of a FIFO never clears the other side's pointer. The Gray po
    * - sample
      - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write. A reset within 13 ``sclk`` cycles of the ensemble start, or while the start waits for room in a full input FIFO, leaves no trace of the ensemble, which then gives no frame.
    * - core
-     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset: the link delivers them, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, and gives the core its frozen copy of the write pointer to continue from. The next frame carries the core-restart flag.
+     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset. The link gives the core its frozen copy of the write pointer to continue from, then delivers those entries, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, holding its words while a link stop is pending. The next frame carries the core-restart flag, and its lost-frame count starts from the reset.
    * - link
      - The output FIFO is flushed (the link adopts the core's write pointer), the frame in flight is dropped, the link discards words up to the next frame boundary, and the next header that reaches the cable counts them.
    * - register

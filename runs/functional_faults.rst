@@ -1,0 +1,93 @@
+Functional faults of release 1.4
+================================
+
+Seven faults were found at the ports of release 1.4 (commit a7d268f), one of them by reading the RTL. Each got a test in the top-level testbench first, which was run on the RTL of release 1.4 and seen to fail, and then a mend in the RTL. The tests now sit in the ``corner_cases`` run, apart from the lost count's saturation, which needs 262 frames and runs as ``make bench-saturation``. Release 1.5 is laid out again from the mended RTL (layout run ``l18``), because the mends add about 40 flops and reach the sample domain, the core, both FIFOs and the register file, more than the spare cells of release 1.3 could take by metal alone.
+
+Results
+-------
+
+The runs on release 1.4 were made on the sign-off bench build with the new tests added and the RTL of a7d268f. The split-capture probe was bound into the clock controllers in that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Release 1.4
+     - Release 1.5
+   * - sample reset during the input FIFO realignment
+     - ``realign_sample_stops``, ``frame_after_realignment_resets``
+     - fails at 14 or 15 of 20 spacings, seeds 1 to 6; no frame at seeds 2, 4 and 6
+     - passes, seeds 1 to 8
+   * - ensemble whose first gate never reaches the core
+     - ``short_first_firing``, ``first_gate_sample_reset``, ``first_gate_dropped``
+     - 2 ensembles gave 1 frame, 2 gave 1, 6 gave 4, seeds 1 to 3
+     - passes, seeds 1 to 6
+   * - more than three ensemble starts at a full input FIFO
+     - ``starts_waiting``
+     - not run (the check came after the first mend, which kept three starts and failed it: 11 ensembles gave 8 frames at seed 1)
+     - passes
+   * - lost-frame count after link resets
+     - ``open_frame_lost_once``, ``flushed_header_counted``, ``held_cable_lost_count``, ``header_lost``
+     - counts 2 for 1, 1 for 2, 4 and 3 for 19, seeds 1 and 2; ``lost_saturation`` counts 3 for 255
+     - passes, seeds 1 to 11; ``lost_saturation`` passes, seeds 1 and 2
+   * - register reset after a partner's release
+     - ``reoffer_after_register_reset``
+     - frame on configuration 0 after pclk edge 3, core and sample, seeds 1 to 6 (edge 2 passed)
+     - passes
+   * - core reset under a granted link stop
+     - ``link_stop_holds_words``, ``stopped_link_stops_again``
+     - 592 and 615 words taken with the stop pending, seeds 1 and 2
+     - passes
+   * - firing start after the Nth firing
+     - ``extra_firing_flagged``, ``extra_firing_last_gate_loaded``
+     - final status 0x0000, seeds 1 to 3
+     - passes; ``extra_firing_after_final`` passes on both
+   * - partner reset flags without synchronizers
+     - ``split_capture_stops``, ``split_capture_restarts``; ``make check-reset-flags``
+     - core hangs gated at seeds 1 and 5 and the link at seed 4 with ``gate_enable`` held; acknowledge never falls at seeds 2, 3, 4 and 6 with ``stop_ack`` held; the flag check fails 7 of 17 registers
+     - passes; the flag check passes 17 registers
+
+Causes and mends
+----------------
+
+The input FIFO's write side marked its copy of the read pointer live only while it still saw its own answer after the core had withdrawn its request. A sample reset between the two cleared the answer, and nothing set the flag again. The write side now also takes the read side's aligned level through a synchronizer, which needed ``aligned`` in the realignment requester to become a register. The output FIFO's flags clear on the partner's aligned level, which a reset of either side finds again, and needed no change.
+
+The core learnt of an ensemble only from the entry of firing 0, gate 0. The sample domain now writes every ensemble start into the input FIFO, as an entry with no samples (a marker) or on the ensemble's first entry that the FIFO takes, and counts up to 255 starts that wait while the FIFO is full. The same marker, with every beam flagged, carries a firing start after the Nth firing, which the core adds to the frame until its final status is written. The bit that held the first-gate-of-firing flag, which the core never read, marks the marker.
+
+The packer started the lost count afresh at every header written, and the output FIFO counted the open frame at each link reset. The count now lives in the output FIFO's write side, which adds each frame once and restarts only when the cable has taken the status word of the newest header. The link releases an entry when the cable takes its second word, so the core can tell whether a status word was taken.
+
+The link gave the core its frozen pointer only after the close of a cut frame had been sent, so the close could not wait for a stop. It now answers at once, and the close and its fill wait for the stop like any other word.
+
+The register file cleared its re-offer flags when the transfer started. It now clears each when the partner acknowledges the offer.
+
+``link_reset_pending``, ``core_reset_pending``, ``read_copy_live`` and the two re-offer flags, which a partner's reset sets at once, fed clock controllers and the commit start directly. Each now reaches its readers through a two-stage synchronizer on the consuming clock, and ``make check-reset-flags`` holds the rule on the RTL. A stopped domain woken by a partner reset opens at its third edge instead of its first, well inside the 32-cycle restart budget.
+
+Layout
+------
+
+The first layouts of the mended netlist failed two of the layout's own checks, and the flow was mended before the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Result
+     - Cause and mend
+   * - ``l18a``
+     - reset and ensemble start mends
+     - routed; spare reach failed, 16 registers up to 174.9 um from a spare
+     - A fill cluster planned at a register that global placement had left over a macro halo was carried 130 um away by detailed placement. Such clusters now go to the nearest free site.
+   * - ``l18b``
+     - all mends, revision 0x02
+     - stopped in detailed placement
+     - Two revision strap pairs that global placement put on one row overlapped. A pair now moves east past one placed before.
+   * - ``l18c``
+     - the same
+     - routed; spare reach failed, one register 152.0 um from an ``sg13g2_inv_4``
+     - The engine registers along the south output FIFO macro had their nearest grid cluster dropped, because its point lay 38.6 um inside the macro's halo. A grid point within a quarter pitch of a halo's edge now moves to the edge.
+   * - ``l18``
+     - the same
+     - every layout check passed
+     - setup +0.289 ns, hold +0.131 ns in the flow's final timing, utilization 61.8%, farthest register 129.0 um from a spare of each kind, ``cclk`` insertion 2.782 ns
