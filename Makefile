@@ -56,7 +56,7 @@ units:
 
 # testbench, coverage, mutants, design description and locked limits as the sign-off command judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # every check that CI runs, with a count of passes and failures at the end
 ci:

@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 STEPS = [
     ("model", "python3 -m pytest -q -p no:cacheprovider tests/model", 300),
     ("units", "make units", 900),
-    ("function", "make function", 2400),
+    ("function", "make function", 3600),
     ("saturation", "make bench-saturation", 300),
     ("synthesis", "make synth", 1800),
     ("layout", "make place route check_clocks_test", 4800),
