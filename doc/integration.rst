@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l18`` is the routed layout of release 1.5, synthesized from the RTL of commit 3b54c56 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec18`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release run ``release18`` of release 1.5 will rebuild the same layout byte for byte. Releases 1.0 to 1.4 were laid out in runs ``release``, ``release12``, ``cg3`` and ``l16``, the last of which release run ``release16`` rebuilt for release 1.4.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l18`` is the routed layout of release 1.5, synthesized from the RTL of commit 3b54c56 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec18`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release run ``release18`` of release 1.5 rebuilt the same layout and netlist byte for byte and signed them off. Releases 1.0 to 1.4 were laid out in runs ``release``, ``release12``, ``cg3`` and ``l16``, the last of which release run ``release16`` rebuilt for release 1.4.
 
 Clocks
 ------
@@ -544,17 +544,15 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 91.5 mW (about 76 mA)
 
-.. list-table:: Static drop, layout run ``l16`` (sign-off run ``release16``, kit Liberty)
+.. list-table:: Static drop, layout run ``l18`` (release run ``release18``, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.567 mV (0.047%)
+     - 0.631 mV (0.053%)
    * - static drop on ``VSS``
-     - 0.779 mV (0.065%)
-
-Sign-off run ``rec18`` leaves the drop check out, so layout ``l18`` has no reading yet.
+     - 0.873 mV (0.073%)
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +580,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-DRC and LVS have not been run on the GDS of release 1.5, because sign-off run ``rec18`` leaves both out. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Seven faults were found at the ports of release 1.4 (commit a7d268f), one of the
 Results
 -------
 
-The runs on release 1.4 were made on the sign-off bench build with the new tests added and the RTL of a7d268f. The split-capture probe was bound into the clock controllers in that build.
+The runs on release 1.4 were made on the sign-off bench build with the new tests added and the RTL of a7d268f, with the split-capture probe bound into the clock controllers. After the tests were gathered into ``corner_cases``, that run was repeated on the RTL of release 1.4 in the four-state simulator with the probe, as ``make bench-assertions`` builds it (run ``c14``), and at every seed from 1 to 6 it failed ``realign_sample_stops``, ``frame_after_realignment_resets``, ``short_first_firing`` and ``first_gate_sample_reset`` (through ``frames_arrive``), ``first_gate_dropped``, ``starts_waiting``, ``open_frame_lost_once``, ``flushed_header_counted``, ``held_cable_lost_count``, ``reoffer_after_register_reset``, ``link_stop_holds_words``, ``stopped_link_stops_again``, ``extra_firing_flagged``, ``extra_firing_last_gate_loaded`` and one of ``split_capture_stops`` and ``split_capture_restarts``.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,10 @@ The first layouts of the mended netlist failed two of the layout's own checks, a
      - the same
      - every layout check passed
      - setup +0.289 ns, hold +0.131 ns in the flow's final timing, utilization 61.8%, farthest register 129.0 um from a spare of each kind, ``cclk`` insertion 2.782 ns
+
+Testbench runs
+--------------
+
+The sign-off command allows at most twelve runs, and a bench that reaches inside the design fails its design check. ``full_scale`` now runs inside ``vectors``, after a reset of every domain, so that its frame is again the first after power-up, and the three runs first written for the faults are one run, ``corner_cases``, whose watchdog counts from the start of each part. The split-capture probe binds into ``clock_control`` and is therefore compiled only by ``make bench-assertions``, in the four-state simulator. In the sign-off build ``corner_cases`` prints a note that no probe is bound and still drives the partner resets at the clock edges.
+
+The header model now requires the lost-frame count to equal the frames missing since the previous header whose status word reached the cable, and a frame is compared with the ensembles started, since every start gives a frame.

@@ -211,3 +211,34 @@ Port traces
      - none
 
 Mutant 26 moves only the time of words, as argued above. Mutants 0, 4, 95 and 99 leave every port of every run equal in value and in time. Each shows only in a narrow state: a frame of a new configuration whose first gate is ready while older gates are in the engines, with the cable running (0), a link controller that leaves reset apart from its domain while a stop can be taken (4), a frame close during the link's own discard (95), and a ``COMMIT`` in the cycle after the sample domain's number changes (99). The comparison was seen to find differences: mutant 3, which every run catches, differs in the cable words of all twelve runs, and mutant 92 differs in the acknowledge edges of ``sample_stop`` alone, the run that catches it.
+
+Release 1.5
+-----------
+
+The RTL of release 1.5 changes the draw where its text changed. Run ``fn1`` (``--only lock,design,bench,coverage,mutants,faults -j 8`` on commit aebaba6, with the testbench before its runs were regrouped) caught 25 of 30 over all modules, under the bar of 26, and 18 of 20 in control logic. Mutants 21 and 102 were proved equivalent by the command. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Effect at the ports
+     - Answer
+   * - 4, 8, 26
+     - as in release 1.4
+     - as in release 1.4
+     - as in release 1.4 (the proof of mutant 4 now holds in ``test_mode`` without the reset length too)
+   * - 7 (all)
+     - ``entry_tag`` bit 0 of the sample domain's entries stuck at 0
+     - The core reads an entry's tag only on the entry that opens an ensemble. That is the start marker, which carries the active number, except when one start waits at a full input FIFO and room comes in the very cycle in which a gate's entry is complete, so that the entry carries the start. Only then, and only for an odd configuration number, does the ensemble run on the newest bank with the configuration-missing flag.
+     - open; no run reaches that cycle, which the ports do not control
+   * - 19 (all)
+     - bit 7 of the core's configuration number stuck at 0 where the register file holds it
+     - After a register reset with the sample domain holding no number and the core a number above 127, the committed set is taken as unknown, no offer follows, and the next commit is numbered from the wrong number. The re-offer of release 1.5 gives the sample domain its number back within three ``pclk`` cycles of a sample reset, which hid the mutant from the test that had caught it (planted fault ``core_number_top_bit``).
+     - caught: ``registers`` now resets the register domain while the sample domain is held in reset, at a number above 127, and requires the next commit to follow the core's number (``number_with_core_number``)
+   * - 96, 100 (control)
+     - mutants 95 and 99 of release 1.4, renumbered
+     - as in release 1.4
+     - as in release 1.4
+
+The new check fails with mutant 19's change, which is the planted fault ``core_number_top_bit``, in the four-state simulator (``FAIL number_with_core_number: COMMIT numbered 4 after 131``), and passes without it. The faults check of run ``fn1`` failed that one fault of 23, on the testbench before the check.

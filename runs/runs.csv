@@ -69,3 +69,5 @@ l16,synthesized 114300 cells with 1047 clock gates and revision straps (d5492e6)
 l16,synthesized 114300 cells with 1047 clock gates and revision straps (d5492e6),final (sign-off slack),0.561,0,0.134,,,,,,,,0,0,,
 l12r,synthesized 113968 cells with 1047 clock gates (4a081ef rebuilt; timing and area equal to cg3),final,0.226,0,0.132,1.028,0.2,4.673,0,0.132,9.809,0.183,3 tracks on 3 gcell edges,0,2539739,61.43
 l16n,synthesized 114300 cells with 1047 clock gates and revision straps (SPARE_STAGE=0),final,0.366,0,0.124,1.003,0.192,4.346,0,0.124,9.964,0.138,1 track on 1 gcell edge,0,2521865,60.99
+l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56),final,0.289,0,0.131,1.000,0.190,3.403,0,0.131,10.075,0.170,2 tracks on 2 gcell edges,0,2555167,61.8
+l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56),final (sign-off slack),0.292,0,0.131,,,,,,,,0,0,,
