@@ -70,7 +70,8 @@ bench-assertions:
 	GATE_SIM="$(GATE_SIM)" python3 tests/run_assertions.py --out $(CHECK_DIR)/assertions
 
 # The lost count's saturation at 255 needs 262 frames, about 17 s, too long for the sign-off set of runs.
-# It runs on the bench that the sign-off command built in `make function` or in the release run.
+# It runs on the bench that the sign-off command built in `make function` or in the release run, whose probe
+# prints its own lines after the bench's verdict.
 SATURATION_BENCH ?= build/signoff/function/bench/obj/bench
 .PHONY: bench-saturation
 bench-saturation:
@@ -80,6 +81,6 @@ bench-saturation:
 	  > $(CHECK_DIR)/saturation/run.log 2>&1; status=$$?; \
 	  grep 'FAIL' $(CHECK_DIR)/saturation/run.log | head -5; tail -2 $(CHECK_DIR)/saturation/run.log; \
 	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(CHECK_DIR)/saturation/run.log \
-	    || [ "$$(tail -1 $(CHECK_DIR)/saturation/run.log)" != "BENCH PASS" ]; then \
+	    || ! grep -qx 'BENCH PASS' $(CHECK_DIR)/saturation/run.log; then \
 	    echo "lost_saturation did not pass, log $(CHECK_DIR)/saturation/run.log"; exit 1; fi; \
 	  echo "lost_saturation passed (exit $$status)"
