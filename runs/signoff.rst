@@ -1,6 +1,8 @@
 Sign-off runs
 =============
 
+``release18`` is the release run of record for release 1.5: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit efcf230 with an empty build folder. It synthesized the mended RTL (114,181 cells, netlist md5 cbe31dca77854546434d14c33398c885), built the layout (DEF md5 e861cc27ae2005db4f945ca4f399b1c2, equal byte for byte to layout run ``l18``), ran the sign-off command with ``--release`` and ``-j 8`` in three modes, and then the project's own checks.
+
 ``release17`` is the release run of record for release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit dd568d4 with an empty build folder. It repeats ``release16`` with the testbench of that commit and 23 planted faults, and built the same netlist and layout byte for byte.
 
 ``release16`` was the first release run of release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 7cd98d7 with an empty build folder. It synthesized the RTL (114,300 cells, netlist equal to release 1.3's byte for byte), built the layout (its DEF equals that of release run ``release15`` and layout run ``l16`` byte for byte), ran the sign-off command with ``--release`` and ``-j 8`` in three modes with the kit's standard-cell and SRAM Liberty, and then the project's own checks. It said SIGNOFF PASS, and every own check passed.
@@ -10,6 +12,37 @@ Sign-off runs
 ``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release18``
+-------------------------
+
+Release 1.5 mends seven functional faults of release 1.4 in the RTL (runs/functional_faults.rst), changes the revision to 0x02 and is laid out again, with the spare plan and the strap placement mended as that record describes. The testbench has the twelve runs that the command allows, ``corner_cases`` among them, and the registers run's check of the core's number above 127. The record check compared the figures with runs/signoff.csv, which run ``rec18`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks --record -j 6`` on layout ``l18``) had written::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1417e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5552e+06 wire_length_um=7.0693e+06 power_mw=91.501 period_ns=7.843 setup_slack_ns=0.29214 hold_slack_ns=0.13114 ...
+    PASS  crossings    12 of 12 items passed, 1464 s
+    PASS  bench        18 of 18 items passed, 2418 s
+    PASS  coverage     3 of 3 items passed, 4964 s
+    PASS  gatesim      24 of 24 items passed, 5112 s
+    PASS  mutants      2 of 2 items passed, 5353 s
+    PASS  faults       23 of 23 items passed, 4392 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Setup slack was +0.292 ns at the slow corner (functional mode, the dispatcher's ``load_data``) and hold +0.131 ns at the fast corner, against +0.400 and +0.128 ns in release 1.4. Power was 91.501 mW and static drop 0.873 mV (0.073%) on ``VSS`` and 0.631 mV on ``VDD``. The mutant check caught 26 of 30 over all modules (survivors 4, 7, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 96 and 100; mutant 102 proved equivalent). ``restart`` took 45,758 core cycles, the twelve runs 19.4 s together (``rtl_simulation_s``), and coverage reached 99.1% of lines and 98.5% of branches. The faults check caught all 23 planted faults, ``core_number_top_bit`` among them, which run ``fn1`` had missed on the testbench before the registers check. The sign-off command ran beside a CI trial of ``.ci/run`` on the same commit for its first hour. That trial passed 20 of 22 steps in 55 minutes. Its function step ran over its 40-minute limit before the bench had compiled, and the saturation step, which needs that bench, failed with it. The function step now runs at eight jobs with an hour's limit.
+
+The run took 174 minutes in all, beside the CI trial and the end of run ``fn1``, of which the faults check took 73. The project's own checks on the same build passed::
+
+    pass func slow cclk insertion_delay 2.782 ns, limit 3.000 ns
+    utilization_pct 61.8
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    sg13g2_inv_4            149 spares, farthest register   128.7 um (u_core_config.config_data[92]$_DFFE_PP_), median  67.0 um
+    views check passed
+    17 registers set or cleared by a partner's reset, 0 faults
+    22019 scan flops in 8 chains: 3554 3554 3553 3553 2065 2065 326 3349
+    13 passed, 0 failed
+
+The equivalence checker found the routed netlist equivalent to the RTL (``make equivalence``). The last own check, ``make bench-saturation``, ran ``lost_saturation`` to ``BENCH PASS`` with no failed check, but its wrapper asked for that line to be the log's last, and the sign-off build's probe prints its own lines after it, so make ended with exit 2. The wrapper now looks for the line anywhere and still fails on ``BENCH FAIL`` or a missing bench. Run again on the same build, it passed (``lost_saturation passed (exit 0)``), and it failed on a log that ends ``BENCH FAIL`` and on a missing bench.
 
 Release run ``release17``
 -------------------------
