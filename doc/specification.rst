@@ -147,7 +147,7 @@ At N = 16 and K = 4 an engine starts a new gate every 64 core cycles, so three e
 
 Every multiplier has registered operands and a registered product with no mux or adder in its cycle, and is split into two stages that the schedule counts. The projection accumulator closes in one cycle behind its registered product.
 
-Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset.
+Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset. The core writes an input FIFO entry into the memories within 9 ``cclk`` cycles of the ``sclk`` edge that writes it (by the ninth ``cclk`` edge after it), while it takes input. Entries written while an ensemble start waits for a slot take up to two cycles each once the start is taken, so an entry written later with seven of them still ahead is written into the memories within 18 ``cclk`` cycles of its own FIFO write.
 
 Frame format
 ------------
@@ -217,7 +217,7 @@ Configuration lives in the register domain. A write to ``COMMIT`` numbers the co
 
 A commit is held in the register domain until the sample domain has activated the previous configuration, the core has received an input FIFO entry tagged with it, and the core has finished every gate of every older configuration. Only one commit can wait; a second ``COMMIT`` while one waits is refused with ``reg_error``. This prevents a commit from overwriting a bank that an ensemble in flight is tagged to use. The defaults count as activated and received, so the first commit after power-up goes at once.
 
-After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. The partner takes the offer within 3 ``pclk`` cycles of its release. An ensemble that starts before then may be filtered with the newest loaded bank and flagged configuration missing. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number, the committed configuration is taken as unknown, and no offer follows until the host commits again.
+After a reset of the sample or core domain alone, the register domain offers the committed configuration again, ahead of a commit that waits. The partner takes the offer within 3 ``pclk`` cycles of its release. An ensemble that starts before then may be filtered with the newest loaded bank and flagged configuration missing. A reset of the register domain keeps the committed configuration, whose registers have no reset, as long as the sample or core domain holds its number, so a later reset of the sample or core domain is still followed by an offer. When neither holds that number after a register reset, as after resets of both partners inside it, the committed configuration is taken as unknown, and no offer follows until the host commits again. Whether a partner reset that comes while the other partner is in reset, or waits for its offer, is followed by an offer is free.
 
 The numbering is not restarted by a register reset, because the sample and core domains may still hold configurations under the old numbers, and a new configuration under one of them would be filtered with the wrong bank under a header that names it. The sample and core domains each keep the number of the last configuration they received (0 after their own reset). The first commit after a register reset takes the number after the sample domain's, or after the core's when the sample domain holds none, and skips the core's number if the two would be equal. When neither domain holds a number, numbering starts at 1. Later commits count on from there. The register domain reads the two numbers continuously from its fourth cycle after a reset, and a ``COMMIT`` waits at the port until then. The first commit is numbered from the numbers held when it is written. A commit that waits when the register domain is reset is lost, and its number can be given again.
 
