@@ -147,7 +147,7 @@ At N = 16 and K = 4 an engine starts a new gate every 64 core cycles, so three e
 
 Every multiplier has registered operands and a registered product with no mux or adder in its cycle, and is split into two stages that the schedule counts. The projection accumulator closes in one cycle behind its registered product.
 
-Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset. The core writes an input FIFO entry into the memories within 9 ``cclk`` cycles of the ``sclk`` edge that writes it (by the ninth ``cclk`` edge after it), while it takes input. Entries written while an ensemble start waits for a slot take up to two cycles each once the start is taken, so an entry written later with seven of them still ahead is written into the memories within 18 ``cclk`` cycles of its own FIFO write.
+Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset. The core writes an input FIFO entry into the memories within 9 ``cclk`` cycles of the ``sclk`` edge that writes it, while it takes input. Entries written while an ensemble start waits for a slot take up to two cycles each once the start is taken, so an entry written later with seven of them still ahead is written into the memories within 18 ``cclk`` cycles of its own FIFO write.
 
 Frame format
 ------------
