@@ -97,8 +97,12 @@ module ensemble_tracker #(
   logic       take;
 
   // A marker carries no samples. With an ensemble start it opens the ensemble, and without one it flags the
-  // open ensemble's beams incomplete. Once that ensemble's last gate has been dispatched, the flags in its
-  // tag may already be in an engine, so the flag goes to the packer's final status instead.
+  // open ensemble's beams incomplete, or closes it when its gate is 127. Once that ensemble's last gate has
+  // been dispatched, the flags in its tag may already be in an engine, so the flag goes to the packer's final
+  // status instead.
+  logic close_marker;
+
+  assign close_marker = entry_marker & !entry_ensemble_start & (entry_gate == 7'd127);
   assign next_slot = !write_slot;
   assign last_dispatched = (dispatch_slot != write_slot) & !slot_active[dispatch_slot];
   assign write_open = slot_active[write_slot] & (entry_marker ? !last_dispatched : (slot_ready_limit[write_slot] != 8'd128));
@@ -120,18 +124,18 @@ module ensemble_tracker #(
   assign consume = entry_valid & (write_pending ? macro_free : !entry_ensemble_start);
   assign take = consume & write_pending;
   assign write = take & !entry_marker;
-  assign late_incomplete = consume & entry_marker & !entry_ensemble_start & !write_pending;
+  assign late_incomplete = consume & entry_marker & !entry_ensemble_start & !write_pending & !close_marker;
   assign write_firing = entry_firing;
   assign write_gate = entry_gate;
   assign write_samples = entry_samples;
 
-  // sample reset closes the ensemble once the entries written before it are used
+  // a sample reset closes the ensemble once the entries written before it are used
   logic close_pending;
   logic close_now;
   logic open_now;
 
   assign open_now = take & entry_ensemble_start;
-  assign close_now = open_now | (close_pending & !input_valid & !entry_valid);
+  assign close_now = open_now | (take & close_marker) | (close_pending & !input_valid & !entry_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

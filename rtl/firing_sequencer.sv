@@ -12,6 +12,8 @@ module firing_sequencer (
   output logic [7:0]  active_number,
   output logic [3:0]  active_length,
   output logic        activate,
+  output logic [7:0]  start_number,
+  output logic [3:0]  start_length,
   output logic        firing_extra,
   output logic        sample_valid,
   output logic        restart,
@@ -38,6 +40,10 @@ module firing_sequencer (
   assign received_length = (config_data[11:8] == 4'd0) ? 4'd1 : config_data[11:8];
   assign activate = valid & ensemble_start;
   assign pending_empty = ~pending_valid;
+
+  // configuration of the ensemble that an activation starts
+  assign start_number = pending_valid ? pending_number : active_number;
+  assign start_length = pending_valid ? pending_length : active_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

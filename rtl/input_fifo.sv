@@ -11,6 +11,7 @@ module input_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_idle,
   output logic             write_wake,
+  output logic             write_partner_running,
   input  logic             read_clk,
   input  logic             read_free_clk,
   input  logic             read_rst_n,
@@ -60,6 +61,15 @@ module input_fifo #(
     .rst_pin_n (write_rst_pin_n),
     .test_mode (test_mode),
     .rst_n     (write_reset_flag_n)
+  );
+
+  // The waiting starts of the write side are cleared by a core reset, through a synchronizer because the flag
+  // falls at once.
+  sync_cell u_read_running_sync (
+    .clk   (write_free_clk),
+    .rst_n (1'b1),
+    .d     (read_reset_flag_n),
+    .q     (write_partner_running)
   );
 
   // realignment handshakes

@@ -206,6 +206,7 @@ module tambourin #(
   logic                   sample_reset_seen;
   logic                   sample_path_idle;
   logic                   input_fifo_core_wake;
+  logic                   core_running;
 
   sample_domain u_sample_domain (
     .clk                 (sample_clk),
@@ -218,6 +219,7 @@ module tambourin #(
     .config_valid        (sample_config_valid),
     .config_data         (sample_config),
     .pending_empty       (sample_pending_empty),
+    .core_running        (core_running),
     .write_valid         (input_write_valid),
     .write_ready         (input_write_ready),
     .write_data          (input_write_data),
@@ -235,6 +237,7 @@ module tambourin #(
     .write_data         (input_write_data),
     .write_idle         (input_fifo_write_idle),
     .write_wake         (sample_wake),
+    .write_partner_running (core_running),
     .read_clk           (core_clk),
     .read_free_clk      (cclk),
     .read_rst_n         (core_rst_n),

@@ -5,6 +5,7 @@ module sample_domain_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
+  logic         core_running = 1'b0;
   logic [55:0]  beam_rf = '0;
   logic         beam_valid = 1'b0;
   logic         beam_firing_start = 1'b0;
@@ -28,6 +29,7 @@ module sample_domain_tb;
     .config_valid        (config_valid),
     .config_data         (config_data),
     .pending_empty       (pending_empty),
+    .core_running        (core_running),
     .write_valid         (write_valid),
     .write_ready         (write_ready),
     .write_data          (write_data),
@@ -412,6 +414,7 @@ module sample_domain_tb;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    core_running = 1'b1;
     repeat (3) @(negedge clk);
     if (!idle || !pending_empty) begin
       $display("not idle after reset");
