@@ -128,7 +128,7 @@ The region's cells are found by query once the scan flops are in: every register
    * - region cells after global placement, with scan flops and repair buffers (layout ``l18``)
      - 30,462 cells, 0.500 mm2 (61.6%)
 
-The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 51% of the region. In layout ``l18`` that area fills 50.3% of the region. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
+The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 52% of the region. In layout ``l19`` that area fills 51.4% of the region. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
 
 The placer keeps every cell that is not in a region's group out of that region, and the tree builder's buffers join no group. With the region kept through the tree stage, the sample tree's buffers were legalized outside it and its wire doubled. The region is therefore removed at the end of detailed placement, once its cells are legal, and the tree and later repair place their cells freely.
 

@@ -136,7 +136,7 @@ The core writes each input FIFO entry (one sample of each beam for one firing an
 
 Overrun: firing 0 of the next ensemble writes gate g before gate g's load into an engine is complete (for any beam). The gate is then still filtered from what the memory holds, and its record is marked overrun.
 
-When an ensemble starts while the two before it still have gates waiting for an engine, the core takes no input until one of them has loaded its last gate. The input FIFO then drops entries, and every ensemble that loses an entry is flagged incomplete. Up to 255 ensemble starts wait for room in the input FIFO, and each gives a frame.
+When an ensemble starts while the two before it still have gates waiting for an engine, the core takes no input until one of them has loaded its last gate. The input FIFO then drops entries, and every ensemble that loses an entry is flagged incomplete. Up to 255 ensemble starts wait for room in the input FIFO, and each gives a frame under the configuration that was active at its start. The waiting starts are kept in at most four runs of one configuration. Without a sample reset there are never more than two, because a commit waits until the core has received an entry of the configuration before it. A start beyond either limit gives no frame. When the last gate of an ensemble's last firing is dropped, the sample domain writes a closing marker once the FIFO has room, so the frame follows without a further ensemble start.
 
 Filter engine
 ^^^^^^^^^^^^^
@@ -208,7 +208,7 @@ The output FIFO has 1,024 entries of 32 bits in two ``RM_IHPSG13_2P_512x32_c2_bm
 Input FIFO
 ^^^^^^^^^^
 
-The input FIFO is a flop FIFO of 8 entries. An entry holds the four beams' I/Q samples (128 bits), the gate (7 bits), the firing (4 bits), the configuration tag (8 bits), the ensemble length and the flags ensemble start, marker and beam incomplete (4 bits). Its pointers are 4-bit Gray counts. A marker entry holds no samples. The sample domain writes one at each ensemble start, unless the ensemble's first entry that the FIFO takes carries the start, and one with every beam flagged when a firing start follows the Nth firing.
+The input FIFO is a flop FIFO of 8 entries. An entry holds the four beams' I/Q samples (128 bits), the gate (7 bits), the firing (4 bits), the configuration tag (8 bits), the ensemble length and the flags ensemble start, marker and beam incomplete (4 bits). Its pointers are 4-bit Gray counts. A marker entry holds no samples. The sample domain writes one at each ensemble start, unless the ensemble's first entry that the FIFO takes carries the start, and one with every beam flagged when a firing start follows the Nth firing. A closing marker has gate 127 and every beam flagged. It ends the open ensemble, whose missing gates are then filtered from what the memories hold.
 
 Configuration
 -------------
@@ -264,9 +264,9 @@ A reset on one side of a FIFO never clears the other side's pointer. The Gray po
    * - Domain reset alone
      - Effect
    * - sample
-     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write. A reset within 13 ``sclk`` cycles of the ensemble start, or while the start waits for room in a full input FIFO, leaves no trace of the ensemble, which then gives no frame.
+     - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write, and the sample domain then writes a closing marker. Ensemble starts that wait for room in the input FIFO, and the closing marker, are kept through the reset and written once the FIFO has room. A reset within 13 ``sclk`` cycles of the ensemble start can leave no trace of the ensemble, which then gives no frame.
    * - core
-     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset. The link gives the core its frozen copy of the write pointer to continue from, then delivers those entries, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, holding its words while a link stop is pending. The next frame carries the core-restart flag, and its lost-frame count starts from the reset.
+     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. The sample domain drops the ensemble starts that wait for room in the input FIFO. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset. The link gives the core its frozen copy of the write pointer to continue from, then delivers those entries, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, holding its words while a link stop is pending. The next frame carries the core-restart flag, and its lost-frame count starts from the reset.
    * - link
      - The output FIFO is flushed (the link adopts the core's write pointer), the frame in flight is dropped, the link discards words up to the next frame boundary, and the next header that reaches the cable counts them.
    * - register
@@ -325,4 +325,4 @@ In ``capture``, ``test_mode`` stays 1 and ``scan_en`` is 0, so every scan flop t
 Revision and metal changes
 --------------------------
 
-The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4 and 0x02 from release 1.5, whose base layers are new, so ``ID`` reads 0x7D02. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.
+The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4, 0x02 in release 1.5 and 0x03 from release 1.6, whose base layers are new again, so ``ID`` reads 0x7D03. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.

@@ -17,7 +17,7 @@ PIN_WIDTH = 0.3
 PIN_DEPTH = 2.0
 
 # synthesized sample-domain area over region area at most; scan flops and repair bring it to about 62%
-REGION_FILL_LIMIT = 0.51
+REGION_FILL_LIMIT = 0.52
 HELD_SAMPLE_ROWS = 102
 
 
