@@ -3513,6 +3513,223 @@ module tambourin_tb;
     lost_with_cable_held(262);
   endtask
 
+  // Ensemble starts that meet a full input FIFO. Each case holds the cable from the first ensemble's last
+  // firing, so the engines stop behind the full output FIFO, the second ensemble overruns the first, and
+  // from the third ensemble's start the core takes no input and the input FIFO fills.
+  localparam int KEPT_FRAMES = 8;
+  logic [15:0] kept_frames [KEPT_FRAMES][FRAME_WORDS];
+  int kept_serials [KEPT_FRAMES];
+  int kept_mark = -1;
+  int kept_matches = 0;
+
+  // frames from a mark on, each with the ensemble that it matched, or -1
+  initial forever begin
+    int index;
+    @(frames_seen);
+    index = frames_seen - 1 - kept_mark;
+    if (kept_mark >= 0 && index >= 0 && index < KEPT_FRAMES) begin
+      for (int w = 0; w < FRAME_WORDS; w++) kept_frames[index][w] = last_frame[w];
+      kept_serials[index] = (frames_matched != kept_matches) ? last_matched_serial : -1;
+    end
+    kept_matches = frames_matched;
+  end
+
+  task automatic mark_frames();
+    kept_mark = frames_seen;
+    for (int i = 0; i < KEPT_FRAMES; i++) kept_serials[i] = -1;
+  endtask
+
+  task automatic wait_frame_count(int count, real timeout_us);
+    real start;
+    start = $realtime;
+    while (frames_seen < count && $realtime - start < timeout_us * 1000.0) #(1000.0);
+  endtask
+
+  task automatic wait_link_quiet(real quiet_us, real timeout_us);
+    longint taken;
+    real quiet_since;
+    real start;
+    start = $realtime;
+    quiet_since = $realtime;
+    taken = words_taken;
+    while ($realtime - quiet_since < quiet_us * 1000.0 && $realtime - start < timeout_us * 1000.0) begin
+      #(1000.0);
+      if (words_taken != taken) begin
+        taken = words_taken;
+        quiet_since = $realtime;
+      end
+    end
+  endtask
+
+  // Once the backlog has left, a whole ensemble ends any ensemble left open, and its frame follows every
+  // older one.
+  task automatic close_open_ensembles(int firings);
+    int matched;
+    wait_link_quiet(20.0, 1000.0);
+    matched = frames_matched;
+    send_ensemble(firings, commit_number);
+    wait_matched(matched + 1, 300.0);
+    wait_us(2.0);
+  endtask
+
+  // Three ensembles and no more. The third loses every entry past the input FIFO's depth, its last firing
+  // included, so nothing but the drops ends it.
+  task automatic last_firing_dropped(int firings);
+    int mark;
+    int seen;
+    real released;
+    mark = frame_notes.size();
+    seen = frames_seen;
+    fork
+      repeat (3) send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        cable_stall = 1;
+      end
+    join
+    random_delay_us(10.0, 40.0);
+    cable_stall = 0;
+    released = $realtime;
+    wait_frame_count(seen + 3, 400.0);
+    $display("[%0t ns] %0d of 3 frames, %0.1f us after the cable's release", $realtime, frames_seen - seen, ($realtime - released) / 1000.0);
+    check("last_firing_dropped_frame", frames_seen >= seen + 3,
+          $sformatf("%0d of 3 frames within 400 us of the cable's release, with no ensemble start after the third", frames_seen - seen));
+    wait_us(1.0);
+    check_frames("last_firing_dropped", mark, 3, 16'b100);
+
+    // an ensemble left without its frame is ended here, so that the next case starts clean
+    if (frames_seen < seen + 3) close_open_ensembles(firings);
+  endtask
+
+  // The fourth ensemble's start waits for room in the input FIFO when a sample reset comes. The fifth is
+  // sent once the third frame has left, so that it loses no entry and its frame is checked whole.
+  task automatic waiting_start_sample_reset(int firings);
+    int mark;
+    int seen;
+    int serial;
+    int starts;
+    int position;
+    int count;
+    real offset_us;
+    mark = frame_notes.size();
+    seen = frames_seen;
+    serial = ensemble_serial;
+    starts = ensemble_starts;
+    mark_frames();
+    offset_us = 5.5 + 17.5 * real'(random_range(0, 1000)) / 1000.0;
+    fork
+      repeat (4) send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        cable_stall = 1;
+        wait (ensemble_starts == starts + 4);
+        wait_us(offset_us);
+        pulse_reset(SAMPLE);
+        $display("[%0t ns] sample reset %0.1f us after the fourth ensemble's start", $realtime, offset_us);
+        random_delay_us(2.0, 20.0);
+        cable_stall = 0;
+      end
+    join
+    wait_frame_count(seen + 3, 400.0);
+    send_ensemble(firings, commit_number);
+    wait_frame_count(seen + 5, 300.0);
+    wait_us(1.0);
+    check_frames("waiting_start_sample_reset", mark, 5, 16'b01100);
+
+    position = -1;
+    for (int i = 0; i < KEPT_FRAMES; i++) if (kept_serials[i] == serial + 4) position = i;
+    count = (position >= 0) ? int'(kept_frames[position][1]) : -1;
+    check("waiting_start_sample_reset_order", position == 4 && count == int'(kept_frames[0][1] + 16'd4),
+          $sformatf("the fifth ensemble's frame is frame %0d of the case, with count %0d after %0d in the first",
+                    position, count, kept_frames[0][1]));
+  endtask
+
+  // The fourth ensemble's start waits at the full input FIFO, a configuration is committed and transferred
+  // meanwhile, and the fifth ensemble's start activates it and waits too. The cable is held until the sixth
+  // has started, so the fourth and fifth ensembles lose every entry and the sixth writes none before the
+  // fourth has loaded its last gate. The third and fourth frames are then filtered from the same memory
+  // words, and under the same configuration they agree record for record.
+  task automatic waiting_start_configuration();
+    config_t first;
+    config_t second;
+    int first_number;
+    int second_number;
+    int seen;
+    int starts;
+    int compared;
+    int differing;
+    logic [15:0] status;
+    logic [15:0] expected;
+    bit error;
+    bit ok;
+    bit same;
+    string notes;
+    first = make_config(2, 1, random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    second = make_config(2, 0, random_range(2, 6), 16'(random_range(12'h800, 16'h1800)));
+    configure(first);
+    first_number = commit_number;
+    second_number = number_after(first_number);
+    seen = frames_seen;
+    starts = ensemble_starts;
+    mark_frames();
+    fork
+      for (int e = 0; e < 6; e++) send_ensemble(2, (e < 4) ? first_number : second_number);
+      begin
+        wait (sending && firing_in_ensemble == 1);
+        cable_stall = 1;
+        wait (ensemble_starts == starts + 4);
+        wait_us(5.0);
+        configure(second, 0);
+        wait_commit_done(20.0);
+        register_read(ADDR_STATUS, status, error);
+        check("waiting_start_commit", !error && status == {8'(second_number), 8'h00},
+              $sformatf("STATUS 0x%04h after COMMIT %0d with an ensemble start waiting", status, second_number));
+        wait (ensemble_starts == starts + 6);
+        wait_us(20.0);
+        cable_stall = 0;
+      end
+    join
+    wait_frame_count(seen + 5, 300.0);
+
+    // frames of the first four ensembles name the first configuration, the fifth's the second
+    ok = frames_seen >= seen + 5;
+    notes = "";
+    for (int i = 0; i < 5 && i < frames_seen - seen; i++) begin
+      expected = (i < 4) ? {8'(first_number), 4'(firings_of(first) - 1), 4'(bases_of(first))}
+                         : {8'(second_number), 4'(firings_of(second) - 1), 4'(bases_of(second))};
+      notes = {notes, $sformatf(" count %0d word 2 0x%04h;", kept_frames[i][1], kept_frames[i][2])};
+      if (kept_frames[i][2] != expected) ok = 0;
+      if (i > 0 && kept_frames[i][1] != kept_frames[i - 1][1] + 16'd1) ok = 0;
+    end
+    check("waiting_start_configuration", ok,
+          $sformatf("%0d frames for 5 ensembles, configurations %0d and %0d:%s", frames_seen - seen, first_number, second_number, notes));
+
+    compared = 0;
+    differing = 0;
+    if (frames_seen >= seen + 4)
+      for (int r = 0; r < RECORDS; r++) begin
+        if (kept_frames[2][4 + 6 * r][14] || kept_frames[3][4 + 6 * r][14]) continue;
+        same = 1;
+        for (int w = 0; w < 6; w++) if (kept_frames[2][4 + 6 * r + w] !== kept_frames[3][4 + 6 * r + w]) same = 0;
+        compared++;
+        if (!same) differing++;
+      end
+    check("waiting_start_configuration_records", compared >= RECORDS / 2 && differing == 0,
+          $sformatf("%0d of %0d records without overrun differ between the third and fourth frames", differing, compared));
+  endtask
+
+  task automatic run_full_fifo_waits();
+    int firings;
+    watchdog_us = $realtime / 1000.0 + 4000.0;
+    traffic_setup(2, 1);
+    firings = firings_of(short_config);
+    strict = 0;
+    close_open_ensembles(firings);
+    last_firing_dropped(firings);
+    waiting_start_sample_reset(firings);
+    waiting_start_configuration();
+  endtask
+
   initial begin
     #1;
     case (test_name)
@@ -3542,6 +3759,7 @@ module tambourin_tb;
         run_reset_races();
         run_ensemble_loss();
         run_link_losses();
+        run_full_fifo_waits();
       end
       "lost_saturation": run_lost_saturation();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
