@@ -271,3 +271,18 @@ Later changes
      - serious
      - Every such flag reaches its readers only through a two-stage synchronizer on the consuming clock.
      - ``make check-reset-flags`` (with a bad case), the split-capture probe of ``corner_cases`` in ``make bench-assertions``
+   * - R3-26
+     - A sample reset while an ensemble start waited for room in a full input FIFO lost the ensemble, because the start was held only in a counter that the reset cleared. The next ensemble's frame took its count, with nothing in any header to show the loss.
+     - serious
+     - Waiting starts are queued in runs of one configuration, with no sample reset, and leave the queue only when the FIFO takes their entry. A core reset clears the queue through a synchronizer.
+     - ``corner_cases`` (``waiting_start_sample_reset``, ``waiting_start_sample_reset_order``)
+   * - R3-27
+     - An ensemble whose last gates were dropped at a full input FIFO gave its frame only when a later ensemble started, because nothing told the core that the ensemble was over.
+     - minor
+     - The sample domain writes a closing marker (gate 127, every beam flagged) when its newest ensemble's last gate is dropped or a sample reset cuts the ensemble, and the core closes the open ensemble on it.
+     - ``corner_cases`` (``last_firing_dropped_frame``, ``last_firing_dropped``)
+   * - R3-28
+     - A marker written for a start that had waited took the configuration active when it was written, so an ensemble that started before a new configuration was activated was named and filtered as the new one.
+     - serious
+     - Each run of the queue keeps the configuration number and length that its starts activated, and the marker takes them from its run.
+     - ``corner_cases`` (``waiting_start_configuration``, ``waiting_start_configuration_records``)

@@ -1,10 +1,52 @@
-Functional faults of release 1.4
-================================
+Functional faults
+=================
+
+Faults of release 1.5
+---------------------
+
+Three faults were found at the ports of release 1.5 (commit 72d3cec), all where ensemble starts meet a full input FIFO while the cable is held. Each got a check in the new last part of ``corner_cases`` first, which was run on the RTL of release 1.5 and seen to fail, and then a mend in the RTL. Release 1.6 is laid out again from the mended RTL (layout run ``l19``), because the queue of waiting starts adds about 100 flops to the sample domain, more than its spare cells take by metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Release 1.5
+     - Release 1.6
+   * - a sample reset while an ensemble start waits at a full input FIFO loses the ensemble
+     - ``waiting_start_sample_reset``, ``waiting_start_sample_reset_order``
+     - 5 ensembles gave 4 frames, and the fifth ensemble's frame carried the fourth count, seeds 1 to 4 (resets 8.4 to 19.2 us after the waiting start)
+     - passes, seeds 1 to 4
+   * - an ensemble whose last gates are dropped gives its frame only at the next ensemble start
+     - ``last_firing_dropped_frame``, ``last_firing_dropped``
+     - 2 frames of 3 within 400 us of the cable's release, seeds 1 to 4
+     - passes, seeds 1 to 4
+   * - the frame of an ensemble whose start waited names the configuration activated meanwhile
+     - ``waiting_start_configuration``, ``waiting_start_configuration_records``
+     - word 2 named the newer configuration, and all 512 comparable records differed from the previous ensemble's under the older one, seeds 1 to 4
+     - passes, seeds 1 to 4
+
+``waiting_start_commit`` checks that the newer configuration was transferred while the start waited, as the case needs. It passes on both releases and was seen to fail on a bench with an extra commit that waits. The same six checks failed in the four-state simulator on the RTL of release 1.5 at seeds 1 to 4 (``corner_cases`` as ``make bench-assertions`` builds it), and ``make bench-assertions`` passes every run on release 1.6.
+
+Causes and mends
+^^^^^^^^^^^^^^^^
+
+A start that met a full FIFO was held only in a counter, which the sample reset cleared, so nothing of the ensemble reached the core. Its marker also took the configuration number and length that were active when it was written rather than at its start. The starts now wait in a queue of up to four runs, each a configuration number, length and count, and a start leaves the queue only when the FIFO takes its entry. The queue has no sample reset. It is cleared by a core reset, taken through a synchronizer, because the core drops every ensemble that it has not opened. Without a sample reset the queue never holds more than two runs, because a commit waits until the core has received an entry of the configuration before it.
+
+The core made an ensemble's gates ready only from entries of its last firing, or closed it at a later start or when the FIFO drained after a sample reset. When the sample domain dropped the last firing's entries, nothing else came. The sample domain now keeps, beside the queue, whether its newest ensemble is open, and writes a closing marker (gate 127, every beam flagged) when that ensemble's last gate is dropped or a sample reset cuts it before the FIFO has taken its last gate. The core closes the open ensemble on that marker. A later ensemble start makes the marker unnecessary and cancels it.
+
+The queue adds about 100 flops and 460 cells to the sample domain. The sample region, held at 102 rows, is then 51.4% full of synthesized area, and its limit rose from 51% to 52% (doc/floorplan.rst). Two planted faults, ``beam_flag_without_reset`` and ``sample_drop_unflagged``, were rebased onto the new marker fields and still fail ``restart`` and ``stall``.
+
+Weaknesses of the new checks: the four-state simulator gives one reset offset at every seed, so only the sign-off build varies it. The sample reset case releases the cable 2 to 20 us after the reset, and the next ensemble follows the backlog rather than back to back. The dropped last firing is tried only for the third of three ensembles. The configuration case holds the cable until 20 us after the sixth start, so that the fifth ensemble's entries do not mark the fourth's gates overrun, and compares records with the previous ensemble's, which the same memory words give.
+
+Faults of release 1.4
+---------------------
+
 
 Seven faults were found at the ports of release 1.4 (commit a7d268f), one of them by reading the RTL. Each got a test in the top-level testbench first, which was run on the RTL of release 1.4 and seen to fail, and then a mend in the RTL. The tests now sit in the ``corner_cases`` run, apart from the lost count's saturation, which needs 262 frames and runs as ``make bench-saturation``. Release 1.5 is laid out again from the mended RTL (layout run ``l18``), because the mends add about 40 flops and reach the sample domain, the core, both FIFOs and the register file, more than the spare cells of release 1.3 could take by metal alone.
 
 Results
--------
+^^^^^^^
 
 The runs on release 1.4 were made on the sign-off bench build with the new tests added and the RTL of a7d268f, with the split-capture probe bound into the clock controllers. After the tests were gathered into ``corner_cases``, that run was repeated on the RTL of release 1.4 in the four-state simulator with the probe, as ``make bench-assertions`` builds it (run ``c14``), and at every seed from 1 to 6 it failed ``realign_sample_stops``, ``frame_after_realignment_resets``, ``short_first_firing`` and ``first_gate_sample_reset`` (through ``frames_arrive``), ``first_gate_dropped``, ``starts_waiting``, ``open_frame_lost_once``, ``flushed_header_counted``, ``held_cable_lost_count``, ``reoffer_after_register_reset``, ``link_stop_holds_words``, ``stopped_link_stops_again``, ``extra_firing_flagged``, ``extra_firing_last_gate_loaded`` and one of ``split_capture_stops`` and ``split_capture_restarts``.
 
@@ -49,7 +91,7 @@ The runs on release 1.4 were made on the sign-off bench build with the new tests
      - passes; the flag check passes 17 registers
 
 Causes and mends
-----------------
+^^^^^^^^^^^^^^^^
 
 The input FIFO's write side marked its copy of the read pointer live only while it still saw its own answer after the core had withdrawn its request. A sample reset between the two cleared the answer, and nothing set the flag again. The write side now also takes the read side's aligned level through a synchronizer, which needed ``aligned`` in the realignment requester to become a register. The output FIFO's flags clear on the partner's aligned level, which a reset of either side finds again, and needed no change.
 
@@ -64,7 +106,7 @@ The register file cleared its re-offer flags when the transfer started. It now c
 ``link_reset_pending``, ``core_reset_pending``, ``read_copy_live`` and the two re-offer flags, which a partner's reset sets at once, fed clock controllers and the commit start directly. Each now reaches its readers through a two-stage synchronizer on the consuming clock, and ``make check-reset-flags`` holds the rule on the RTL. A stopped domain woken by a partner reset opens at its third edge instead of its first, well inside the 32-cycle restart budget.
 
 Layout
-------
+^^^^^^
 
 The first layouts of the mended netlist failed two of the layout's own checks, and the flow was mended before the release layout.
 
@@ -93,7 +135,7 @@ The first layouts of the mended netlist failed two of the layout's own checks, a
      - setup +0.289 ns, hold +0.131 ns in the flow's final timing, utilization 61.8%, farthest register 129.0 um from a spare of each kind, ``cclk`` insertion 2.782 ns
 
 Testbench runs
---------------
+^^^^^^^^^^^^^^
 
 The sign-off command allows at most twelve runs, and a bench that reaches inside the design fails its design check. ``full_scale`` now runs inside ``vectors``, after a reset of every domain, so that its frame is again the first after power-up, and the three runs first written for the faults are one run, ``corner_cases``, whose watchdog counts from the start of each part. The split-capture probe binds into ``clock_control`` and is therefore compiled only by ``make bench-assertions``, in the four-state simulator. In the sign-off build ``corner_cases`` prints a note that no probe is bound and still drives the partner resets at the clock edges.
 
