@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``l18`` (measured)
+.. list-table:: Root clock gates, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (57.12, 1,054.62)
-     - 33.0
+     - (57.12, 1,058.40)
+     - 29.2
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -85,9 +85,9 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l18`` has 1,047 of them, which drive three to six flops each and 6,062 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l19`` has 1,047 of them, which drive three to six flops each and 6,062 flops in all. All but one lie inside the core tree behind the root clock gate. The remaining gate is on the ungated branch and drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
 
-Each gate is placed near the flops it drives. In layout run ``l18`` the farthest load of a gate lies 14.7 um from it at median and 126.5 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.097 ns, at ``clockgate$_360`` from the engines' ``order_read[2]``, in the final timing of the layout.
+Each gate is placed near the flops it drives. In layout run ``l19`` the farthest load of a gate lies 14.8 um from it at median and 107.8 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.789 ns, at ``clockgate$_360`` from the engines' ``order_read[1]``, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -96,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``l18`` (measured)
+.. list-table:: Clock trees, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -108,31 +108,31 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
      - 14,224
-     - 2.782
-     - 0.350
-     - 1.246
-     - 0.132
+     - 2.692
+     - 0.365
+     - 1.207
+     - 0.123
      - 3.0 and 0.6
    * - ``sclk``
-     - 4,130
-     - 1.787
-     - 0.074
-     - 0.792
-     - 0.036
+     - 4,224
+     - 1.694
+     - 0.104
+     - 0.766
+     - 0.078
      - 2.7 and 0.8
    * - ``lclk``
      - 328
-     - 1.514
-     - 0.165
-     - 0.675
-     - 0.070
+     - 1.578
+     - 0.157
+     - 0.712
+     - 0.064
      - 2.7 and 0.8
    * - ``pclk``
      - 3,349
-     - 1.821
-     - 0.049
-     - 0.802
-     - 0.054
+     - 1.676
+     - 0.047
+     - 0.742
+     - 0.041
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -293,7 +293,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``l18`` (measured)
+.. list-table:: Scan chains, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -319,11 +319,11 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[4]`` to ``scan_out[4]``
      - sample
      - ``sclk``
-     - 2,065
+     - 2,112
    * - ``scan_in[5]`` to ``scan_out[5]``
      - sample
      - ``sclk``
-     - 2,065
+     - 2,112
    * - ``scan_in[6]`` to ``scan_out[6]``
      - link
      - ``lclk``
@@ -333,7 +333,7 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
      - ``pclk``
      - 3,349
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 22,019 registers of the design. The 149 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 22,113 registers of the design. The 152 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture
 ^^^^^^^
@@ -615,21 +615,21 @@ The GDS of release 1.5 passed the kit's main DRC rules and LVS in release run ``
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``l18`` (measured)
+.. list-table:: Netlist with supplies, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
    * - logic cells, spare cells and revision straps included
-     - 140,426
+     - 143,181
    * - fill cells
-     - 152,231
+     - 152,457
    * - antenna diodes
-     - 5
+     - 6
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 292,672
+     - 295,654
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -682,11 +682,11 @@ In the constraint views, the input and output delays refer to the register whose
 Spare cells
 -----------
 
-The base layers of the block hold 2,338 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
+The base layers of the block hold 2,452 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
 
-The spares stand in 177 clusters. Of the 149 full clusters, 133 are on a grid over the core and 16 at registers that the grid leaves far from a cluster, and 28 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+The spares stand in 188 clusters. Of the 152 full clusters, 133 are on a grid over the core and 19 at registers that the grid leaves far from a cluster, and 36 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
 
-.. list-table:: Spare cells by kind and region, layout run ``l18`` (measured)
+.. list-table:: Spare cells by kind and region, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Cells
@@ -696,29 +696,29 @@ The spares stand in 177 clusters. Of the 149 full clusters, 133 are on a grid ov
      - Register
      - All regions
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, each
-     - 107
-     - 30
-     - 3
+     - 118
+     - 29
+     - 4
      - 37
-     - 177
+     - 188
    * - ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dfrbpq_1``, each
-     - 92
-     - 30
+     - 98
+     - 27
      - 3
      - 24
-     - 149
+     - 152
    * - ``sg13g2_tielo``
-     - 306
-     - 90
-     - 9
+     - 334
+     - 85
+     - 11
      - 98
-     - 503
+     - 528
    * - all spare cells
-     - 1,423
-     - 420
-     - 42
+     - 1,552
+     - 396
+     - 51
      - 453
-     - 2,338
+     - 2,452
 
 The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
 
@@ -727,9 +727,9 @@ A metal change at the chip top may touch no spare and no revision strap. Both ar
 Revision straps
 ---------------
 
-The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D02 in release 1.5 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
+The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D03 in release 1.6 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
 
-.. list-table:: Revision straps, layout run ``l18`` (measured)
+.. list-table:: Revision straps, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Bit
@@ -738,44 +738,44 @@ The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D02 in relea
      - ``u_high`` origin (die, um)
      - ``u_low`` origin (die, um)
    * - 0
-     - 0
-     - ``u_low``
-     - (774.24, 582.12)
-     - (776.16, 582.12)
+     - 1
+     - ``u_high``
+     - (1,711.68, 529.20)
+     - (1,713.60, 529.20)
    * - 1
      - 1
      - ``u_high``
-     - (838.08, 574.56)
-     - (840.00, 574.56)
+     - (1,723.68, 529.20)
+     - (1,725.60, 529.20)
    * - 2
      - 0
      - ``u_low``
-     - (1,223.04, 570.78)
-     - (1,224.96, 570.78)
+     - (1,500.48, 506.52)
+     - (1,502.40, 506.52)
    * - 3
      - 0
      - ``u_low``
-     - (948.00, 582.12)
-     - (949.92, 582.12)
+     - (1,517.28, 517.86)
+     - (1,519.20, 517.86)
    * - 4
      - 0
      - ``u_low``
-     - (770.40, 585.90)
-     - (772.32, 585.90)
+     - (1,724.64, 536.76)
+     - (1,726.56, 536.76)
    * - 5
      - 0
      - ``u_low``
-     - (751.68, 593.46)
-     - (753.60, 593.46)
+     - (1,717.44, 532.98)
+     - (1,719.36, 532.98)
    * - 6
      - 0
      - ``u_low``
-     - (739.68, 589.68)
-     - (741.60, 589.68)
+     - (1,721.28, 532.98)
+     - (1,723.20, 532.98)
    * - 7
      - 0
      - ``u_low``
-     - (743.52, 589.68)
-     - (745.44, 589.68)
+     - (1,727.52, 529.20)
+     - (1,729.44, 529.20)
 
 The spares stage writes the same table, with the net of each bit and the origin of ``u_high``, to ``build/layout/reports/straps.tsv``.
