@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l18`` is the routed layout of release 1.5, synthesized from the RTL of commit 3b54c56 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec18`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release run ``release18`` of release 1.5 rebuilt the same layout and netlist byte for byte and signed them off. Releases 1.0 to 1.4 were laid out in runs ``release``, ``release12``, ``cg3`` and ``l16``, the last of which release run ``release16`` rebuilt for release 1.4.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l19`` is the routed layout of release 1.6, synthesized from the RTL of commit 8a97a7c and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec19`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout. Release run ``release19`` of release 1.6 rebuilt the same layout DEF and netlist byte for byte from a clean checkout, and its GDS differs only in the date stamps of its structures. Releases 1.0 to 1.5 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16`` and ``l18``. Release run ``release16`` rebuilt ``l16`` for release 1.4, and release run ``release18`` rebuilt ``l18`` for release 1.5.
 
 Clocks
 ------
