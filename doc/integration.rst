@@ -209,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``l18`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -509,7 +509,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``l18`` (measured)
+.. list-table:: Supply pins, layout run ``l19`` (measured)
    :header-rows: 1
 
    * - Pin
