@@ -670,7 +670,7 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l18`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.7 ps pessimistic (``reg_write``, slow corner), and they are at most 1.2 ps optimistic for hold (``beam_rf[21]`` and ``reg_wdata[15]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 28 um away, so the pin presents 4.9 fF in the slow view and 4.7 fF in the fast view, a little below the other beam inputs (5.6 to 7.4 fF in the slow view), and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l19`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.4 ps pessimistic (``reg_addr[2]``, slow corner), and they are at most 1.3 ps optimistic for hold (``beam_rf[28]`` and ``reg_wdata[7]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 25 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs (5.9 to 8.2 fF in the slow view), and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
