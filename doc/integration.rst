@@ -544,15 +544,17 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 91.5 mW (about 76 mA)
 
-.. list-table:: Static drop, layout run ``l18`` (release run ``release18``, kit Liberty)
+.. list-table:: Static drop, layout run ``l19`` (release run ``release19``, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.631 mV (0.053%)
+     - TODO release19: drop on VDD in mV and in percent of 1.2 V
    * - static drop on ``VSS``
-     - 0.873 mV (0.073%)
+     - TODO release19: drop on VSS in mV and in percent of 1.2 V
+
+Sign-off run ``rec19`` leaves the drop check out, so the figures of layout ``l19`` come from release run ``release19``. On layout ``l18`` release run ``release18`` measured 0.631 mV on ``VDD`` and 0.873 mV on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +582,9 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
+TODO release19: the outcome of the kit's main DRC rules and of LVS on the GDS of release 1.6 in release run release19.
+
+The GDS of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2, 1.5 or 1.6. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1
