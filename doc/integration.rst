@@ -454,7 +454,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``rec18`` (measured, kit Liberty)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``rec19`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Ports
@@ -463,44 +463,44 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.306
-     - 0.179
+     - 10.530
+     - 0.159
    * - ``cable_data``, ``cable_valid``
      - func
-     - 7.982
-     - 0.327
+     - 8.022
+     - 0.474
    * - ``cable_ready``
      - func
-     - 5.942
-     - 0.296
+     - 6.271
+     - 0.294
    * - register port inputs
      - func
-     - 17.431
-     - 0.151
+     - 17.972
+     - 0.138
    * - register port outputs
      - func
-     - 20.101
-     - 0.215
+     - 20.028
+     - 0.155
    * - ``scan_in``
      - func
-     - 3.100
-     - 0.167
+     - 3.355
+     - 0.217
    * - ``scan_out``
      - func
-     - 3.754
-     - 0.312
+     - 2.752
+     - 0.311
    * - reset pins
      - shift and capture
-     - 10.038
-     - 0.164
+     - 9.438
+     - 0.138
    * - ``scan_in``
      - shift and capture
-     - 33.873
-     - 0.167
+     - 34.615
+     - 0.217
    * - ``scan_out``
      - shift and capture
-     - 35.018
-     - 0.312
+     - 29.951
+     - 0.311
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
