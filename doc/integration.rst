@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l19`` is the routed layout of release 1.6, synthesized from the RTL of commit 8a97a7c and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec19`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout. Release run ``release19`` of release 1.6 rebuilt the same layout DEF and netlist byte for byte from a clean checkout, and its GDS differs only in the date stamps of its structures. Releases 1.0 to 1.5 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16`` and ``l18``. Release run ``release16`` rebuilt ``l16`` for release 1.4, and release run ``release18`` rebuilt ``l18`` for release 1.5.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l19`` is the routed layout of release 1.6, synthesized from the RTL of commit 8a97a7c and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec19`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release run ``release19`` of release 1.6 rebuilt the same layout DEF and netlist byte for byte from a clean checkout, and its GDS differs only in the date stamps of its structures. Releases 1.0 to 1.5 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16`` and ``l18``. Release run ``release16`` rebuilt ``l16`` for release 1.4, and release run ``release18`` rebuilt ``l18`` for release 1.5.
 
 Clocks
 ------
@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``rec18`` (measured, kit Liberty)
+.. list-table:: Mean clock arrival, sign-off run ``rec19`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Clock
@@ -151,25 +151,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.497
-     - 1.128
+     - 2.379
+     - 1.089
      - 8
-     - 0.041
+     - 0.067
    * - ``sclk``
-     - 1.649
-     - 0.728
+     - 1.529
+     - 0.694
      - 73
-     - 0.040
+     - 0.071
    * - ``lclk``
-     - 1.410
-     - 0.625
-     - 85
-     - 0.011
+     - 1.434
+     - 0.658
+     - 86
+     - 0.048
    * - ``pclk``
-     - 1.692
-     - 0.740
+     - 1.555
+     - 0.679
      - 47
-     - 0.009
+     - 0.017
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in every mode. On layout ``l16`` the open flow platform's older Liberty, which sign-off read up to release 1.3 (run ``s16``), gave each mean 1 to 2 ps later. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -364,7 +364,7 @@ One capture cycle pulses one domain's clock. A path from another domain was laun
 
 Capture is a timed mode of the sign-off constraints (``constraints/capture``), at 50 ns with 1.5 ns of setup uncertainty and 50 ps of hold uncertainty and the 5% on-chip variation of the other modes. The crossings keep their functional bounds and the ensemble SRAM read is a single-cycle path, because shifting leaves the wrapper's read enable at any value.
 
-.. list-table:: Capture mode, worst slack on layout run ``l18`` (sign-off run ``rec18``, kit Liberty)
+.. list-table:: Capture mode, worst slack on layout run ``l19`` (sign-off run ``rec19``, kit Liberty)
    :header-rows: 1
 
    * - Check
@@ -372,29 +372,29 @@ Capture is a timed mode of the sign-off constraints (``constraints/capture``), a
      - Fast corner (ns)
      - Worst endpoint
    * - setup
-     - 3.403
-     - 6.177
-     - first stage of ``u_output_fifo.g_read_pointer_sync[5]`` from ``u_output_fifo.read_published[5]``
+     - 3.392
+     - 6.128
+     - first stage of ``u_output_fifo.g_write_pointer_sync[2]`` from ``u_output_fifo.write_published[2]``
    * - hold
-     - 0.326
-     - 0.131
-     - an ensemble SRAM mask pin (slow), the scan input of ``u_core_config.config_data[419]`` (fast)
+     - 0.338
+     - 0.130
+     - an ensemble SRAM data pin (slow), the scan input of ``u_core_domain.u_engines.g_engine[1].u_engine.sample_word[0][41]`` (fast)
    * - recovery
-     - 10.038
-     - 12.860
+     - 9.438
+     - 12.561
      - ``u_input_fifo.read_copy_live`` from ``cclk_rst_n``
    * - removal
-     - 0.516
-     - 0.164
-     - register clock controller's reset synchronizer
+     - 0.457
+     - 0.138
+     - sample clock controller's reset synchronizer (slow), register clock controller's (fast)
    * - output setup
-     - 6.616
-     - 7.373
+     - 6.864
+     - 7.472
      - ``stop_sclk_ack``
    * - output hold
-     - 0.594
-     - 0.215
-     - ``reg_rdata[2]``
+     - 0.453
+     - 0.155
+     - ``reg_rdata[3]``
 
 Every check is met at both corners, and the shift figures are the same within 1 ps, because the functional data inputs of the scan flops are timed in shift mode too.
 
@@ -536,13 +536,13 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``rec18`` (measured, kit Liberty)
+.. list-table:: Supply, sign-off run ``rec19`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 91.5 mW (about 76 mA)
+     - 91.8 mW (about 77 mA)
 
 .. list-table:: Static drop, layout run ``l19`` (release run ``release19``, kit Liberty)
    :header-rows: 1
