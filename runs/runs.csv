@@ -71,3 +71,5 @@ l12r,synthesized 113968 cells with 1047 clock gates (4a081ef rebuilt; timing and
 l16n,synthesized 114300 cells with 1047 clock gates and revision straps (SPARE_STAGE=0),final,0.366,0,0.124,1.003,0.192,4.346,0,0.124,9.964,0.138,1 track on 1 gcell edge,0,2521865,60.99
 l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56),final,0.289,0,0.131,1.000,0.190,3.403,0,0.131,10.075,0.170,2 tracks on 2 gcell edges,0,2555167,61.8
 l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56),final (sign-off slack),0.292,0,0.131,,,,,,,,0,0,,
+l19,synthesized 114642 cells with 1047 clock gates and revision straps (8a97a7c),final,0.160,0,0.130,1.758,0.195,3.393,0,0.130,9.461,0.138,11 tracks on 9 gcell edges,0,2581880,62.45
+l19,synthesized 114642 cells with 1047 clock gates and revision straps (8a97a7c),final (sign-off slack),0.159,0,0.130,,,,,,,,0,0,,
