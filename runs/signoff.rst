@@ -1,6 +1,8 @@
 Sign-off runs
 =============
 
+``release19`` is the release run of release 1.6: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 8a97a7c with an empty build folder. It synthesized the mended RTL (114,642 cells) and built the layout (DEF md5 459453e7f8659e744c94bdcacb4336f5, equal byte for byte to layout run ``l19``), and ran the sign-off command with ``--release`` and ``-j 8`` in three modes. It is not a run of record: its record check compares with runs/signoff.csv of that commit, which still held the figures of release 1.5.
+
 ``release18`` is the release run of record for release 1.5: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit efcf230 with an empty build folder. It synthesized the mended RTL (114,181 cells, netlist md5 cbe31dca77854546434d14c33398c885), built the layout (DEF md5 e861cc27ae2005db4f945ca4f399b1c2, equal byte for byte to layout run ``l18``), ran the sign-off command with ``--release`` and ``-j 8`` in three modes, and then the project's own checks.
 
 ``release17`` is the release run of record for release 1.4: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit dd568d4 with an empty build folder. It repeats ``release16`` with the testbench of that commit and 23 planted faults, and built the same netlist and layout byte for byte.
@@ -12,6 +14,30 @@ Sign-off runs
 ``release14`` is the release run of record for release 1.2: ``make signoff`` from a clean clone of commit 4a081ef with an empty build folder. It synthesized the RTL of commit 9c3d24c with register clock gates, built the layout (its DEF and synthesized netlist equal those of layout run ``cg3`` of runs/power.rst byte for byte), ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS.
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
+
+Release run ``release19``
+-------------------------
+
+Release 1.6 mends three functional faults of release 1.5 in the RTL (runs/functional_faults.rst), changes the revision to 0x03 and is laid out again, with the sample region's fill limit at 52%. The checks below had reported when this record was written, with the faults check still running::
+
+    N/A   frozen, rebuilt, lock, levels
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  crossings    12 of 12 items passed, 2134 s
+    PASS  lvs          11 of 11 items passed, 2770 s
+    PASS  bench        18 of 18 items passed, 4312 s
+    PASS  slack        63 of 63 items passed, 4506 s
+    PASS  drc          3 of 3 items passed, 4575 s
+    PASS  coverage     3 of 3 items passed, 4791 s
+    PASS  power        6 of 6 items passed, 6424 s
+    PASS  clocks       42 of 42 items passed, 6499 s
+    PASS  ir           2 of 2 items passed, 6663 s
+    PASS  gatesim      24 of 24 items passed, 6832 s
+    PASS  mutants      2 of 2 items passed, 6986 s
+
+Every check that had reported passed: 28 checks, the four above that are not applicable aside. The faults check was still building its second set of eight planted faults, and the record check comes last. The record check cannot pass on this commit, because runs/signoff.csv held the figures of release 1.5 and two of them moved by more than it allows: the wire length (7.535 against 7.069 m, over its 2%) and the excepted endpoints (10,738 against 10,730, which must be equal). The file was renewed afterwards from sign-off run ``rec19`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks`` on layout ``l19``), so a release run from a later commit compares with the figures of this layout. The project's own checks run after the sign-off command and had not run. On the layout of ``l19``, ``make route``'s clock and routed checks passed (``cclk`` insertion 2.692 ns, utilization 62.45%), and ``make units``, ``make bench-assertions``, ``make check-reset-flags``, ``x-after-reset`` and ``scan-shift`` passed on the same RTL and netlist.
+
+Sign-off run ``rec19`` gave setup slack +0.159 ns at the slow corner and hold +0.130 ns at the fast corner, against +0.292 and +0.131 ns in release 1.5, 91.822 mW of power, and 114,632 cells for the size check. The static drop in ``release19`` was 0.569 mV on ``VDD`` and 0.697 mV (0.058%) on ``VSS``. The mutant check caught 26 of 30 over all modules (survivors 4, 7, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 96 and 100; mutant 102 proved equivalent). ``restart`` took 45,758 core cycles and ``ensemble_cycles`` is 11,124, as in release 1.5.
 
 Release run ``release18``
 -------------------------
