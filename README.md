@@ -60,7 +60,7 @@ The planned size is about 105,000 cells, the `cells` entry of the locked limits,
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with the twelve runs that the sign-off command allows, which pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions, the FIFO checks and the split-capture probe live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) with the asynchronous pins modelled from a trace of the routed netlist, a netlist with supplies and sign-off's extraction (runs/extraction.rst), the model correlation of the views (runs/model_correlation.rst), integration notes with the spare and strap tables (doc/integration.rst), scan chains balanced within their domains (runs/scan_balance.rst), the mutant bars, register clock gating with the power breakdown and activity profile behind it (runs/power.rst, runs/power_profile.rst), the power grid derivation (runs/power_grid.rst), the footprint of release 1.1 held by a check, spare cells and revision straps in the base layers (doc/floorplan.rst), the metal-only ECO stage with its two trials on the base of release 1.3 (runs/eco.rst), sign-off on the kit's Liberty (runs/extraction.rst), scan capture as a timed mode with its protocol (doc/specification.rst, doc/integration.rst), the testbench's holes of release 1.3 and 1.4 (doc/design_review.rst, cases R3-10 to R3-18, runs/testbench.rst), the seven functional faults of release 1.4 and the three of release 1.5 with their tests (R3-19 to R3-28, runs/functional_faults.rst), the planned size of the locked limits (Size), the specification's and interface's open points on port behaviour, including the offer after resets of both partners and the input FIFO's latency into the core, and the release run of release 1.6. The project's own gate enable check was retired, because the sign-off crossings check fails an enable from another domain (runs/gate_enables.rst).
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with the twelve runs that the sign-off command allows, which pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions, the FIFO checks and the split-capture probe live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) with the asynchronous pins modelled from a trace of the routed netlist, a netlist with supplies and sign-off's extraction (runs/extraction.rst), the model correlation of the views (runs/model_correlation.rst), integration notes with the spare and strap tables (doc/integration.rst), scan chains balanced within their domains (runs/scan_balance.rst), the mutant bars, register clock gating with the power breakdown and activity profile behind it (runs/power.rst, runs/power_profile.rst), the power grid derivation (runs/power_grid.rst), the footprint of release 1.1 held by a check, spare cells and revision straps in the base layers (doc/floorplan.rst), the metal-only ECO stage with its two trials on the base of release 1.3 (runs/eco.rst), sign-off on the kit's Liberty (runs/extraction.rst), scan capture as a timed mode with its protocol (doc/specification.rst, doc/integration.rst), the testbench's holes of release 1.3 and 1.4 (doc/design_review.rst, cases R3-10 to R3-18, runs/testbench.rst), the seven functional faults of release 1.4 and the three of release 1.5 with their tests (R3-19 to R3-28, runs/functional_faults.rst), the planned size of the locked limits (Size), the specification's and interface's open points on port behaviour, including the offer after resets of both partners and the input FIFO's latency into the core, and the release run of release 1.5. The project's own gate enable check was retired, because the sign-off crossings check fails an enable from another domain (runs/gate_enables.rst).
 
 Each of the three faults of release 1.5 was first caught by a new check in the last part of `corner_cases` on the RTL of release 1.5, where six checks fail at seeds 1 to 4 in the sign-off bench build and in the four-state simulator, and pass on release 1.6. The seven faults of release 1.4 were caught the same way (run `c14`). The faults check of run `release19` had not finished when this record was made. The two planted faults rebased onto the new marker fields, `beam_flag_without_reset` and `sample_drop_unflagged`, were seen to fail their listed runs (`restart` and `stall`) on a bench build of each, and all 23 planted faults under `[[fault]]` passed in `release18` (runs/restart.rst, runs/mutants.rst, runs/testbench.rst). Four more are run by hand: `drain_paced_ensemble` (a change to the testbench, which fails `drain_overlap`), `core_idle_between_ensembles` and `core_never_idle`, which fail `core_stopped_after_entries` and `core_stopped_idle`, and `input_fifo_seven_entries`, a listed miss. They were not run again on release 1.5 or 1.6.
 
