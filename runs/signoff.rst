@@ -35,7 +35,7 @@ Release 1.6 mends three functional faults of release 1.5 in the RTL (runs/functi
     PASS  gatesim      24 of 24 items passed, 6832 s
     PASS  mutants      2 of 2 items passed, 6986 s
 
-Every check that had reported passed: 28 checks, the four above that are not applicable aside. The faults check was still building its second set of eight planted faults, and the record check comes last. The record check cannot pass on this commit, because runs/signoff.csv held the figures of release 1.5 and two of them moved by more than it allows: the wire length (7.535 against 7.069 m, over its 2%) and the excepted endpoints (10,738 against 10,730, which must be equal). The file was renewed afterwards from sign-off run ``rec19`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks`` on layout ``l19``), so a release run from a later commit compares with the figures of this layout. The project's own checks run after the sign-off command and had not run. On the layout of ``l19``, ``make route``'s clock and routed checks passed (``cclk`` insertion 2.692 ns, utilization 62.45%), and ``make units``, ``make bench-assertions``, ``make check-reset-flags``, ``x-after-reset`` and ``scan-shift`` passed on the same RTL and netlist.
+Every check that had reported passed: 28 checks, the four above that are not applicable aside. The faults check was still building its second set of eight planted faults, and the record check comes last. The record check cannot pass on this commit, because runs/signoff.csv held the figures of release 1.5 and two of them moved by more than it allows: the wire length (7.535 against 7.069 m, over its 2%) and the excepted endpoints (10,738 against 10,730, which must be equal). The file was renewed afterwards from sign-off run ``rec19`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks`` on layout ``l19``), so a release run from a later commit compares with the figures of this layout. The project's own checks run after the sign-off command and had not run. On the layout of ``l19``, ``make route``'s clock and routed checks passed (``cclk`` insertion 2.692 ns, utilization 62.45%), and ``make units``, ``make bench-assertions``, ``make check-reset-flags``, ``make check-macro-inputs``, ``make equivalence`` (the routed netlist equivalent to the RTL), ``x-after-reset``, ``scan-shift``, ``make power-profile-test power-profile`` and ``make mutant-proofs`` passed on the same RTL and layout. The views, their check and the model correlation were run on ``l19`` for the integration notes (doc/integration.rst).
 
 Sign-off run ``rec19`` gave setup slack +0.159 ns at the slow corner and hold +0.130 ns at the fast corner, against +0.292 and +0.131 ns in release 1.5, 91.822 mW of power, and 114,632 cells for the size check. The static drop in ``release19`` was 0.569 mV on ``VDD`` and 0.697 mV (0.058%) on ``VSS``. The mutant check caught 26 of 30 over all modules (survivors 4, 7, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 96 and 100; mutant 102 proved equivalent). ``restart`` took 45,758 core cycles and ``ensemble_cycles`` is 11,124, as in release 1.5.
 
