@@ -3730,10 +3730,43 @@ module tambourin_tb;
     waiting_start_configuration();
   endtask
 
+  // Each run has an initial block of its own, so that the simulator builds each into a routine of
+  // its own rather than one routine that holds every run. Only the block of the named run acts.
+  localparam int RUN_NAMES = 13;
+  localparam string RUN_NAME [RUN_NAMES] = '{"workload", "vectors", "reset_each", "reset_all", "reset_transfer",
+                                             "restart", "config_change", "stall", "sample_stop", "link_stop",
+                                             "registers", "corner_cases", "lost_saturation"};
+
+  task automatic end_test();
+    wait_us(1.0);
+    finish_run();
+  endtask
+
+  initial begin
+    bit known;
+    #1;
+    known = 0;
+    foreach (RUN_NAME[i]) if (test_name == RUN_NAME[i]) known = 1;
+    if (!known) begin
+      fail("test_name", $sformatf("unknown test %s", test_name));
+      end_test();
+    end
+  end
+
   initial begin
     #1;
     case (test_name)
-      "workload": run_workload();
+      "workload": begin
+        run_workload();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
       "vectors": begin
         run_vectors("model_small");
         // every domain reset together, so that the second frame is again the first after power-up
@@ -3745,27 +3778,167 @@ module tambourin_tb;
         join
         wait_us(2.0);
         run_vectors("model_full");
+        end_test();
       end
-      "reset_each": run_reset_each();
-      "reset_all": run_reset_all();
-      "reset_transfer": run_reset_transfer();
-      "restart": run_restart();
-      "config_change": run_config_change();
-      "stall": run_stall();
-      "sample_stop": run_sample_stop();
-      "link_stop": run_link_stop();
-      "registers": run_registers();
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "reset_each": begin
+        run_reset_each();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "reset_all": begin
+        run_reset_all();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "reset_transfer": begin
+        run_reset_transfer();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "restart": begin
+        run_restart();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "config_change": begin
+        run_config_change();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "stall": begin
+        run_stall();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "sample_stop": begin
+        run_sample_stop();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "link_stop": begin
+        run_link_stop();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "registers": begin
+        run_registers();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "lost_saturation": begin
+        run_lost_saturation();
+        end_test();
+      end
+      default: ;
+    endcase
+  end
+
+  // corner_cases runs its four parts in turn, each in a block of its own
+  int corner_part = 0;
+
+  initial begin
+    #1;
+    case (test_name)
       "corner_cases": begin
         run_reset_races();
-        run_ensemble_loss();
-        run_link_losses();
-        run_full_fifo_waits();
+        corner_part = 1;
       end
-      "lost_saturation": run_lost_saturation();
-      default: fail("test_name", $sformatf("unknown test %s", test_name));
+      default: ;
     endcase
-    wait_us(1.0);
-    finish_run();
+  end
+
+  initial begin
+    wait (corner_part == 1);
+    case (test_name)
+      "corner_cases": begin
+        run_ensemble_loss();
+        corner_part = 2;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (corner_part == 2);
+    case (test_name)
+      "corner_cases": begin
+        run_link_losses();
+        corner_part = 3;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (corner_part == 3);
+    case (test_name)
+      "corner_cases": begin
+        run_full_fifo_waits();
+        end_test();
+      end
+      default: ;
+    endcase
   end
 
 endmodule
