@@ -544,7 +544,7 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 91.8 mW (about 77 mA)
 
-.. list-table:: Static drop, layout run ``l19`` (release run ``release19``, kit Liberty)
+.. list-table:: Static drop, layout run ``l19`` (release run ``release20``, kit Liberty)
    :header-rows: 1
 
    * - Figure
@@ -554,7 +554,7 @@ The block's static drop was measured with every strap of both nets held at the s
    * - static drop on ``VSS``
      - 0.697 mV (0.058%)
 
-Sign-off run ``rec19`` leaves the drop check out, so the figures of layout ``l19`` come from release run ``release19``. On layout ``l18`` release run ``release18`` measured 0.631 mV on ``VDD`` and 0.873 mV on ``VSS``.
+Sign-off run ``rec19`` leaves the drop check out, so the figures of layout ``l19`` come from release run ``release20`` (``release19`` measured the same). On layout ``l18`` release run ``release18`` measured 0.631 mV on ``VDD`` and 0.873 mV on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release19``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2, 1.5 or 1.6. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release20``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. None was run on release 1.2, 1.5 or 1.6. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,36 @@ Simulated time
 --------------
 
 Most of the simulated time is stimulus. A 16-firing ensemble takes 829 us at 40 MHz, and the ``workload``, ``full_scale`` and ``sample_stop`` runs each send one, the first as the power workload. The short ensembles of the other runs take 52 to 104 us each, and a frame takes 61.6 us on the cable, for which most steps wait before the next check. The largest fixed waits are in the high commit numbers of the ``registers`` run, whose 127 rounds wait 3 us each after the resets and after the ensemble opening (about 380 us), and in ``reset_transfer``, which waits 1 to 3 us after each of its 66 resets (about 100 us). These were kept, because the mutant check's bar over all modules is met with no caught mutant to spare, and a change of stimulus timing can move a caught mutant.
+
+Build time
+----------
+
+The sign-off command builds the testbench with the RTL for the bench and coverage checks, again with the mutated RTL for the mutant check, and again for every planted fault and every gate-level netlist. In release run ``release19`` one of those builds took 32 minutes (from 00:53 to 01:25 on the run's clock), and CI's function step on commit fd1bd87, which builds the bench and the mutant bench, ran over its hour.
+
+Cause: every run was one item of a single case statement in one initial block, so the simulator expanded every run's tasks into one routine. In the generated C++ of ``release19`` that routine was about 238,000 lines in one source file of 17.5 MB, and compiling that file alone took 31 of the 32 minutes; the other files compiled in about a minute.
+
+Fix: each run has an initial block of its own, which acts only when its name is the run's, and ``corner_cases`` runs its four parts in four blocks that follow each other. The simulator builds each block into a routine of its own; the largest is now about 73,000 lines. Every run keeps its order of events, and at seed 1 all thirteen runs and an unknown run name printed the same check lines with the bench of ``release19`` and with the new one, built by hand with the sign-off command's compile line.
+
+Results, each from its run's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+   * - Bench build in the release run
+     - 32 min (``release19``)
+     - 2.5 min (``release20``)
+   * - Bench build by hand, four compile jobs, nothing else running
+     - not timed alone
+     - 1 min 57 s
+   * - Bench check in the release run, from the run's start
+     - 4,312 s (``release19``)
+     - 768 s (``release20``)
+   * - Faults check, 23 planted faults
+     - 4,392 s (``release18``)
+     - 1,182 s (``release20``)
+   * - CI's function step (bench, coverage and mutants at eight jobs)
+     - over 3,600 s in CI on commit fd1bd87, stopped by its limit
+     - 619 s (CI trial ``ci20``, beside ``release20``)

@@ -246,4 +246,4 @@ The new check fails with mutant 19's change, which is the planted fault ``core_n
 Release 1.6
 -----------
 
-The RTL of release 1.6 changes the sample domain's marker and queue logic, the core's closing of an ensemble and the revision. In release run ``release19`` the mutant check passed with the same survivors as release 1.5: 4, 7, 8 and 26 over all modules and 96 and 100 in control logic. Mutant 7 is again bit 0 of ``entry_tag`` in the firing sequencer stuck at 0. The core reads that tag only from an entry that opens an ensemble, and a data entry opens one only when it carries the start of the single waiting ensemble, in the cycle in which room comes at a full input FIFO. The markers of waiting starts take their tag from the queue, not from the sequencer, so the mutant changes nothing that the runs reach. It stays open.
+The RTL of release 1.6 changes the sample domain's marker and queue logic, the core's closing of an ensemble and the revision. In release runs ``release19`` and ``release20`` (the run of record) the mutant check passed with the same survivors as release 1.5: 4, 7, 8 and 26 over all modules and 96 and 100 in control logic. Mutant 7 is again bit 0 of ``entry_tag`` in the firing sequencer stuck at 0. The core reads that tag only from an entry that opens an ensemble, and a data entry opens one only when it carries the start of the single waiting ensemble, in the cycle in which room comes at a full input FIFO. The markers of waiting starts take their tag from the queue, not from the sequencer, so the mutant changes nothing that the runs reach. It stays open.

@@ -1,7 +1,9 @@
 Sign-off runs
 =============
 
-``release19`` is the release run of release 1.6: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit 8a97a7c with an empty build folder. It synthesized the mended RTL (114,642 cells) and built the layout (DEF md5 459453e7f8659e744c94bdcacb4336f5, equal byte for byte to layout run ``l19``), and ran the sign-off command with ``--release`` and ``-j 8`` in three modes. It is not a run of record: its record check compares with runs/signoff.csv of that commit, which still held the figures of release 1.5.
+``release20`` is the release run of record for release 1.6: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit a4bce2d with an empty build folder. It synthesized the mended RTL (114,642 cells, netlist md5 d41c42b81603a88c96e4ade8dedb8a36), built the layout (DEF md5 459453e7f8659e744c94bdcacb4336f5, equal byte for byte to layout run ``l19``), ran the sign-off command with ``--release`` and ``-j 8`` in three modes, and then the project's own checks.
+
+``release19`` was the first release run of release 1.6, from a clean clone of commit 8a97a7c. It built the same netlist and layout byte for byte. It is not a run of record: its record check compared with runs/signoff.csv of that commit, which still held the figures of release 1.5.
 
 ``release18`` is the release run of record for release 1.5: ``make signoff SIGNOFF_JOBS=8`` from a clean clone of commit efcf230 with an empty build folder. It synthesized the mended RTL (114,181 cells, netlist md5 cbe31dca77854546434d14c33398c885), built the layout (DEF md5 e861cc27ae2005db4f945ca4f399b1c2, equal byte for byte to layout run ``l18``), ran the sign-off command with ``--release`` and ``-j 8`` in three modes, and then the project's own checks.
 
@@ -15,10 +17,47 @@ Sign-off runs
 
 ``release12`` is the release run of record for release 1.1: ``make signoff`` from a clean clone of commit 593dc59 with an empty build folder. It synthesized the RTL of commit 9c3d24c, built the layout (its DEF equals that of layout run ``scan_rcx`` of runs/scan_balance.rst byte for byte) and ran the sign-off command with ``--release`` and ``-j 8``, and then the project's own checks. It said SIGNOFF PASS, and make ended with exit 0. ``release2`` below is the release run of record for release 1.0.
 
+Release run ``release20``
+-------------------------
+
+Release run ``release20`` signs off release 1.6 on the layout of ``release19`` and ``l19``. Its commit adds to that of ``release19`` the record file renewed from sign-off run ``rec19`` and the testbench built as a routine for each run, which takes the bench build from 32 to 2.5 minutes with the same check lines (runs/bench_speed.rst). The record check compared the figures with runs/signoff.csv as ``rec19`` had written it::
+
+    SIGNOFF PASS tambourin: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    figures: bench_ensemble_cycles=11124 synth_cells=1.1463e+05 die_area_um2=5.9257e+06 core_area_um2=5.6367e+06 cell_area_um2=2.5819e+06 wire_length_um=7.5353e+06 power_mw=91.822 period_ns=7.843 setup_slack_ns=0.15928 hold_slack_ns=0.13049 ...
+    PASS  crossings    12 of 12 items passed, 412 s
+    PASS  bench        18 of 18 items passed, 768 s
+    PASS  coverage     3 of 3 items passed, 1457 s
+    PASS  ir           2 of 2 items passed, 1672 s
+    PASS  lvs          11 of 11 items passed, 1853 s
+    PASS  drc          3 of 3 items passed, 2434 s
+    PASS  gatesim      24 of 24 items passed, 2664 s
+    PASS  mutants      2 of 2 items passed, 2796 s
+    PASS  faults       23 of 23 items passed, 1182 s
+    PASS  record       17 of 17 items passed, 0 s
+
+Setup slack was +0.159 ns at the slow corner (functional mode) and hold +0.130 ns at the fast corner, against +0.292 and +0.131 ns in release 1.5. Power was 91.822 mW, and the static drop 0.569 mV (0.047%) on ``VDD`` and 0.697 mV (0.058%) on ``VSS``. The size check counted 114,632 cells. The mutant check caught 26 of 30 over all modules (survivors 4, 7, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 96 and 100; mutant 102 proved equivalent), as in release 1.5. The faults check caught all 23 planted faults, ``beam_flag_without_reset`` and ``sample_drop_unflagged`` on their rebased patches among them. ``restart`` took 45,758 core cycles, ``ensemble_cycles`` is 11,124, the twelve runs took 35.7 s together (``rtl_simulation_s``), and coverage reached 99.1% of lines and 98.5% of branches.
+
+The run took 82 minutes in all, beside a CI trial of ``.ci/run`` on the same commit (``ci20``, 22 of 22 steps passed in 33 minutes, the function step in 619 s) and the extra-rule DRC of layout ``l19``. The project's own checks on the same build passed::
+
+    pass func slow cclk insertion_delay 2.692 ns, limit 3.000 ns
+    utilization_pct 62.45
+    routed layout check passed
+    footprint held: die, 155 pins and 10 macros as in flow/footprint_release11.tsv
+    sg13g2_inv_1            188 spares, farthest register   130.6 um (u_sample_domain.write_data[90]$_DFFE_PP_), median  59.4 um
+    views check passed
+    2884 macro input bits checked, 0 faults
+    17 registers set or cleared by a partner's reset, 0 faults
+    22113 scan flops in 8 chains: 3554 3554 3553 3553 2112 2112 326 3349
+    13 passed, 0 failed
+    Verdict: EQUIVALENT (exit 0)
+    lost_saturation passed (exit 0)
+
+Each check with a bad case also rejected its bad case in the same run. ``13 passed, 0 failed`` is ``make bench-assertions``, the thirteen runs in the four-state simulator with the RTL's assertions live; the verdict is ``make equivalence`` on the routed netlist.
+
 Release run ``release19``
 -------------------------
 
-Release 1.6 mends three functional faults of release 1.5 in the RTL (runs/functional_faults.rst), changes the revision to 0x03 and is laid out again, with the sample region's fill limit at 52%. The checks below had reported when this record was written, with the faults check still running::
+Release 1.6 mends three functional faults of release 1.5 in the RTL (runs/functional_faults.rst), changes the revision to 0x03 and is laid out again, with the sample region's fill limit at 52%. The checks below had reported when the run was stopped, with the faults check still running::
 
     N/A   frozen, rebuilt, lock, levels
     PASS  design       14 of 14 items passed, 2 s
@@ -35,7 +74,7 @@ Release 1.6 mends three functional faults of release 1.5 in the RTL (runs/functi
     PASS  gatesim      24 of 24 items passed, 6832 s
     PASS  mutants      2 of 2 items passed, 6986 s
 
-Every check that had reported passed: 28 checks, the four above that are not applicable aside. The faults check was still building its second set of eight planted faults, and the record check comes last. The record check cannot pass on this commit, because runs/signoff.csv held the figures of release 1.5 and two of them moved by more than it allows: the wire length (7.535 against 7.069 m, over its 2%) and the excepted endpoints (10,738 against 10,730, which must be equal). The file was renewed afterwards from sign-off run ``rec19`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks`` on layout ``l19``), so a release run from a later commit compares with the figures of this layout. The project's own checks run after the sign-off command and had not run. On the layout of ``l19``, ``make route``'s clock and routed checks passed (``cclk`` insertion 2.692 ns, utilization 62.45%), and ``make units``, ``make bench-assertions``, ``make check-reset-flags``, ``make check-macro-inputs``, ``make equivalence`` (the routed netlist equivalent to the RTL), ``x-after-reset``, ``scan-shift``, ``make power-profile-test power-profile`` and ``make mutant-proofs`` passed on the same RTL and layout. The views, their check and the model correlation were run on ``l19`` for the integration notes (doc/integration.rst).
+Every check that had reported passed: 28 checks (the list above is an excerpt), the four that are not applicable aside. The faults check was still building its second set of eight planted faults, and the record check comes last. The record check cannot pass on this commit, because runs/signoff.csv held the figures of release 1.5 and two of them moved by more than it allows: the wire length (7.535 against 7.069 m, over its 2%) and the excepted endpoints (10,738 against 10,730, which must be equal). The file was renewed afterwards from sign-off run ``rec19`` (``--only size,placement,grid,power,slack,routing,exceptions,sdc,constrained,clocks`` on layout ``l19``), so that release run ``release20`` compared with the figures of this layout. The project's own checks run after the sign-off command and had not run. On the layout of ``l19``, ``make route``'s clock and routed checks passed (``cclk`` insertion 2.692 ns, utilization 62.45%), and ``make units``, ``make bench-assertions``, ``make check-reset-flags``, ``make check-macro-inputs``, ``make equivalence`` (the routed netlist equivalent to the RTL), ``x-after-reset``, ``scan-shift``, ``make power-profile-test power-profile`` and ``make mutant-proofs`` passed on the same RTL and layout. The views, their check and the model correlation were run on ``l19`` for the integration notes (doc/integration.rst).
 
 Sign-off run ``rec19`` gave setup slack +0.159 ns at the slow corner and hold +0.130 ns at the fast corner, against +0.292 and +0.131 ns in release 1.5, 91.822 mW of power, and 114,632 cells for the size check. The static drop in ``release19`` was 0.569 mV on ``VDD`` and 0.697 mV (0.058%) on ``VSS``. The mutant check caught 26 of 30 over all modules (survivors 4, 7, 8 and 26; mutant 21 proved equivalent by the command) and 18 of 20 in control logic (survivors 96 and 100; mutant 102 proved equivalent). ``restart`` took 45,758 core cycles and ``ensemble_cycles`` is 11,124, as in release 1.5.
 

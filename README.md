@@ -6,7 +6,7 @@ Tambourin-DPP is the color-flow Doppler ensemble pre-processor of a matrix-probe
 
 ![Placement: SRAMs dark blue, rows pale blue, cells grey, spare clusters red, the sample region framed in blue, pins green](runs/placement.png)
 
-Release 1.5 is the signed-off release (release run `release18`, commit efcf230). Release 1.6 is built and was run through the release sign-off, but is **not signed off**: its release run `release19` (commit 8a97a7c, `make signoff` from a clean checkout with an empty build folder) cannot pass the record check, because runs/signoff.csv at that commit still held the figures of release 1.5 (the wire length and the count of excepted endpoints moved by more than the check allows). Every check of the sign-off command that had reported when this record was made passed in all three modes, or had nothing to judge (lock, frozen, rebuilt and levels), with the faults check still running, and the record file has since been renewed from sign-off run `rec19` on the same layout. A release run from a commit that carries the renewed record is still to be made (runs/signoff.rst). Release 1.6 mends three functional faults of release 1.5 where ensemble starts meet a full input FIFO, each first caught by a new test (runs/functional_faults.rst), and is laid out again from the mended netlist as layout run `l19`, with new base layers, the footprint of release 1.1 and revision 0x03 (`ID` 0x7D03). Its base layers hold 2,452 spare cells in 188 clusters over every domain's region (doc/floorplan.rst) and the block's revision in metal straps, for later fixes by metal.
+Release 1.6 is the signed-off release (release run `release20`, commit a4bce2d, SIGNOFF PASS). It mends three functional faults of release 1.5 where ensemble starts meet a full input FIFO, each first caught by a new test (runs/functional_faults.rst), and is laid out again from the mended netlist as layout run `l19`, with new base layers, the footprint of release 1.1 and revision 0x03 (`ID` 0x7D03). Its base layers hold 2,452 spare cells in 188 clusters over every domain's region (doc/floorplan.rst) and the block's revision in metal straps, for later fixes by metal.
 
 **The base layers of release 1.6 take later functional fixes by metal only.** A fix is an RTL patch in `eco/` that `make eco-NAME` synthesizes, maps onto the spares and straps, and routes on the released database in Metal1 to Metal5, and `make eco-signoff-NAME` signs off with the base layers, pins and outline frozen against the release (runs/eco.rst). The stage was qualified on two trials on the base of release 1.3 and has not been run on the bases of releases 1.5 and 1.6. The trials' patches (`eco/revision_02.patch`, `eco/previous_status.patch`) are written against the RTL of release 1.4 and run at commit a7d268f, and they are outside the build and CI.
 
@@ -20,11 +20,11 @@ Release 1.5 is the signed-off release (release run `release18`, commit efcf230).
 | 1.3 | d5492e6 | `release15`, SIGNOFF PASS | 2,331 spare cells (1.10% of the cell area) and a strap per revision bit (`ID` 0x7D01), a metal-only ECO stage qualified on two trials (runs/eco.rst), `cclk` insertion 2.754 ns against the 2.90 ns kept for metal fixes, extra-rule DRC on the new geometry; RTL unchanged but for the revision straps |
 | 1.4 | dd568d4 | `release17`, SIGNOFF PASS (first run `release16` on 7cd98d7) | layout of release 1.3 rebuilt byte for byte; sign-off on the kit's standard-cell and SRAM Liberty at every corner (setup +0.400 ns, hold +0.128 ns); scan capture timed as a third mode; the testbench models every header bit, checks the output FIFO rules in the RTL and at the ports, fills the output FIFO before a link reset, forgives a loss only through the next header's count, checks the dispatch of a new configuration, the input FIFO depth and the register domain after a restart, and runs in 15.8 s; every check seen to fail on a planted fault (23 entries); mutants 27 of 30 and 18 of 20, with survivors 4 and 8 proved equivalent; no design fault found |
 | 1.5 | efcf230 | `release18`, SIGNOFF PASS | seven functional faults of release 1.4 mended in the RTL, each with a test that fails on release 1.4 (a sample reset during the input FIFO realignment, ensembles lost before their first gate, the lost-frame count, the re-offer after a register reset, the link stop at a core reset, a firing start after the last firing, partner reset flags read through synchronizers); laid out again (layout run `l18`) with the footprint of release 1.1, revision 0x02; the testbench's runs regrouped into the twelve that the sign-off command allows |
-| 1.6 | 8a97a7c | `release19`, record check bound to fail on the figures of release 1.5 in runs/signoff.csv; not signed off | three functional faults of release 1.5 at a full input FIFO mended in the RTL, each with a test that fails on release 1.5 (a sample reset while an ensemble start waits, an ensemble whose last gates are dropped, the configuration of a start that waited); waiting starts queued in runs of their own configuration through a sample reset, and a closing marker; laid out again (layout run `l19`) with the footprint of release 1.1, revision 0x03; two specification points on the offer after resets of both partners and the input FIFO's latency into the core |
+| 1.6 | a4bce2d | `release20`, SIGNOFF PASS (first run `release19` on 8a97a7c, whose record file held the figures of release 1.5) | three functional faults of release 1.5 at a full input FIFO mended in the RTL, each with a test that fails on release 1.5 (a sample reset while an ensemble start waits, an ensemble whose last gates are dropped, the configuration of a start that waited); waiting starts queued in runs of their own configuration through a sample reset, and a closing marker; laid out again (layout run `l19`) with the footprint of release 1.1, revision 0x03; two specification points on the offer after resets of both partners and the input FIFO's latency into the core; the testbench built as a routine for each run (bench build 32 to 2.5 minutes, runs/bench_speed.rst) |
 
 ## Targets and measured results
 
-Every figure below comes from the release run `release19` of commit 8a97a7c: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (identical byte for byte to layout run `l19` of doc/integration.rst), ran the sign-off command with `--release` and then the project's own checks (runs/signoff.rst). That run cannot pass its record check, as the opening paragraph says, so the figures are measured but not signed off. Sign-off read the kit's standard-cell and SRAM Liberty at every corner. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin, through the register clock gates, on the views' parasitics, and utilization, root-gate and spare figures from the routed layout check (`make check_routed`), both run by `make route` in the release run.
+Every figure below comes from the release run `release20` of commit a4bce2d: `make signoff` from a clean checkout with an empty build folder, which built the netlist and the layout (identical byte for byte to layout run `l19` of doc/integration.rst), ran the sign-off command with `--release`, which said SIGNOFF PASS, and then the project's own checks, which passed (runs/signoff.rst). Sign-off read the kit's standard-cell and SRAM Liberty at every corner. Clock tree figures come from the project's clock check (`make check_clocks`), which reads every register and macro clock pin, through the register clock gates, on the views' parasitics, and utilization, root-gate and spare figures from the routed layout check (`make check_routed`), both run by `make route` in the release run.
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -46,10 +46,10 @@ Every figure below comes from the release run `release19` of commit 8a97a7c: `ma
 | outline and footprint | about 5:1, die at most 5,930,000 um2 (locked goal); pins and SRAMs of release 1.1 | 5,443.2 x 1,088.64 um (5.00:1, 5,925,685 um2); die, 155 pins and 10 SRAMs at release 1.1's places (footprint check) |
 | revision | `ID` reads the revision, low byte set by metal straps | 0x7D03 (testbench `registers` run), eight straps (doc/integration.rst) |
 | metal-only ECO | a scripted stage, qualified on two trials | both trials passed on the base of release 1.3 (runs `eco_revision_02` and `eco_previous_status`, runs/eco.rst); not run on the bases of releases 1.5 and 1.6 |
-| coverage | 90% of lines and branches | the coverage check passed in `release19` (3 of 3 items); its percentages are written at the run's end, which this record precedes (99.1% of lines and 98.5% of branches in `release18`) |
-| testbench run time | under the 40 s that the sign-off command advises | 30.7 s summed from the twelve runs' logs in `release19`, which ran beside the layout checks (`rtl_simulation_s` is written at the run's end; 19.4 s in `release18`) |
+| coverage | 90% of lines and branches | 99.1% of lines and 98.5% of branches (coverage check, `release20`) |
+| testbench run time | under the 40 s that the sign-off command advises | 35.7 s (`rtl_simulation_s`, `release20`, which ran beside a CI trial and the extra-rule DRC; 19.4 s in `release18`) |
 | timing libraries | the block as built | the kit's standard-cell and SRAM Liberty in synthesis, every layout stage, the views, the ECO stage and sign-off (runs/extraction.rst) |
-| mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 18 of 20 in control logic (90%, bar 70%), in `release19`; survivors 4 and 8 proved equivalent (`make mutant-proofs`), 7, 26, 96 and 100 open (runs/mutants.rst) |
+| mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 18 of 20 in control logic (90%, bar 70%), in `release20`; survivors 4 and 8 proved equivalent (`make mutant-proofs`), 7, 26, 96 and 100 open (runs/mutants.rst) |
 | functional faults of release 1.4 | each mended, with a test that fails on release 1.4 | seven mended; every check of `corner_cases` fails on the RTL of release 1.4 at seeds 1 to 6 and passes on release 1.5 (runs/functional_faults.rst) |
 | functional faults of release 1.5 | each mended, with a test that fails on release 1.5 | three mended; six checks of `corner_cases` fail on the RTL of release 1.5 at seeds 1 to 4, in the sign-off build and the four-state simulator, and pass on release 1.6 (runs/functional_faults.rst) |
 | DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules were last run on the release 1.3 geometry, run `drc_extra16`) |
@@ -60,16 +60,15 @@ The planned size is about 105,000 cells, the `cells` entry of the locked limits,
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with the twelve runs that the sign-off command allows, which pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions, the FIFO checks and the split-capture probe live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) with the asynchronous pins modelled from a trace of the routed netlist, a netlist with supplies and sign-off's extraction (runs/extraction.rst), the model correlation of the views (runs/model_correlation.rst), integration notes with the spare and strap tables (doc/integration.rst), scan chains balanced within their domains (runs/scan_balance.rst), the mutant bars, register clock gating with the power breakdown and activity profile behind it (runs/power.rst, runs/power_profile.rst), the power grid derivation (runs/power_grid.rst), the footprint of release 1.1 held by a check, spare cells and revision straps in the base layers (doc/floorplan.rst), the metal-only ECO stage with its two trials on the base of release 1.3 (runs/eco.rst), sign-off on the kit's Liberty (runs/extraction.rst), scan capture as a timed mode with its protocol (doc/specification.rst, doc/integration.rst), the testbench's holes of release 1.3 and 1.4 (doc/design_review.rst, cases R3-10 to R3-18, runs/testbench.rst), the seven functional faults of release 1.4 and the three of release 1.5 with their tests (R3-19 to R3-28, runs/functional_faults.rst), the planned size of the locked limits (Size), the specification's and interface's open points on port behaviour, including the offer after resets of both partners and the input FIFO's latency into the core, and the release run of release 1.5. The project's own gate enable check was retired, because the sign-off crossings check fails an enable from another domain (runs/gate_enables.rst).
+Closed: the specification and interface (doc/), the reference model (model/), the RTL of every unit, the top-level testbench with the twelve runs that the sign-off command allows, which pass in the sign-off build, on the netlists and in the four-state simulator with the RTL's assertions, the FIFO checks and the split-capture probe live, the restart run to the letter of the requirements (runs/restart.rst), unit testbenches, constraints for both modes, synthesis, floorplan with the sample domain held at its pin, power grid derived from the measured power, scan, clock trees with each root gate at its clock pin, layout stages timing both modes with parasitics correlated to sign-off (runs/closure.rst), routing, fill and GDS, hand-off views (`make views`) with the asynchronous pins modelled from a trace of the routed netlist, a netlist with supplies and sign-off's extraction (runs/extraction.rst), the model correlation of the views (runs/model_correlation.rst), integration notes with the spare and strap tables (doc/integration.rst), scan chains balanced within their domains (runs/scan_balance.rst), the mutant bars, register clock gating with the power breakdown and activity profile behind it (runs/power.rst, runs/power_profile.rst), the power grid derivation (runs/power_grid.rst), the footprint of release 1.1 held by a check, spare cells and revision straps in the base layers (doc/floorplan.rst), the metal-only ECO stage with its two trials on the base of release 1.3 (runs/eco.rst), sign-off on the kit's Liberty (runs/extraction.rst), scan capture as a timed mode with its protocol (doc/specification.rst, doc/integration.rst), the testbench's holes of release 1.3 and 1.4 (doc/design_review.rst, cases R3-10 to R3-18, runs/testbench.rst), the seven functional faults of release 1.4 and the three of release 1.5 with their tests (R3-19 to R3-28, runs/functional_faults.rst), the planned size of the locked limits (Size), the specification's and interface's open points on port behaviour, including the offer after resets of both partners and the input FIFO's latency into the core, and the release runs of releases 1.5 and 1.6. The project's own gate enable check was retired, because the sign-off crossings check fails an enable from another domain (runs/gate_enables.rst).
 
-Each of the three faults of release 1.5 was first caught by a new check in the last part of `corner_cases` on the RTL of release 1.5, where six checks fail at seeds 1 to 4 in the sign-off bench build and in the four-state simulator, and pass on release 1.6. The seven faults of release 1.4 were caught the same way (run `c14`). The faults check of run `release19` had not finished when this record was made. The two planted faults rebased onto the new marker fields, `beam_flag_without_reset` and `sample_drop_unflagged`, were seen to fail their listed runs (`restart` and `stall`) on a bench build of each, and all 23 planted faults under `[[fault]]` passed in `release18` (runs/restart.rst, runs/mutants.rst, runs/testbench.rst). Four more are run by hand: `drain_paced_ensemble` (a change to the testbench, which fails `drain_overlap`), `core_idle_between_ensembles` and `core_never_idle`, which fail `core_stopped_after_entries` and `core_stopped_idle`, and `input_fifo_seven_entries`, a listed miss. They were not run again on release 1.5 or 1.6.
+Each of the three faults of release 1.5 was first caught by a new check in the last part of `corner_cases` on the RTL of release 1.5, where six checks fail at seeds 1 to 4 in the sign-off bench build and in the four-state simulator, and pass on release 1.6. The seven faults of release 1.4 were caught the same way (run `c14`). The faults check of run `release20` caught all 23 planted faults under `[[fault]]`, the two rebased onto the new marker fields, `beam_flag_without_reset` and `sample_drop_unflagged`, among them (runs/restart.rst, runs/mutants.rst, runs/testbench.rst). Four more are run by hand: `drain_paced_ensemble` (a change to the testbench, which fails `drain_overlap`), `core_idle_between_ensembles` and `core_never_idle`, which fail `core_stopped_after_entries` and `core_stopped_idle`, and `input_fifo_seven_entries`, a listed miss. They were not run again on release 1.5 or 1.6.
 
 Open items:
 
 - Release 1.6 moves the mean clock arrivals that the chip balances against, because the block is laid out again: at the slow corner `cclk` 2.379 ns, `sclk` 1.529 ns, `lclk` 1.434 ns and `pclk` 1.555 ns in sign-off run `rec19`, against 2.497, 1.649, 1.410 and 1.692 ns in release 1.5. The chip top must take the new table of doc/integration.rst.
 - The `cclk` insertion delay is 2.692 ns in layout `l19`, under the 2.90 ns kept for metal fixes and the 3.0 ns limit. The tree's settings are those of release 1.3, and a later layout that moves placement may lose the margin. The trunk is the measure to take then (runs/eco.rst).
-- Release 1.6 is not signed off. Its release run `release19` fails the record check, which read the figures of release 1.5 from runs/signoff.csv at commit 8a97a7c, and its faults check and the project's own checks after the sign-off command had not finished when this record was made (runs/signoff.rst). The record file is now renewed from sign-off run `rec19`, and a release run from a later commit is still to be made.
-- Setup at the slow corner is +0.159 ns and hold at the fast corner +0.130 ns in run `release19`, against +0.292 and +0.131 ns in release 1.5. The new layout's worst setup path runs from a filter engine's round index to its operand register. Routed utilization is 62.4%, 0.1 point inside the routed check's ceiling.
+- Setup at the slow corner is +0.159 ns and hold at the fast corner +0.130 ns in run `release20`, against +0.292 and +0.131 ns in release 1.5. The new layout's worst setup path runs from a filter engine's round index to its operand register. Routed utilization is 62.4%, 0.1 point inside the routed check's ceiling.
 - The ECO stage has not been run on the bases of releases 1.5 and 1.6. On the base of release 1.3 it was run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
@@ -80,7 +79,7 @@ Open items:
 - The queue of waiting starts, like the input FIFO's published pointers, has no sample reset and is updated from registers that the sample reset clears. A sample reset asserted inside the setup window of such an update could leave its count wrong. The sign-off crossings check and `make check-reset-flags` pass, and no further analysis of this reset crossing was made.
 - Testbench weaknesses: the output FIFO is known full in `restart` from the engines' rate in the specification, not observed. Only the third ensemble of `restart` is judged exactly. A seven-entry input FIFO without the wake passes (planted fault `input_fifo_seven_entries`). Data moving within 32 cycles of a restart is checked for the link and register domains and is not observable at the ports for the sample and core domains. A header that keeps its lost-frame count is caught in `reset_each` alone. `register_alias` in `registers` and the sweep of `reset_transfer` still draw configurations with as many bases as firings, whose frames check only their headers. The entry that carries an ensemble start in place of a marker, at a full input FIFO, is reached only by the sample domain's unit bench. The split-capture probe runs in the four-state simulator on the RTL only, and holds one controller register over one edge; the commit start's partial load is held by `make check-reset-flags` alone. The register reset that races a re-offer is tried after `pclk` edges 2 and 3 only. The checks of the three faults of release 1.5 try one sample reset offset a seed (one offset for every seed in the four-state simulator), release the cable 2 to 20 us after it, drop the last firing only of the third of three ensembles, and compare the records of the waiting ensemble with the previous ensemble's under the same configuration rather than with the model. The window of 13 `sclk` cycles after an ensemble start, in which a sample reset can leave no frame, is not tried cycle by cycle. Two core resets within one link stop are not tried. `lost_saturation` runs outside the sign-off set, on the bench of `make function` in CI and of the release run.
 - `make check-reset-flags` elaborates the RTL with Yosys, and the project's synthesis was not tried for that step (tools/README.rst). It judges the RTL, not the routed netlist.
-- The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, the sample and core halves of the register file's re-offer logic, repeated testbench patterns (the `corner_cases` tasks, the full input FIFO part among them, share their opening and frame checks), the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
+- The duplicates tool lists port lists, the mirrored realignment logic of the two FIFOs, the sample and core halves of the register file's re-offer logic, repeated testbench patterns (the `corner_cases` tasks, the full input FIFO part among them, share their opening and frame checks, and the runs' initial blocks share their shape), the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
 
 ## Building
 
