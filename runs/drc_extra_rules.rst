@@ -3,6 +3,59 @@ DRC with the kit's extra rules
 
 The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
 
+Run ``drc_extra19b``: release 1.6, stopped, no marker in the groups that finished
+---------------------------------------------------------------------------------
+
+The command that ``make drc-extra`` runs, ``signoff run build/signoff/extra_rules.toml --only drc -j 8``, with the configuration written as make writes it, ran on the layout of layout run ``l19`` in its own build folder and output folder. That DEF equals the one of release run ``release20`` byte for byte, and of the 17,459,098 records of the two GDS files only the library header and 394 structure headers differ, in their date fields, so this is the geometry of release 1.6. The run started at 08:27 and was stopped at 09:46, before group 0 had finished, to leave time for the release records; the command therefore gave no verdict. It ran beside nothing else after 08:30. Each group that finished wrote its report with no item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Time
+     - Peak memory
+   * - main rules, back end
+     - 0 markers
+     - 634 s
+     - 3.8 GB
+   * - main rules, front end
+     - 0 markers
+     - 941 s
+     - 4.9 GB
+   * - main rules, wells
+     - 0 markers
+     - 502 s
+     - 2.2 GB
+   * - extra group 0
+     - not finished, stopped after 75 minutes
+     -
+     -
+   * - extra group 1
+     - 0 markers
+     - 572 s
+     - 1.7 GB
+   * - extra group 2
+     - 0 markers
+     - 1,613 s
+     - 2.6 GB
+   * - extra group 3
+     - 0 markers
+     - 2,040 s
+     - 3.3 GB
+   * - extra group 4
+     - 0 markers
+     - 3,663 s
+     - 4.5 GB
+   * - extra group 5
+     - 0 markers
+     - 1,035 s
+     - 4.4 GB
+
+Group 0, the 194 front-end rules run flat on one core, took 11,534 s on release 1.3 and decides the length of a whole run, about 3 hours 15 minutes from the start. The latch-up groups and the metal, via and fill rules found nothing on the new geometry, nor did the main rules, which release run ``release20`` had also passed. The front-end rules of group 0 have not been run on release 1.6.
+
+An earlier run on the same layout, ``drc_extra19`` with ``-j 2``, started at 05:20. With two jobs the command ran the whole extra deck as one flat process on one core, not in six groups, and that process had not finished after 2 hours 56 minutes, when it was stopped. It gave no result.
+
 Run ``drc_extra16``: release 1.3, finished, no marker
 -----------------------------------------------------
 

@@ -52,7 +52,7 @@ Every figure below comes from the release run `release20` of commit a4bce2d: `ma
 | mutants | the command's bars | 26 of 30 over all modules (86.7%, bar 85%); 18 of 20 in control logic (90%, bar 70%), in `release20`; survivors 4 and 8 proved equivalent (`make mutant-proofs`), 7, 26, 96 and 100 open (runs/mutants.rst) |
 | functional faults of release 1.4 | each mended, with a test that fails on release 1.4 | seven mended; every check of `corner_cases` fails on the RTL of release 1.4 at seeds 1 to 6 and passes on release 1.5 (runs/functional_faults.rst) |
 | functional faults of release 1.5 | each mended, with a test that fails on release 1.5 | three mended; six checks of `corner_cases` fail on the RTL of release 1.5 at seeds 1 to 4, in the sign-off build and the four-state simulator, and pass on release 1.6 (runs/functional_faults.rst) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size; the extra rules were last run on the release 1.3 geometry, run `drc_extra16`) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size); on release 1.6 five of the six extra-rule groups found no marker and the front-end group was stopped unfinished (run `drc_extra19b`, runs/drc_extra_rules.rst); the whole extra set last passed on release 1.3 (run `drc_extra16`) |
 
 ## Size
 
@@ -72,7 +72,7 @@ Open items:
 - The ECO stage has not been run on the bases of releases 1.5 and 1.6. On the base of release 1.3 it was run only on the two trials. It does not move a register's clock pin to another gate, patch a change of clock gating or of a clock, or mend hold with a delay spare; any of these stops it or shows in its timing report. A patch can use only the spare kinds of the base and the flop with asynchronous reset. The spare buffer that the stage inserts at the fanout limit has been run only on the small case of `make eco-test`, not on a routed layout. The equivalence checker, when it finds differences, may stop before it has judged every pair, so the derivation ties the differing outputs and repeats, up to six passes (tools/README.rst).
 - The router reroutes neighbours of the touched nets too, which the frozen check permits for Metal1 to Metal5. A fix that must hold other wires exactly needs the special-net method of the router notes, which the stage does not use.
 - Synthesis gated the core domain only. The register file, the input FIFO storage and the sample domain, about 10 mW together, kept their enable multiplexers, and the cause inside synthesis was not found. The basis coefficient ring (14.5 mW, clocked every cycle) and the SRAM data and mask pin registers (7.4 mW) need RTL changes to be gated, which were not made, because the target was met without them (runs/power.rst).
-- The extra-rule DRC (`make drc-extra`, about three hours) has not been run on the geometries of releases 1.5 and 1.6. Its last run, `drc_extra16`, was on release 1.3.
+- The extra-rule DRC (`make drc-extra`, about three hours) ran on release 1.6 only in part (run `drc_extra19b`): the main rules and five of the six extra groups, the latch-up, metal and via rules, found no marker, and group 0, the 194 front-end rules, was stopped unfinished after 75 minutes, so the command gave no verdict. At two jobs the command ran the extra deck as one flat process, which had not finished after about three hours (run `drc_extra19`). It has not been run on release 1.5; the whole extra set last passed on release 1.3 (run `drc_extra16`).
 - The output FIFO's write-when-full and read-when-empty rules are assertions in the RTL, which the sign-off bench evaluates on RTL. On netlists and in the mutant runs only the port checks of the `restart` run stand in, and the input FIFO drop rule is judged at the ports alone (runs/restart.rst). The frame cut with the output FIFO full in `restart` hides what happened to its ensemble after the words taken, so a drop in that ensemble is seen only when it is flagged in its header. The port checks were seen to fail on the RTL with the assertions reported but not stopping the run, and not in gate simulation.
 - Mutant survivors: 4, 7, 8 and 26 over all modules and 96 and 100 in control logic (runs/mutants.rst). Survivor 8 is proved equivalent on its unit and survivor 4 on the link and core stop controllers, the output FIFO and the cable interface, now without the reset length in both modes (`make mutant-proofs`); the sign-off count still takes both as survivors. Mutants 26, 96 and 100 (95 and 99 of release 1.4) change only timing that the specification leaves free. Mutant 7 sets bit 0 of the configuration tag on the entries of the sample domain, which the core reads only from an entry that carries an ensemble start, and no run reaches that entry (Testbench weaknesses).
 - Limits of the mended design, each stated in the specification: a sample reset within 13 `sclk` cycles of an ensemble start can leave no frame for that ensemble; more than 255 ensemble starts waiting at a full input FIFO, or a start that would make a fifth run of one configuration among them (possible only after sample resets), give no frame; a core reset drops the starts that wait in the sample domain and restarts the lost-frame count, so frames lost on the link before it are not counted.
@@ -101,7 +101,7 @@ The sign-off command `signoff` (version 1.6 or later) is required, with the tool
 | `make function` | sign-off of the testbench, design description and locked limits |
 | `make equivalence` | equivalence of the routed netlist with the RTL |
 | `make signoff` | the release sign-off on the built layout, then the project's own checks |
-| `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours) |
+| `make drc-extra` | DRC of the built layout with the kit's extra rules, which a release of this size leaves out (about three hours at the default eight jobs; at two jobs the extra deck ran as one process and had not finished after three hours) |
 | `make liberty-probe` | worst slack of the built layout at each corner with the kit's standard-cell Liberty, which every step reads, and with the open flow platform's older copy, which sign-off read by default up to release 1.3 |
 | `make clock-insertion` | the insertion delay of a clock (`INSERTION_CLOCK`, `cclk` by default) stage by stage, for its slowest, median and each branch's slowest register |
 | `make eco-NAME` | the metal-only ECO of `eco/NAME.patch` on the built layout (`ECO_BASE`): patched sources, synthesis, patch, spares, routing, timing and report in `build/eco/NAME/` |
