@@ -49,10 +49,9 @@ The run took 82 minutes in all, beside a CI trial of ``.ci/run`` on the same com
     17 registers set or cleared by a partner's reset, 0 faults
     22113 scan flops in 8 chains: 3554 3554 3553 3553 2112 2112 326 3349
     13 passed, 0 failed
-    Verdict: EQUIVALENT (exit 0)
     lost_saturation passed (exit 0)
 
-Each check with a bad case also rejected its bad case in the same run. ``13 passed, 0 failed`` is ``make bench-assertions``, the thirteen runs in the four-state simulator with the RTL's assertions live; the verdict is ``make equivalence`` on the routed netlist.
+Each check with a bad case also rejected its bad case in the same run. ``13 passed, 0 failed`` is ``make bench-assertions``, the thirteen runs in the four-state simulator with the RTL's assertions live. The equivalence checker found the routed netlist equivalent to the RTL (``make equivalence``, exit 0).
 
 Release run ``release19``
 -------------------------
