@@ -3730,6 +3730,94 @@ module tambourin_tb;
     waiting_start_configuration();
   endtask
 
+  function automatic int kept_position(int serial);
+    for (int i = 0; i < KEPT_FRAMES; i++) if (kept_serials[i] == serial) return i;
+    return -1;
+  endfunction
+
+  // The fourth ensemble's start waits at the full input FIFO when a sample reset comes, which leaves it as
+  // a marker in the holding register in front of the FIFO. The cable is released and a core reset follows
+  // within 5 us, before the engines can finish the first ensemble, so the start still waits. The core never
+  // opened the fourth ensemble, which must give no frame. The fifth, started after the reset, gives the
+  // first frame of the restarted core, and the sixth the frame after it.
+  task automatic waiting_start_core_reset(int firings);
+    int seen;
+    int serial;
+    int starts;
+    int first;
+    int next;
+    longint stall_words;
+    longint taken;
+    real start;
+    string notes;
+    seen = frames_seen;
+    serial = ensemble_serial;
+    starts = ensemble_starts;
+    mark_frames();
+    fork
+      repeat (4) send_ensemble(firings, commit_number);
+      begin
+        wait (sending && firing_in_ensemble == firings - 1);
+        cable_stall = 1;
+        stall_words = words_taken;
+        wait (ensemble_starts == starts + 4);
+        random_delay_us(5.0, 20.0);
+        pulse_reset(SAMPLE);
+        random_delay_us(10.0, 25.0);
+        cable_stall = 0;
+        random_delay_us(0.5, 5.0);
+
+        // The first ensemble's last gate loads only once the output FIFO has taken all but a few records of
+        // its frame, which needs nearly 1,000 words on the cable. Fewer than 500 show that the core still
+        // took no input, so the fourth start was still waiting.
+        taken = words_taken - stall_words;
+        check("waiting_start_core_reset_setup", ensemble_starts == starts + 4 && frames_seen == seen && taken < 500,
+              $sformatf("at the core reset: %0d of 4 ensembles started, %0d frames, %0d words taken since the cable was held",
+                        ensemble_starts - starts, frames_seen - seen, taken));
+        $display("[%0t ns] core reset with the fourth ensemble's start waiting, %0d words taken since the cable was held",
+                 $realtime, taken);
+        pulse_reset(CORE);
+      end
+    join
+    random_delay_us(2.0, 10.0);
+    repeat (2) send_ensemble(firings, commit_number);
+    start = $realtime;
+    while (kept_position(serial + 5) < 0 && $realtime - start < 400000.0) #(1000.0);
+    wait_us(2.0);
+
+    notes = "";
+    for (int i = 0; i < KEPT_FRAMES && i < frames_seen - seen; i++)
+      notes = {notes, $sformatf(" ensemble %0d count %0d status 0x%04h/0x%04h trailer 0x%04h;", kept_serials[i], kept_frames[i][1],
+                                kept_frames[i][3], kept_frames[i][FRAME_WORDS - 2], kept_frames[i][FRAME_WORDS - 1])};
+
+    // the first ensemble's frame, closed by the core reset
+    check("waiting_start_core_reset_cut", frames_seen > seen && !kept_frames[0][FRAME_WORDS - 1][15]
+          && kept_frames[0][FRAME_WORDS - 2] == 16'h0010,
+          $sformatf("first frame of the case is not closed by the core reset:%s", notes));
+
+    // no frame for the waiting start
+    check("waiting_start_core_reset_no_frame", frames_seen == seen + 3,
+          $sformatf("%0d frames for the ensemble cut by the core reset and two after it:%s", frames_seen - seen, notes));
+
+    first = kept_position(serial + 4);
+    next = kept_position(serial + 5);
+    check("waiting_start_core_reset_first", first == 1 && kept_frames[1][1] == 16'd0 && kept_frames[1][3][STATUS_RESTART]
+          && kept_frames[1][FRAME_WORDS - 1][15],
+          $sformatf("the fifth ensemble's frame is frame %0d of the case:%s", first, notes));
+    check("waiting_start_core_reset_next", first >= 0 && next == first + 1 && kept_frames[next][1] == 16'd1
+          && !kept_frames[next][3][STATUS_RESTART],
+          $sformatf("the sixth ensemble's frame is frame %0d of the case:%s", next, notes));
+  endtask
+
+  task automatic run_waiting_start_core_reset();
+    int firings;
+    watchdog_us = $realtime / 1000.0 + 2000.0;
+    firings = firings_of(short_config);
+    strict = 0;
+    close_open_ensembles(firings);
+    waiting_start_core_reset(firings);
+  endtask
+
   // Each run has an initial block of its own, so that the simulator builds each into a routine of
   // its own rather than one routine that holds every run. Only the block of the named run acts.
   localparam int RUN_NAMES = 13;
@@ -3894,7 +3982,7 @@ module tambourin_tb;
     endcase
   end
 
-  // corner_cases runs its four parts in turn, each in a block of its own
+  // corner_cases runs its five parts in turn, each in a block of its own
   int corner_part = 0;
 
   initial begin
@@ -3935,6 +4023,17 @@ module tambourin_tb;
     case (test_name)
       "corner_cases": begin
         run_full_fifo_waits();
+        corner_part = 4;
+      end
+      default: ;
+    endcase
+  end
+
+  initial begin
+    wait (corner_part == 4);
+    case (test_name)
+      "corner_cases": begin
+        run_waiting_start_core_reset();
         end_test();
       end
       default: ;
