@@ -71,4 +71,6 @@ check-macro-inputs: $(EQ_NETLIST)
 check-reset-flags:
 	python3 flow/check_reset_flags.py --top reset_flags_bad --expect-fail tests/cases/reset_flags_bad.expected \
 	  tests/cases/reset_flags_bad.sv rtl/reset_sync.sv rtl/sync_cell.sv
+	python3 flow/check_reset_flags.py --top kept_registers_bad --kept count,stored,held \
+	  --expect-fail tests/cases/kept_registers_bad.expected tests/cases/kept_registers_bad.sv rtl/reset_sync.sv
 	python3 flow/check_reset_flags.py

@@ -7,12 +7,17 @@ besides its own hold loop, the asynchronous set or clear of other registers, and
 reset net sets or clears with it (the stages of a reset synchronizer). Logic that reaches several registers
 of a clock controller from it can capture the change on one of them and miss it on another.
 
+The registers that keep the sample domain's waiting ensemble starts through a sample reset meet the same
+hazard from their own domain's reset. They may take their next state only from registers that this reset
+does not clear, and the reset net may not reach their data inputs.
+
 The RTL is elaborated with the kit's cells and macros as black boxes and flattened.
 """
 import argparse
 import json
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import tempfile
@@ -28,6 +33,12 @@ LIBERTY = [
 CLOCK_DOMAINS = {"cclk": "core", "sclk": "sample", "lclk": "link", "pclk": "register"}
 RESET_DOMAINS = {"cclk_rst_n": "core", "sclk_rst_n": "sample", "lclk_rst_n": "link", "pclk_rst_n": "register"}
 CLOCK_GATE = "sg13g2_slgcp_1"
+
+# registers kept through their own domain's reset, by the reset pin
+KEPT_PIN = "sclk_rst_n"
+KEPT = [f"u_sample_domain.{name}" for name in
+        ("total", "run_head", "run_used", "run_count", "run_number", "run_length", "close_pending", "ensemble_open",
+         "running_prior")]
 
 # functional mode: the reset synchronizers' test bypass passes the synchronizer
 HELD_LOW = {"test_mode", "scan_en"}
@@ -236,11 +247,63 @@ def check(netlist):
     return listed, faults
 
 
+def base_name(name):
+    return re.sub(r"(\[\d+\])+$", "", name)
+
+
+def cleared_in_cone(netlist, bit, pin):
+    """Registers that the reset pin clears, and the pin itself, reached from a bit through logic."""
+    found = set()
+    seen = set()
+    stack = [bit]
+    while stack:
+        bit = stack.pop()
+        if bit in seen or not isinstance(bit, int):
+            continue
+        seen.add(bit)
+        if netlist.ports.get(bit) == pin:
+            found.add(pin)
+            continue
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            continue
+        if driver[0] == "cell":
+            stack.extend(driver[1]["inputs"])
+            continue
+        flop = netlist.flops[driver[1]]
+        sources = set()
+        for async_pin in ASYNC_PINS:
+            for async_bit in flop.get(async_pin, []):
+                sources |= netlist.reset_sources(async_bit)
+        if pin in sources:
+            found.add(base_name(netlist.name(flop["q"])))
+    return found
+
+
+def check_kept(netlist, pin, names):
+    """Kept registers, each with the cleared registers that reach its data, enable or synchronous reset."""
+    results = {}
+    for flop in netlist.flops:
+        name = base_name(netlist.name(flop["q"]))
+        if name not in names:
+            continue
+        reached = results.setdefault(name, set())
+        for async_pin in ASYNC_PINS:
+            for bit in flop.get(async_pin, []):
+                if pin in netlist.reset_sources(bit):
+                    reached.add(f"{pin} at its asynchronous input")
+        for data_pin in DATA_PINS:
+            for bit in flop.get(data_pin, []):
+                reached |= cleared_in_cone(netlist, bit, pin)
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", help="sources, by default the design's")
     parser.add_argument("--top", default=None)
     parser.add_argument("--expect-fail", metavar="EXPECTED", help="pass only if exactly the registers listed there fail")
+    parser.add_argument("--kept", help="registers kept through the sample reset, comma-separated, instead of the design's")
     args = parser.parse_args()
     design = json.loads((ROOT / "design.json").read_text())
     files = [pathlib.Path(path) for path in args.files] or [ROOT / path for path in design["files"]]
@@ -256,7 +319,23 @@ def main():
         for problem in problems:
             print(f"        {problem}")
     print(f"{len(listed)} registers set or cleared by a partner's reset, {len(faults)} faults")
-    if not listed:
+
+    kept_names = args.kept.split(",") if args.kept else ([] if args.files else KEPT)
+    kept = check_kept(netlist, KEPT_PIN, kept_names)
+    missing = [name for name in kept_names if name not in kept]
+    for name in sorted(kept):
+        reached = sorted(kept[name])
+        print(f"{'FAIL' if reached else 'pass'}  {name} kept through {KEPT_PIN}")
+        if reached:
+            shown = ", ".join(reached[:6]) + (", ..." if len(reached) > 6 else "")
+            print(f"        takes its next state from {shown}, which {KEPT_PIN} clears")
+            faults.append((name, reached))
+    print(f"{len(kept)} registers kept through {KEPT_PIN}, {sum(1 for name in kept if kept[name])} faults")
+    for name in missing:
+        print(f"FAIL  no register named {name} was found")
+    if missing:
+        return 1
+    if not listed and not kept:
         print("FAIL  no register set or cleared by a partner's reset was found")
         return 1
     if args.expect_fail:
