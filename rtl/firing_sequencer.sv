@@ -45,7 +45,9 @@ module firing_sequencer (
   assign start_number = pending_valid ? pending_number : active_number;
   assign start_length = pending_valid ? pending_length : active_length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The configuration is cleared at an edge rather than at once, because the queue of waiting starts
+  // takes a start's number and length without a sample reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else if (config_valid) begin
@@ -63,7 +65,7 @@ module firing_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_number <= 8'd0;
       active_length <= 4'd15;

@@ -12,6 +12,7 @@ module input_fifo #(
   output logic             write_idle,
   output logic             write_wake,
   output logic             write_partner_running,
+  output logic             write_taken,
   input  logic             read_clk,
   input  logic             read_free_clk,
   input  logic             read_rst_n,
@@ -41,6 +42,8 @@ module input_fifo #(
 
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
+  logic [3:0] write_gray_prior;
+  logic       write_adopted;
   logic       write_toggle;
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
@@ -113,7 +116,7 @@ module input_fifo #(
   for (genvar i = 0; i < 4; i++) begin : g_read_pointer_sync
     sync_cell u_sync (
       .clk   (write_clk),
-      .rst_n (write_rst_n),
+      .rst_n (1'b1),
       .d     (read_gray[i]),
       .q     (read_gray_seen[i])
     );
@@ -134,18 +137,18 @@ module input_fifo #(
   // write side, pointer and storage
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_pointer <= 4'd0;
       write_toggle <= 1'b0;
-    end else if (write_adopt) begin
-      write_pointer <= read_answer;
     end else if (write_accept) begin
-      write_pointer <= write_pointer + 4'd1;
       write_toggle <= ~write_toggle;
     end
   end
 
   // The published pointer has no reset and moves only on a write or on the adoption of the read side's answer. It
-  // therefore holds through a sample reset, and the read side's synchronizers never see a reset change it.
+  // therefore holds through a sample reset, and the read side's synchronizers never see a reset change it. It
+  // counts from its own value, and the storage is addressed from it, so a sample reset that meets a write
+  // changes at most the one bit that decides it.
+  assign write_pointer = from_gray(write_gray);
+
   always_ff @(posedge write_clk) begin
     if (write_adopt) begin
       write_gray <= to_gray(read_answer);
@@ -154,11 +157,28 @@ module input_fifo #(
     end
   end
 
+  // The holding register is copied into the slot at the pointer whenever that slot may hold no unread entry,
+  // and a write only moves the pointer. A sample reset that meets a write then finds the slot already whole.
+  // The guard takes the synchronized read pointer and live flag, which no sample reset clears. While the copy
+  // is not live the slot is written anyway, because the core drops every entry written before its answer and
+  // far fewer than eight entries follow the answer before the flag is seen.
+  logic slot_taken;
+
+  assign slot_taken = read_copy_live_seen & (write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]});
+
   always_ff @(posedge write_clk) begin
-    if (write_accept) begin
+    if (!slot_taken) begin
       memory[write_pointer[2:0]] <= write_data;
     end
   end
+
+  // a write seen one edge later, from registers without reset, for the sample domain's queue
+  always_ff @(posedge write_clk) begin
+    write_gray_prior <= write_gray;
+    write_adopted <= write_adopt;
+  end
+
+  assign write_taken = ~write_adopted & (write_gray == to_gray(from_gray(write_gray_prior) + 4'd1));
 
   // write side answers a read-side request with its write pointer, once its own pointer is settled
   logic read_request_seen;
@@ -212,7 +232,7 @@ module input_fifo #(
   // write side read it.
   sync_cell u_read_copy_live_sync (
     .clk   (write_free_clk),
-    .rst_n (write_rst_n),
+    .rst_n (1'b1),
     .d     (read_copy_live),
     .q     (read_copy_live_seen)
   );

@@ -12,6 +12,7 @@ module sample_domain (
   input  logic         core_running,
   output logic         write_valid,
   input  logic         write_ready,
+  input  logic         write_taken,
   output logic [156:0] write_data,
   output logic         idle
 );
@@ -192,13 +193,13 @@ module sample_domain (
   assign held_start = write_valid & write_data[147];
   assign held_close = write_valid & write_data[148] & ~write_data[147] & (write_data[134:128] == 7'd127);
 
-  // waiting starts and the close of an ensemble, kept through a sample reset
-  logic [7:0]   total;
-  logic         close_pending;
+  // waiting starts and the close of an ensemble, as the queue below holds them in this cycle
+  logic [7:0]   queue_total;
+  logic         queue_close;
   logic [7:0]   issue_number;
   logic [3:0]   issue_length;
 
-  assign waiting = (held_start & (total != 8'd0)) ? total - 8'd1 : total;
+  assign waiting = (held_start & (queue_total != 8'd0)) ? queue_total - 8'd1 : queue_total;
 
   assign entry_complete = &beam_out_valid;
   assign entry_last = (entry_firing == entry_length) & (entry_gate == 7'd127) & ~behind & ~activate;
@@ -209,7 +210,7 @@ module sample_domain (
   assign load_entry = entry_complete & take_entry;
   assign load_flag = flag_pending & holding_free & ~load_entry;
   assign load_marker = carrier & holding_free & ~load_entry & ~flag_pending;
-  assign load_close = close_pending & ~held_close & (waiting == 8'd0) & holding_free & ~load_entry & ~flag_pending;
+  assign load_close = queue_close & ~held_close & (waiting == 8'd0) & holding_free & ~load_entry & ~flag_pending;
   assign start_effective = (activate & ~entry_ahead) | (behind & entry_complete);
 
   // A marker with gate 127 and no start closes the open ensemble, whose last gates will never come.
@@ -231,7 +232,10 @@ module sample_domain (
       dropped <= 1'b0;
       held_last <= 1'b0;
     end else begin
-      if (load_entry | load_flag | load_marker | load_close) begin
+      // the core drops every ensemble that it has not opened, so a held entry goes with the waiting starts
+      if (!core_running) begin
+        write_valid <= 1'b0;
+      end else if (load_entry | load_flag | load_marker | load_close) begin
         write_valid <= 1'b1;
       end else if (write_ready) begin
         write_valid <= 1'b0;
@@ -254,7 +258,9 @@ module sample_domain (
       end
 
       // the newest ensemble's last gate in the holding register
-      if (load_entry & entry_last) begin
+      if (!core_running) begin
+        held_last <= 1'b0;
+      end else if (load_entry & entry_last) begin
         held_last <= 1'b1;
       end else if (accept | activate) begin
         held_last <= 1'b0;
@@ -272,31 +278,32 @@ module sample_domain (
   // entry. The queue and the open-ensemble state have no sample reset, so a start that has not reached the
   // FIFO still gives a frame, and an ensemble cut by the reset is closed by a marker. A core reset clears
   // them through a synchronizer, since the core drops every ensemble that it has not opened.
+  //
+  // The sample reset asserts at any point of a cycle, so the queue registers take their next state only
+  // from registers that it does not clear. Each event is first taken by one capture register, and the
+  // queue applies it one edge later. A reset at the capture edge can then only lose a whole event: a start
+  // that gives no frame, or a close or last gate that the reset closes anyway. A start leaves the queue when
+  // the FIFO's published pointer has moved past its entry, so the queue follows the one register bit that
+  // decided the write.
+  logic [7:0]   total;
   logic [7:0]   run_count [4];
   logic [7:0]   run_number [4];
   logic [3:0]   run_length [4];
   logic [1:0]   run_head;
   logic [2:0]   run_used;
-  logic [1:0]   run_tail;
-  logic [1:0]   run_next;
-  logic [1:0]   issue_run;
-  logic         join_tail;
-  logic         store;
-  logic         store_new;
-  logic         release_start;
-  logic         head_ends;
+  logic         close_pending;
   logic         ensemble_open;
 
-  assign run_tail = run_head + run_used[1:0] - 2'd1;
-  assign run_next = run_head + run_used[1:0];
-  assign join_tail = (run_used != 3'd0) & (run_number[run_tail] == start_number) & (run_length[run_tail] == start_length);
-  assign store = activate & ((total != 8'd255) | release_start) & (join_tail | (run_used != 3'd4));
-  assign store_new = store & ~join_tail;
-  assign release_start = accept & write_data[147] & (total != 8'd0);
-  assign head_ends = release_start & (run_count[run_head] == 8'd1) & ~(store & join_tail & (run_used == 3'd1));
-  assign issue_run = (held_start & (run_count[run_head] == 8'd1)) ? run_head + 2'd1 : run_head;
-  assign issue_number = run_number[issue_run];
-  assign issue_length = run_length[issue_run];
+  // captured events
+  logic         queue_live;
+  logic         event_start;
+  logic [7:0]   event_number;
+  logic [3:0]   event_length;
+  logic         event_drop_last;
+  logic         event_reset;
+  logic         written_start;
+  logic         written_close;
+  logic         written_last;
 
   // sample reset seen from the queue
   logic running;
@@ -321,34 +328,68 @@ module sample_domain (
 
   assign reset_begun = running_prior & ~running_seen;
 
+  // The start's configuration comes from the sequencer's registers, which the reset clears at an edge, so
+  // it is steady whenever a start can be taken.
   always_ff @(posedge clk) begin
-    if (!core_running) begin
-      running_prior <= 1'b0;
-      total <= 8'd0;
-      run_head <= 2'd0;
-      run_used <= 3'd0;
-      close_pending <= 1'b0;
-      ensemble_open <= 1'b0;
-    end else begin
-      running_prior <= running_seen;
-      total <= total + 8'(store) - 8'(release_start);
-      run_head <= run_head + 2'(head_ends);
-      run_used <= run_used + 3'(store_new) - 3'(head_ends);
+    queue_live <= core_running;
+    running_prior <= core_running & running_seen;
+    event_start <= activate;
+    event_number <= start_number;
+    event_length <= start_length;
+    event_drop_last <= entry_complete & ~take_entry & entry_last;
+    event_reset <= reset_begun;
+    written_start <= write_data[147];
+    written_close <= write_data[148] & ~write_data[147] & (write_data[134:128] == 7'd127);
+    written_last <= held_last;
+  end
 
-      // the open ensemble ends at its last gate's write, and a dropped last gate or a reset closes it
-      if (store) begin
-        close_pending <= 1'b0;
-        ensemble_open <= 1'b1;
-      end else if ((entry_complete & ~take_entry & entry_last) | (reset_begun & ensemble_open)) begin
-        close_pending <= 1'b1;
-        ensemble_open <= 1'b0;
-      end else begin
-        if (accept & held_close) begin
-          close_pending <= 1'b0;
-        end
-        if (accept & held_last) begin
-          ensemble_open <= 1'b0;
-        end
+  // queue update
+  logic [1:0]   run_tail;
+  logic [1:0]   run_next;
+  logic         join_tail;
+  logic         store;
+  logic         store_new;
+  logic         release_start;
+  logic         head_ends;
+  logic [7:0]   queue_count [4];
+  logic [7:0]   queue_number [4];
+  logic [3:0]   queue_length [4];
+  logic [1:0]   queue_head;
+  logic [2:0]   queue_used;
+  logic         queue_open;
+  logic [1:0]   issue_run;
+
+  assign run_tail = run_head + run_used[1:0] - 2'd1;
+  assign run_next = run_head + run_used[1:0];
+  assign join_tail = (run_used != 3'd0) & (run_number[run_tail] == event_number) & (run_length[run_tail] == event_length);
+  assign release_start = write_taken & written_start & (total != 8'd0);
+  assign store = event_start & ((total != 8'd255) | release_start) & (join_tail | (run_used != 3'd4));
+  assign store_new = store & ~join_tail;
+  assign head_ends = release_start & (run_count[run_head] == 8'd1) & ~(store & join_tail & (run_used == 3'd1));
+
+  assign queue_total = queue_live ? total + 8'(store) - 8'(release_start) : 8'd0;
+  assign queue_head = queue_live ? run_head + 2'(head_ends) : 2'd0;
+  assign queue_used = queue_live ? run_used + 3'(store_new) - 3'(head_ends) : 3'd0;
+
+  // the open ensemble ends at its last gate's write, and a dropped last gate or a reset closes it
+  always_comb begin
+    queue_close = close_pending;
+    queue_open = ensemble_open;
+    if (!queue_live) begin
+      queue_close = 1'b0;
+      queue_open = 1'b0;
+    end else if (store) begin
+      queue_close = 1'b0;
+      queue_open = 1'b1;
+    end else if (event_drop_last | (event_reset & ensemble_open)) begin
+      queue_close = 1'b1;
+      queue_open = 1'b0;
+    end else begin
+      if (write_taken & written_close) begin
+        queue_close = 1'b0;
+      end
+      if (write_taken & written_last) begin
+        queue_open = 1'b0;
       end
     end
   end
@@ -356,22 +397,34 @@ module sample_domain (
   for (genvar r = 0; r < 4; r++) begin : g_run
     logic joined;
     logic released;
+    logic opened;
 
     assign joined = store & join_tail & (run_tail == r[1:0]);
     assign released = release_start & (run_head == r[1:0]);
+    assign opened = store_new & (run_next == r[1:0]);
+
+    assign queue_count[r] = !queue_live ? 8'd0 : opened ? 8'd1 : run_count[r] + 8'(joined) - 8'(released);
+    assign queue_number[r] = opened ? event_number : run_number[r];
+    assign queue_length[r] = opened ? event_length : run_length[r];
 
     always_ff @(posedge clk) begin
-      if (!core_running) begin
-        run_count[r] <= 8'd0;
-      end else if (store_new & (run_next == r[1:0])) begin
-        run_count[r] <= 8'd1;
-        run_number[r] <= start_number;
-        run_length[r] <= start_length;
-      end else begin
-        run_count[r] <= run_count[r] + 8'(joined) - 8'(released);
-      end
+      run_count[r] <= queue_count[r];
+      run_number[r] <= queue_number[r];
+      run_length[r] <= queue_length[r];
     end
   end
+
+  always_ff @(posedge clk) begin
+    total <= queue_total;
+    run_head <= queue_head;
+    run_used <= queue_used;
+    close_pending <= queue_close;
+    ensemble_open <= queue_open;
+  end
+
+  assign issue_run = (held_start & (queue_count[queue_head] == 8'd1)) ? queue_head + 2'd1 : queue_head;
+  assign issue_number = queue_number[issue_run];
+  assign issue_length = queue_length[issue_run];
 
   // idle, registered for the clock control
   logic active;

@@ -197,6 +197,7 @@ module tambourin #(
   // sample domain and input FIFO
   logic                   input_write_valid;
   logic                   input_write_ready;
+  logic                   input_write_taken;
   logic [ENTRY_WIDTH-1:0] input_write_data;
   logic                   input_fifo_write_idle;
   logic                   input_read_valid;
@@ -222,6 +223,7 @@ module tambourin #(
     .core_running        (core_running),
     .write_valid         (input_write_valid),
     .write_ready         (input_write_ready),
+    .write_taken         (input_write_taken),
     .write_data          (input_write_data),
     .idle                (sample_path_idle)
   );
@@ -238,6 +240,7 @@ module tambourin #(
     .write_idle         (input_fifo_write_idle),
     .write_wake         (sample_wake),
     .write_partner_running (core_running),
+    .write_taken        (input_write_taken),
     .read_clk           (core_clk),
     .read_free_clk      (cclk),
     .read_rst_n         (core_rst_n),

@@ -58,6 +58,7 @@ module input_fifo_tb;
     .write_idle       (write_idle),
     .write_wake       (write_wake),
     .write_partner_running (),
+    .write_taken        (),
     .read_clk         (read_clk),
     .read_free_clk    (read_free_clk),
     .read_rst_n       (read_rst_n),

@@ -15,6 +15,7 @@ module sample_domain_tb;
   logic         pending_empty;
   logic         write_valid;
   logic         write_ready = 1'b1;
+  logic         write_taken = 1'b0;
   logic [156:0] write_data;
   logic         idle;
 
@@ -32,11 +33,15 @@ module sample_domain_tb;
     .core_running        (core_running),
     .write_valid         (write_valid),
     .write_ready         (write_ready),
+    .write_taken         (write_taken),
     .write_data          (write_data),
     .idle                (idle)
   );
 
   always #12.5 clk = ~clk;
+
+  // the FIFO's published pointer shows a write one edge later
+  always @(posedge clk) write_taken <= write_valid && write_ready;
 
   int errors = 0;
   int checked = 0;
