@@ -325,4 +325,4 @@ In ``capture``, ``test_mode`` stays 1 and ``scan_en`` is 0, so every scan flop t
 Revision and metal changes
 --------------------------
 
-The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4, 0x02 in release 1.5 and 0x03 from release 1.6, whose base layers are new again, so ``ID`` reads 0x7D03. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.
+The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4, 0x02 in release 1.5, 0x03 in release 1.6 and 0x04 from release 1.7, whose base layers are new again, so ``ID`` reads 0x7D04. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.
