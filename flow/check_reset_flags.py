@@ -7,9 +7,9 @@ besides its own hold loop, the asynchronous set or clear of other registers, and
 reset net sets or clears with it (the stages of a reset synchronizer). Logic that reaches several registers
 of a clock controller from it can capture the change on one of them and miss it on another.
 
-The registers that keep the sample domain's waiting ensemble starts through a sample reset meet the same
-hazard from their own domain's reset. They may take their next state only from registers that this reset
-does not clear, and the reset net may not reach their data inputs.
+The registers that keep the sample domain's waiting ensemble starts and the input FIFO's entries through a
+sample reset meet the same hazard from their own domain's reset. They may take their next state only from
+registers that this reset does not clear, and the reset net may not reach their data inputs.
 
 The RTL is elaborated with the kit's cells and macros as black boxes and flattened.
 """
@@ -34,11 +34,13 @@ CLOCK_DOMAINS = {"cclk": "core", "sclk": "sample", "lclk": "link", "pclk": "regi
 RESET_DOMAINS = {"cclk_rst_n": "core", "sclk_rst_n": "sample", "lclk_rst_n": "link", "pclk_rst_n": "register"}
 CLOCK_GATE = "sg13g2_slgcp_1"
 
-# registers kept through their own domain's reset, by the reset pin
+# Registers kept through their own domain's reset, by the reset pin. The input FIFO's published pointer is left
+# out: it takes the acceptance of a write, and only one of its bits can change at an edge.
 KEPT_PIN = "sclk_rst_n"
 KEPT = [f"u_sample_domain.{name}" for name in
         ("total", "run_head", "run_used", "run_count", "run_number", "run_length", "close_pending", "ensemble_open",
          "running_prior")]
+KEPT += [f"u_input_fifo.{name}" for name in ("memory", "write_answer", "write_gray_prior")]
 
 # functional mode: the reset synchronizers' test bypass passes the synchronizer
 HELD_LOW = {"test_mode", "scan_en"}

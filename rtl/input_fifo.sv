@@ -43,6 +43,7 @@ module input_fifo #(
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] write_gray_prior;
+  logic       adopt_pending;
   logic       write_adopted;
   logic       write_toggle;
   logic [3:0] read_pointer;
@@ -146,11 +147,16 @@ module input_fifo #(
   // The published pointer has no reset and moves only on a write or on the adoption of the read side's answer. It
   // therefore holds through a sample reset, and the read side's synchronizers never see a reset change it. It
   // counts from its own value, and the storage is addressed from it, so a sample reset that meets a write
-  // changes at most the one bit that decides it.
+  // changes at most the one bit that decides it. The adoption is taken by one register and applied an edge
+  // later from the held answer, for the same reason.
   assign write_pointer = from_gray(write_gray);
 
   always_ff @(posedge write_clk) begin
-    if (write_adopt) begin
+    adopt_pending <= write_adopt;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (adopt_pending) begin
       write_gray <= to_gray(read_answer);
     end else if (write_accept) begin
       write_gray <= to_gray(write_pointer + 4'd1);
@@ -175,14 +181,14 @@ module input_fifo #(
   // a write seen one edge later, from registers without reset, for the sample domain's queue
   always_ff @(posedge write_clk) begin
     write_gray_prior <= write_gray;
-    write_adopted <= write_adopt;
+    write_adopted <= adopt_pending;
   end
 
   assign write_taken = ~write_adopted & (write_gray == to_gray(from_gray(write_gray_prior) + 4'd1));
 
   // write side answers a read-side request with its write pointer, once its own pointer is settled
   logic read_request_seen;
-  logic write_answers;
+  logic answer_hold;
 
   sync_cell u_read_request_sync (
     .clk   (write_free_clk),
@@ -191,21 +197,23 @@ module input_fifo #(
     .q     (read_request_seen)
   );
 
-  assign write_answers = read_request_seen & ~write_answer_ready & write_aligned;
+  // The answer follows the pointer until one register without reset decides to hold it, and is offered an
+  // edge later, so a sample reset never leaves part of an offered answer changed.
+  always_ff @(posedge write_free_clk) begin
+    answer_hold <= read_request_seen & (write_aligned | answer_hold);
+  end
+
+  always_ff @(posedge write_free_clk) begin
+    if (!answer_hold) begin
+      write_answer <= write_pointer;
+    end
+  end
 
   always_ff @(posedge write_free_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_answer_ready <= 1'b0;
-    end else if (write_answers) begin
-      write_answer_ready <= 1'b1;
-    end else if (!read_request_seen) begin
-      write_answer_ready <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge write_free_clk) begin
-    if (write_answers) begin
-      write_answer <= write_pointer;
+    end else begin
+      write_answer_ready <= answer_hold & read_request_seen;
     end
   end
 
