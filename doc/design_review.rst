@@ -286,3 +286,13 @@ Later changes
      - serious
      - Each run of the queue keeps the configuration number and length that its starts activated, and the marker takes them from its run.
      - ``corner_cases`` (``waiting_start_configuration``, ``waiting_start_configuration_records``)
+   * - R3-29
+     - A core reset cleared the queue of waiting starts but not the holding register in front of the input FIFO. A start marker held there at a full FIFO reached the restarted core, which gave a frame with count 0 and the restart flag for an ensemble whose start it had dropped, and the next ensemble's frame took count 1.
+     - serious
+     - The holding register and its last-gate flag are cleared while the core is not running.
+     - ``corner_cases`` (``waiting_start_core_reset_no_frame``, ``waiting_start_core_reset_first``, ``waiting_start_core_reset_next``)
+   * - R3-30
+     - The queue of waiting starts has no sample reset but took its next state in one edge from registers that the sample reset clears at once. A reset inside the setup window of that edge could update the run registers and not the count, so a later ensemble's marker named the wrong configuration. The input FIFO's published write pointer and storage took a write the same way.
+     - serious
+     - Each event reaches the queue through one capture register and is applied an edge later. A start leaves the queue when the published pointer is seen to have moved. The sequencer's configuration is cleared at an edge. The published pointer counts from itself, the storage takes the holding register whenever its slot may be free, and the pointer's adoption and the answer to the core are each decided by one register.
+     - ``make check-reset-flags`` (rule for the registers kept through the sample reset, with a bad case)
