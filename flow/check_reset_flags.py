@@ -145,10 +145,10 @@ class Netlist:
                 return None
         return None
 
-    def reset_sources(self, bit, seen=None):
-        """Reset pins that reach a bit through logic and through the asynchronous inputs of the registers driving it."""
-        seen = set() if seen is None else seen
-        pins = set()
+    def cone(self, bit, through_async):
+        """Ports and registers reached back from a bit through logic, and also through the asynchronous inputs of
+        those registers when through_async is set."""
+        seen = set()
         stack = [bit]
         while stack:
             bit = stack.pop()
@@ -156,19 +156,23 @@ class Netlist:
                 continue
             seen.add(bit)
             if bit in self.ports:
-                if self.ports[bit] in RESET_DOMAINS:
-                    pins.add(self.ports[bit])
+                yield "port", self.ports[bit]
                 continue
             driver = self.driver.get(bit)
             if driver is None:
                 continue
             if driver[0] == "cell":
                 stack.extend(driver[1]["inputs"])
-            else:
-                flop = self.flops[driver[1]]
+                continue
+            flop = self.flops[driver[1]]
+            yield "flop", flop
+            if through_async:
                 for pin in ASYNC_PINS:
                     stack.extend(flop.get(pin, []))
-        return pins
+
+    def reset_sources(self, bit):
+        """Reset pins that reach a bit through logic and through the asynchronous inputs of the registers driving it."""
+        return {item for kind, item in self.cone(bit, True) if kind == "port" and item in RESET_DOMAINS}
 
     def async_net(self, flop):
         return tuple(bit for pin in ASYNC_PINS for bit in flop.get(pin, []))
@@ -256,29 +260,17 @@ def base_name(name):
 def cleared_in_cone(netlist, bit, pin):
     """Registers that the reset pin clears, and the pin itself, reached from a bit through logic."""
     found = set()
-    seen = set()
-    stack = [bit]
-    while stack:
-        bit = stack.pop()
-        if bit in seen or not isinstance(bit, int):
+    for kind, item in netlist.cone(bit, False):
+        if kind == "port":
+            if item == pin:
+                found.add(pin)
             continue
-        seen.add(bit)
-        if netlist.ports.get(bit) == pin:
-            found.add(pin)
-            continue
-        driver = netlist.driver.get(bit)
-        if driver is None:
-            continue
-        if driver[0] == "cell":
-            stack.extend(driver[1]["inputs"])
-            continue
-        flop = netlist.flops[driver[1]]
         sources = set()
         for async_pin in ASYNC_PINS:
-            for async_bit in flop.get(async_pin, []):
+            for async_bit in item.get(async_pin, []):
                 sources |= netlist.reset_sources(async_bit)
         if pin in sources:
-            found.add(base_name(netlist.name(flop["q"])))
+            found.add(base_name(netlist.name(item["q"])))
     return found
 
 
