@@ -73,3 +73,5 @@ l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56)
 l18,synthesized 114181 cells with 1047 clock gates and revision straps (3b54c56),final (sign-off slack),0.292,0,0.131,,,,,,,,0,0,,
 l19,synthesized 114642 cells with 1047 clock gates and revision straps (8a97a7c),final,0.160,0,0.130,1.758,0.195,3.393,0,0.130,9.461,0.138,11 tracks on 9 gcell edges,0,2581880,62.45
 l19,synthesized 114642 cells with 1047 clock gates and revision straps (8a97a7c),final (sign-off slack),0.159,0,0.130,,,,,,,,0,0,,
+l20,synthesized 111906 cells with 1272 clock gates and revision straps (6324d4f),final,0.380,0,0.131,1.335,0.202,2.018,0,0.131,9.742,0.143,2 tracks on 2 gcell edges,0,2574977,62.28
+l20,synthesized 111906 cells with 1272 clock gates and revision straps (6324d4f),final (sign-off slack),0.381,0,0.131,,,,,,,,0,0,,
