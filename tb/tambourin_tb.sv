@@ -3649,7 +3649,7 @@ module tambourin_tb;
   // has started, so the fourth and fifth ensembles lose every entry and the sixth writes none before the
   // fourth has loaded its last gate. The third and fourth frames are then filtered from the same memory
   // words, and under the same configuration they agree record for record.
-  task automatic waiting_start_configuration();
+  task automatic waiting_start_configuration(int later = 2, int checked = 5, string name = "waiting_start_configuration");
     config_t first;
     config_t second;
     int first_number;
@@ -3673,7 +3673,7 @@ module tambourin_tb;
     starts = ensemble_starts;
     mark_frames();
     fork
-      for (int e = 0; e < 6; e++) send_ensemble(2, (e < 4) ? first_number : second_number);
+      for (int e = 0; e < 4 + later; e++) send_ensemble(2, (e < 4) ? first_number : second_number);
       begin
         wait (sending && firing_in_ensemble == 1);
         cable_stall = 1;
@@ -3684,25 +3684,25 @@ module tambourin_tb;
         register_read(ADDR_STATUS, status, error);
         check("waiting_start_commit", !error && status == {8'(second_number), 8'h00},
               $sformatf("STATUS 0x%04h after COMMIT %0d with an ensemble start waiting", status, second_number));
-        wait (ensemble_starts == starts + 6);
+        wait (ensemble_starts == starts + 4 + later);
         wait_us(20.0);
         cable_stall = 0;
       end
     join
-    wait_frame_count(seen + 5, 300.0);
+    wait_frame_count(seen + checked, 300.0 + 100.0 * (checked - 5));
 
-    // frames of the first four ensembles name the first configuration, the fifth's the second
-    ok = frames_seen >= seen + 5;
+    // frames of the first four ensembles name the first configuration, later ones the second
+    ok = frames_seen >= seen + checked;
     notes = "";
-    for (int i = 0; i < 5 && i < frames_seen - seen; i++) begin
+    for (int i = 0; i < checked && i < frames_seen - seen; i++) begin
       expected = (i < 4) ? {8'(first_number), 4'(firings_of(first) - 1), 4'(bases_of(first))}
                          : {8'(second_number), 4'(firings_of(second) - 1), 4'(bases_of(second))};
       notes = {notes, $sformatf(" count %0d word 2 0x%04h;", kept_frames[i][1], kept_frames[i][2])};
       if (kept_frames[i][2] != expected) ok = 0;
       if (i > 0 && kept_frames[i][1] != kept_frames[i - 1][1] + 16'd1) ok = 0;
     end
-    check("waiting_start_configuration", ok,
-          $sformatf("%0d frames for 5 ensembles, configurations %0d and %0d:%s", frames_seen - seen, first_number, second_number, notes));
+    check(name, ok, $sformatf("%0d frames for %0d ensembles, configurations %0d and %0d:%s", frames_seen - seen, checked,
+                              first_number, second_number, notes));
 
     compared = 0;
     differing = 0;
@@ -3714,7 +3714,7 @@ module tambourin_tb;
         compared++;
         if (!same) differing++;
       end
-    check("waiting_start_configuration_records", compared >= RECORDS / 2 && differing == 0,
+    check({name, "_records"}, compared >= RECORDS / 2 && differing == 0,
           $sformatf("%0d of %0d records without overrun differ between the third and fourth frames", differing, compared));
   endtask
 
@@ -3811,11 +3811,17 @@ module tambourin_tb;
 
   task automatic run_waiting_start_core_reset();
     int firings;
-    watchdog_us = $realtime / 1000.0 + 2000.0;
+    watchdog_us = $realtime / 1000.0 + 5000.0;
     firings = firings_of(short_config);
     strict = 0;
     close_open_ensembles(firings);
     waiting_start_core_reset(firings);
+
+    // Three starts on the second configuration, so that one marker of its run is written after the head has
+    // moved onto that run. Where a case's runs sit in the queue depends on the starts before it, so the case
+    // is run twice, and at seeds 1 to 4 one of the two has its second run in the queue's second half.
+    waiting_start_configuration(3, 7, "waiting_start_runs");
+    waiting_start_configuration(3, 7, "waiting_start_runs_again");
   endtask
 
   // Each run has an initial block of its own, so that the simulator builds each into a routine of
