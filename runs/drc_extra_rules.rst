@@ -3,6 +3,38 @@ DRC with the kit's extra rules
 
 The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
 
+Run ``drc_extra20``: release 1.7, passed
+----------------------------------------
+
+The same command, ``signoff run build/signoff/extra_rules.toml --only drc -j 3`` with the configuration written as ``make drc-extra`` writes it, ran on the layout of layout run ``l20``, whose DEF equals the one of release run ``release22`` byte for byte, beside the release runs ``release21`` and ``release22`` and two CI trials. It ran 862 rules, the main deck and all six extra groups, and said PASS::
+
+    PASS  drc          3 of 3 items passed, 11647 s
+    SIGNOFF PARTIAL tambourin (not signed off): 1 passed; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Time
+   * - main rules, back end
+     - 0 markers
+     - 1,682 s
+   * - main rules, front end
+     - 0 markers
+     - 926 s
+   * - main rules, wells
+     - 0 markers
+     - 527 s
+   * - extra group 0, front-end rules
+     - 0 markers
+     - 11,159 s, one thread, 6.7 GB at its end
+   * - extra groups 1 to 5
+     - 0 markers
+     - 907 to 4,551 s
+
+Group 0 alone set the run's length, as in ``drc_extra19b``. The times are those of the report files and grew with the load of the other runs.
+
 Run ``drc_extra19b``: release 1.6, stopped, no marker in the groups that finished
 ---------------------------------------------------------------------------------
 

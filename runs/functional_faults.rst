@@ -19,7 +19,7 @@ Two faults were found in the queue of waiting ensemble starts that release 1.6 a
      - passes, seeds 1 to 4
    * - a sample reset can split an update of the queue of waiting starts
      - ``make check-reset-flags``, rule for the registers kept through the sample reset
-     - 10 of the 11 kept registers fail, from the beam input's start, the sequencer's configuration, the holding register and the input FIFO's write side
+     - 10 of the 11 kept registers that release 1.6 has fail, from the beam input's start, the sequencer's configuration, the holding register and the input FIFO's write side (the twelfth, the pointer copy behind ``write_taken``, is new)
      - 12 kept registers, none fails
 
 ``waiting_start_core_reset_setup`` checks that the start still waited when the core reset came (fewer than 500 words taken since the cable was held) and was seen to fail on a variant with the core reset 40 us after the cable's release. The kept-register rule was seen to fail on its bad case (``tests/cases/kept_registers_bad.sv``), a count updated at once from a register that the reset clears and a register cleared through the reset net, beside a count updated through one capture register, which passes.
@@ -32,6 +32,8 @@ A core reset cleared the queue but not the one-entry holding register in front o
 The queue's count, runs and open-ensemble state have no sample reset, but their next state came in one edge from the beam input's start, the sequencer's configuration and the holding register's acceptance, all of which the sample reset clears at once. Each event is now taken by one capture register (``event_start``, ``event_drop_last``, ``event_reset``, ``written_last``) and applied an edge later, and the queue's readers see the state with those events applied, so every entry keeps its cycle. A start leaves the queue when the input FIFO's published pointer is seen to have moved past its entry (``write_taken``), so the queue follows the pointer bit that decided the write. The sequencer's configuration registers are cleared at an edge instead of at once, so the start's number and length are steady at every edge at which a start can be taken.
 
 The input FIFO's write side had the same pattern. The published pointer counted from the binary pointer, which the sample reset clears, and the storage was addressed from it and written on acceptance. The pointer now counts from itself and addresses the storage, and the holding register is copied into the slot at the pointer whenever the slot may hold no unread entry, so a reset that meets a write finds the slot already whole. The guard takes the synchronized read pointer and live flag, whose synchronizers lost their sample reset. The adoption of the core's answer and the write side's answer to a core realignment are each decided by one register and applied or offered an edge later.
+
+The first release run of release 1.7 (``release21``) failed the sign-off mutant bar on a new mutant of the queue, bit 1 of its head held at 0 where the head advances. The configuration case now runs twice after the core reset with three starts on the newer configuration (``waiting_start_runs``, ``waiting_start_runs_again``), which the mutant fails at seeds 1 to 4 (runs/mutants.rst).
 
 Weaknesses of the new checks: the core reset case tries one order (a sample reset, the cable's release, then the core reset within 5 us) with one waiting start, and does not reach the held last-gate flag. The kept-register rule judges the RTL, follows one register stage, and lists its registers by name; a capture register may take an event or miss it, and that every mix of such outcomes is a state the queue could reach rests on the reasoning above. No simulation forces a split capture in the queue.
 
