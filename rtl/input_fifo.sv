@@ -48,6 +48,8 @@ module input_fifo #(
   logic       write_toggle;
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
+  logic       read_step;
+  logic       read_adopt_pending;
 
   // partner reset flags, cleared at once by the partner's reset pin
   logic read_reset_flag_n;
@@ -290,7 +292,7 @@ module input_fifo #(
     end
   end
 
-  assign empty = read_gray == write_copy;
+  assign empty = to_gray(read_pointer) == write_copy;
   assign read_valid = read_aligned & ~empty;
   assign read_accept = read_valid & read_ready;
   assign read_data = memory[read_pointer[2:0]];
@@ -305,18 +307,26 @@ module input_fifo #(
     end
   end
 
-  // published without reset, as on the write side
+  // Published without reset, as on the write side. One register without reset takes each read and the adoption,
+  // and the pointer counts from its own value or takes the held answer at the next edge, so a core reset that
+  // meets either edge finds it whole.
   always_ff @(posedge read_clk) begin
-    if (read_adopt) begin
+    read_step <= read_accept;
+    read_adopt_pending <= read_adopt;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_adopt_pending) begin
       read_gray <= to_gray(write_answer);
-    end else if (read_accept) begin
-      read_gray <= to_gray(read_pointer + 4'd1);
+    end else if (read_step) begin
+      read_gray <= to_gray(from_gray(read_gray) + 4'd1);
     end
   end
 
   // read side answers a write-side request with its copy of the write pointer
   logic write_request_seen;
   logic read_answers;
+  logic read_answer_taken;
 
   sync_cell u_write_request_sync (
     .clk   (read_free_clk),
@@ -325,15 +335,21 @@ module input_fifo #(
     .q     (write_request_seen)
   );
 
-  assign read_answers = write_request_seen & ~read_answer_ready;
+  // The answer is captured at one edge and offered at the next, so a core reset that meets the capture has cleared
+  // the offer before it could rise, and a captured answer changes only while no offer stands.
+  assign read_answers = write_request_seen & ~read_answer_ready & ~read_answer_taken;
 
   always_ff @(posedge read_free_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_answer_taken <= 1'b0;
       read_answer_ready <= 1'b0;
-    end else if (read_answers) begin
-      read_answer_ready <= 1'b1;
-    end else if (!write_request_seen) begin
-      read_answer_ready <= 1'b0;
+    end else begin
+      read_answer_taken <= read_answers;
+      if (read_answer_taken) begin
+        read_answer_ready <= 1'b1;
+      end else if (!write_request_seen) begin
+        read_answer_ready <= 1'b0;
+      end
     end
   end
 
@@ -388,7 +404,8 @@ module input_fifo #(
     if (!read_rst_n) begin
       read_idle <= 1'b0;
     end else begin
-      read_idle <= read_aligned & empty & ~read_answer_ready & ~write_request_seen & ~write_reset_level & ~write_reset_seen;
+      read_idle <= read_aligned & empty & ~read_answer_ready & ~write_request_seen & ~write_reset_level & ~write_reset_seen &
+                   ~read_step & ~read_adopt_pending;
     end
   end
 

@@ -164,6 +164,12 @@ module output_fifo (
   logic        write_full;
   logic        write_fire;
   logic        adopt_write;
+  logic        stage_valid;
+  logic [31:0] stage_data;
+  logic        issue_valid;
+  logic [31:0] issue_data;
+  logic [10:0] issue_pointer;
+  logic        write_adopt_pending;
 
   assign write_full = (write_binary[10] != read_copy_binary[10]) && (write_binary[9:0] == read_copy_binary[9:0]);
   assign write_ready = core_aligned & ~write_full;
@@ -207,19 +213,48 @@ module output_fifo (
     end
   end
 
-  // Macro pins and the published pointer have no reset: a core reset then leaves
-  // the macro inputs and the link's view of the pointer stable. The pointer is
-  // published one cycle after the write is issued, when the macro takes it.
+  // A write reaches the macro through registers without reset, so that a core reset leaves the macro inputs and
+  // the link's view of the pointer stable. The accepted word is staged, and one register decides an edge later
+  // whether it is issued: a core reset that meets the staging edge has cleared core_aligned by then, so a word
+  // that the reset may have split is never issued. The issued word, the issue pointer that addresses the macro
+  // and counts from itself, the macro pins and the published pointer then take their next state only from
+  // registers that a core reset does not clear, so a reset that meets any later edge finds each capture whole.
+  // The adoption of the link's answer is decided by one register and applied an edge later from the held answer.
+  // The pointer is published one cycle after the pins are set, when the macro takes the write.
   always_ff @(posedge write_clk) begin
-    macro_write_enable[0] <= write_fire & ~write_binary[0];
-    macro_write_enable[1] <= write_fire & write_binary[0];
+    stage_valid <= write_fire;
+    issue_valid <= stage_valid & core_aligned;
+    write_adopt_pending <= adopt_write;
+  end
+
+  always_ff @(posedge write_clk) begin
     if (write_fire) begin
-      macro_write_address <= write_binary[9:1];
-      macro_write_data <= write_data;
+      stage_data <= write_data;
     end
-    if (core_aligned || core_adopted) begin
-      write_published <= write_gray;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (stage_valid) begin
+      issue_data <= stage_data;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_adopt_pending) begin
+      issue_pointer <= link_answer_pointer;
+    end else if (issue_valid) begin
+      issue_pointer <= issue_pointer + 11'd1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    macro_write_enable[0] <= issue_valid & ~issue_pointer[0];
+    macro_write_enable[1] <= issue_valid & issue_pointer[0];
+    if (issue_valid) begin
+      macro_write_address <= issue_pointer[9:1];
+      macro_write_data <= issue_data;
+    end
+    write_published <= to_gray(issue_pointer);
   end
 
   // core side: own realignment after a core reset
@@ -245,17 +280,24 @@ module output_fifo (
   end
 
   // core side: answer to the link after a link reset
+  // The answer is captured at one edge and offered at the next, so a core reset that meets the capture has cleared
+  // the offer before it could rise, and a captured answer changes only while no offer stands.
   logic answer_start;
+  logic core_answer_taken;
 
-  assign answer_start = link_request_seen & ~core_answer;
+  assign answer_start = link_request_seen & ~core_answer & ~core_answer_taken;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      core_answer_taken <= 1'b0;
       core_answer <= 1'b0;
-    end else if (answer_start) begin
-      core_answer <= 1'b1;
-    end else if (!link_request_seen) begin
-      core_answer <= 1'b0;
+    end else begin
+      core_answer_taken <= answer_start;
+      if (core_answer_taken) begin
+        core_answer <= 1'b1;
+      end else if (!link_request_seen) begin
+        core_answer <= 1'b0;
+      end
     end
   end
 
@@ -324,7 +366,8 @@ module output_fifo (
     end
   end
 
-  assign write_idle = core_aligned & ~link_reset_pending_seen & ~core_answer & ~link_request_seen;
+  assign write_idle = core_aligned & ~link_reset_pending_seen & ~core_answer & ~link_request_seen & ~stage_valid & ~issue_valid &
+                      (macro_write_enable == 2'b00);
 
   // link side: core reset flag
   logic core_reset_n;
@@ -424,8 +467,8 @@ module output_fifo (
 
   // link side: fetch pipeline and queue
   logic [10:0] fetch_address;
-  logic [10:0] release_binary;
-  logic [10:0] release_next;
+  logic        release_step;
+  logic        read_adopt_pending;
   logic [10:0] drop_count;
   logic        fetch_valid;
   logic        fetch_select;
@@ -462,9 +505,6 @@ module output_fifo (
     if (capture_valid) begin
       queue_data[queue_tail] <= macro_read_data[capture_select];
     end
-    if (link_aligned || link_adopted) begin
-      read_published <= to_gray(release_next);
-    end
   end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -499,19 +539,26 @@ module output_fifo (
 
   // link side: answer to the core after a core reset
   // The core is answered with the frozen pointer at once, so a stopped link needs its clock only for the
-  // exchange. The close waits for the entries before that pointer and, like any word, for the stop.
+  // exchange. The close waits for the entries before that pointer and, like any word, for the stop. The answer
+  // is captured at one edge and offered at the next, so a link reset that meets the capture has cleared the offer
+  // before it could rise, and a captured answer changes only while no offer stands.
   logic answer_core;
+  logic link_answer_taken;
 
-  assign answer_core = ~link_answer & ~link_closing & core_request_seen & link_aligned;
+  assign answer_core = ~link_answer & ~link_answer_taken & ~link_closing & core_request_seen & link_aligned;
   assign close_frame = link_closing & (read_valid | drained);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       link_closing <= 1'b0;
+      link_answer_taken <= 1'b0;
       link_answer <= 1'b0;
     end else begin
+      link_answer_taken <= answer_core;
       if (answer_core) begin
         link_closing <= 1'b1;
+      end
+      if (link_answer_taken) begin
         link_answer <= 1'b1;
       end
       if (link_closing && close_done) begin
@@ -531,17 +578,29 @@ module output_fifo (
 
   // link side: pointers
   // An entry is released when the cable takes its second word or when it is dropped, never both in one
-  // cycle. The release is published in the same cycle, so that a link reset right after it still shows it.
-  assign release_next = release_binary + {10'd0, read_taken | drop_entry};
+  // cycle. One register without reset takes each release, and the published pointer counts it from its own
+  // value at the next edge, so a link reset right after a release still shows it and a link reset that meets
+  // either edge finds the pointer whole. The adoption of the core's answer is decided by one register and
+  // applied an edge later from the held answer.
+  always_ff @(posedge read_clk) begin
+    release_step <= read_taken | drop_entry;
+    read_adopt_pending <= adopt_read;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_adopt_pending) begin
+      read_published <= to_gray(core_answer_pointer);
+    end else if (release_step) begin
+      read_published <= to_gray(to_binary(read_published) + 11'd1);
+    end
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       fetch_address <= 11'd0;
-      release_binary <= 11'd0;
       drop_count <= 11'd0;
     end else if (adopt_read) begin
       fetch_address <= core_answer_pointer;
-      release_binary <= core_answer_pointer;
       if (core_answer_position == 11'd0) begin
         drop_count <= 11'd0;
       end else begin
@@ -551,7 +610,6 @@ module output_fifo (
       if (fetch_start) begin
         fetch_address <= fetch_address + 11'd1;
       end
-      release_binary <= release_next;
       if (link_closing && close_done) begin
         drop_count <= 11'd0;
       end else if (drop_entry) begin
@@ -597,7 +655,8 @@ module output_fifo (
     end
   end
 
-  assign read_idle = link_aligned & write_freeze_clear & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry;
+  assign read_idle = link_aligned & write_freeze_clear & ~link_answer & ~core_request_seen & ~fetch_valid & ~capture_valid & ~drop_entry &
+                     ~release_step & ~read_adopt_pending;
 
   // no write lands on an unread entry, and no fetch passes the written entries
   write_within_depth: assert property (@(posedge write_clk) disable iff (!write_rst_n) write_fire |-> ((write_binary - read_copy_binary) < 11'd1024));

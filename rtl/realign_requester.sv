@@ -11,6 +11,7 @@ module realign_requester (
     START,
     ASKING,
     SETTLING,
+    SETTLED,
     CLOSING,
     OPEN
   } state_t;
@@ -27,7 +28,8 @@ module realign_requester (
 
   assign adopt = (state == ASKING) & answer_seen;
 
-  // the request falls one cycle after the adopted pointer is registered, so the far side sees the new pointer first
+  // The side's published pointer takes the adopted answer an edge after the adoption, and the request falls one
+  // cycle after that, so the far side sees the new pointer first.
   // aligned is a register of its own, because the far side synchronizes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,6 +48,9 @@ module realign_requester (
           end
         end
         SETTLING: begin
+          state <= SETTLED;
+        end
+        SETTLED: begin
           state <= CLOSING;
           request <= 1'b0;
         end

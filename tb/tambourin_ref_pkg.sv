@@ -18,7 +18,7 @@ package tambourin_ref_pkg;
   localparam logic [7:0] ADDR_RESULT_SHIFT = 8'h04;
   localparam logic [7:0] ADDR_COMMIT = 8'h05;
   localparam logic [7:0] ADDR_BASIS = 8'h40;
-  localparam logic [15:0] ID_VALUE = 16'h7D04;
+  localparam logic [15:0] ID_VALUE = 16'h7D05;
 
   // status word bits
   localparam int STATUS_RESTART = 4;

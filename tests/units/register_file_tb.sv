@@ -311,7 +311,7 @@ module register_file_tb;
         edges++;
       end while (!reg_ack && edges < 10);
       if (edges != 5) fail($sformatf("first access acknowledged after %0d edges of release", edges));
-      if (reg_rdata != 16'h7D04) fail("first access read data");
+      if (reg_rdata != 16'h7D05) fail("first access read data");
       @(negedge pclk);
       reg_req = 1'b0;
       @(negedge pclk);
@@ -319,7 +319,7 @@ module register_file_tb;
 
     case (test_name)
       "registers": begin
-        expect_read(8'h00, 16'h7D04);
+        expect_read(8'h00, 16'h7D05);
         expect_read(8'h01, 16'h0000);
         expect_read(8'h02, 16'h000F);
         expect_read(8'h03, 16'h1000);
@@ -333,7 +333,7 @@ module register_file_tb;
         expect_refused(1'b0, 8'h3F);
         expect_refused(1'b1, 8'h80);
         expect_refused(1'b0, 8'hFF);
-        expect_read(8'h00, 16'h7D04);
+        expect_read(8'h00, 16'h7D05);
         randomize_registers();
         for (int i = 0; i < 64; i++) begin
           model_basis[i] = 16'($urandom);
