@@ -67,10 +67,15 @@ check-macro-inputs: $(EQ_NETLIST)
 	python3 flow/check_macro_inputs.py $(EQ_NETLIST)
 	python3 flow/check_macro_inputs.py --expect-fail tests/cases/macro_inputs_bad.v
 
-# a register that another domain's reset sets or clears feeds one synchronizer only, and the check must catch one that does not
+# a register that another domain's reset sets or clears feeds one synchronizer only, registers without reset take no
+# capture that their own domain's reset can split (doc/specification.rst, Reset), and the check must catch bad cases
 check-reset-flags:
 	python3 flow/check_reset_flags.py --top reset_flags_bad --expect-fail tests/cases/reset_flags_bad.expected \
 	  tests/cases/reset_flags_bad.sv rtl/reset_sync.sv rtl/sync_cell.sv
-	python3 flow/check_reset_flags.py --top kept_registers_bad --kept count,stored,held \
+	python3 flow/check_reset_flags.py --top kept_registers_bad --kept sclk_rst_n:count,stored,held \
 	  --expect-fail tests/cases/kept_registers_bad.expected tests/cases/kept_registers_bad.sv rtl/reset_sync.sv
+	python3 flow/check_reset_flags.py --top core_kept_bad --kept cclk_rst_n:pins_address,held_pointer \
+	  --macro-pins cclk_rst_n:u_macro=A_MEN+A_WEN+A_ADDR --offered cclk_rst_n:answer_bad=offer_bad,answer_good=offer_good \
+	  --classed core:cclk_rst_n --class decision:step --class decision:wide_decision --class staged:staged_word \
+	  --class decision:enable_pin --expect-fail tests/cases/core_kept_bad.expected tests/cases/core_kept_bad.sv rtl/reset_sync.sv
 	python3 flow/check_reset_flags.py
