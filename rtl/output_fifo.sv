@@ -172,7 +172,9 @@ module output_fifo (
   logic        write_adopt_pending;
 
   assign write_full = (write_binary[10] != read_copy_binary[10]) && (write_binary[9:0] == read_copy_binary[9:0]);
-  assign write_ready = core_aligned & ~write_full;
+  // Writes wait while a link request is not yet answered, so that the answer is captured with no write in the
+  // issue pipeline and the published pointer already counts every entry before the answer.
+  assign write_ready = core_aligned & ~write_full & ~(link_request_seen & ~core_answer);
   assign write_fire = write_valid & write_ready;
   assign adopt_write = core_request & link_answer_seen & ~core_adopted;
 
@@ -285,7 +287,7 @@ module output_fifo (
   logic answer_start;
   logic core_answer_taken;
 
-  assign answer_start = link_request_seen & ~core_answer & ~core_answer_taken;
+  assign answer_start = link_request_seen & ~core_answer & ~core_answer_taken & ~stage_valid & ~issue_valid;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
