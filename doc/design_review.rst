@@ -296,3 +296,8 @@ Later changes
      - serious
      - Each event reaches the queue through one capture register and is applied an edge later. A start leaves the queue when the published pointer is seen to have moved. The sequencer's configuration is cleared at an edge. The published pointer counts from itself, the storage takes the holding register whenever its slot may be free, and the pointer's adoption and the answer to the core are each decided by one register.
      - ``make check-reset-flags`` (rule for the registers kept through the sample reset, with a bad case)
+   * - R3-31
+     - The output FIFO's macro write pins have no reset but took the write, its address and its data in one edge from registers that the core reset clears at once. A core reset inside the setup window of that edge could enable a bank with a cleared address and overwrite an entry that the link had not delivered. The published pointers, the input FIFO's published read pointer and the answers to a realignment took their captures the same way under the core and link resets.
+     - serious
+     - An accepted word is staged and issued an edge later only while ``core_aligned`` holds, from an issue pointer without reset that counts from itself and addresses the macro. Each published pointer counts from itself and takes an access or an adoption from one register. Each answer is offered one edge after its capture.
+     - ``make check-reset-flags`` (rules for the core and link resets, the macro write pins and the offered answers, with a bad case)

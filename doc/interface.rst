@@ -221,8 +221,8 @@ Addresses not listed and writes to read-only registers are refused with ``reg_er
    * - 0x00
      - ``ID``
      - read
-     - 0x7D04
-     - bits 15 to 8 block number (0x7D), bits 7 to 0 revision (0x04 from release 1.7, set by metal straps)
+     - 0x7D05
+     - bits 15 to 8 block number (0x7D), bits 7 to 0 revision (0x05 from release 1.8, set by metal straps)
    * - 0x01
      - ``STATUS``
      - read

@@ -147,7 +147,7 @@ At N = 16 and K = 4 an engine starts a new gate every 64 core cycles, so three e
 
 Every multiplier has registered operands and a registered product with no mux or adder in its cycle, and is split into two stages that the schedule counts. The projection accumulator closes in one cycle behind its registered product.
 
-Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 9 ``lclk`` cycles of its write and its second within 10, with ``cable_ready`` high and the link neither stopped nor reset. The core writes an input FIFO entry into the memories within 9 ``cclk`` cycles of the ``sclk`` edge that writes it, while it takes input. Entries written while an ensemble start waits for a slot take up to two cycles each once the start is taken, so an entry written later with seven of them still ahead is written into the memories within 18 ``cclk`` cycles of its own FIFO write.
+Latency: from the core cycle in which a gate's last sample is written to its memory, the gate's last record word is in the output FIFO within 144 core cycles, when an engine and the output FIFO are free. At the ports, the sample domain writes a gate's input FIFO entry within 13 ``sclk`` cycles of the edge that takes the gate's last sample, while the input FIFO has room. An output FIFO entry's first word is on ``cable_data`` within 10 ``lclk`` cycles of the edge that accepts it and its second within 11, with ``cable_ready`` high and the link neither stopped nor reset. The core writes an input FIFO entry into the memories within 9 ``cclk`` cycles of the ``sclk`` edge that writes it, while it takes input. Entries written while an ensemble start waits for a slot take up to two cycles each once the start is taken, so an entry written later with seven of them still ahead is written into the memories within 18 ``cclk`` cycles of its own FIFO write.
 
 Frame format
 ------------
@@ -256,7 +256,7 @@ Reset
 
 A reset pin asserts asynchronously and is released through a two-stage synchronizer on the domain's balanced clock tree. Its output is distributed by a buffer tree that meets recovery and removal within one cycle over the whole block. A reset also reopens the domain's clock gate. While a domain is in reset, its ports accept nothing (``cable_valid``, ``reg_ack`` and ``stop_d_ack`` are low) and its FIFO sides hold their ports closed.
 
-A reset on one side of a FIFO never clears the other side's pointer. The Gray pointer that each side publishes has no reset and changes only on an access or a realignment, so a reset never disturbs the far side's synchronizers. Each side flags a partner's reset at once, by a synchronizer that the partner's reset clears asynchronously. After its release, the reset side requests realignment, the far side answers with a pointer on held data, and the reset side adopts it. The reset side keeps its port closed until that exchange is complete. When the write side was reset, the read side answers with its copy of the write pointer, so every entry written before the reset is still read. When the read side was reset, the write side answers with its write pointer, so the FIFO is flushed. At the output FIFO, the link freezes its copy of the write pointer from a core reset until the core has adopted it, because it must close the interrupted frame at that point.
+A reset on one side of a FIFO never clears the other side's pointer. The Gray pointer that each side publishes has no reset and changes only on an access or a realignment, so a reset never disturbs the far side's synchronizers. Every capture that a reset of its own domain can meet is whole or not made. Each published pointer counts from its own value and takes an access or an adoption from one register, an edge after the access or the adoption. The output FIFO stages each word that it accepts and issues it to its macro an edge later only if no core reset has come since, and the macro's write pins, the issued word and the pointer that addresses the macro take their next state only from registers that the core reset does not clear. The entry in flight at a core reset is therefore written in its own slot or not at all. An answer is captured at one edge and offered at the next, so a reset that meets the capture clears the offer first, and a captured answer changes only while no offer stands. The core holds its output FIFO writes while a link request waits for its answer, so that the answer is captured with no write in flight. Each side flags a partner's reset at once, by a synchronizer that the partner's reset clears asynchronously. After its release, the reset side requests realignment, the far side answers with a pointer on held data, and the reset side adopts it. The reset side keeps its port closed until that exchange is complete. When the write side was reset, the read side answers with its copy of the write pointer, so every entry written before the reset is still read. When the read side was reset, the write side answers with its write pointer, so the FIFO is flushed. At the output FIFO, the link freezes its copy of the write pointer from a core reset until the core has adopted it, because it must close the interrupted frame at that point.
 
 .. list-table::
    :header-rows: 1
@@ -325,4 +325,4 @@ In ``capture``, ``test_mode`` stays 1 and ``scan_en`` is 0, so every scan flop t
 Revision and metal changes
 --------------------------
 
-The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4, 0x02 in release 1.5, 0x03 in release 1.6 and 0x04 from release 1.7, whose base layers are new again, so ``ID`` reads 0x7D04. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.
+The low byte of ``ID`` is the block's revision, 0x01 up to and including release 1.4, 0x02 in release 1.5, 0x03 in release 1.6, 0x04 in release 1.7 and 0x05 from release 1.8, whose base layers are new again, so ``ID`` reads 0x7D05. Each revision bit is taken from a strap of one tie-high and one tie-low cell, placed side by side in the register domain's region, and the bit's net is on the cell that gives its value. A metal-only change can therefore set any bit by moving its net to the other cell, and a later fix by metal raises the revision in the same change. The base layers also hold spare gates and flops for such fixes, whose places are given in the floorplan description.

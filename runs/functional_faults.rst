@@ -1,6 +1,34 @@
 Functional faults
 =================
 
+Faults of release 1.7
+---------------------
+
+One fault was found in the FIFO crossings of release 1.7 (commit e78a29d) under the core and link resets. It got a check first, which was run on the RTL of release 1.7 and seen to fail, and then a mend in the RTL. Release 1.8 is laid out again from the mended RTL with revision 0x05, because the mend adds flops to both FIFOs and changes the clear type of others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Release 1.7
+     - Release 1.8
+   * - a core reset that meets a write to the output FIFO can overwrite an entry not yet delivered, and the same split capture under the core and link resets in the published pointers and the answers to a realignment
+     - ``make check-reset-flags``: rules for the registers kept through the core and link resets, the output FIFO's macro write pins and the offered answers, and the classes of the other registers without reset in the core and link domains
+     - six kept registers fail (the output FIFO's macro write enable, address and data from ``write_fire``, ``write_binary``, ``core_aligned`` and the packer's word count; ``write_published`` from ``core_aligned``, ``core_adopted`` and ``write_gray``; ``read_published`` from the link's release and drop state; the input FIFO's ``read_gray`` from the read side's acceptance), and all four offered answers fail (``core_answer_pointer``, ``core_answer_position``, ``link_answer_pointer``, ``read_answer``: each bit can change in the edge at which its offer rises); the issue path's registers are not found, because release 1.7 has none
+     - 7 registers kept through the core reset and 1 through the link reset, 10 macro write pins, 4 offered answers and 151 classed registers, none fails
+
+The check was run on release 1.7 as the script of release 1.8 in an export of commit e78a29d's tree. Its new bad case (``tests/cases/core_kept_bad.sv``) fails at exactly the six registers and pins listed in its expected file and passes a pointer that counts from itself under a one-bit decision and an answer offered an edge after its capture.
+
+Cause and mend
+^^^^^^^^^^^^^^
+
+The registers without reset that hold state through a core or link reset took their next state, in the edge at which the reset asserts, from registers that the reset clears at once. The output FIFO's macro pins took the write from ``write_fire`` and the address and data from ``write_binary`` and the packer, so a core reset that reached ``write_binary`` before ``write_fire`` had fallen could enable bank 0 at address 0 and overwrite an entry written before the reset. The published pointers, the input FIFO's published read pointer and the answers to a realignment took their captures the same way.
+
+The output FIFO now stages each accepted word (``stage_valid``, ``stage_data``) and issues it an edge later only while ``core_aligned`` holds (``issue_valid``). A core reset that met the staging edge has cleared ``core_aligned`` by then, so a word that it may have split is never issued. The issued word (``issue_data``), the issue pointer that addresses the macro and counts from itself (``issue_pointer``), the macro pins and the published write pointer take their next state only from registers that the core reset does not clear, so a reset that meets any later edge finds each capture whole, and the entry in flight is written in its own slot or not at all. Each published pointer on the read sides counts from its own value and takes a release or a read from one register (``release_step``, ``read_step``). The adoption of an answer is taken by one register and applied an edge later from the held answer, and the realignment request falls one cycle after that. Each answer (``core_answer_pointer`` and ``core_answer_position``, ``link_answer_pointer``, the input FIFO's ``read_answer``) is captured at one edge and offered at the next, so a reset that meets the capture clears the offer before it could rise, and the answer changes only while no offer stands. The core holds its writes while a link request waits for its answer, so the core's answer is captured with the issue pipeline empty and the published pointer already counts every entry before it when the link adopts it. The output FIFO's write pipeline and the read sides' pending steps keep their domain's idle flag low, so a stop never holds an entry or a release unpublished.
+
+Weaknesses of the check: the kept-register and macro pin rules judge the RTL, follow one register stage and list their registers by name. The rule on answers proves, over every value of the registers its logic reads, that an answer bit changes only while its offer is low and does not rise at that edge; that the far side reads an answer only while it sees the offer, and that the answer then stays steady until the offer has fallen on the far side (a reset holds it for its minimum length first), rests on reasoning. That a staged word is issued only when no reset met its staging edge rests on the reset tree reaching every flop within one cycle. The classes of the 151 other registers without reset in the core and link domains (decisions of one bit, the staged word, and registers written again before they are read after every reset, among them the ensemble memories' pins, the engines' operands and results, the packer's words and the output FIFO's read port and queue) rest on the reasons given in the check, which it does not prove; the list only makes a new register of that kind fail until it is classed. No simulation forces a split capture under the core or link reset, and zero-delay simulation takes every capture whole.
+
 Faults of release 1.6
 ---------------------
 
