@@ -55,10 +55,10 @@ At 62% the routed 2.545 mm2 of cells need 4.105 mm2 of free core. The macros tak
      - 5,443.20 by 1,088.64 um (5.926 mm2)
    * - free core (core less macros)
      - 4.134 mm2
-   * - utilization after detailed placement (layout ``l20``)
-     - 58.0%
-   * - utilization after routing (layout ``l20``)
-     - 62.3%
+   * - utilization after detailed placement (layout ``l21``)
+     - 58.1%
+   * - utilization after routing (layout ``l21``)
+     - 62.1%
 
 The requirements estimated 4.8 mm2 with 1.9 mm2 of cells. The netlist has 2.04 mm2 of cells before scan, and scan alone adds 0.32 mm2, so the die is 23% larger than that estimate. The floorplan check fails when the placed utilization leaves the range 57% to 60%, which keeps the final figure near 62% for a tree and repair of the measured size, and the routed layout check fails outside 61% to 62.5%. A netlist that grows or shrinks by more than about 2% needs a new outline.
 
@@ -105,7 +105,7 @@ The rows are right-aligned. The east macro ends 20 um (one halo) from the core e
      - 673.98 between the halos of the output FIFO and the south row
      - cable interface, output FIFO read side
 
-The placer works on about 3.89 mm2 of rows outside the halos, at 61.6% after detailed placement in layout ``l20``.
+The placer works on about 3.89 mm2 of rows outside the halos, at 61.7% after detailed placement in layout ``l21``.
 
 Sample region
 -------------
@@ -119,16 +119,16 @@ The region's cells are found by query once the scan flops are in: every register
 
    * - Item
      - Value
-   * - synthesized area of the sample registers and the logic that feeds them (layout ``l20``)
-     - 0.396 mm2
+   * - synthesized area of the sample registers and the logic that feeds them (layout ``l21``)
+     - 0.395 mm2
    * - region (die coordinates)
      - x from 20.16 to 2,125.12 um, y from 680.40 to 1,065.96 um (102 rows)
    * - region area
      - 0.812 mm2
-   * - region cells after global placement, with scan flops and repair buffers (layout ``l20``)
-     - 27,989 cells, 0.488 mm2 (60.1%)
+   * - region cells after global placement, with scan flops and repair buffers (layout ``l21``)
+     - 27,942 cells, 0.487 mm2 (60.0%)
 
-The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 52% of the region. In layout ``l20`` that area fills 48.8% of the region. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
+The region is twice the synthesized area, so that scan flops and repair buffers bring it near the block's 62%. The row count is held at 102 from release 1.2 on, so that the west pins below the region keep their places, as long as the synthesized area fills at most 52% of the region. In layout ``l21`` that area fills 48.7% of the region. Its east edge is the halo of the westmost north memory, and it leaves 418 um of the west region between it and the output FIFO's halo.
 
 The placer keeps every cell that is not in a region's group out of that region, and the tree builder's buffers join no group. With the region kept through the tree stage, the sample tree's buffers were legalized outside it and its wire doubled. The region is therefore removed at the end of detailed placement, once its cells are legal, and the tree and later repair place their cells freely.
 
@@ -220,19 +220,19 @@ Spare gates and tie cells are held by dont_touch. Spare flops are left free, bec
    :header-rows: 1
 
    * - Item
-     - Value (layout ``l20``)
+     - Value (layout ``l21``)
    * - clusters: grid, gate clusters over control logic, added at a register
-     - 133, 30 (register file 16, dispatcher 7, tracker 5, output FIFO control 2), 13
+     - 133, 29 (register file 16, dispatcher 7, tracker 5, packer 1), 23
    * - clusters by region: core, sample, link, register
-     - 110, 30, 3, 33
+     - 119, 30, 3, 33
    * - spare cells, tie cells included
-     - 2,314 (1,816 gates and flops, 498 tie cells)
+     - 2,445 (1,919 gates and flops, 526 tie cells)
    * - spare area
-     - 28,036 um2, 1.09% of the routed standard-cell area
+     - 29,718 um2, 1.16% of the routed standard-cell area
    * - farthest register from a spare of each kind, routed
-     - 130.2 um (``sg13g2_mux2_1``), against 150 um
+     - 130.8 um (``sg13g2_mux2_1``), against 150 um
    * - median distance, full-cluster kinds and gate kinds
-     - 67.5 to 67.9 um, 60.7 to 60.8 um
+     - 66.2 to 66.6 um, 60.6 to 60.9 um
 
 The stage writes ``reports/spares.tsv`` with the name, cell, place, region and cluster of every spare, which the ECO stage reads. The routed layout check fails a register more than 150 um from a spare of any kind.
 

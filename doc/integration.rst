@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l20`` is the routed layout of release 1.7, synthesized from the RTL of commit 6324d4f and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec20`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release runs ``release21`` and ``release22`` of release 1.7 rebuilt the same layout DEF and netlist byte for byte from a clean checkout, and the GDS of ``release22`` differs only in the date stamps of its structures. Releases 1.0 to 1.6 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16``, ``l18`` and ``l19``. Release run ``release16`` rebuilt ``l16`` for release 1.4, release run ``release18`` rebuilt ``l18`` for release 1.5, and release runs ``release19`` and ``release20`` rebuilt ``l19`` for release 1.6.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l21`` is the routed layout of release 1.8, synthesized from the RTL of commit b2325d8 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec21`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Releases 1.0 to 1.7 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16``, ``l18``, ``l19`` and ``l20``. Release run ``release16`` rebuilt ``l16`` for release 1.4, release run ``release18`` rebuilt ``l18`` for release 1.5, release runs ``release19`` and ``release20`` rebuilt ``l19`` for release 1.6, and release runs ``release21`` and ``release22`` rebuilt ``l20`` for release 1.7.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ Root clock gates
 
 Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The buffer feeds the domain's root clock gate (``sg13g2_slgcp_1``) and a small ungated branch, which holds the clock controller, the synchronizers that wake the domain or flag a partner's reset and, in the sample domain, the beam input registers. This branch keeps running while the domain is stopped. The gate is fixed at the core edge facing its pin before the tree is built, so almost the whole insertion delay of the domain lies behind the gate. In ``test_mode`` the gate is held open by its test enable.
 
-.. list-table:: Root clock gates, layout run ``l20`` (measured)
+.. list-table:: Root clock gates, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -67,8 +67,8 @@ Each clock pin drives one root buffer (``sg13g2_buf_16``) beside the pin. The bu
    * - ``sclk``
      - (57.12, 1,087.64)
      - ``u_sample_clock.u_gate.u_cell``
-     - (58.08, 1,050.84)
-     - 37.8
+     - (57.12, 1,054.62)
+     - 33.0
    * - ``lclk``
      - (1,637.76, 1.00)
      - ``u_link_clock.u_gate.u_cell``
@@ -85,9 +85,9 @@ Distances are taken along x plus along y, as the routed layout check measures th
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-Synthesis turns the enables of core and sample registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l20`` has 1,272 of them, 1,047 in the core domain and 225 in the sample domain, which drive three to six flops each and 7,370 flops in all. The sample domain's gates drive the input FIFO's storage, the queue of waiting starts and the write side's answer to a pointer request. All but two lie inside their domain's tree behind its root clock gate. The remaining two are on the ungated branches. One drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped, and the other the four ``u_input_fifo.write_answer`` flops, which answer a request from the core side even while the sample domain is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
+Synthesis turns the enables of core, sample and link registers into register clock gates (``sg13g2_slgcp_1``). Layout run ``l21`` has 1,285 of them, 1,058 in the core domain, 225 in the sample domain and 2 in the link domain, which drive three to six flops each and 7,438 flops in all. The sample domain's gates drive the input FIFO's storage, the queue of waiting starts and the write side's answer to a pointer request, and the link domain's gates drive the output FIFO's published read pointer (``u_output_fifo.read_published``). All but two lie inside their domain's tree behind its root clock gate. The remaining two are on the ungated branches. One drives the four ``u_input_fifo.read_answer`` flops, which answer a pointer request from the sample side even while the core is stopped, and the other the four ``u_input_fifo.write_answer`` flops, which answer a request from the core side even while the sample domain is stopped. The test enable of every register clock gate is driven from ``scan_en``, so every gate is open while shifting.
 
-Each gate is placed near the flops it drives. In layout run ``l20`` the farthest load of a gate lies 14.5 um from it at median and 121.2 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.591 ns, at ``clockgate$_345`` from the engines' ``order_read[1]``, in the final timing of the layout.
+Each gate is placed near the flops it drives. In layout run ``l21`` the farthest load of a gate lies 14.2 um from it at median and 110.8 um at most (x plus y, centre to centre). The enables are timed like any register input, and the worst enable slack at the slow corner in functional mode is 1.483 ns, at ``clockgate$_56`` from the output FIFO's ``write_binary[1]``, in the final timing of the layout.
 
 The register clock gates are not sinks of the tree. The clock check follows the clock through them and reads every register and macro clock pin behind them, so the sink counts below include the gated flops and their insertion delay includes the delay of the gate.
 
@@ -96,7 +96,7 @@ Insertion delay and skew
 
 Insertion delay is the latest arrival at any register or macro clock pin of the domain, from the clock pin. Skew is the larger of the spreads of the latest and of the earliest arrivals. The figures come from the clock check (``make check_clocks``), which reads the parasitics of the hand-off views at each corner. These are sign-off's extraction with the corner's capacitance scale (see Parasitics and constraints). Both modes give the same figures.
 
-.. list-table:: Clock trees, layout run ``l20`` (measured)
+.. list-table:: Clock trees, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Clock
@@ -107,32 +107,32 @@ Insertion delay is the latest arrival at any register or macro clock pin of the 
      - Skew, fast (ns)
      - Limits, insertion delay and skew (ns)
    * - ``cclk``
-     - 14,224
-     - 2.863
-     - 0.366
-     - 1.293
+     - 14,295
+     - 2.966
+     - 0.320
+     - 1.324
      - 0.137
      - 3.0 and 0.6
    * - ``sclk``
      - 4,246
-     - 1.883
-     - 0.088
-     - 0.840
-     - 0.058
+     - 1.871
+     - 0.141
+     - 0.822
+     - 0.066
      - 2.7 and 0.8
    * - ``lclk``
-     - 328
-     - 1.436
-     - 0.143
-     - 0.633
-     - 0.071
+     - 320
+     - 1.545
+     - 0.201
+     - 0.683
+     - 0.082
      - 2.7 and 0.8
    * - ``pclk``
      - 3,349
-     - 1.719
-     - 0.044
-     - 0.755
-     - 0.038
+     - 1.713
+     - 0.050
+     - 0.759
+     - 0.056
      - 2.7 and 0.8
 
 Balancing at the chip top
@@ -142,7 +142,7 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
 
 ``cclk`` has no functional port, so its pin needs no balancing against other logic. In shift mode the core scan ports are timed against it like any other scan port. The four clocks are asynchronous to each other and need no balancing between them.
 
-.. list-table:: Mean clock arrival, sign-off run ``rec20`` (measured, kit Liberty)
+.. list-table:: Mean clock arrival, sign-off run ``rec21`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Clock
@@ -151,25 +151,25 @@ Port budgets are referenced to the mean clock arrival at the block's registers, 
      - Port registers
      - Largest offset of a port register from the mean, slow (ns)
    * - ``cclk``
-     - 2.559
-     - 1.165
+     - 2.692
+     - 1.196
      - 8
-     - 0.056
+     - 0.053
    * - ``sclk``
-     - 1.716
-     - 0.756
+     - 1.673
+     - 0.738
      - 73
-     - 0.043
+     - 0.095
    * - ``lclk``
-     - 1.335
-     - 0.585
-     - 85
-     - 0.013
+     - 1.400
+     - 0.619
+     - 65
+     - 0.033
    * - ``pclk``
-     - 1.595
-     - 0.695
-     - 47
-     - 0.021
+     - 1.581
+     - 0.694
+     - 46
+     - 0.015
 
 The mean arrival is the midpoint of the earliest and latest arrival, averaged over the domain's registers, and it is the same in every mode. On layout ``l16`` the open flow platform's older Liberty, which sign-off read up to release 1.3 (run ``s16``), gave each mean 1 to 2 ps later. The sign-off command measures it with its own parasitics for each corner, so it does not follow exactly from the clock check's figures. The chip should take the mean from this table, because the port budgets use it.
 
@@ -209,7 +209,7 @@ In functional use a reset pin clears nothing but reset synchronizers. It clears 
      - 200 ns
      - Nothing at their ports. Their active and pending configurations are kept.
 
-.. list-table:: Synchronizers cleared by each reset pin, layout run ``l20`` (measured)
+.. list-table:: Synchronizers cleared by each reset pin, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -293,7 +293,7 @@ Both pins are static. The sign-off constraints take them as constants, and the l
 
 No chain crosses a domain. Each domain shifts its own chains on its own clock at 20 MHz, so the four clocks need no phase relation while shifting. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, layout run ``l20`` (measured)
+.. list-table:: Scan chains, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Chain
@@ -303,19 +303,19 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[0]`` to ``scan_out[0]``
      - core
      - ``cclk``
-     - 3,554
+     - 3,572
    * - ``scan_in[1]`` to ``scan_out[1]``
      - core
      - ``cclk``
-     - 3,554
+     - 3,571
    * - ``scan_in[2]`` to ``scan_out[2]``
      - core
      - ``cclk``
-     - 3,553
+     - 3,571
    * - ``scan_in[3]`` to ``scan_out[3]``
      - core
      - ``cclk``
-     - 3,553
+     - 3,571
    * - ``scan_in[4]`` to ``scan_out[4]``
      - sample
      - ``sclk``
@@ -327,13 +327,13 @@ No chain crosses a domain. Each domain shifts its own chains on its own clock at
    * - ``scan_in[6]`` to ``scan_out[6]``
      - link
      - ``lclk``
-     - 326
+     - 318
    * - ``scan_in[7]`` to ``scan_out[7]``
      - register
      - ``pclk``
      - 3,349
 
-A full load takes as many shift cycles as the longest chain has flops, 3,554 (177.7 us at 20 MHz). The chains hold all 22,135 registers of the design. The 146 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
+A full load takes as many shift cycles as the longest chain has flops, 3,572 (178.6 us at 20 MHz). The chains hold all 22,198 registers of the design. The 156 spare flops are plain flops on no chain, with every input tied low (see Spare cells). The core and sample domains share six of the eight chains, four and two, which is the split that gives the shortest longest chain without a chain crossing a domain. The chains are stitched in the layout, and the RTL ties the scan outputs low, so a chip-level scan simulation or pattern run must use the routed netlist.
 
 Capture
 ^^^^^^^
@@ -364,7 +364,7 @@ One capture cycle pulses one domain's clock. A path from another domain was laun
 
 Capture is a timed mode of the sign-off constraints (``constraints/capture``), at 50 ns with 1.5 ns of setup uncertainty and 50 ps of hold uncertainty and the 5% on-chip variation of the other modes. The crossings keep their functional bounds and the ensemble SRAM read is a single-cycle path, because shifting leaves the wrapper's read enable at any value.
 
-.. list-table:: Capture mode, worst slack on layout run ``l20`` (sign-off run ``rec20``, kit Liberty)
+.. list-table:: Capture mode, worst slack on layout run ``l21`` (sign-off run ``rec21``, kit Liberty)
    :header-rows: 1
 
    * - Check
@@ -372,29 +372,29 @@ Capture is a timed mode of the sign-off constraints (``constraints/capture``), a
      - Fast corner (ns)
      - Worst endpoint
    * - setup
-     - 2.031
-     - 5.673
-     - first stage of ``u_output_fifo.g_read_pointer_sync[9]`` from ``u_output_fifo.read_published[9]``
+     - 4.150
+     - 6.404
+     - first stage of ``u_output_fifo.g_write_pointer_sync[6]`` from ``u_output_fifo.write_published[6]``
    * - hold
-     - 0.320
-     - 0.131
-     - the scan input of ``u_input_fifo.read_answer_ready`` (slow), the scan input of ``u_core_domain.u_engines.g_engine[1].u_engine.result_tag[1]`` (fast)
+     - 0.321
+     - 0.116
+     - the data pin ``A_DIN[6]`` of output FIFO macro ``u_output_fifo.g_macro[1]`` from ``u_output_fifo.macro_write_data[6]``
    * - recovery
-     - 9.752
-     - 12.751
+     - 9.366
+     - 12.573
      - ``u_input_fifo.read_copy_live`` from ``cclk_rst_n``
    * - removal
-     - 0.320
-     - 0.140
-     - core clock controller's stop synchronizer (slow), register clock controller's reset synchronizer (fast)
+     - 0.579
+     - 0.171
+     - sample clock controller's reset synchronizer (``u_sample_clock.u_domain_reset``) from ``sclk_rst_n``
    * - output setup
-     - 6.780
-     - 7.445
+     - 6.330
+     - 7.291
      - ``stop_sclk_ack``
    * - output hold
-     - 0.527
-     - 0.186
-     - ``reg_rdata[1]``
+     - 0.546
+     - 0.194
+     - ``reg_rdata[10]``
 
 Every check is met at both corners, and the shift figures are the same within 1 ps, because the functional data inputs of the scan flops are timed in shift mode too.
 
@@ -454,7 +454,7 @@ Every synchronous port is sampled or launched on the rising edge of its clock. T
 
 The reset pins in functional use, the stop pins and the test pins are asynchronous or static, as given in the sections above. Every input was timed driven by an ``sg13g2_buf_4`` and every port with a load of 20 fF. An output that drives more than 20 fF, or an input with a weaker driver, needs a buffer on the chip side of the pin.
 
-.. list-table:: Slack inside the block at these budgets, sign-off run ``rec20`` (measured, kit Liberty)
+.. list-table:: Slack inside the block at these budgets, sign-off run ``rec21`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Ports
@@ -463,44 +463,44 @@ The reset pins in functional use, the stop pins and the test pins are asynchrono
      - Hold or removal, fast (ns)
    * - beam port inputs
      - func
-     - 11.162
-     - 0.192
+     - 10.774
+     - 0.164
    * - ``cable_data``, ``cable_valid``
      - func
-     - 8.072
-     - 0.394
+     - 8.038
+     - 0.307
    * - ``cable_ready``
      - func
-     - 5.294
-     - 0.282
+     - 6.464
+     - 0.174
    * - register port inputs
      - func
-     - 17.677
-     - 0.146
+     - 17.648
+     - 0.145
    * - register port outputs
      - func
-     - 20.108
-     - 0.186
+     - 20.130
+     - 0.194
    * - ``scan_in``
      - func
-     - 3.530
-     - 0.167
+     - 2.998
+     - 0.189
    * - ``scan_out``
      - func
-     - 3.304
-     - 0.352
+     - 3.542
+     - 0.249
    * - reset pins
      - shift and capture
-     - 9.639
-     - 0.140
+     - 9.195
+     - 0.171
    * - ``scan_in``
      - shift and capture
-     - 34.496
-     - 0.167
+     - 33.768
+     - 0.189
    * - ``scan_out``
      - shift and capture
-     - 34.648
-     - 0.352
+     - 33.591
+     - 0.249
 
 Every minimum delay is zero, so at the fast corner the chip's clock balance and its shortest paths together may lose no more than the hold or removal figure of each row. A reset driven in ``test_mode`` must therefore never change before the clock edge at the block's mean arrival.
 
@@ -509,7 +509,7 @@ Supplies and layers
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertical TopMetal1 straps over the core height, and the chip feeds them from horizontal TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply pins, layout run ``l20`` (measured)
+.. list-table:: Supply pins, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Pin
@@ -536,13 +536,13 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both pins are vertic
 
 The block's static drop was measured with every strap of both nets held at the supply over its whole length. The chip's TopMetal2 straps must therefore land on every TopMetal1 strap of both nets, and the drop in the chip's grid down to the straps adds to the block's own. The limit is 3% per rail (36 mV) over both levels together. The block takes one third of it, 12 mV on ``VDD`` and 12 mV on ``VSS``, and leaves 24 mV on each rail to the chip's grid down to the straps.
 
-.. list-table:: Supply, sign-off run ``rec20`` (measured, kit Liberty)
+.. list-table:: Supply, sign-off run ``rec21`` (measured, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload, typical corner (1.2 V)
-     - 90.0 mW (about 75 mA)
+     - 90.1 mW (about 75 mA)
 
 .. list-table:: Static drop, layout run ``l20`` (release run ``release22``, kit Liberty)
    :header-rows: 1
@@ -617,21 +617,21 @@ The GDS of release 1.7 passed the kit's main DRC rules and LVS in release run ``
 
 The netlist with supplies has ``VDD`` and ``VSS`` as ports beside the signal ports and connects every instance to them. The cells use their ``VDD`` and ``VSS`` pins, and the SRAMs have ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``. Fill cells and antenna diodes are kept with both supplies, because their netlists in the kit have these pins too. The layout has no decap or tap cells. Instances and signal connections are those of the timing netlist.
 
-.. list-table:: Netlist with supplies, layout run ``l20`` (measured)
+.. list-table:: Netlist with supplies, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Instances
      - Count
    * - logic cells, spare cells and revision straps included
-     - 140,984
+     - 139,535
    * - fill cells
-     - 152,243
+     - 151,364
    * - antenna diodes
-     - 3
+     - 5
    * - SRAM macros
      - 10
    * - total, equal to the timing netlist
-     - 293,240
+     - 290,914
 
 The check holds the views together. Every view must be present. The pins and their directions and widths agree between the abstract, both timing views, the timing netlist and the RTL top, and the netlist with supplies has the same signal pins as the timing netlist and the abstract, plus exactly ``VDD`` and ``VSS``. Each of its instances must have every supply pin on the right supply and both supplies connected, and its instances and signal connections must equal the timing netlist's. The abstract's pins equal the layout's, and the abstract keeps TopMetal2 free. Every clock-to-output arc, minimum period and tree delay of the fast view lies below the slow view's. In both timing views, the reset pins, stop requests and test pins carry no timing group, and each acknowledge carries only clock-to-output arcs on its own domain's clock.
 
@@ -672,23 +672,23 @@ The functional constraints bound the reset pins and stop requests to 7.843 ns wi
 
 The model writer leaves out path exceptions with ``-to`` or ``-through``, so the 7.843 ns bound on the acknowledges appears in no view and they keep their ordinary clock-to-output arcs. In the chip's constraints the path from an acknowledge into its reader's synchronizer is a crossing, and no chip path ends with a check at a reset pin or a stop request.
 
-The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l20`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 3.4 ps pessimistic (``reg_addr[2]``, slow corner), and they are at most 1.3 ps optimistic for hold (``reg_wdata[9]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 25 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs (6.0 to 8.1 fF in the slow view), and needs no hold margin of its own at the chip.
+The views were compared with the routed block on every synchronous port and acknowledge at both corners, with a chip register on each port and the chip registers clocked at the block's mean arrival (run record Timing model correlation, ``make model-correlation``). On layout run ``l21`` every port meets the acceptance of that record at both corners. The views are never optimistic for setup and up to 15.3 ps pessimistic (``reg_addr[4]``, slow corner), and they are at most 1.3 ps optimistic for hold (``reg_addr[3]``, slow corner). The ``beam_valid`` input buffer stands beside its pin, about 25 um away, so the pin presents 6.2 fF in both views, in the range of the other beam inputs (6.0 to 7.2 fF in the slow view), and needs no hold margin of its own at the chip.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). On layout run ``l20`` they differ from those of sign-off run ``rec20`` only in their date lines (``make compare_spef``). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
+The kit has a single rules file for extraction. Both SPEF files therefore come from one extraction, with capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and resistance unchanged, as in sign-off. The extraction is the one sign-off runs (OpenRCX with the kit's rules and via resistance per cut) on the DEF of the final layout, and on the release 1.0 layout both files equal sign-off's line for line (run record Extraction against sign-off). On layout run ``l21`` they differ from those of sign-off run ``rec21`` only in their date lines (``make compare_spef``). This extractor gives the metal of vias and of the router's minimum-area patches no capacitance. The router's own extractor puts that metal at about 2.8% of the total, most of it on short nets, and it is left out of every figure here as it is at sign-off.
 
 In the constraint views, the input and output delays refer to the register whose clock arrival is nearest the mean of its domain. That register is chosen at the slow corner, so it can differ by name from the one sign-off uses. The budgets are the same. The timing netlist contains the fill cells, which have no pins there, and has no supply connections, so it serves timing, and the netlist with supplies serves chip LVS.
 
 Spare cells
 -----------
 
-The base layers of the block hold 2,314 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
+The base layers of the block hold 2,445 spare cells (``spare_*``), so that a later fix of the block's function can be made in its metal layers alone. They are described with their placement in the floorplan description, section Spare cells. Every input of a spare is tied low through an ``sg13g2_tielo`` of its cluster, the clock and reset of a spare flop included, and every output is open. The spares take no part in the function, the clock trees or the scan chains. They are in both netlists and in the GDS like any other cell, so the chip's LVS sees them.
 
-The spares stand in 176 clusters. Of the 146 full clusters, 133 are on a grid over the core and 13 at registers that the grid leaves far from a cluster, and 30 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
+The spares stand in 185 clusters. Of the 156 full clusters, 133 are on a grid over the core and 23 at registers that the grid leaves far from a cluster, and 29 smaller gate clusters lie over the control logic. The region of a cluster is the clock domain of most registers around it, and a spare flop that a fix takes is clocked from a leaf of that domain's tree.
 
-.. list-table:: Spare cells by kind and region, layout run ``l20`` (measured)
+.. list-table:: Spare cells by kind and region, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Cells
@@ -698,29 +698,29 @@ The spares stand in 176 clusters. Of the 146 full clusters, 133 are on a grid ov
      - Register
      - All regions
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``, each
-     - 110
+     - 119
      - 30
      - 3
      - 33
-     - 176
+     - 185
    * - ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dfrbpq_1``, each
-     - 94
+     - 102
      - 30
      - 3
-     - 19
-     - 146
+     - 21
+     - 156
    * - ``sg13g2_tielo``
-     - 314
+     - 340
      - 90
      - 9
-     - 85
-     - 498
+     - 87
+     - 526
    * - all spare cells
-     - 1,460
+     - 1,581
      - 420
      - 42
-     - 392
-     - 2,314
+     - 402
+     - 2,445
 
 The spares stage of the layout (``flow/spares.tcl``) writes the full table to ``build/layout/reports/spares.tsv``, with the name, cell, place, region and cluster of every spare. The ECO stage picks its spares from that table.
 
@@ -729,9 +729,9 @@ A metal change at the chip top may touch no spare and no revision strap. Both ar
 Revision straps
 ---------------
 
-The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D04 in release 1.7 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
+The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D05 in release 1.8 (see the interface description). Each revision bit comes from a strap in the register file, ``u_register_file.u_revision_bit0`` to ``u_revision_bit7``, of one ``sg13g2_tiehi`` (``u_high``) and one ``sg13g2_tielo`` (``u_low``) side by side in one row. Both cells are fixed. The bit's net is on the cell that gives its value, and the other cell drives nothing. A metal fix of the block that changes its function also raises the revision, by moving the net of a bit to the other cell of its strap. The chip reads the revision through the register port and connects nothing to the straps.
 
-.. list-table:: Revision straps, layout run ``l20`` (measured)
+.. list-table:: Revision straps, layout run ``l21`` (measured)
    :header-rows: 1
 
    * - Bit
@@ -740,44 +740,44 @@ The low byte of ``ID`` is the block's revision, and ``ID`` reads 0x7D04 in relea
      - ``u_high`` origin (die, um)
      - ``u_low`` origin (die, um)
    * - 0
-     - 0
-     - ``u_low``
-     - (683.52, 582.12)
-     - (685.44, 582.12)
+     - 1
+     - ``u_high``
+     - (1,852.32, 529.20)
+     - (1,854.24, 529.20)
    * - 1
      - 0
      - ``u_low``
-     - (664.32, 597.24)
-     - (666.24, 597.24)
+     - (1,853.28, 532.98)
+     - (1,855.20, 532.98)
    * - 2
      - 1
      - ``u_high``
-     - (1,107.36, 567.00)
-     - (1,109.28, 567.00)
+     - (1,257.12, 532.98)
+     - (1,259.04, 532.98)
    * - 3
      - 0
      - ``u_low``
-     - (1,253.76, 567.00)
-     - (1,255.68, 567.00)
+     - (1,248.48, 532.98)
+     - (1,250.40, 532.98)
    * - 4
      - 0
      - ``u_low``
-     - (578.88, 597.24)
-     - (580.80, 597.24)
+     - (1,844.64, 532.98)
+     - (1,846.56, 532.98)
    * - 5
      - 0
      - ``u_low``
-     - (571.68, 601.02)
-     - (573.60, 601.02)
+     - (1,848.48, 532.98)
+     - (1,850.40, 532.98)
    * - 6
      - 0
      - ``u_low``
-     - (570.24, 597.24)
-     - (572.16, 597.24)
+     - (1,857.12, 532.98)
+     - (1,859.04, 532.98)
    * - 7
      - 0
      - ``u_low``
-     - (575.52, 601.02)
-     - (577.44, 601.02)
+     - (1,804.32, 525.42)
+     - (1,806.24, 525.42)
 
 The spares stage writes the same table, with the net of each bit and the origin of ``u_high``, to ``build/layout/reports/straps.tsv``.
