@@ -3,7 +3,7 @@ Tambourin-DPP integration notes
 
 The block ``tambourin`` is a hard macro in IHP SG13G2, placed on the chip between the subaperture beamformer and the cable serializer. It has four mutually asynchronous clock domains, each with its own clock, reset and stop handshake. Every clock pin feeds a root clock gate placed within a few tens of micrometres of the pin, and the whole tree of the domain lies behind that gate. The supplies enter on TopMetal1 straps, which the chip feeds from TopMetal2. Port behaviour is given in the interface description and the function in the specification. The outline, macro rows and pin sides are given in the floorplan document.
 
-Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l21`` is the routed layout of release 1.8, synthesized from the RTL of commit b2325d8 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec21`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Releases 1.0 to 1.7 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16``, ``l18``, ``l19`` and ``l20``. Release run ``release16`` rebuilt ``l16`` for release 1.4, release run ``release18`` rebuilt ``l18`` for release 1.5, release runs ``release19`` and ``release20`` rebuilt ``l19`` for release 1.6, and release runs ``release21`` and ``release22`` rebuilt ``l20`` for release 1.7.
+Figures measured on a layout are kept in tables whose title names the run they come from, and they are replaced when the block is laid out again. Layout run ``l21`` is the routed layout of release 1.8, synthesized from the RTL of commit b2325d8 and laid out from that netlist with its spare cells and revision straps (see Spare cells and Revision straps). Its die, its 155 signal pins and its ten SRAMs are exactly at the places of release 1.1, which the routed layout check holds, and the supply straps of its abstract equal those of release 1.1. Every pin position given here is therefore also that of release 1.1. Sign-off run ``rec21`` ran the sign-off command's size, placement, grid, power, slack, routing, exception, constraint and clock checks on that layout, and all of them passed. Release run ``release23`` of release 1.8 rebuilt the same layout DEF and netlist byte for byte from a clean checkout. Releases 1.0 to 1.7 were laid out in runs ``release``, ``release12``, ``cg3``, ``l16``, ``l18``, ``l19`` and ``l20``. Release run ``release16`` rebuilt ``l16`` for release 1.4, release run ``release18`` rebuilt ``l18`` for release 1.5, release runs ``release19`` and ``release20`` rebuilt ``l19`` for release 1.6, and release runs ``release21`` and ``release22`` rebuilt ``l20`` for release 1.7.
 
 Clocks
 ------
@@ -544,17 +544,17 @@ The block's static drop was measured with every strap of both nets held at the s
    * - power on the sustained workload, typical corner (1.2 V)
      - 90.1 mW (about 75 mA)
 
-.. list-table:: Static drop, layout run ``l20`` (release run ``release22``, kit Liberty)
+.. list-table:: Static drop, layout run ``l21`` (release run ``release23``, kit Liberty)
    :header-rows: 1
 
    * - Figure
      - Value
    * - static drop on ``VDD``
-     - 0.656 mV (0.055%)
+     - 0.504 mV (0.042%)
    * - static drop on ``VSS``
-     - 0.862 mV (0.072%)
+     - 0.703 mV (0.059%)
 
-Sign-off run ``rec20`` leaves the drop check out, so the figures of layout ``l20`` come from release run ``release22`` (``release21`` measured the same). On layout ``l19`` release run ``release20`` measured 0.569 mV on ``VDD`` and 0.697 mV on ``VSS``.
+Sign-off run ``rec21`` leaves the drop check out, so the figures of layout ``l21`` come from release run ``release23``. On layout ``l20`` release run ``release22`` measured 0.656 mV on ``VDD`` and 0.862 mV on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.7 passed the kit's main DRC rules and LVS in release run ``release22``. The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release20``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. On release 1.6 the main rules and five of the six extra groups found no marker, and the front-end group was stopped unfinished (run ``drc_extra19b``). The geometry of release 1.7 passed the whole extra set, the main rules and all six groups, with no marker (run ``drc_extra20``). None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.8 passed the kit's main DRC rules and LVS in release run ``release23``. The GDS of release 1.7 passed the kit's main DRC rules and LVS in release run ``release22``. The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release20``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. On release 1.6 the main rules and five of the six extra groups found no marker, and the front-end group was stopped unfinished (run ``drc_extra19b``). The geometry of release 1.7 passed the whole extra set, the main rules and all six groups, with no marker (run ``drc_extra20``). None was run on release 1.2, 1.5 or 1.8. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

@@ -250,3 +250,7 @@ The RTL of release 1.6 changes the sample domain's marker and queue logic, the c
 
 The RTL of release 1.7 adds the queue's capture registers and changes the input FIFO's write side, which moves the draw by one place from mutant 4 on. Release run ``release21`` (commit c7f91d4) caught 25 of 30 over all modules, under the bar of 85%, and 18 of 20 in control logic. Its new survivor 4 holds bit 1 of the queue's head at 0 where the head advances, so a head in the queue's second half falls back two places. The configuration case wrote the markers of its newer run before the head moved onto it, and its last start travelled in a data entry, so no run read a marker from such a head. The testbench now runs the case twice after the core reset with three starts on the newer configuration (runs/functional_faults.rst), and the mutant fails ``corner_cases``. In release run ``release22`` (commit e78a29d, the run of record) the check caught 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%). Mutants 4 and 8 were caught by ``corner_cases``. Mutant 8 is bit 0 of ``entry_tag`` in the firing sequencer stuck at 0, survivor 7 of release 1.6. The core reads that tag only from a data entry that opens an ensemble, and the new cases are the only change to the testbench, so they are the runs that now reach such an entry. The survivors are 5 and 9, which are survivors 4 and 8 of release 1.6 and proved equivalent by ``make mutant-proofs``, and 26, 96 and 100, which change only timing that the specification leaves free. Mutants 21 and 102 were proved equivalent by the command.
 
+Release 1.8
+-----------
+
+The RTL of release 1.8 adds the output FIFO's issue path and changes both FIFOs' published pointers and answers, which moves the draw by one place in the output FIFO. Sign-off run ``fn2`` (``--only lock,design,bench,coverage,mutants -j 8`` on commit b2325d8) caught 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%), with one more mutant of each set proved equivalent by the command. Release run ``release23`` (commit eec7802, the run of record) drew the same mutants and gave the same counts and survivors. The survivors are 5, 9 and 26 over all modules, as in release 1.7, and 95 and 100 in control logic. Mutant 95 is survivor 96 of release 1.7, renumbered: ``queue_count == 3'd0`` stuck at 1 where the output FIFO decides that the link has drained, so a frame close during the link's own discard ends one ``lclk`` edge early. It and mutant 100 change only timing that the specification leaves free, as in release 1.4.

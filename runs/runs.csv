@@ -76,3 +76,4 @@ l19,synthesized 114642 cells with 1047 clock gates and revision straps (8a97a7c)
 l20,synthesized 111906 cells with 1272 clock gates and revision straps (6324d4f),final,0.380,0,0.131,1.335,0.202,2.018,0,0.131,9.742,0.143,2 tracks on 2 gcell edges,0,2574977,62.28
 l20,synthesized 111906 cells with 1272 clock gates and revision straps (6324d4f),final (sign-off slack),0.381,0,0.131,,,,,,,,0,0,,
 l21,synthesized 111994 cells with 1285 clock gates and revision straps (b2325d8),final,0.223,0,0.116,1.079,0.192,4.149,0,0.116,9.366,0.178,1 tracks on 1 gcell edges,0,2566741,62.08
+l21,synthesized 111994 cells with 1285 clock gates and revision straps (b2325d8),final (sign-off slack),0.223,0,0.116,,,,,,,,0,0,,
