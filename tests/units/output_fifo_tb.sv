@@ -135,13 +135,13 @@ module output_fifo_tb;
   int frames_opened = 0;
   int stall_percent = 30;
   bit writer_enable = 1'b0;
-  int interrupted_frame = -1;
+  bit interrupted[int];
 
   always @(posedge cclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_valid <= 1'b0;
       if (entry_index != 0) begin
-        interrupted_frame = frame_count;
+        interrupted[frame_count] = 1'b1;
         frame_count++;
       end
       entry_index = 0;
@@ -230,7 +230,7 @@ module output_fifo_tb;
           if (word_position == FRAME_WORDS - 2 && cable_data != 16'h0010) fail($sformatf("closed frame status %h", cable_data));
           if (word_position == FRAME_WORDS - 1 && cable_data != {1'b0, 15'(receive_frame)}) fail($sformatf("invalid trailer %h", cable_data));
         end else if (cable_data != word_value(receive_frame, word_position)) begin
-          if (cable_data == 16'd0 && word_position % 2 == 0 && receive_frame == interrupted_frame) begin
+          if (cable_data == 16'd0 && word_position % 2 == 0 && interrupted.exists(receive_frame)) begin
             padding = 1'b1;
             $display("%0t: frame %0d padded from word %0d", $time, receive_frame, word_position);
           end else begin
@@ -271,6 +271,52 @@ module output_fifo_tb;
     #(length_ns * 1ns);
     @(negedge lclk);
     link_pin_n = 1'b1;
+  endtask
+
+  // A core reset that meets a write past the frame's header, after another write when back_to_back is set: the
+  // reset pin falls 50 ps before the edge that takes the write, and every
+  // register without reset that reads a register the reset clears takes, bit by bit at random, either its value
+  // from the sources before the reset or its value after the clear, as a capture split by the reset tree's skew.
+  int splits = 0;
+
+  task automatic reset_core_split(input int length_ns, input bit back_to_back);
+    logic        old_stage_valid;
+    logic [31:0] old_stage_data;
+    logic        old_issue_valid;
+    logic [31:0] mask;
+    logic [1:0]  choice;
+    logic        mixed_stage_valid;
+    logic [31:0] mixed_stage_data;
+    logic        mixed_issue_valid;
+    do begin
+      @(negedge cclk);
+      #1ps;
+    end while (!(write_valid && write_ready && (u_fifo.stage_valid || !back_to_back) && entry_index >= 4));
+    #(core_half_ps * 1ps - 51ps);
+    old_stage_valid = u_fifo.write_fire;
+    old_stage_data = u_fifo.write_fire ? u_fifo.write_data : u_fifo.stage_data;
+    old_issue_valid = u_fifo.stage_valid & u_fifo.core_aligned;
+    core_pin_n = 1'b0;
+    @(posedge cclk);
+    #1ps;
+    mask = $urandom(seed * 7919 + splits * 104729);
+    choice = 2'($urandom());
+    mixed_stage_valid = choice[0] ? old_stage_valid : u_fifo.stage_valid;
+    mixed_stage_data = (old_stage_data & mask) | (u_fifo.stage_data & ~mask);
+    mixed_issue_valid = choice[1] ? old_issue_valid : u_fifo.issue_valid;
+    $display("%0t: core reset meets a write: stage_valid %b (%b before the reset), issue_valid %b (%b), stage_data %h (%h)",
+             $time, mixed_stage_valid, old_stage_valid, mixed_issue_valid, old_issue_valid, mixed_stage_data, old_stage_data);
+    force u_fifo.stage_valid = mixed_stage_valid;
+    force u_fifo.stage_data = mixed_stage_data;
+    force u_fifo.issue_valid = mixed_issue_valid;
+    @(negedge cclk);
+    release u_fifo.stage_valid;
+    release u_fifo.stage_data;
+    release u_fifo.issue_valid;
+    splits++;
+    #(length_ns * 1ns);
+    @(negedge cclk);
+    core_pin_n = 1'b1;
   endtask
 
   task automatic wait_entry_in_frame();
@@ -328,6 +374,17 @@ module output_fifo_tb;
         wait (last_frame == 1);
         reset_link(80);
       end
+      "core_reset_split": begin
+        // The cable runs slowly, so entries written before each reset are still in the FIFO. The first reset meets
+        // back-to-back writes while the FIFO fills. The second comes once the link has lifted the freeze of its
+        // copy and the write pointer has wrapped, so that the slots it passes hold entries not yet delivered.
+        frames_to_send = 5;
+        ready_percent = 20;
+        wait (entry_index >= 64 + $urandom_range(0, 400));
+        reset_core_split(200 + $urandom_range(0, 100), 1'b1);
+        wait (!u_fifo.write_freeze && entry_index >= 1000 + $urandom_range(0, 300));
+        reset_core_split(200, 1'b0);
+      end
       "both_reset": begin
         frames_to_send = 5;
         wait (frame_count == 2);
@@ -368,6 +425,7 @@ module output_fifo_tb;
       fail("opened frames differ from received plus lost");
     end
     if (test_name == "core_reset" && frames_padded != 1) fail("interrupted frame was not closed");
+    if (test_name == "core_reset_split" && (splits != 2 || frames_padded != 2)) fail("split resets or closed frames missing");
     if (test_name == "traffic" && frames_received != frames_to_send) fail("frames missing");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
