@@ -20,6 +20,12 @@ One fault was found in the FIFO crossings of release 1.7 (commit e78a29d) under 
 
 The check was run on release 1.7 as the script of release 1.8 in an export of commit e78a29d's tree. Its new bad case (``tests/cases/core_kept_bad.sv``) fails at exactly the six registers and pins listed in its expected file and passes a pointer that counts from itself under a one-bit decision and an answer offered an edge after its capture.
 
+The output FIFO's unit testbench has a new run, ``core_reset_split`` (``make units``, seeds 1 to 4), which forces the split that zero-delay simulation cannot show. With the cable slow, so that entries written before the reset are still in the FIFO, the core reset pin falls 50 ps before an edge that takes a write, and at that edge each register without reset that reads a register the reset clears takes, bit by bit at random, either its value from the sources before the reset or its value after the clear. On release 1.8 these are ``stage_valid``, ``stage_data`` and ``issue_valid``, and every frame arrives whole or padded from its cut at seeds 1 to 8. The same run with the forcing written for release 1.7's registers (the macro write enable from the write before the reset, and the bank and address bits mixed with the cleared pointer, as the fault describes) fails on the RTL of release 1.7 at seeds 1 to 4, with words of entries written before the reset replaced, for example::
+
+    ERROR 1030940000: frame 2 word 1885 is 0402, expected 03ae
+
+That variant of the forcing is not kept, because release 1.8 has no such registers. A variant of release 1.8 that issues a staged word without the ``core_aligned`` confirmation passes the run at seeds 1 to 8, because in this testbench the link freezes its copy before such a word is published, so the run does not hold that confirmation. Building the run showed two limits of the design that the specification now states: entries that the core wrote in its last few cycles before a core reset can be dropped with the interrupted frame, so a frame whose header is among them gives no frame, and a second core reset before the link has seen the core realigned drops the frames opened in between. The run's resets avoid both.
+
 Cause and mend
 ^^^^^^^^^^^^^^
 
@@ -27,7 +33,7 @@ The registers without reset that hold state through a core or link reset took th
 
 The output FIFO now stages each accepted word (``stage_valid``, ``stage_data``) and issues it an edge later only while ``core_aligned`` holds (``issue_valid``). A core reset that met the staging edge has cleared ``core_aligned`` by then, so a word that it may have split is never issued. The issued word (``issue_data``), the issue pointer that addresses the macro and counts from itself (``issue_pointer``), the macro pins and the published write pointer take their next state only from registers that the core reset does not clear, so a reset that meets any later edge finds each capture whole, and the entry in flight is written in its own slot or not at all. Each published pointer on the read sides counts from its own value and takes a release or a read from one register (``release_step``, ``read_step``). The adoption of an answer is taken by one register and applied an edge later from the held answer, and the realignment request falls one cycle after that. Each answer (``core_answer_pointer`` and ``core_answer_position``, ``link_answer_pointer``, the input FIFO's ``read_answer``) is captured at one edge and offered at the next, so a reset that meets the capture clears the offer before it could rise, and the answer changes only while no offer stands. The core holds its writes while a link request waits for its answer, so the core's answer is captured with the issue pipeline empty and the published pointer already counts every entry before it when the link adopts it. The output FIFO's write pipeline and the read sides' pending steps keep their domain's idle flag low, so a stop never holds an entry or a release unpublished.
 
-Weaknesses of the check: the kept-register and macro pin rules judge the RTL, follow one register stage and list their registers by name. The rule on answers proves, over every value of the registers its logic reads, that an answer bit changes only while its offer is low and does not rise at that edge; that the far side reads an answer only while it sees the offer, and that the answer then stays steady until the offer has fallen on the far side (a reset holds it for its minimum length first), rests on reasoning. That a staged word is issued only when no reset met its staging edge rests on the reset tree reaching every flop within one cycle. The classes of the 151 other registers without reset in the core and link domains (decisions of one bit, the staged word, and registers written again before they are read after every reset, among them the ensemble memories' pins, the engines' operands and results, the packer's words and the output FIFO's read port and queue) rest on the reasons given in the check, which it does not prove; the list only makes a new register of that kind fail until it is classed. No simulation forces a split capture under the core or link reset, and zero-delay simulation takes every capture whole.
+Weaknesses of the check: the kept-register and macro pin rules judge the RTL, follow one register stage and list their registers by name. The rule on answers proves, over every value of the registers its logic reads, that an answer bit changes only while its offer is low and does not rise at that edge; that the far side reads an answer only while it sees the offer, and that the answer then stays steady until the offer has fallen on the far side (a reset holds it for its minimum length first), rests on reasoning. That a staged word is issued only when no reset met its staging edge rests on the reset tree reaching every flop within one cycle. The classes of the 151 other registers without reset in the core and link domains (decisions of one bit, the staged word, and registers written again before they are read after every reset, among them the ensemble memories' pins, the engines' operands and results, the packer's words and the output FIFO's read port and queue) rest on the reasons given in the check, which it does not prove; the list only makes a new register of that kind fail until it is classed. Zero-delay simulation takes every capture whole, and the forced split of the unit run above covers the output FIFO's write side under the core reset only: the published read pointers, the answers and the link reset are not forced.
 
 Faults of release 1.6
 ---------------------
