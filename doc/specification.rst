@@ -266,7 +266,7 @@ A reset on one side of a FIFO never clears the other side's pointer. The Gray po
    * - sample
      - The firing in progress is lost. The input FIFO's write side adopts the core's copy of its write pointer, and entries written before the reset are still used. Data is dropped until the next ``beam_ensemble_start``, and the frame of the interrupted ensemble is completed by the core with every beam flagged incomplete (missing gates are filtered from what the memories hold). An ensemble is interrupted, and flagged, when the reset comes before its last gate's input FIFO write, and the sample domain then writes a closing marker. Ensemble starts that wait for room in the input FIFO, and the closing marker, are kept through the reset and written once the FIFO has room. A reset within 13 ``sclk`` cycles of the ensemble start can leave no trace of the ensemble, which then gives no frame.
    * - core
-     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. The sample domain drops the ensemble starts that wait for room in the input FIFO. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset. The link gives the core its frozen copy of the write pointer to continue from, then delivers those entries, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, holding its words while a link stop is pending. The next frame carries the core-restart flag, and its lost-frame count starts from the reset. The link freezes its copy when it sees the reset, so entries that the core wrote up to three core cycles and one ``lclk`` period before the reset can be dropped with the interrupted frame, and a frame whose header is among them gives no frame. A second core reset that comes before the link has seen the core realigned, about five ``lclk`` cycles after the realignment, drops the frames opened in between in the same way.
+     - Engines, queue, dispatcher and packer are cleared. The input FIFO is flushed (the core adopts the sample side's write pointer) and entries are dropped until one that carries an ensemble start. The sample domain drops the ensemble starts that wait for room in the input FIFO. An ensemble whose frame the core has not opened gives no frame. The core opens a frame when the ensemble's first gate is dispatched. The output FIFO keeps every entry written before the reset. The link gives the core its frozen copy of the write pointer to continue from, then delivers those entries, fills a frame that the core left open to 3,078 words and ends it with an invalid trailer, holding its words while a link stop is pending. The next frame carries the core-restart flag, and its lost-frame count starts from the reset. The link freezes its copy when it sees the reset, so entries that the core wrote up to three core cycles and one ``lclk`` period before the reset can be dropped with the interrupted frame, and a frame whose header is among them gives no frame. A second core reset that comes before the link has seen the core realigned, five to six ``lclk`` cycles after the realignment, drops the frames opened in between in the same way.
    * - link
      - The output FIFO is flushed (the link adopts the core's write pointer), the frame in flight is dropped, the link discards words up to the next frame boundary, and the next header that reaches the cable counts them.
    * - register
