@@ -667,6 +667,19 @@ def parse_lists(items, pairs=False):
     return table
 
 
+def report(results, verdict, detail):
+    """Print each name's verdict and the registers that fail it, and return the faults."""
+    faults = []
+    for name in sorted(results):
+        reached = sorted(results[name])
+        print(f"{'FAIL' if reached else 'pass'}  " + verdict.format(name))
+        if reached:
+            shown = ", ".join(reached[:6]) + (", ..." if len(reached) > 6 else "")
+            print("        " + detail.format(shown))
+            faults.append((name, reached))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", help="sources, by default the design's")
@@ -731,13 +744,7 @@ def main():
         named |= set(names)
         kept = check_kept(netlist, pin, names)
         missing += [f"register {name}" for name in names if name not in kept]
-        for name in sorted(kept):
-            reached = sorted(kept[name])
-            print(f"{'FAIL' if reached else 'pass'}  {name} kept through {pin}")
-            if reached:
-                shown = ", ".join(reached[:6]) + (", ..." if len(reached) > 6 else "")
-                print(f"        takes its next state from {shown}, which {pin} clears")
-                faults.append((name, reached))
+        faults += report(kept, "{} kept through " + pin, "takes its next state from {}, which " + pin + " clears")
         judged += len(kept)
         print(f"{len(kept)} registers kept through {pin}, {sum(1 for name in kept if kept[name])} faults")
 
@@ -745,13 +752,7 @@ def main():
         kept_names = set(kept_table.get(pin, []))
         results = check_macro_pins(netlist, pin, macros, kept_names)
         missing += [f"macro {cell}" for cell, _ in macros if cell not in netlist.macros]
-        for name in sorted(results):
-            reached = sorted(results[name])
-            print(f"{'FAIL' if reached else 'pass'}  macro pin {name} driven by registers kept through {pin}")
-            if reached:
-                shown = ", ".join(reached[:6]) + (", ..." if len(reached) > 6 else "")
-                print(f"        reached from {shown}")
-                faults.append((name, reached))
+        faults += report(results, "macro pin {} driven by registers kept through " + pin, "reached from {}")
         judged += len(results)
         print(f"{len(results)} macro pins judged under {pin}, {sum(1 for name in results if results[name])} faults")
 

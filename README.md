@@ -82,7 +82,7 @@ Open items:
 - Reset crossings into registers without reset are held by the reset flag check on the RTL, which judges one register stage by structure. Its rules hold the registers kept through the sample, core and link resets (the queue of waiting starts, the input FIFO's storage, answer and pointer copy, the output FIFO's issue path and macro write pins, and the published pointers), the output FIFO's macro write pins, and the four answers offered an edge after their capture. The input FIFO's published write pointer is left out, because it takes a write's acceptance and only one of its bits can change at an edge, which rests on reasoning. That a staged output FIFO word is issued only when no core reset met its staging edge rests on the reset tree reaching every flop within one cycle, and that the far side reads an answer only while it sees the offer rests on reasoning. The other 151 registers without reset in the core and link domains that read a cleared register are classed in the check (one-bit decisions, the staged word, and registers written again before they are read after every reset, such as the ensemble memories' pins, the engines' operands and results, the packer's words and the output FIFO's read port and queue); the reasons of the last class are not proved. The output FIFO's unit run `core_reset_split` forces the split of a core reset that meets a write on the write side's registers and passes, and the same forcing on release 1.7's macro pins fails on release 1.7; it does not hold the issue decision's `core_aligned` term, which a variant without it also passes, and no run forces a split of the published read pointers, the answers or a link reset.
 - Testbench weaknesses: the output FIFO is known full in `restart` from the engines' rate in the specification, not observed. Only the third ensemble of `restart` is judged exactly. A seven-entry input FIFO without the wake passes (planted fault `input_fifo_seven_entries`). Data moving within 32 cycles of a restart is checked for the link and register domains and is not observable at the ports for the sample and core domains. A header that keeps its lost-frame count is caught in `reset_each` alone. `register_alias` in `registers` and the sweep of `reset_transfer` still draw configurations with as many bases as firings, whose frames check only their headers. The entry that carries an ensemble start in place of a marker, at a full input FIFO, is reached at the top level only by the runs of waiting starts of `corner_cases` that release 1.7 added, as mutant 8 shows. The split-capture probe runs in the four-state simulator on the RTL only, and holds one controller register over one edge; the commit start's partial load is held by `make check-reset-flags` alone. The register reset that races a re-offer is tried after `pclk` edges 2 and 3 only. The checks of the three faults of release 1.5 try one sample reset offset a seed (one offset for every seed in the four-state simulator), release the cable 2 to 20 us after it, drop the last firing only of the third of three ensembles, and compare the records of the waiting ensemble with the previous ensemble's under the same configuration rather than with the model. The window of 13 `sclk` cycles after an ensemble start, in which a sample reset can leave no frame, is not tried cycle by cycle. Two core resets within one link stop are not tried. `lost_saturation` runs outside the sign-off set, on the bench of `make function` in CI and of the release run. The core reset case of release 1.7 tries one order (a sample reset, the cable's release, then the core reset within 5 us) with one waiting start, and no run reaches the held last-gate flag at a core reset. The two cases of runs of waiting starts reach the queue's second half at seeds 1 to 4, which depends on the starts before them rather than being set by the bench. The header model clears its core reset mark at any header, so a frame opened before a core reset whose header reaches the cable after it would have the restarted count judged against the count before the reset, and `header_lost` would fail a correct header; the kept runs release the cable before the core reset and do not reach this.
 - `make check-reset-flags` elaborates the RTL with Yosys, and the project's synthesis was not tried for that step (tools/README.rst). It judges the RTL, not the routed netlist.
-- The duplicates tool lists port lists, the reset flag check's printing of its rules and its bad cases' openings, the mirrored realignment logic of the two FIFOs, the sample and core halves of the register file's re-offer logic, repeated testbench patterns (the `corner_cases` tasks, the full input FIFO part among them, share their opening and frame checks, and the runs' initial blocks share their shape), the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
+- The duplicates tool lists port lists, the reset flag check's bad cases' openings, the mirrored realignment logic of the two FIFOs, the sample and core halves of the register file's re-offer logic, repeated testbench patterns (the `corner_cases` tasks, the full input FIFO part among them, share their opening and frame checks, and the runs' initial blocks share their shape), the repeated counters of the activity monitors, the ECO test netlists (each a base and a trial that differ by a few cells) and the shared opening of the ECO stage's pin edits; they were not refactored.
 
 ## Building
 
