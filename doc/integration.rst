@@ -582,7 +582,7 @@ Views
 
 The hand-off views are built from the final layout by ``make views`` and checked by ``make check_views``. They are written to ``views/`` in the layout folder and are never committed.
 
-The GDS of release 1.8 passed the kit's main DRC rules and LVS in release run ``release23``. The GDS of release 1.7 passed the kit's main DRC rules and LVS in release run ``release22``. The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release20``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. On release 1.6 the main rules and five of the six extra groups found no marker, and the front-end group was stopped unfinished (run ``drc_extra19b``). The geometry of release 1.7 passed the whole extra set, the main rules and all six groups, with no marker (run ``drc_extra20``). None was run on release 1.2, 1.5 or 1.8. The SRAM macros are the kit's black boxes and are not checked inside.
+The GDS of release 1.8 passed the kit's main DRC rules and LVS in release run ``release23``. The GDS of release 1.7 passed the kit's main DRC rules and LVS in release run ``release22``. The GDS of release 1.6 passed the kit's main DRC rules and LVS in release run ``release20``. That of release 1.5 passed the kit's main DRC rules and LVS in release run ``release18``. That of releases 1.3 and 1.4 passed the kit's main DRC rules and LVS in sign-off runs ``s16`` and ``release16``, as that of release 1.2 did in sign-off run ``release14``. The sign-off command leaves the kit's extra rules out of a release of this size. The geometry of release 1.3 passed them (front-end, latch-up and metal groups) with no marker in a run of their own (``make drc-extra``, run ``drc_extra16``), as that of release 1.1 did. On release 1.6 the main rules and five of the six extra groups found no marker, and the front-end group was stopped unfinished (run ``drc_extra19b``). The geometry of release 1.7 passed the whole extra set, the main rules and all six groups, with no marker (run ``drc_extra20``). On release 1.8 the main rules and five of the six extra groups found no marker, and the front-end group was stopped unfinished (run ``drc_extra21``). None was run on release 1.2 or 1.5. The SRAM macros are the kit's black boxes and are not checked inside.
 
 .. list-table::
    :header-rows: 1

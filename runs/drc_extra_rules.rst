@@ -3,6 +3,29 @@ DRC with the kit's extra rules
 
 The sign-off command leaves the kit's extra rules out of a release of over 10,000 cells, so they were run on their own: ``--only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration and ``-j 8``. The command checks the main deck in tiles and splits the extra rules into six groups, each flat on one core. ``make drc-extra`` writes that copy into the build folder and runs it on the built layout; the copy used for run ``drc_extra2`` differed from the one it writes now only in the two fault entries added since, which DRC does not read.
 
+Run ``drc_extra21``: release 1.8, stopped, no marker in the groups that finished
+--------------------------------------------------------------------------------
+
+``make drc-extra SIGNOFF_JOBS=3`` ran on the layout of release run ``release23`` in its clean clone, whose DEF equals the one of layout run ``l21`` byte for byte, beside two CI trials. It started at 00:55 and was stopped at 04:15, after 3 h 20 min, with group 0 still running for 3 h 12 min, to leave time for the release records; the command therefore gave no verdict. Each group that finished wrote its report with no item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Report written
+   * - main rules, back end, front end and wells
+     - 0 markers
+     - 02:42 to 03:11
+   * - extra groups 1 to 5
+     - 0 markers
+     - 01:15 to 02:37
+   * - extra group 0, front-end rules
+     - not finished
+     - stopped
+
+Group 0 ran for 11,159 s in ``drc_extra20`` and had run for about 11,500 s here when it was stopped, so it needs a run of its own with nothing beside it.
+
 Run ``drc_extra20``: release 1.7, passed
 ----------------------------------------
 

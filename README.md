@@ -56,7 +56,7 @@ Every figure below comes from the release run `release23` of commit eec7802: `ma
 | functional faults of release 1.5 | each mended, with a test that fails on release 1.5 | three mended; six checks of `corner_cases` fail on the RTL of release 1.5 at seeds 1 to 4, in the sign-off build and the four-state simulator, and pass on release 1.6 (runs/functional_faults.rst) |
 | functional faults of release 1.6 | each mended, with a check that fails on release 1.6 | two mended; three checks of `corner_cases` fail on the RTL of release 1.6 at seeds 1 to 4 and pass on release 1.7, and the reset flag check fails ten registers kept through the sample reset on release 1.6 and none on release 1.7 (runs/functional_faults.rst) |
 | functional fault of release 1.7 | mended, with a check that fails on release 1.7 | mended; the reset flag check fails six registers kept through the core and link resets and all four offered answers on release 1.7, and none of the 7 and 1 kept registers, 10 macro write pins, 4 answers and 151 classed registers on release 1.8 (runs/functional_faults.rst) |
-| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size); the kit's extra rules were not run on the geometry of release 1.8; on that of release 1.7 all six groups passed with no marker in a run of their own (run `drc_extra20`, runs/drc_extra_rules.rst) |
+| DRC, LVS, routing, antennas, power, gate simulation, equivalence, crossings | pass | pass (DRC with the kit's main rules, as at a release of this size); on the geometry of release 1.8 the kit's extra rules found no marker in the main deck and extra groups 1 to 5, and group 0 was stopped unfinished after 3 h 12 min (run `drc_extra21`, runs/drc_extra_rules.rst); on that of release 1.7 all six groups passed with no marker (run `drc_extra20`) |
 
 ## Size
 
